@@ -1,0 +1,29 @@
+{
+  "top": "hsc",
+  "files": [
+    "rtl/hsc_reset_sync.sv",
+    "rtl/hsc_clock_gate.sv",
+    "rtl/hsc_way_ram.sv",
+    "rtl/hsc_payload_ram.sv",
+    "rtl/hsc_bank_ram.sv",
+    "rtl/hsc.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "hsc_tb",
+    "files": ["tb/hsc_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/hsc_ref.sv",
+  "macros": ["fakeregfile_64x64", "fakeregfile_128x64", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,268 @@
+Sargasso-HSC interface
+======================
+
+This document gives what is seen at the ports of ``hsc`` and in its
+architectural registers. A testbench can be written from it alone. Cycle
+numbers count edges of ``clk``: cycle 0 is the cycle in which a valid input is
+high at its pin, and edge k ends cycle k.
+
+Ports
+-----
+
+========================  =========  =====  ===========================================
+Port                      Direction  Width  Use
+========================  =========  =====  ===========================================
+``clk``                   in         1      core clock, 900 MHz; scan shift 100 MHz
+``rst_n``                 in         1      reset, active low, asynchronous assertion
+``req_valid``             in         1      request message present
+``req_data``              in         144    request message
+``req_credit``            out        1      one request queue entry returned
+``rsp_valid``             in         1      response message present
+``rsp_data``              in         144    response message
+``rsp_credit``            out        1      one response queue entry returned
+``dsp_valid``             out        1      dispatch present
+``dsp_data``              out        224    dispatch
+``dsp_ready``             in         1      handler engines take the dispatch
+``cpl_valid``             in         1      completion present
+``cpl_data``              in         80     completion
+``cpl_credit``            out        1      one completion queue entry returned
+``scan_en``               in         1      scan shift enable; low in functional mode
+``scan_in``               in         8      scan chain inputs
+``scan_out``              out        8      scan chain outputs
+========================  =========  =====  ===========================================
+
+Every input is sampled on the rising edge of ``clk``. Every output comes
+straight from a register. ``scan_en`` must be low whenever functional
+traffic runs. In the RTL the scan outputs are driven low; the chains are
+stitched in the netlist.
+
+Credits
+-------
+
+The request, response and completion channels are credit based. The
+sender keeps a count for each channel, starting at zero. A one-cycle pulse
+on ``req_credit``, ``rsp_credit`` or ``cpl_credit`` adds one to that count. A
+sender may raise ``req_valid`` (``rsp_valid``, ``cpl_valid``) in a cycle
+only while its count is above zero, and each such cycle takes one from the
+count. The block never refuses a message that was sent with a credit, and
+it holds no ``ready`` signal on these channels.
+
+========================  ==============  =================================
+Channel                   Queue entries   Credits returned after reset
+========================  ==============  =================================
+Request                   8               8
+Response                  8               8
+Completion                4               4
+========================  ==============  =================================
+
+A credit is returned, one pulse for each entry, once the message has left
+its queue. Credit pulses of one channel come at most one a cycle.
+
+Message formats
+---------------
+
+Ingress message, 144 bits, on ``req_data`` and ``rsp_data``:
+
+==========  ==================  =============================================
+Bits        Field               Use
+==========  ==================  =============================================
+[143:138]   opcode              passed to the handler engines; 6'h3F on the
+                                request channel is a configuration write
+[137:134]   source node
+[133:128]   source tag
+[127:88]    line address        40 bits
+[87:0]      message data        passed through
+==========  ==================  =============================================
+
+The line address selects the state-cache set with bits [5:0]. It selects
+the directory bank with bits [1:0] and the word in that bank with bits
+[9:2]. The directory tag is bits [39:10].
+
+Dispatch, 224 bits, on ``dsp_data``:
+
+==========  ==================  =============================================
+Bits        Field               Use
+==========  ==================  =============================================
+[223:222]   kind                0 new, 1 woken, 2 response, 3 victim
+[221:215]   table index         the entry that holds the message
+[214:187]   directory result    see below
+[186:180]   active index        for a response: the line's active entry
+[179:36]    message             the 144-bit message as received
+[35]        active valid        for a response: the line was busy
+[34:27]     error count         the double-error count (see registers)
+[26:0]      spare               zero
+==========  ==================  =============================================
+
+Directory result, 28 bits (bit 27 is ``dsp_data[214]``):
+
+==========  ==================  =============================================
+Bits        Field               Use
+==========  ==================  =============================================
+[27]        hit                 the line has a directory entry
+[26]        way                 which of the word's two entries; zero when
+                                the entry came from the write buffer
+[25:24]     stable state        0 uncached, 1 shared, 2 exclusive, 3 owned
+[23:8]      presence            one bit for each of 16 nodes
+[7:4]       owner               node number
+[3:2]       ECC status          0 clean, 1 single error corrected,
+                                2 double error detected
+[1:0]       spare               zero
+==========  ==================  =============================================
+
+With hit low, the state, presence and owner fields are zero.
+
+Completion, 80 bits, on ``cpl_data``:
+
+==========  ==================  =============================================
+Bits        Field               Use
+==========  ==================  =============================================
+[79:78]     kind                0 update, 1 release; 2 and 3 are not sent
+[77:71]     table index         the entry that completes
+[70:31]     line address        the entry's line
+[30:29]     stable state        the line's directory entry after the
+[28:13]     presence            transaction
+[12:9]      owner
+[8:0]       spare               ignored
+==========  ==================  =============================================
+
+Normal operation
+----------------
+
+Every message is accepted in cycle 0, the cycle in which its valid input
+is high. The block issues one message a cycle, from the response queue
+ahead of the request queue. Each issued message except a configuration
+write takes an entry of the pending-transaction table. The table index is
+chosen freely among the free entries, and no index is in use twice.
+``ENTRIES`` entries exist. A request takes an entry only while more than 8
+are free, so that the last 8 serve responses and victims.
+
+A line is busy while one of its transactions is active, that is, from the
+busy stage of the transaction's message until its completion. Each state-cache
+set holds at most four busy lines. The messages of a line are dispatched as
+follows.
+
+* A request to an idle line is dispatched as ``new``, with the directory
+  result of its line. Its line is busy until its completion.
+* A request to a busy line joins that line's wait chain. When the active
+  transaction completes, the oldest waiter is dispatched as ``woken`` and
+  becomes the active transaction. Its directory result is the completion's
+  entry: hit is 1 when the completion's stable state is not 0, way and ECC
+  status are 0.
+* A request to a line whose set already has four busy lines, or whose set
+  has parked requests, is parked. When a busy line of the set becomes
+  idle, the oldest parked request of the set is issued again and then
+  behaves as a new request would. Requests to other sets and responses
+  keep issuing meanwhile.
+* A response never waits for a line. It is dispatched as ``response``.
+  When its line is busy, active valid is 1 and active index names the
+  active entry. When the line is idle, active valid and active index are
+  0. The response's table entry is free again once it is dispatched.
+* A completion of entry t frees t. When t's line has a waiter, the oldest
+  is woken. Otherwise the line becomes idle.
+
+Requests of one line are dispatched in the order in which they were
+accepted. Among dispatches that are ready in one cycle the oldest goes
+first, where a woken message counts as old as its completion.
+
+The handler engines return exactly one completion for each ``new``,
+``woken`` and ``victim`` dispatch, naming its table index and line.
+They send none for a response.
+
+Directory
+---------
+
+The directory holds up to two entries in each of the 1,024 words (4 banks
+of 256), 2,048 lines in all. An update completion writes its entry for its
+line: an existing entry of the line is replaced, else a free slot of the
+word is taken. A stable state of 0 removes the line's entry. A release
+writes nothing, with the exception given under victims.
+
+When an update finds both slots of its word taken by other lines, the slot
+written less recently is evicted:
+
+* If the evicted line is idle, it is dispatched as ``victim`` with a table
+  entry of its own. Its message field holds opcode 0, source 0, the
+  evicted line's address and zero data, and its directory result is the
+  evicted entry (hit 1). The line is busy until the victim's completion, so
+  requests to it chain behind the victim and responses name the victim's
+  entry. Until the victim is dispatched, a lookup of that line still finds
+  the evicted entry.
+* If the evicted line is busy, its entry is dropped and no victim is sent.
+  The release of that line's active transaction then writes the
+  completion's entry as an update does.
+
+Updates reach the directory in the order of their completions. The
+directory result of a ``new`` dispatch reflects every earlier completion of
+its own line. Where a completion of another line of the same word is
+accepted less than eight cycles before or after the message, the message
+may see the word before or after that completion's update (and so before
+or after an eviction that it causes).
+
+Each entry is stored with 7 SEC-DED check bits. A single-bit error is
+corrected before use, and the ECC status of the result reads 1. A
+double-bit error makes that entry count as absent (it neither matches nor
+holds a slot), the ECC status reads 2 and the error count rises by one.
+The ECC status is the worse of the two entries of the word that was read.
+
+Configuration
+-------------
+
+A message on the request channel with opcode 6'h3F is a configuration
+write. It takes no table entry, is not dispatched, and returns its credit
+like any request. Its data field names a register in bits [87:80] and
+gives the value in bits [63:0]. A write to any other address is ignored.
+
+=======  =============  ===========================================================
+Address  Register       Use
+=======  =============  ===========================================================
+8'h00    ECC_INJECT     bits [1:0]: 1 flips bit 0, 2 or 3 flips bits 0 and 1, of
+                        the stored codeword of the entry written by the next
+                        directory update; cleared once applied; reset 0
+8'h01    ERROR_CLEAR    a write clears the error count
+(none)   error count    8 bits, saturates at 255, counts lookups that found a
+                        double-bit error; shown in every dispatch; reset 0
+=======  =============  ===========================================================
+
+A configuration write takes effect in its cycle 3. A later message sees
+it.
+
+Dispatch handshake
+------------------
+
+``dsp_valid`` and ``dsp_data`` come from the output register. A dispatch is
+taken on an edge where both ``dsp_valid`` and ``dsp_ready`` are high. While
+``dsp_valid`` is high and ``dsp_ready`` low, ``dsp_data`` holds. The block
+keeps accepting messages and completions while ``dsp_ready`` is low until
+its credits run out.
+
+Latencies
+---------
+
+Both are counted at the ports, with ``dsp_ready`` high:
+
+==============================================  ========  =====
+Path                                            Cycles    Bound
+==============================================  ========  =====
+message at ``req_valid`` or ``rsp_valid`` to    6         7
+``dsp_valid``, line idle or response
+completion at ``cpl_valid`` to ``dsp_valid``    5         6
+of the woken message
+==============================================  ========  =====
+
+The figures hold for a message that meets at most one older dispatch at
+the dispatch stage. A burst that asks for more than one dispatch a cycle
+delays the younger messages, and issue stops until the backlog has cleared.
+Parked requests, victims and configuration writes have no bound.
+
+Reset
+-----
+
+``rst_n`` resets the whole block, which has one clock. While ``rst_n`` is
+low and after it rises, the block drives every valid and credit output
+low, and it takes no message or completion. It then writes zero to every
+state-cache set and every directory word, which takes 260 cycles or less,
+and then returns its full credit on each channel, one pulse a cycle. Every
+message, completion and dispatch in flight when ``rst_n`` fell is lost, and
+the directory is empty. The sender must set its credit counts to zero when
+it resets the block, and the handler engines must drop every transaction
+that they hold.
