@@ -185,23 +185,28 @@ written less recently is evicted:
   evicted line's address and zero data, and its directory result is the
   evicted entry (hit 1). The line is busy until the victim's completion, so
   requests to it chain behind the victim and responses name the victim's
-  entry. Until the victim is dispatched, a lookup of that line still finds
-  the evicted entry.
+  entry. Until the victim holds its line, a lookup of that line still
+  finds the evicted entry, so a response to that line in this window may
+  show either the evicted entry or a miss.
 * If the evicted line is busy, its entry is dropped and no victim is sent.
   The release of that line's active transaction then writes the
   completion's entry as an update does.
 
-Updates reach the directory in the order of their completions. The
-directory result of a ``new`` dispatch reflects every earlier completion of
-its own line. Where a completion of another line of the same word is
-accepted less than eight cycles before or after the message, the message
-may see the word before or after that completion's update (and so before
-or after an eviction that it causes).
+An update with stable state 0 for a line that has no entry writes
+nothing and evicts nothing.
+
+Updates reach the directory in the order of their completions. The hit,
+stable state, presence and owner fields of a ``new`` dispatch reflect every
+earlier completion of its own line. Its way and ECC status fields may show
+the word before or after updates of other lines of the same word that are
+still waiting in the write buffer.
 
 Each entry is stored with 7 SEC-DED check bits. A single-bit error is
 corrected before use, and the ECC status of the result reads 1. A
 double-bit error makes that entry count as absent (it neither matches nor
 holds a slot), the ECC status reads 2 and the error count rises by one.
+Every message except a victim and a configuration write makes one lookup
+when it issues, a parked request again when it is issued again.
 The ECC status is the worse of the two entries of the word that was read.
 
 Configuration
@@ -257,9 +262,9 @@ Parked requests, victims and configuration writes have no bound.
 Reset
 -----
 
-``rst_n`` resets the whole block, which has one clock. While ``rst_n`` is
-low and after it rises, the block drives every valid and credit output
-low, and it takes no message or completion. It then writes zero to every
+``rst_n`` resets the whole block, which has one clock, and ``clk`` must run
+while it is low. From the first edge after ``rst_n`` falls, and after it
+rises, the block drives every valid and credit output low, and it takes no message or completion. It then writes zero to every
 state-cache set and every directory word, which takes 260 cycles or less,
 and then returns its full credit on each channel, one pulse a cycle. Every
 message, completion and dispatch in flight when ``rst_n`` fell is lost, and
