@@ -6,6 +6,17 @@
     "rtl/hsc_way_ram.sv",
     "rtl/hsc_payload_ram.sv",
     "rtl/hsc_bank_ram.sv",
+    "rtl/hsc_first_one.sv",
+    "rtl/hsc_credit_queue.sv",
+    "rtl/hsc_ingress.sv",
+    "rtl/hsc_issue.sv",
+    "rtl/hsc_table.sv",
+    "rtl/hsc_state_cache.sv",
+    "rtl/hsc_completion.sv",
+    "rtl/hsc_dispatch.sv",
+    "rtl/hsc_secded_encode.sv",
+    "rtl/hsc_secded_decode.sv",
+    "rtl/hsc_directory.sv",
     "rtl/hsc.sv"
   ],
   "inc": [],

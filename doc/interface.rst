@@ -148,8 +148,10 @@ follows.
   becomes the active transaction. Its directory result is the completion's
   entry: hit is 1 when the completion's stable state is not 0, way and ECC
   status are 0.
-* A request to a line whose set already has four busy lines, or whose set
-  has parked requests, is parked. When a busy line of the set becomes
+* A request to an idle line whose set already has four busy lines is
+  parked. A request to any line of a set that has parked requests is
+  parked too, even when its line is busy, so that no request overtakes an
+  older parked request of its line. When a busy line of the set becomes
   idle, the oldest parked request of the set is issued again and then
   behaves as a new request would. Requests to other sets and responses
   keep issuing meanwhile.
@@ -158,7 +160,10 @@ follows.
   active entry. When the line is idle, active valid and active index are
   0. The response's table entry is free again once it is dispatched.
 * A completion of entry t frees t. When t's line has a waiter, the oldest
-  is woken. Otherwise the line becomes idle.
+  is woken. Otherwise the line becomes idle. A completion takes effect when
+  it leaves its queue, which its credit pulse marks, so a response to its
+  line accepted up to two cycles before that pulse may still name t as the
+  active entry.
 
 Requests of one line are dispatched in the order in which they were
 accepted. Among dispatches that are ready in one cycle the oldest goes
@@ -228,8 +233,11 @@ Address  Register       Use
                         double-bit error; shown in every dispatch; reset 0
 =======  =============  ===========================================================
 
-A configuration write takes effect in its cycle 3. A later message sees
-it.
+A configuration write takes effect two cycles after it issues, which is
+its cycle 3 when the request queue is empty. It issues in order with the
+requests, so every request accepted after it sees it. A response accepted
+after it can issue before it and may not see it. ECC_INJECT applies to the
+first update that the directory applies after that.
 
 Dispatch handshake
 ------------------

@@ -1,0 +1,929 @@
+// Sargasso-HSC reference model
+package hsc_ref_pkg;
+
+  localparam int NEVER = 32'h3fff_ffff;
+  localparam int EARLY = -32'sh3fff_ffff;
+
+  // Cycles of freedom
+  localparam int WINDOW   = 8;   // directory window of the specification
+  localparam int YOUNG    = 32;  // an entry written later than this may be forwarded from the write buffer
+  localparam int CPL_LAG  = 8;   // a completion has acted on its line by then
+  localparam int SETTLE   = 32;  // eviction and injection are decided by then
+
+  localparam int KIND_NEW    = 0;
+  localparam int KIND_WOKEN  = 1;
+  localparam int KIND_RSP    = 2;
+  localparam int KIND_VICTIM = 3;
+
+  typedef struct packed {
+    logic        valid;
+    logic [39:0] line;
+    logic [21:0] entry;
+    logic [31:0] written;
+    logic [31:0] order;
+    logic [1:0]  slot;      // 2 while the physical slot is not known
+    logic [1:0]  single;    // 0 clean, 1 maybe, 2 certain
+  } dir_slot_t;
+
+  typedef struct packed {
+    dir_slot_t [1:0] slots;
+    logic [1:0]      residue_lo;
+    logic [1:0]      residue_hi;
+    logic            fresh_valid;
+    logic [39:0]     fresh_line;
+    logic [21:0]     fresh_entry;
+    logic [31:0]     fresh_written;
+  } dir_word_t;
+
+  typedef struct packed {
+    logic [31:0] cycle;
+    logic [39:0] line;
+    dir_word_t   word;
+  } snapshot_t;
+
+  class count_event;
+    int lo;
+    int hi;
+    int weight;
+    bit definite;
+    int seen;
+  endclass
+
+  class message;
+    int           seq;
+    logic [143:0] data;
+    logic [39:0]  line;
+    int           accepted;
+    bit           response;
+    int           expect_kind;
+    int           latency_bound;
+    count_event   lookup;
+  endclass
+
+  class transaction;
+    int          index;
+    logic [39:0] line;
+    int          kind;
+    int          start;
+    int          sure;
+    int          dispatched;
+    int          completed;
+  endclass
+
+  class victim_note;
+    logic [39:0] line;
+    logic [21:0] entry;
+    int          evicted;
+  endclass
+
+  class claim;
+    logic [39:0] line;
+    int          index;
+    int          hi;
+    int          made;
+  endclass
+
+  class line_state;
+    logic [39:0] line;
+    int          waiting[$];
+    int          waiting_cycle[$];
+    transaction  active;
+    transaction  history[$];
+    bit          wake_ready;
+    logic [21:0] wake_entry;
+    int          wake_cycle;
+    victim_note  victims[$];
+    bit          dropped;
+    int          hold_until;
+  endclass
+
+  class word_history;
+    snapshot_t snaps[$];
+  endclass
+
+  class hsc_model;
+
+    // Results
+    int    errors;
+    string first_error;
+    int    now;
+
+    // Outstanding work
+    message      messages[int];
+    int          responses[$];
+    line_state   lines[longint];
+    word_history words[int];
+    transaction  in_use[128];
+    int          set_busy[64];
+    int          set_last_new[64];
+    claim        claims[$];
+    int          victims_pending;
+    int          active_count;
+    int          active_requests;
+
+    // Configuration registers
+    int          inject_value;
+    int          inject_cycle;
+    int          last_write;
+    int          clears[$];
+    count_event  count_events[$];
+
+    int          write_order;
+
+    // Dispatch statistics
+    int          last_kind;
+    int          last_latency;
+    int          last_wake_latency;
+    int          dispatched_victims;
+    int          evictions;
+    int          drops;
+    int          hits;
+    int          misses;
+    int          ecc_single_seen;
+    int          ecc_double_seen;
+
+    bit          latency_bounds;
+    bit          verbose;
+
+    function new();
+      reset_state();
+      errors = 0;
+      first_error = "";
+      latency_bounds = 0;
+      verbose = 0;
+    endfunction
+
+    function void reset_state();
+      messages.delete();
+      responses.delete();
+      lines.delete();
+      words.delete();
+      foreach (in_use[i]) in_use[i] = null;
+      foreach (set_busy[i]) set_busy[i] = 0;
+      foreach (set_last_new[i]) set_last_new[i] = -1;
+      claims.delete();
+      victims_pending = 0;
+      active_count = 0;
+      active_requests = 0;
+      inject_value = 0;
+      inject_cycle = EARLY;
+      last_write = EARLY;
+      clears.delete();
+      count_events.delete();
+      write_order = 0;
+    endfunction
+
+    function void fail(string text);
+      errors++;
+      if (errors == 1) first_error = $sformatf("cycle %0d: %s", now, text);
+      $display("ERROR cycle %0d: %s", now, text);
+    endfunction
+
+    // Reset of the block: every message, transaction and directory entry is lost
+    function void block_reset(int cycle);
+      now = cycle;
+      reset_state();
+    endfunction
+
+    function line_state get_line(logic [39:0] line);
+      longint key = longint'(line);
+      if (!lines.exists(key)) begin
+        line_state created = new;
+        created.line = line;
+        created.active = null;
+        created.wake_ready = 0;
+        created.wake_entry = '0;
+        created.wake_cycle = EARLY;
+        created.dropped = 0;
+        created.hold_until = EARLY;
+        lines[key] = created;
+      end
+      return lines[key];
+    endfunction
+
+    function word_history get_word(logic [39:0] line);
+      int key = int'(line[9:0]);
+      if (!words.exists(key)) begin
+        word_history created = new;
+        snapshot_t base;
+        base = '0;
+        base.cycle = EARLY;
+        base.word.slots[0].slot = 2;
+        base.word.slots[1].slot = 2;
+        created.snaps.push_back(base);
+        words[key] = created;
+      end
+      return words[key];
+    endfunction
+
+    // Queries for the stimulus
+    function bit line_idle(logic [39:0] line);
+      line_state state = get_line(line);
+      return state.active == null && state.waiting.size() == 0 && state.victims.size() == 0;
+    endfunction
+
+    function bit line_active(logic [39:0] line);
+      line_state state = get_line(line);
+      return state.active != null;
+    endfunction
+
+    function bit line_blocked(logic [39:0] line);
+      line_state state = get_line(line);
+      return state.victims.size() != 0;
+    endfunction
+
+    function int hold_until(logic [39:0] line);
+      line_state state = get_line(line);
+      return state.hold_until;
+    endfunction
+
+    function bit line_dropped(logic [39:0] line);
+      line_state state = get_line(line);
+      return state.dropped;
+    endfunction
+
+    function int outstanding();
+      return messages.size() + active_count + victims_pending;
+    endfunction
+
+    // Tell whether a completion would write the directory and evict a line whose state is unsure
+    function bit write_unsafe(logic [39:0] line, bit is_release, logic [21:0] entry);
+      word_history history;
+      dir_word_t   word;
+      int          older;
+      line_state   evicted;
+      if (is_release && !line_dropped(line)) return 0;
+      if (entry[21:20] == 0) return 0;
+      history = get_word(line);
+      word = history.snaps[$].word;
+      for (int p = 0; p < 2; p++)
+        if (word.slots[p].valid && word.slots[p].line == line) return 0;
+      if (!(word.slots[0].valid && word.slots[1].valid)) return 0;
+      older = (word.slots[0].order < word.slots[1].order) ? 0 : 1;
+      evicted = get_line(word.slots[older].line);
+      if (evicted.active == null && evicted.waiting.size() == 0 && evicted.victims.size() == 0) return 0;
+      if (evicted.active != null) begin
+        if (evicted.active.completed == NEVER) return 0;
+      end
+      return 1;
+    endfunction
+
+    // Acceptance of a message at the ingress
+    function void accept(bit response, logic [143:0] data, int cycle, int expect_kind, int latency_bound);
+      message    record;
+      line_state state;
+      now = cycle;
+      if (!response && data[143:138] == 6'h3f) begin
+        configure(data, cycle);
+        return;
+      end
+      record = new;
+      record.seq = int'(data[87:56]);
+      record.data = data;
+      record.line = data[127:88];
+      record.accepted = cycle;
+      record.response = response;
+      record.expect_kind = expect_kind;
+      record.latency_bound = latency_bound;
+      record.lookup = null;
+      if (messages.exists(record.seq)) begin
+        fail($sformatf("bench: sequence number %0d used twice", record.seq));
+        return;
+      end
+      messages[record.seq] = record;
+      if (word_may_hold_double(record.line)) add_possible_lookup(record, cycle);
+      if (response) begin
+        responses.push_back(record.seq);
+      end else begin
+        state = get_line(record.line);
+        state.waiting.push_back(record.seq);
+        state.waiting_cycle.push_back(cycle);
+      end
+    endfunction
+
+    function void configure(logic [143:0] data, int cycle);
+      case (data[87:80])
+        8'h00: begin
+          inject_value = int'(data[1:0]);
+          inject_cycle = cycle;
+          if (data[1:0] != 0 && last_write > cycle - SETTLE)
+            fail("bench: ECC_INJECT sent too close to a directory write");
+        end
+        8'h01: clears.push_back(cycle);
+        default: ;
+      endcase
+    endfunction
+
+    function bit word_may_hold_double(logic [39:0] line);
+      word_history history = get_word(line);
+      dir_word_t   word = history.snaps[$].word;
+      return word.residue_hi != 0 || (word.fresh_valid && int'(word.fresh_written) > now - YOUNG);
+    endfunction
+
+    function void add_possible_lookup(message record, int cycle);
+      count_event event_record = new;
+      event_record.lo = cycle + 1;
+      event_record.hi = NEVER;
+      event_record.weight = 1;
+      event_record.definite = 0;
+      event_record.seen = NEVER;
+      record.lookup = event_record;
+      count_events.push_back(event_record);
+    endfunction
+
+    // Completion sent by the handler engines
+    function void completion(logic [79:0] data, int cycle);
+      int          index = int'(data[77:71]);
+      logic [39:0] line = data[70:31];
+      logic [21:0] entry = data[30:9];
+      bit          is_release = data[79:78] == 2'd1;
+      transaction  done = in_use[index];
+      line_state   state = get_line(line);
+      bit          writes;
+      now = cycle;
+      if (done == null) begin
+        fail($sformatf("bench: completion for entry %0d that is not active", index));
+        return;
+      end
+      if (done.line != line) begin
+        fail($sformatf("bench: completion for entry %0d line %h that is not active", index, line));
+        return;
+      end
+      done.completed = cycle;
+      in_use[index] = null;
+      state.active = null;
+      active_count--;
+      if (done.kind != KIND_VICTIM) active_requests--;
+      set_busy[line[5:0]]--;
+      state.wake_ready = 1;
+      state.wake_entry = entry;
+      state.wake_cycle = cycle;
+      writes = !is_release || state.dropped;
+      state.dropped = 0;
+      if (count_events.size() != 0) add_replay_lookup(line, cycle);
+      if (writes) write_directory(line, entry, cycle);
+    endfunction
+
+    // A line of a set going idle may replay one parked request, which looks up again
+    function void add_replay_lookup(logic [39:0] line, int cycle);
+      foreach (messages[seq])
+        if (!messages[seq].response && messages[seq].line[5:0] == line[5:0] && messages[seq].lookup != null) begin
+          count_event event_record = new;
+          event_record.lo = cycle;
+          event_record.hi = cycle + 256;
+          event_record.weight = 1;
+          event_record.definite = 0;
+          event_record.seen = NEVER;
+          count_events.push_back(event_record);
+          return;
+        end
+    endfunction
+
+    function void write_directory(logic [39:0] line, logic [21:0] entry, int cycle);
+      word_history history = get_word(line);
+      dir_word_t   word = history.snaps[$].word;
+      snapshot_t   snap;
+      int          own = -1;
+      int          position = -1;
+      int          valid_after;
+      int          inject = 0;
+      logic [1:0]  slot;
+
+      // Take a pending injection
+      if (inject_value != 0) begin
+        if (cycle <= inject_cycle + 4)
+          fail("bench: directory write too close to ECC_INJECT");
+        inject = inject_value;
+        inject_value = 0;
+      end
+      last_write = cycle;
+
+      for (int p = 0; p < 2; p++)
+        if (word.slots[p].valid && word.slots[p].line == line) own = p;
+
+      // Mark what a rewrite of the word may scrub
+      for (int p = 0; p < 2; p++)
+        if (word.slots[p].valid && word.slots[p].single == 2) word.slots[p].single = 1;
+      word.residue_lo = 0;
+
+      if (entry[21:20] == 0) begin
+        if (inject != 0) fail("bench: injection taken by an entry removal");
+        if (own >= 0) word.slots[own].valid = 0;
+      end else begin
+        if (own >= 0) begin
+          position = own;
+          slot = word.slots[own].slot;
+        end else if (!word.slots[0].valid || !word.slots[1].valid) begin
+          position = word.slots[0].valid ? 1 : 0;
+          if (word.slots[1 - position].valid && word.slots[1 - position].slot != 2)
+            slot = 2'd1 - word.slots[1 - position].slot;
+          else
+            slot = 2;
+        end else begin
+          position = (word.slots[0].order < word.slots[1].order) ? 0 : 1;
+          slot = word.slots[position].slot;
+          evict(word.slots[position], cycle);
+        end
+        write_order++;
+        word.slots[position].valid = 1;
+        word.slots[position].line = line;
+        word.slots[position].entry = entry;
+        word.slots[position].written = cycle;
+        word.slots[position].order = write_order;
+        word.slots[position].slot = slot;
+        word.slots[position].single = (inject == 1) ? 2 : 0;
+        if (inject >= 2) begin
+          word.slots[position].valid = 0;
+          word.fresh_valid = 1;
+          word.fresh_line = line;
+          word.fresh_entry = entry;
+          word.fresh_written = cycle;
+          add_double_lookups(line, cycle);
+        end
+      end
+
+      // Bound the double-error residues by the free slots
+      valid_after = int'(word.slots[0].valid) + int'(word.slots[1].valid);
+      if (inject >= 2) begin
+        word.residue_lo = 1;
+        word.residue_hi = word.residue_hi + 1;
+      end
+      if (int'(word.residue_hi) > 2 - valid_after) word.residue_hi = 2 - valid_after;
+      if (word.residue_lo > word.residue_hi) word.residue_lo = word.residue_hi;
+
+      snap.cycle = cycle;
+      snap.line = line;
+      snap.word = word;
+      history.snaps.push_back(snap);
+      if (history.snaps.size() > 64) void'(history.snaps.pop_front());
+    endfunction
+
+    function void add_double_lookups(logic [39:0] line, int cycle);
+      foreach (messages[seq])
+        if (messages[seq].line[9:0] == line[9:0] && messages[seq].lookup == null)
+          add_possible_lookup(messages[seq], cycle);
+    endfunction
+
+    function void evict(dir_slot_t slot, int cycle);
+      line_state state = get_line(slot.line);
+      evictions++;
+      if (state.active == null && state.waiting.size() == 0 && state.victims.size() == 0) begin
+        victim_note note = new;
+        note.line = slot.line;
+        note.entry = slot.entry;
+        note.evicted = cycle;
+        state.victims.push_back(note);
+        victims_pending++;
+      end else if (busy_for_sure(state)) begin
+        drops++;
+        state.dropped = 1;
+        state.hold_until = cycle + SETTLE;
+      end else begin
+        fail($sformatf("bench: eviction of line %h in an unsure state", slot.line));
+      end
+    endfunction
+
+    function bit busy_for_sure(line_state state);
+      if (state.active == null) return 0;
+      return state.active.completed == NEVER;
+    endfunction
+
+    // Dispatch taken by the handler engines
+    function void dispatch(logic [223:0] data, int first, int cycle);
+      int           kind = int'(data[223:222]);
+      int           index = int'(data[221:215]);
+      logic [27:0]  result = data[214:187];
+      int           active_index = int'(data[186:180]);
+      logic [143:0] body = data[179:36];
+      bit           active_valid = data[35];
+      int           count = int'(data[34:27]);
+      int           seq;
+      message       record;
+      line_state    state;
+      transaction   started;
+
+      now = cycle;
+      last_kind = kind;
+      last_latency = -1;
+      last_wake_latency = -1;
+      if (data[26:0] != 0) fail($sformatf("dispatch spare bits [26:0] not zero: %h", data[26:0]));
+      if (result[1:0] != 0) fail($sformatf("directory result spare bits not zero: %b", result[1:0]));
+
+      if (kind == KIND_VICTIM) begin
+        check_victim(data, first);
+        check_count(count, EARLY, first);
+        return;
+      end
+
+      seq = int'(body[87:56]);
+      if (!messages.exists(seq)) begin
+        fail($sformatf("dispatch of a message never accepted or already dispatched (kind %0d, seq %0d, line %h)",
+                       kind, seq, body[127:88]));
+        return;
+      end
+      record = messages[seq];
+      messages.delete(seq);
+      if (body !== record.data)
+        fail($sformatf("message %0d changed: sent %h dispatched %h", seq, record.data, body));
+      state = get_line(record.line);
+      if (kind != KIND_WOKEN) begin
+        last_latency = first - record.accepted;
+        if (latency_bounds && record.latency_bound < 0 && last_latency > 7)
+          fail($sformatf("message %0d latency %0d above 7", seq, last_latency));
+        if (record.latency_bound >= 0 && last_latency > record.latency_bound)
+          fail($sformatf("message %0d latency %0d above %0d", seq, last_latency, record.latency_bound));
+      end
+
+      if (record.response) begin
+        if (kind != KIND_RSP) fail($sformatf("response %0d dispatched as kind %0d", seq, kind));
+        if (responses.size() == 0 || responses[0] != seq)
+          fail($sformatf("response %0d overtook an older response", seq));
+        remove_value(responses, seq);
+        if (in_use[index] != null)
+          fail($sformatf("response %0d has table index %0d, in use by line %h", seq, index, in_use[index].line));
+        check_active(record, state, active_valid, active_index, first);
+        update_lookup(record, kind, result, first);
+        check_count(count, record.accepted, first);
+        return;
+      end
+
+      if (kind != KIND_NEW && kind != KIND_WOKEN)
+        fail($sformatf("request %0d dispatched as kind %0d", seq, kind));
+      if (record.expect_kind >= 0 && kind != record.expect_kind)
+        fail($sformatf("request %0d to line %h dispatched as kind %0d, expected %0d", seq, record.line, kind,
+                       record.expect_kind));
+      if (state.waiting.size() == 0 || state.waiting[0] != seq)
+        fail($sformatf("request %0d to line %h overtook an older request of its line", seq, record.line));
+      for (int i = 0; i < state.waiting.size(); i++)
+        if (state.waiting[i] == seq) begin
+          state.waiting.delete(i);
+          state.waiting_cycle.delete(i);
+          break;
+        end
+      if (in_use[index] != null)
+        fail($sformatf("request %0d has table index %0d, in use by line %h", seq, index, in_use[index].line));
+      if (state.active != null)
+        fail($sformatf("request %0d dispatched while line %h has active entry %0d", seq, record.line,
+                       state.active.index));
+
+      started = new;
+      started.index = index;
+      started.line = record.line;
+      started.kind = kind;
+      started.dispatched = first;
+      started.completed = NEVER;
+      if (kind == KIND_WOKEN) begin
+        logic [27:0] expected;
+        if (!state.wake_ready)
+          fail($sformatf("request %0d to line %h woken without a completion of its line", seq, record.line));
+        expected = woken_result(state.wake_entry);
+        if (result !== expected)
+          fail($sformatf("woken request %0d to line %h: directory result %h, completion gives %h", seq,
+                         record.line, result, expected));
+        last_wake_latency = first - state.wake_cycle;
+        if (latency_bounds && last_wake_latency > 6)
+          fail($sformatf("woken request %0d latency %0d above 6", seq, last_wake_latency));
+        started.start = state.wake_cycle;
+        started.sure = state.wake_cycle;
+      end else begin
+        int set = int'(record.line[5:0]);
+        check_directory(record, result, first);
+        if (set_last_new[set] > seq)
+          fail($sformatf("new request %0d of set %0d dispatched after younger request %0d of that set", seq, set,
+                         set_last_new[set]));
+        else
+          set_last_new[set] = seq;
+        started.start = record.accepted + 1;
+        started.sure = first;
+      end
+      start_transaction(state, started);
+      update_lookup(record, kind, result, first);
+      check_count(count, record.accepted, first);
+    endfunction
+
+    function void remove_value(ref int values[$], input int value);
+      for (int i = 0; i < values.size(); i++)
+        if (values[i] == value) begin
+          values.delete(i);
+          return;
+        end
+    endfunction
+
+    function logic [27:0] woken_result(logic [21:0] entry);
+      logic [27:0] result = '0;
+      if (entry[21:20] != 0) begin
+        result[27] = 1'b1;
+        result[25:4] = entry;
+      end
+      return result;
+    endfunction
+
+    function void start_transaction(line_state state, transaction started);
+      int set = int'(state.line[5:0]);
+      in_use[started.index] = started;
+      state.active = started;
+      state.wake_ready = 0;
+      state.history.push_back(started);
+      if (state.history.size() > 16) void'(state.history.pop_front());
+      active_count++;
+      if (started.kind != KIND_VICTIM) active_requests++;
+      set_busy[set]++;
+      if (set_busy[set] > 4) fail($sformatf("set %0d holds %0d busy lines", set, set_busy[set]));
+      resolve_claims(state, started);
+    endfunction
+
+    function void check_victim(logic [223:0] data, int first);
+      logic [143:0] body = data[179:36];
+      logic [39:0]  line = body[127:88];
+      logic [27:0]  result = data[214:187];
+      int           index = int'(data[221:215]);
+      line_state    state = get_line(line);
+      victim_note   note;
+      transaction   started;
+      if (body !== {6'd0, 4'd0, 6'd0, line, 88'd0})
+        fail($sformatf("victim message field %h is not opcode 0, source 0, line, zero data", body));
+      if (state.victims.size() == 0) begin
+        fail($sformatf("victim of line %h that no update evicted", line));
+        return;
+      end
+      note = state.victims.pop_front();
+      victims_pending--;
+      dispatched_victims++;
+      if (result[27] !== 1'b1 || result[25:4] !== note.entry || result[3:2] > 1)
+        fail($sformatf("victim of line %h: directory result %h, evicted entry %h", line, result, note.entry));
+      if (in_use[index] != null)
+        fail($sformatf("victim of line %h has table index %0d, in use by line %h", line, index, in_use[index].line));
+      if (state.active != null)
+        fail($sformatf("victim of line %h dispatched while entry %0d is active", line, state.active.index));
+      started = new;
+      started.index = index;
+      started.line = line;
+      started.kind = KIND_VICTIM;
+      started.dispatched = first;
+      started.completed = NEVER;
+      started.start = note.evicted;
+      started.sure = first;
+      start_transaction(state, started);
+    endfunction
+
+    // Active index of a response against the transactions of its line
+    function void check_active(message record, line_state state, bit active_valid, int active_index, int first);
+      int  lo = record.accepted + 1;
+      int  hi = first - 1;
+      int  covered_to;
+      bit  busy_throughout;
+      bit  matched = 0;
+      transaction sole = null;
+      transaction ordered[$];
+
+      foreach (state.history[i]) ordered.push_back(state.history[i]);
+      ordered.sort() with (item.sure);
+
+      // Find whether the line was busy over the whole window
+      covered_to = lo - 1;
+      foreach (ordered[i]) begin
+        if (ordered[i].sure <= covered_to + 1 && ordered[i].completed > covered_to) covered_to = ordered[i].completed;
+        if (ordered[i].sure <= lo && ordered[i].completed >= hi) sole = ordered[i];
+      end
+      busy_throughout = covered_to >= hi;
+
+      if (!active_valid) begin
+        if (active_index != 0)
+          fail($sformatf("response %0d: active valid 0 with active index %0d", record.seq, active_index));
+        if (busy_throughout)
+          fail($sformatf("response %0d to line %h: active valid 0, line busy with entry %0d", record.seq, record.line,
+                         (sole != null) ? sole.index : -1));
+        return;
+      end
+
+      if (sole != null) begin
+        if (active_index != sole.index)
+          fail($sformatf("response %0d to line %h: active index %0d, active entry %0d", record.seq, record.line,
+                         active_index, sole.index));
+        return;
+      end
+      foreach (ordered[i])
+        if (ordered[i].index == active_index && ordered[i].start <= hi && ordered[i].completed + CPL_LAG >= lo)
+          matched = 1;
+      if (matched) return;
+      if (undispatched_before(state, hi)) begin
+        claim pending = new;
+        pending.line = record.line;
+        pending.index = active_index;
+        pending.hi = hi;
+        pending.made = record.seq;
+        claims.push_back(pending);
+        return;
+      end
+      fail($sformatf("response %0d to line %h: active index %0d names no transaction of the line", record.seq,
+                     record.line, active_index));
+    endfunction
+
+    function bit undispatched_before(line_state state, int hi);
+      foreach (state.waiting_cycle[i]) if (state.waiting_cycle[i] <= hi) return 1;
+      foreach (state.victims[i]) if (state.victims[i].evicted <= hi) return 1;
+      return 0;
+    endfunction
+
+    function void resolve_claims(line_state state, transaction started);
+      for (int i = claims.size() - 1; i >= 0; i--) begin
+        if (claims[i].line != state.line) continue;
+        if (claims[i].index == started.index && started.start <= claims[i].hi) begin
+          claims.delete(i);
+        end else if (!undispatched_before(state, claims[i].hi)) begin
+          fail($sformatf("response %0d to line %h: active index %0d named no transaction of the line",
+                         claims[i].made, state.line, claims[i].index));
+          claims.delete(i);
+        end
+      end
+    endfunction
+
+    // Directory result of a new request against the reference directory
+    function void check_directory(message record, logic [27:0] result, int first);
+      word_history history = get_word(record.line);
+      int          a = record.accepted;
+      int          kmin = 0;
+      int          kmax = 0;
+      int          last = history.snaps.size() - 1;
+      int          upper = (a + WINDOW > first + 3) ? a + WINDOW : first + 3;
+      bit          found = 0;
+
+      for (int i = 1; i <= last; i++) begin
+        int c = int'($signed(history.snaps[i].cycle));
+        if (c <= a - WINDOW || (history.snaps[i].line == record.line && c < first)) kmin = i;
+        if (c < upper) kmax = i;
+      end
+      if (kmax < kmin) kmax = kmin;
+      for (int k = kmin; k <= kmax; k++)
+        if (result_fits(history.snaps[k].word, record.line, a, result, stale_worst(history, k, a))) found = 1;
+      if (result[27]) hits++; else misses++;
+      if (result[3:2] == 1) ecc_single_seen++;
+      if (result[3:2] == 2) ecc_double_seen++;
+      if (!found) begin
+        fail($sformatf("new request %0d to line %h: directory result %s, reference %s", record.seq, record.line,
+                       show_result(result), show_expected(history.snaps[kmax].word, record.line)));
+        return;
+      end
+      if (kmin == kmax && kmax == last) learn(history, record.line, a, result);
+    endfunction
+
+    function string show_result(logic [27:0] result);
+      return $sformatf("hit %0d way %0d state %0d presence %h owner %0d ecc %0d", result[27], result[26],
+                       result[25:24], result[23:8], result[7:4], result[3:2]);
+    endfunction
+
+    function string show_expected(dir_word_t word, logic [39:0] line);
+      string text = "miss";
+      for (int p = 0; p < 2; p++)
+        if (word.slots[p].valid && word.slots[p].line == line)
+          text = $sformatf("hit slot %0d state %0d presence %h owner %0d", word.slots[p].slot,
+                           word.slots[p].entry[21:20], word.slots[p].entry[19:4], word.slots[p].entry[3:0]);
+      return $sformatf("%s, residues %0d..%0d, singles %0d/%0d", text, word.residue_lo, word.residue_hi,
+                       word.slots[0].single, word.slots[1].single);
+    endfunction
+
+    // Worst ECC status of the word states that the bank may still hold behind the write buffer
+    function int stale_worst(word_history history, int k, int a);
+      int worst = 0;
+      for (int i = k; i >= 0; i--) begin
+        dir_word_t word = history.snaps[i].word;
+        int        this_worst = 0;
+        for (int p = 0; p < 2; p++)
+          if (word.slots[p].valid && word.slots[p].single != 0) this_worst = 1;
+        if (word.residue_hi != 0) this_worst = 2;
+        if (this_worst > worst) worst = this_worst;
+        if (int'($signed(history.snaps[i].cycle)) <= a - YOUNG) break;
+      end
+      return worst;
+    endfunction
+
+    function bit result_fits(dir_word_t word, logic [39:0] line, int a, logic [27:0] result, int stale);
+      bit   hit = result[27];
+      int   way = int'(result[26]);
+      int   ecc = int'(result[3:2]);
+      bit   young = 0;
+      int   own = -1;
+      int   worst;
+      bit   single_any = 0;
+      bit   single_sure = 0;
+      bit   ecc_ok;
+
+      for (int p = 0; p < 2; p++) begin
+        if (word.slots[p].valid && int'(word.slots[p].written) > a - YOUNG) young = 1;
+        if (word.slots[p].valid && word.slots[p].line == line) own = p;
+        if (word.slots[p].valid && word.slots[p].single != 0) single_any = 1;
+        if (word.slots[p].valid && word.slots[p].single == 2) single_sure = 1;
+      end
+      if (word.fresh_valid && int'(word.fresh_written) > a - YOUNG) young = 1;
+
+      // ECC status of the word
+      worst = (word.residue_hi != 0) ? 2 : (single_any ? 1 : 0);
+      if (ecc == 3) ecc_ok = 0;
+      else if (young) ecc_ok = ecc <= ((stale > worst) ? stale : worst);
+      else if (word.residue_lo != 0) ecc_ok = ecc == 2;
+      else if (ecc == 2) ecc_ok = word.residue_hi != 0;
+      else if (ecc == 1) ecc_ok = single_any;
+      else ecc_ok = !single_sure;
+      if (!ecc_ok) return 0;
+
+      if (own >= 0) begin
+        bit entry_young = int'(word.slots[own].written) > a - YOUNG;
+        if (!hit || result[25:4] !== word.slots[own].entry) return 0;
+        if (word.slots[own].slot != 2 && way != int'(word.slots[own].slot) && !(entry_young && way == 0)) return 0;
+        return 1;
+      end
+      if (hit) begin
+        return word.fresh_valid && word.fresh_line == line && int'(word.fresh_written) > a - YOUNG &&
+               result[25:4] === word.fresh_entry;
+      end
+      return result[25:4] == 0;
+    endfunction
+
+    // Narrow the unknowns of the current word from an unambiguous result
+    function void learn(word_history history, logic [39:0] line, int a, logic [27:0] result);
+      dir_word_t word = history.snaps[$].word;
+      bit        young = 0;
+      int        ecc = int'(result[3:2]);
+      for (int p = 0; p < 2; p++)
+        if (word.slots[p].valid && int'(word.slots[p].written) > a - YOUNG) young = 1;
+      if (word.fresh_valid && int'(word.fresh_written) > a - YOUNG) young = 1;
+      for (int p = 0; p < 2; p++)
+        if (word.slots[p].valid && word.slots[p].line == line && word.slots[p].slot == 2 &&
+            (result[26] || !young)) begin
+          word.slots[p].slot = {1'b0, result[26]};
+          if (word.slots[1 - p].valid) word.slots[1 - p].slot = {1'b0, ~result[26]};
+        end
+      if (!young) begin
+        if (ecc == 2 && word.residue_lo == 0) word.residue_lo = 1;
+        if (ecc < 2) word.residue_hi = 0;
+        if (ecc == 0) begin
+          word.slots[0].single = 0;
+          word.slots[1].single = 0;
+        end
+      end
+      history.snaps[$].word = word;
+    endfunction
+
+    // Error count: lookups that found a double error
+    function void update_lookup(message record, int kind, logic [27:0] result, int first);
+      if (record.lookup != null) begin
+        record.lookup.hi = first - 1;
+        if (kind == KIND_NEW && first - record.accepted <= 7) record.lookup.weight = 0;
+        else record.lookup.weight = 1;
+      end
+      if (kind == KIND_NEW && result[3:2] == 2) begin
+        count_event event_record = new;
+        event_record.lo = record.accepted + 1;
+        event_record.hi = first - 1;
+        event_record.weight = 1;
+        event_record.definite = 1;
+        event_record.seen = first;
+        count_events.push_back(event_record);
+      end
+    endfunction
+
+    function void check_count(int count, int accepted, int first);
+      int sure_clear = EARLY;
+      int maybe_clear = EARLY;
+      int lo = 0;
+      int hi = 0;
+      foreach (clears[i]) begin
+        int effect = clears[i] + 3;
+        if (clears[i] < accepted) sure_clear = effect;
+        if (effect < first) maybe_clear = effect;
+      end
+      foreach (count_events[i]) begin
+        count_event e = count_events[i];
+        if (e.definite && e.lo > maybe_clear && e.seen <= first - 8) lo++;
+        if (e.hi >= sure_clear && e.lo < first) hi += e.weight;
+      end
+      if (lo > 255) lo = 255;
+      if (hi > 255) hi = 255;
+      if (count < lo || count > hi) begin
+        fail($sformatf("error count %0d in dispatch, reference allows %0d to %0d", count, lo, hi));
+        if (verbose)
+          foreach (count_events[i])
+            $display("  lookup %0d..%0d weight %0d definite %0d seen %0d", count_events[i].lo, count_events[i].hi,
+                     count_events[i].weight, count_events[i].definite, count_events[i].seen);
+      end
+    endfunction
+
+    // Checks once every message has been dispatched and every transaction completed
+    function void final_checks();
+      if (messages.size() != 0) begin
+        foreach (messages[seq]) begin
+          fail($sformatf("message %0d to line %h accepted in cycle %0d never dispatched", seq, messages[seq].line,
+                         messages[seq].accepted));
+          break;
+        end
+      end
+      if (victims_pending != 0) fail($sformatf("%0d evicted lines never dispatched as victims", victims_pending));
+      if (active_count != 0) fail($sformatf("bench: %0d transactions never completed", active_count));
+      foreach (claims[i])
+        fail($sformatf("response %0d to line %h: active index %0d named no transaction of the line",
+                       claims[i].made, claims[i].line, claims[i].index));
+    endfunction
+
+  endclass
+
+endpackage

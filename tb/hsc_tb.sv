@@ -1,0 +1,1345 @@
+// Sargasso-HSC testbench
+module hsc_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import hsc_ref_pkg::*;
+
+  localparam int REQ_QUEUE = 8;
+  localparam int RSP_QUEUE = 8;
+  localparam int CPL_QUEUE = 4;
+  localparam int MAX_ERRORS = 10;
+
+  // Block ports
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         req_valid = 1'b0;
+  logic [143:0] req_data = '0;
+  logic         req_credit;
+  logic         rsp_valid = 1'b0;
+  logic [143:0] rsp_data = '0;
+  logic         rsp_credit;
+  logic         dsp_valid;
+  logic [223:0] dsp_data;
+  logic         dsp_ready = 1'b0;
+  logic         cpl_valid = 1'b0;
+  logic [79:0]  cpl_data = '0;
+  logic         cpl_credit;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  hsc dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .req_valid  (req_valid),
+    .req_data   (req_data),
+    .req_credit (req_credit),
+    .rsp_valid  (rsp_valid),
+    .rsp_data   (rsp_data),
+    .rsp_credit (rsp_credit),
+    .dsp_valid  (dsp_valid),
+    .dsp_data   (dsp_data),
+    .dsp_ready  (dsp_ready),
+    .cpl_valid  (cpl_valid),
+    .cpl_data   (cpl_data),
+    .cpl_credit (cpl_credit),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // Messages waiting at the sender
+  class outgoing;
+    logic [143:0] data;
+    logic [39:0]  line;
+    int           seq;
+    int           expect_kind;
+    int           latency_bound;
+    bit           inject;
+  endclass
+
+  // Transactions held by the handler engines
+  class job;
+    int          index;
+    logic [39:0] line;
+    int          due;
+    bit          forced;
+    bit          is_release;
+    logic [21:0] entry;
+  endclass
+
+  hsc_model     model;
+  outgoing      req_queue[$];
+  outgoing      rsp_queue[$];
+  job           jobs[$];
+  bit           held_lines[longint];
+  logic [39:0]  pool[$];
+  logic [39:0]  active_lines[$];
+  int           accepted_at[int];
+
+  // Run settings
+  string        test_name = "workload";
+  int           seed = 1;
+  real          period_ns = 1.111;
+  int unsigned  rng_state = 32'h1234_5678;
+  int           cycle_limit = 40000;
+  bit           trace = 1'b0;
+
+  // Handler engines
+  int           turn_lo = 22;
+  int           turn_hi = 26;
+  int           release_percent = 50;
+  int           uncached_garbage_percent = 0;
+  int           ready_mode = 0;
+  int           ready_percent = 100;
+  int           ready_low_lo = 50;
+  int           ready_low_hi = 400;
+  int           ready_high_lo = 20;
+  int           ready_high_hi = 200;
+  int           ready_phase_left = 0;
+  bit           ready_phase_high = 1'b1;
+
+  // Traffic generator
+  int           generator = 0;    // 0 off, 1 workload, 2 random
+  int           busy_percent = 12;
+  int           rsp_percent = 20;
+  int           req_percent = 100;
+  int           cfg_permille = 0;
+  int           inject_permille = 0;
+
+  // Sender state
+  int           cycle = 0;
+  int           next_seq = 1;
+  int           req_credits = 0;
+  int           rsp_credits = 0;
+  int           cpl_credits = 0;
+  int           req_returned = 0;
+  int           rsp_returned = 0;
+  int           cpl_returned = 0;
+  int           reset_cycles = 0;
+  int           since_reset = 0;
+  int           credit_deadline = 320;
+  int           first_credit_cycle = -1;
+  int           first_credit_use = -1;
+  int           last_cpl_sent = -1000;
+
+  // Dispatch handshake
+  bit           held = 1'b0;
+  logic [223:0] held_data = '0;
+  int           held_first = 0;
+  int           last_dispatch = 0;
+
+  // Statistics
+  int           accepted_messages = 0;
+  int           dispatches = 0;
+  int           completions_sent = 0;
+  int           window_from = -1;
+  int           window_to = -1;
+  int           window_messages = 0;
+  int           max_msg_latency = 0;
+  int           max_wake_latency = 0;
+  bit           burst_window = 1'b0;
+  int           burst_max = 0;
+  int           max_active_requests = 0;
+  bit           finished = 1'b0;
+
+  // Random numbers
+  function automatic int unsigned rand32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int pick(int lo, int hi);
+    return lo + int'(rand32() % (hi - lo + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(rand32() % 100) < percent;
+  endfunction
+
+  function automatic logic [39:0] line_at(int tag, int word);
+    return {tag[29:0], word[9:0]};
+  endfunction
+
+  function automatic logic [21:0] entry_of(int state, int presence, int owner);
+    return {state[1:0], presence[15:0], owner[3:0]};
+  endfunction
+
+  function automatic logic [21:0] random_entry();
+    int state = (rand32() % 8 == 0) ? 0 : pick(1, 3);
+    if (state == 0) begin
+      if (chance(uncached_garbage_percent)) return {2'd0, 20'(rand32())};
+      return '0;
+    end
+    return {state[1:0], 16'(rand32()), 4'(rand32())};
+  endfunction
+
+  // Build and queue messages
+  function automatic outgoing make_message(logic [39:0] line, int expect_kind, int latency_bound);
+    outgoing message_out = new;
+    logic [55:0] filler = {rand32(), rand32()};
+    message_out.data = {6'(rand32() % 63), 4'(rand32()), 6'(rand32()), line, 32'(next_seq), filler};
+    message_out.line = line;
+    message_out.seq = next_seq;
+    message_out.expect_kind = expect_kind;
+    message_out.latency_bound = latency_bound;
+    message_out.inject = 1'b0;
+    next_seq++;
+    return message_out;
+  endfunction
+
+  function automatic int send_req(logic [39:0] line, int expect_kind = -1, int latency_bound = -1);
+    outgoing message_out = make_message(line, expect_kind, latency_bound);
+    req_queue.push_back(message_out);
+    return message_out.seq;
+  endfunction
+
+  function automatic int send_rsp(logic [39:0] line, int latency_bound = -1);
+    outgoing message_out = make_message(line, -1, latency_bound);
+    rsp_queue.push_back(message_out);
+    return message_out.seq;
+  endfunction
+
+  function automatic void send_cfg(int address, longint value);
+    outgoing message_out = new;
+    message_out.data = {6'h3f, 4'(rand32()), 6'(rand32()), 40'({rand32(), rand32()}), 8'(address),
+                        16'(rand32()), 64'(value)};
+    message_out.line = '0;
+    message_out.seq = -1;
+    message_out.expect_kind = -1;
+    message_out.latency_bound = -1;
+    message_out.inject = address == 0 && value[1:0] != 0;
+    req_queue.push_back(message_out);
+  endfunction
+
+  function automatic bit queued_for(logic [39:0] line);
+    foreach (req_queue[i]) if (req_queue[i].line == line && req_queue[i].seq >= 0) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Report a failed check
+  function automatic void fail(string text);
+    model.fail(text);
+  endfunction
+
+  // Clock from +period_ns
+  initial begin
+    real high_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    high_ns = $rtoi(period_ns * 500.0) / 1000.0;
+    forever begin
+      clk = 1'b1;
+      #(high_ns);
+      clk = 1'b0;
+      #(period_ns - high_ns);
+    end
+  end
+
+  // One cycle of the sender, handler engines and scoreboard, at the falling edge
+  always @(negedge clk) if (!finished) tick();
+
+  function automatic void tick();
+    int first;
+    cycle++;
+    model.now = cycle;
+
+    if (!rst_n) begin
+      reset_cycles++;
+      drive_idle();
+      if (reset_cycles > 2 && (dsp_valid !== 1'b0 || req_credit !== 1'b0 || rsp_credit !== 1'b0 ||
+                               cpl_credit !== 1'b0))
+        fail("valid or credit output high during reset");
+      return;
+    end
+    reset_cycles = 0;
+    since_reset++;
+
+    // Check outputs for unknowns
+    if ($isunknown({dsp_valid, req_credit, rsp_credit, cpl_credit}))
+      fail("valid or credit output unknown after reset");
+    if (dsp_valid === 1'b1 && $isunknown(dsp_data)) fail("dsp_data unknown while dsp_valid");
+
+    // Check the hold of a refused dispatch
+    if (held && (dsp_valid !== 1'b1 || dsp_data !== held_data))
+      fail("dispatch changed or withdrawn while dsp_ready was low");
+    first = held ? held_first : cycle;
+
+    // Take the dispatch
+    dsp_ready = choose_ready();
+    if (dsp_valid === 1'b1) begin
+      if (dsp_ready) begin
+        if (trace)
+          $display("trace %0d dispatch kind %0d index %0d seq %0d line %h result %h active %0d/%0d count %0d first %0d",
+                   cycle, dsp_data[223:222], dsp_data[221:215], dsp_data[123:92], dsp_data[163:124],
+                   dsp_data[214:187], dsp_data[35], dsp_data[186:180], dsp_data[34:27], first);
+        model.dispatch(dsp_data, first, cycle);
+        after_dispatch(dsp_data, first);
+        held = 1'b0;
+      end else begin
+        held = 1'b1;
+        held_data = dsp_data;
+        held_first = first;
+      end
+    end else begin
+      held = 1'b0;
+    end
+
+    // Offer messages and completions
+    if (generator != 0) generate_traffic();
+    send_request();
+    send_response();
+    send_completion();
+
+    // Collect credits for the next cycle
+    if (req_credit === 1'b1) begin
+      req_credits++;
+      req_returned++;
+      if (first_credit_cycle < 0) first_credit_cycle = cycle;
+    end
+    if (rsp_credit === 1'b1) begin
+      rsp_credits++;
+      rsp_returned++;
+    end
+    if (cpl_credit === 1'b1) begin
+      cpl_credits++;
+      cpl_returned++;
+    end
+    if (req_credits > REQ_QUEUE) fail($sformatf("request credits %0d above the queue size", req_credits));
+    if (rsp_credits > RSP_QUEUE) fail($sformatf("response credits %0d above the queue size", rsp_credits));
+    if (cpl_credits > CPL_QUEUE) fail($sformatf("completion credits %0d above the queue size", cpl_credits));
+    if (since_reset == credit_deadline &&
+        (req_returned < REQ_QUEUE || rsp_returned < RSP_QUEUE || cpl_returned < CPL_QUEUE))
+      fail($sformatf("credits after reset: %0d request, %0d response, %0d completion by cycle %0d",
+                     req_returned, rsp_returned, cpl_returned, credit_deadline));
+
+    // Watch for a hang
+    if (model.outstanding() != 0 && cycle - last_dispatch > 3000)
+      fail("no dispatch for 3000 cycles with work outstanding");
+    if (cycle >= cycle_limit) fail($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
+    if (model.active_requests > max_active_requests) max_active_requests = model.active_requests;
+    if (model.active_requests > 120) fail($sformatf("%0d requests hold table entries", model.active_requests));
+    if (cycle % 2000 == 0)
+      $display("progress cycle %0d: accepted %0d dispatched %0d completions %0d outstanding %0d", cycle,
+               accepted_messages, dispatches, completions_sent, model.outstanding());
+    if (model.errors >= MAX_ERRORS || cycle >= cycle_limit + 1) end_run();
+  endfunction
+
+  function automatic void drive_idle();
+    req_valid = 1'b0;
+    rsp_valid = 1'b0;
+    cpl_valid = 1'b0;
+    dsp_ready = 1'b0;
+  endfunction
+
+  function automatic bit choose_ready();
+    case (ready_mode)
+      1: return chance(ready_percent);
+      2: begin
+        if (ready_phase_left <= 0) begin
+          ready_phase_high = !ready_phase_high;
+          ready_phase_left = ready_phase_high ? pick(ready_high_lo, ready_high_hi) : pick(ready_low_lo, ready_low_hi);
+        end
+        ready_phase_left--;
+        return ready_phase_high;
+      end
+      3: return 1'b0;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  // Hand a new, woken or victim dispatch to a handler engine
+  function automatic void after_dispatch(logic [223:0] data, int first);
+    int kind = int'(data[223:222]);
+    dispatches++;
+    last_dispatch = cycle;
+    if (kind != KIND_VICTIM && window_from >= 0 && cycle >= window_from && cycle < window_to) window_messages++;
+    if (model.last_latency > max_msg_latency && kind != KIND_VICTIM) max_msg_latency = model.last_latency;
+    if (model.last_wake_latency > max_wake_latency) max_wake_latency = model.last_wake_latency;
+    if (burst_window) begin
+      if (model.last_latency > burst_max) burst_max = model.last_latency;
+      if (model.last_wake_latency > burst_max) burst_max = model.last_wake_latency;
+    end
+    if (kind != KIND_RSP) begin
+      job handler_job = new;
+      handler_job.index = int'(data[221:215]);
+      handler_job.line = data[127 + 36:88 + 36];
+      handler_job.forced = 1'b0;
+      handler_job.due = held_lines.exists(longint'(handler_job.line)) ? NEVER : cycle + pick(turn_lo, turn_hi);
+      jobs.push_back(handler_job);
+      active_lines.push_back(handler_job.line);
+    end
+  endfunction
+
+  // Request channel
+  function automatic void send_request();
+    outgoing head;
+    req_valid = 1'b0;
+    req_data = {rand32(), rand32(), rand32(), rand32(), rand32()};
+    if (req_credits == 0 || req_queue.size() == 0) return;
+    head = req_queue[0];
+    if (head.seq >= 0 && model.line_blocked(head.line)) return;
+    if (head.inject && (model.last_write > cycle - SETTLE || last_cpl_sent > cycle - 2)) return;
+    req_valid = 1'b1;
+    req_data = head.data;
+    if (trace && head.seq < 0)
+      $display("trace %0d configuration address %h value %h", cycle, head.data[87:80], head.data[63:0]);
+    else if (trace)
+      $display("trace %0d request seq %0d line %h", cycle, head.seq, head.line);
+    model.accept(1'b0, head.data, cycle, head.expect_kind, head.latency_bound);
+    if (head.seq >= 0) accepted_at[head.seq] = cycle;
+    if (first_credit_use < 0 && first_credit_cycle >= 0) first_credit_use = cycle;
+    void'(req_queue.pop_front());
+    req_credits--;
+    accepted_messages++;
+  endfunction
+
+  // Response channel
+  function automatic void send_response();
+    outgoing head;
+    rsp_valid = 1'b0;
+    rsp_data = {rand32(), rand32(), rand32(), rand32(), rand32()};
+    if (rsp_credits == 0 || rsp_queue.size() == 0) return;
+    head = rsp_queue[0];
+    rsp_valid = 1'b1;
+    rsp_data = head.data;
+    if (trace) $display("trace %0d response seq %0d line %h", cycle, head.seq, head.line);
+    model.accept(1'b1, head.data, cycle, -1, head.latency_bound);
+    accepted_at[head.seq] = cycle;
+    void'(rsp_queue.pop_front());
+    rsp_credits--;
+    accepted_messages++;
+  endfunction
+
+  // Completion channel
+  function automatic void send_completion();
+    int          chosen = -1;
+    job          done;
+    bit          is_release;
+    logic [21:0] entry;
+    bit          writes;
+    cpl_valid = 1'b0;
+    cpl_data = {rand32(), rand32(), 16'(rand32())};
+    if (cpl_credits == 0) return;
+    if (req_queue.size() != 0) begin
+      if (req_queue[0].inject) return;
+    end
+    if (model.inject_value != 0 && cycle <= model.inject_cycle + 4) return;
+    foreach (jobs[i])
+      if (jobs[i].due <= cycle && cycle >= model.hold_until(jobs[i].line) &&
+          (chosen < 0 || jobs[i].due < jobs[chosen].due))
+        chosen = i;
+    if (chosen < 0) return;
+    done = jobs[chosen];
+
+    // Choose the outcome
+    if (done.forced) begin
+      is_release = done.is_release;
+      entry = done.entry;
+    end else begin
+      is_release = chance(release_percent);
+      entry = random_entry();
+    end
+    writes = !is_release || model.line_dropped(done.line);
+    if (writes && model.inject_value != 0 && entry[21:20] == 0) entry[21:20] = 2'd1;
+    if (writes && model.write_unsafe(done.line, is_release, entry)) begin
+      if (model.inject_value != 0) begin
+        if (model.line_dropped(done.line)) return;
+        is_release = 1'b1;
+      end else begin
+        entry = '0;
+      end
+      if (done.forced) $display("note cycle %0d: completion of line %h changed to avoid an unsure eviction", cycle,
+                                done.line);
+    end
+
+    cpl_valid = 1'b1;
+    cpl_data = {is_release ? 2'd1 : 2'd0, 7'(done.index), done.line, entry, 9'(rand32())};
+    if (trace)
+      $display("trace %0d completion index %0d line %h %s entry %h", cycle, done.index, done.line,
+               is_release ? "release" : "update", entry);
+    model.completion(cpl_data, cycle);
+    jobs.delete(chosen);
+    foreach (active_lines[i])
+      if (active_lines[i] == done.line) begin
+        active_lines.delete(i);
+        break;
+      end
+    cpl_credits--;
+    completions_sent++;
+    last_cpl_sent = cycle;
+  endfunction
+
+  // Traffic generators
+  function automatic logic [39:0] pick_idle();
+    logic [39:0] line = pool[pick(0, pool.size() - 1)];
+    for (int tries = 0; tries < 16; tries++) begin
+      if (model.line_idle(line) && !queued_for(line)) return line;
+      line = pool[pick(0, pool.size() - 1)];
+    end
+    return line;
+  endfunction
+
+  function automatic logic [39:0] pick_busy();
+    if (active_lines.size() == 0) return pick_idle();
+    return active_lines[pick(0, active_lines.size() - 1)];
+  endfunction
+
+  function automatic void generate_traffic();
+    logic [39:0] line;
+    if (generator == 1) begin
+      if (req_queue.size() < 2) begin
+        line = chance(busy_percent) ? pick_busy() : pick_idle();
+        if (!model.line_blocked(line)) void'(send_req(line));
+      end
+      if (rsp_queue.size() < 2 && chance(rsp_percent)) void'(send_rsp(pick_busy()));
+    end else begin
+      if (req_queue.size() < 3 && chance(req_percent)) begin
+        line = chance(busy_percent) ? pick_busy() : pool[pick(0, pool.size() - 1)];
+        if (!model.line_blocked(line)) void'(send_req(line));
+      end
+      if (rsp_queue.size() < 3 && chance(rsp_percent))
+        void'(send_rsp(chance(50) ? pick_busy() : pool[pick(0, pool.size() - 1)]));
+      if (int'(rand32() % 1000) < cfg_permille) begin
+        case (pick(0, 2))
+          0: send_cfg(1, rand32());
+          1: send_cfg(pick(2, 255), {rand32(), rand32()});
+          default: send_cfg(0, 0);
+        endcase
+      end
+      if (int'(rand32() % 1000) < inject_permille) send_cfg(0, pick(1, 3));
+    end
+  endfunction
+
+  // Handler control for directed tests
+  function automatic void hold(logic [39:0] line);
+    held_lines[longint'(line)] = 1'b1;
+  endfunction
+
+  task automatic finish(logic [39:0] line, bit is_release, logic [21:0] entry, int delay = 1);
+    int found = -1;
+    int waited = 0;
+    while (found < 0) begin
+      foreach (jobs[i]) if (jobs[i].line == line && jobs[i].due == NEVER) found = i;
+      if (found < 0) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 2000) begin
+          fail($sformatf("bench: line %h never reached the handler engines", line));
+          return;
+        end
+      end
+    end
+    jobs[found].forced = 1'b1;
+    jobs[found].is_release = is_release;
+    jobs[found].entry = entry;
+    jobs[found].due = cycle + 1 + delay;
+  endtask
+
+  function automatic void unhold_all();
+    held_lines.delete();
+    foreach (jobs[i]) if (jobs[i].due == NEVER) jobs[i].due = cycle + pick(turn_lo, turn_hi);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Wait until every message is dispatched, every transaction completed and every credit returned
+  task automatic drain(int limit = 8000);
+    int waited = 0;
+    generator = 0;
+    unhold_all();
+    while (req_queue.size() != 0 || rsp_queue.size() != 0 || jobs.size() != 0 || model.outstanding() != 0 ||
+           req_credits != REQ_QUEUE || rsp_credits != RSP_QUEUE || cpl_credits != CPL_QUEUE) begin
+      @(posedge clk);
+      waited++;
+      if (ready_mode == 3) ready_mode = 0;
+      if (waited == limit) begin
+        fail($sformatf("drain: %0d queued, %0d outstanding, %0d jobs, credits %0d/%0d/%0d after %0d cycles",
+                       req_queue.size() + rsp_queue.size(), model.outstanding(), jobs.size(), req_credits,
+                       rsp_credits, cpl_credits, limit));
+        return;
+      end
+    end
+    wait_cycles(8);
+  endtask
+
+  // Reset in the middle of a run
+  task automatic apply_reset(int low_cycles);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    $display("progress cycle %0d: reset asserted", cycle);
+    model.block_reset(cycle);
+    req_credits = 0;
+    rsp_credits = 0;
+    cpl_credits = 0;
+    req_returned = 0;
+    rsp_returned = 0;
+    cpl_returned = 0;
+    first_credit_cycle = -1;
+    first_credit_use = -1;
+    jobs.delete();
+    active_lines.delete();
+    held = 1'b0;
+    repeat (low_cycles) @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
+    since_reset = 0;
+    last_dispatch = cycle;
+    $display("progress cycle %0d: reset released", cycle);
+  endtask
+
+  // Pools of lines
+  function automatic void pool_spread(int count);
+    pool.delete();
+    for (int i = 0; i < count; i++) pool.push_back(line_at(int'(rand32()), ((i & 1) << 9) | (i >> 1)));
+  endfunction
+
+  function automatic void pool_crowded(int sets, int words_per_set, int tags_per_word, int spread);
+    pool.delete();
+    for (int s = 0; s < sets; s++)
+      for (int w = 0; w < words_per_set; w++)
+        for (int t = 0; t < tags_per_word; t++)
+          pool.push_back(line_at(100 + s * 64 + w * 8 + t, (w << 6) | (s * 7 % 64)));
+    for (int i = 0; i < spread; i++) pool.push_back(line_at(int'(rand32()), pick(0, 1023)));
+  endfunction
+
+  // Workload: sustained traffic for the throughput figure
+  task automatic test_workload();
+    pool_spread(512);
+    turn_lo = 22;
+    turn_hi = 26;
+    busy_percent = 12;
+    rsp_percent = 20;
+    generator = 1;
+    window_from = 2000;
+    window_to = 12000;
+    wait_cycles(window_to - cycle + 1);
+    drain();
+    $display("FIGURE msgs_per_kcycle %0.1f", 1000.0 * window_messages / (window_to - window_from));
+  endtask
+
+  // Latency: each kind alone and against one older contender
+  int fresh_tag = 5000;
+
+  function automatic logic [39:0] fresh_line(int set);
+    fresh_tag++;
+    return line_at(fresh_tag, ((fresh_tag & 15) << 6) | set);
+  endfunction
+
+  task automatic settle();
+    int waited = 0;
+    while (req_queue.size() != 0 || rsp_queue.size() != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 3000) begin
+        fail("bench: messages not sent in 3000 cycles");
+        return;
+      end
+    end
+    wait_cycles(20);
+  endtask
+
+  task automatic make_waiter(logic [39:0] line);
+    hold(line);
+    void'(send_req(line, KIND_NEW));
+    settle();
+    void'(send_req(line, KIND_WOKEN));
+    settle();
+  endtask
+
+  task automatic test_latency();
+    logic [39:0] a;
+    logic [39:0] b;
+    logic [39:0] c;
+    model.latency_bounds = 1'b1;
+    turn_lo = 20;
+    turn_hi = 30;
+
+    // Alone
+    void'(send_req(fresh_line(1), KIND_NEW));
+    settle();
+    void'(send_rsp(fresh_line(2)));
+    settle();
+    a = fresh_line(3);
+    hold(a);
+    void'(send_req(a, KIND_NEW));
+    settle();
+    void'(send_rsp(a));
+    settle();
+    void'(send_req(a, KIND_WOKEN));
+    settle();
+    finish(a, 1'b0, entry_of(2, 16'h0001, 3));
+    settle();
+    finish(a, 1'b1, entry_of(1, 16'h0003, 0));
+    settle();
+    void'(send_req(a, KIND_NEW));
+    settle();
+    send_cfg(5, 0);
+    void'(send_req(fresh_line(4), KIND_NEW));
+    settle();
+    drain();
+
+    // Two messages from both channels and back to back
+    void'(send_req(fresh_line(5), KIND_NEW));
+    void'(send_rsp(fresh_line(6)));
+    settle();
+    void'(send_req(fresh_line(7), KIND_NEW));
+    void'(send_req(fresh_line(8), KIND_NEW));
+    settle();
+    void'(send_rsp(fresh_line(9)));
+    void'(send_rsp(fresh_line(10)));
+    settle();
+    void'(send_rsp(fresh_line(11)));
+    wait_cycles(1);
+    void'(send_req(fresh_line(12), KIND_NEW));
+    settle();
+    void'(send_req(fresh_line(13), KIND_NEW));
+    wait_cycles(1);
+    void'(send_rsp(fresh_line(14)));
+    settle();
+    drain();
+
+    // Woken against a request or response, both orders
+    for (int offset = -3; offset <= 3; offset++) begin
+      a = fresh_line(15 + offset + 3);
+      make_waiter(a);
+      b = fresh_line(30 + offset + 3);
+      if (offset < 0) begin
+        void'(send_req(b, KIND_NEW));
+        wait_cycles(-offset);
+        finish(a, 1'b0, entry_of(3, 16'h8001, 9), 0);
+      end else begin
+        finish(a, 1'b0, entry_of(3, 16'h8001, 9), 0);
+        wait_cycles(offset);
+        void'(send_req(b, KIND_NEW));
+      end
+      settle();
+      c = fresh_line(40 + offset + 3);
+      make_waiter(c);
+      if (offset < 0) begin
+        void'(send_rsp(a));
+        wait_cycles(-offset);
+        finish(c, 1'b1, entry_of(1, 16'h0101, 2), 0);
+      end else begin
+        finish(c, 1'b1, entry_of(1, 16'h0101, 2), 0);
+        wait_cycles(offset);
+        void'(send_rsp(a));
+      end
+      settle();
+      drain();
+    end
+
+    // Two wakes in consecutive cycles
+    a = fresh_line(50);
+    b = fresh_line(51);
+    make_waiter(a);
+    make_waiter(b);
+    finish(a, 1'b0, entry_of(1, 16'h0011, 1), 0);
+    finish(b, 1'b1, entry_of(2, 16'h0400, 10), 1);
+    settle();
+    drain();
+    $display("FIGURE max_msg_latency %0d", max_msg_latency);
+    $display("FIGURE max_wake_latency %0d", max_wake_latency);
+  endtask
+
+  // Burst: four wakes against a request stream
+  task automatic test_burst();
+    logic [39:0] waiters[4];
+    turn_lo = 20;
+    turn_hi = 30;
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 4; i++) begin
+        waiters[i] = fresh_line(i * 9 + round);
+        make_waiter(waiters[i]);
+      end
+      burst_window = 1'b1;
+      for (int step_index = 0; step_index < 40; step_index++) begin
+        void'(send_req(fresh_line(40 + step_index % 20)));
+        if (step_index >= 6 + round && step_index < 10 + round)
+          finish(waiters[step_index - 6 - round], 1'b0, entry_of(2, 16'h00f0, 4), 0);
+        wait_cycles(1);
+      end
+      settle();
+      burst_window = 1'b0;
+      drain();
+    end
+    $display("FIGURE burst_max_latency %0d", burst_max);
+  endtask
+
+  // Reset in mid-traffic, then traffic to the same lines
+  task automatic test_reset();
+    pool_crowded(4, 2, 3, 40);
+    turn_lo = 4;
+    turn_hi = 30;
+    busy_percent = 15;
+    rsp_percent = 25;
+    req_percent = 80;
+    generator = 2;
+    wait_cycles(1500);
+    apply_reset(6);
+    wait_cycles(1200);
+    ready_mode = 3;
+    wait_cycles(30);
+    apply_reset(3);
+    ready_mode = 1;
+    ready_percent = 85;
+    wait_cycles(1500);
+    if (first_credit_use != first_credit_cycle + 1)
+      fail($sformatf("bench: first request in cycle %0d, first credit in cycle %0d", first_credit_use,
+                     first_credit_cycle));
+    drain();
+  endtask
+
+  // Backpressure: long stretches of dsp_ready low
+  task automatic test_backpressure();
+    pool_spread(256);
+    turn_lo = 10;
+    turn_hi = 40;
+    busy_percent = 15;
+    rsp_percent = 25;
+    generator = 1;
+    ready_mode = 2;
+    wait_cycles(4000);
+    ready_mode = 1;
+    ready_percent = 30;
+    wait_cycles(1500);
+    ready_mode = 2;
+    ready_low_lo = 1;
+    ready_low_hi = 6;
+    ready_high_lo = 1;
+    ready_high_hi = 6;
+    wait_cycles(1500);
+    ready_mode = 0;
+    drain();
+  endtask
+
+  // Parking: more busy lines in one set than it holds
+  task automatic test_parking();
+    logic [39:0] lines[8];
+    logic [39:0] other[4];
+    int          parked[$];
+    for (int i = 0; i < 8; i++) lines[i] = line_at(700 + i, (i << 6) | 21);
+    for (int i = 0; i < 4; i++) other[i] = line_at(800 + i, (i << 6) | (30 + i));
+
+    // Fill the set and park behind it
+    for (int i = 0; i < 4; i++) begin
+      hold(lines[i]);
+      void'(send_req(lines[i], KIND_NEW));
+    end
+    settle();
+    hold(lines[4]);
+    hold(lines[5]);
+    parked.push_back(send_req(lines[4], KIND_NEW));
+    parked.push_back(send_req(lines[5], KIND_NEW));
+    for (int i = 0; i < 4; i++) void'(send_req(other[i], KIND_NEW, 7));
+    void'(send_req(lines[4]));
+    void'(send_req(lines[0]));
+    hold(lines[6]);
+    parked.push_back(send_req(lines[6], KIND_NEW));
+    settle();
+    void'(send_rsp(lines[4], 7));
+    void'(send_rsp(lines[1], 7));
+    wait_cycles(60);
+    if (!model.messages.exists(parked[0]) || !model.messages.exists(parked[1]))
+      fail("request to a full set dispatched before a line of the set became idle");
+
+    // Free one line at a time
+    finish(lines[1], 1'b1, entry_of(1, 16'h0002, 1));
+    wait_cycles(40);
+    finish(lines[0], 1'b0, entry_of(2, 16'h0004, 2));
+    wait_cycles(40);
+    finish(lines[2], 1'b0, entry_of(1, 16'h0008, 3));
+    wait_cycles(40);
+    finish(lines[3], 1'b1, entry_of(0, 0, 0));
+    wait_cycles(40);
+    drain();
+
+    // Short handler turnaround on a crowded set
+    pool.delete();
+    for (int i = 0; i < 8; i++) pool.push_back(lines[i]);
+    for (int i = 0; i < 8; i++) pool.push_back(line_at(900 + i, (i << 6) | 40));
+    for (int i = 0; i < 8; i++) pool.push_back(line_at(950 + i, pick(0, 1023)));
+    turn_lo = 1;
+    turn_hi = 4;
+    busy_percent = 10;
+    rsp_percent = 15;
+    req_percent = 90;
+    generator = 2;
+    wait_cycles(1500);
+    drain();
+
+    // Long handler turnaround
+    turn_lo = 120;
+    turn_hi = 260;
+    generator = 2;
+    wait_cycles(2500);
+    drain();
+  endtask
+
+  // Table full: requests take all but the kept entries, responses keep flowing
+  task automatic test_table_full();
+    logic [39:0] lines[$];
+    for (int i = 0; i < 160; i++) begin
+      lines.push_back(line_at(1200 + i, ((i >> 6) << 7) | (i & 63)));
+      hold(lines[i]);
+      void'(send_req(lines[i], KIND_NEW));
+    end
+    wait_cycles(400);
+    $display("progress cycle %0d: %0d requests hold table entries", cycle, model.active_requests);
+    if (model.active_requests == 0) fail("no request reached the table");
+    for (int i = 0; i < 40; i++) begin
+      void'(send_rsp(i % 2 ? lines[i] : line_at(1500 + i, i), 7));
+      wait_cycles(3);
+    end
+    for (int i = 0; i < 160; i++) begin
+      if (i % 3 == 0) void'(send_rsp(lines[159 - i]));
+      if (model.line_active(lines[i])) finish(lines[i], i % 2, entry_of(1 + i % 3, i, i % 16), 0);
+      wait_cycles(2);
+    end
+    drain();
+    $display("FIGURE table_requests %0d", max_active_requests);
+  endtask
+
+  // Directory: hit, miss, victims, busy eviction, update racing a lookup
+  task automatic test_directory();
+    logic [39:0] a = line_at(2001, 12'h155);
+    logic [39:0] b = line_at(2002, 12'h155);
+    logic [39:0] c = line_at(2003, 12'h155);
+    logic [39:0] d = line_at(2004, 12'h0a6);
+    logic [39:0] e = line_at(2005, 12'h0a6);
+    logic [39:0] f = line_at(2006, 12'h0a6);
+    logic [39:0] g = line_at(2007, 12'h2a7);
+    logic [39:0] stream;
+    turn_lo = 20;
+    turn_hi = 30;
+
+    // Miss, fill, hit
+    hold(a);
+    void'(send_req(a, KIND_NEW));
+    settle();
+    finish(a, 1'b0, entry_of(2, 16'h0010, 4));
+    settle();
+    wait_cycles(40);
+    void'(send_req(a, KIND_NEW));
+    settle();
+    finish(a, 1'b0, entry_of(3, 16'h0030, 5));
+    hold(b);
+    void'(send_req(b, KIND_NEW));
+    settle();
+    finish(b, 1'b0, entry_of(1, 16'h0c00, 0));
+    settle();
+    wait_cycles(40);
+    void'(send_req(b, KIND_NEW));
+    settle();
+    finish(b, 1'b1, entry_of(2, 16'hffff, 15));
+    wait_cycles(40);
+
+    // Third line of the word evicts the less recently written one
+    hold(c);
+    void'(send_req(c, KIND_NEW));
+    settle();
+    hold(a);
+    finish(c, 1'b0, entry_of(2, 16'h0002, 1));
+    settle();
+    void'(send_rsp(a));
+    void'(send_req(a, KIND_WOKEN));
+    settle();
+    void'(send_rsp(a));
+    finish(a, 1'b1, entry_of(1, 16'h0001, 0));
+    settle();
+    finish(a, 1'b1, entry_of(1, 16'h0001, 0));
+    settle();
+    wait_cycles(40);
+    void'(send_req(b, KIND_NEW));
+    void'(send_req(c, KIND_NEW));
+    void'(send_req(a, KIND_NEW));
+    settle();
+    drain();
+
+    // Eviction of a busy line's entry, then its release writes
+    hold(d);
+    void'(send_req(d, KIND_NEW));
+    settle();
+    finish(d, 1'b0, entry_of(1, 16'h0100, 2));
+    settle();
+    hold(d);
+    void'(send_req(d, KIND_NEW));
+    hold(e);
+    hold(f);
+    void'(send_req(e, KIND_NEW));
+    void'(send_req(f, KIND_NEW));
+    settle();
+    finish(e, 1'b0, entry_of(1, 16'h0200, 3));
+    wait_cycles(10);
+    finish(f, 1'b0, entry_of(2, 16'h0400, 4));
+    wait_cycles(60);
+    if (!model.line_dropped(d)) fail("bench: busy line was not evicted");
+    finish(d, 1'b1, entry_of(3, 16'h0800, 5));
+    settle();
+    drain();
+    wait_cycles(40);
+    void'(send_req(d, KIND_NEW));
+    void'(send_req(e, KIND_NEW));
+    void'(send_req(f, KIND_NEW));
+    settle();
+    drain();
+
+    // Release writes nothing, uncached removes
+    hold(g);
+    void'(send_req(g, KIND_NEW));
+    settle();
+    finish(g, 1'b1, entry_of(2, 16'h1111, 6));
+    settle();
+    wait_cycles(40);
+    hold(g);
+    void'(send_req(g, KIND_NEW));
+    settle();
+    finish(g, 1'b0, entry_of(2, 16'h2222, 7));
+    settle();
+    wait_cycles(40);
+    hold(g);
+    void'(send_req(g, KIND_NEW));
+    settle();
+    finish(g, 1'b0, entry_of(0, 0, 0));
+    settle();
+    wait_cycles(40);
+    void'(send_req(g, KIND_NEW));
+    settle();
+    drain();
+
+    // Update waiting while the same line is looked up, with its bank read every cycle
+    for (int offset = 0; offset <= 6; offset++) begin
+      logic [39:0] target = line_at(2100 + offset, (offset << 6) | 12'h01);
+      hold(target);
+      void'(send_req(target, KIND_NEW));
+      settle();
+      for (int i = 0; i < 30; i++) begin
+        stream = line_at(2200 + offset * 40 + i, ((i & 15) << 6) | ((i * 4 + 17) & 60) | 1);
+        void'(send_req(stream));
+        if (i == 10) finish(target, 1'b0, entry_of(2, 16'h5a5a ^ offset, offset));
+        if (i == 10 + offset) void'(send_req(target, offset >= 3 ? KIND_NEW : -1));
+        wait_cycles(1);
+      end
+      settle();
+      drain();
+    end
+
+    // Other lines of one word near an update
+    for (int offset = -6; offset <= 6; offset += 2) begin
+      logic [39:0] first_line = line_at(2400 + offset + 6, 12'h3c8 + offset + 6);
+      logic [39:0] second_line = line_at(2500 + offset + 6, 12'h3c8 + offset + 6);
+      hold(first_line);
+      void'(send_req(first_line, KIND_NEW));
+      settle();
+      if (offset < 0) begin
+        void'(send_req(second_line, KIND_NEW));
+        wait_cycles(-offset);
+        finish(first_line, 1'b0, entry_of(1, 16'h7, 1), 0);
+      end else begin
+        finish(first_line, 1'b0, entry_of(1, 16'h7, 1), 0);
+        wait_cycles(offset);
+        void'(send_req(second_line, KIND_NEW));
+      end
+      settle();
+      drain();
+    end
+
+    // Random traffic on crowded words
+    pool_crowded(3, 2, 4, 8);
+    turn_lo = 5;
+    turn_hi = 40;
+    busy_percent = 10;
+    rsp_percent = 20;
+    req_percent = 70;
+    generator = 2;
+    wait_cycles(3000);
+    drain();
+  endtask
+
+  // ECC: injected single and double errors, the error count and configuration among traffic
+  task automatic test_ecc();
+    logic [39:0] p = line_at(3001, 12'h111);
+    logic [39:0] p2 = line_at(3002, 12'h111);
+    logic [39:0] q = line_at(3003, 12'h222);
+    logic [39:0] q2 = line_at(3004, 12'h222);
+    turn_lo = 20;
+    turn_hi = 30;
+
+    // Single error, corrected
+    hold(p);
+    void'(send_req(p, KIND_NEW));
+    settle();
+    send_cfg(0, 1);
+    settle();
+    finish(p, 1'b0, entry_of(2, 16'h0440, 6));
+    settle();
+    wait_cycles(40);
+    void'(send_req(p, KIND_NEW));
+    settle();
+    drain();
+    wait_cycles(40);
+    void'(send_req(p, KIND_NEW));
+    settle();
+    drain();
+
+    // Double errors, counted, with releases that leave them in place
+    release_percent = 100;
+    hold(q);
+    void'(send_req(q, KIND_NEW));
+    settle();
+    send_cfg(0, 2);
+    settle();
+    finish(q, 1'b0, entry_of(1, 16'h0003, 1));
+    settle();
+    wait_cycles(40);
+    for (int i = 0; i < 3; i++) begin
+      void'(send_req(q, KIND_NEW));
+      settle();
+      drain();
+      wait_cycles(20);
+    end
+    void'(send_req(q2, KIND_NEW));
+    settle();
+    drain();
+
+    // Clear, then count again
+    send_cfg(1, 0);
+    void'(send_req(line_at(3010, 12'h333), KIND_NEW));
+    settle();
+    drain();
+    wait_cycles(20);
+    void'(send_req(q, KIND_NEW));
+    settle();
+    drain();
+    wait_cycles(20);
+
+    // Saturate the count
+    for (int i = 0; i < 300; i++) begin
+      void'(send_req(line_at(3100 + i, 12'h222), KIND_NEW));
+      if (i % 37 == 5) send_cfg(pick(2, 255), {rand32(), rand32()});
+      if (i % 50 == 7) send_cfg(0, 0);
+    end
+    settle();
+    drain();
+    wait_cycles(20);
+    void'(send_req(line_at(3011, 12'h334), KIND_NEW));
+    settle();
+    drain();
+    release_percent = 50;
+
+    // Double error on an injection with value 3, then the line written again
+    hold(p2);
+    void'(send_req(p2, KIND_NEW));
+    settle();
+    send_cfg(0, 3);
+    settle();
+    finish(p2, 1'b0, entry_of(3, 16'h00ff, 7));
+    settle();
+    wait_cycles(40);
+    hold(p2);
+    void'(send_req(p2, KIND_NEW));
+    settle();
+    finish(p2, 1'b0, entry_of(1, 16'h0f00, 2));
+    settle();
+    wait_cycles(40);
+    void'(send_req(p2, KIND_NEW));
+    void'(send_req(p, KIND_NEW));
+    settle();
+    drain();
+    send_cfg(1, 0);
+
+    // Random traffic with injections
+    pool_crowded(3, 2, 3, 20);
+    turn_lo = 5;
+    turn_hi = 40;
+    busy_percent = 10;
+    rsp_percent = 20;
+    req_percent = 70;
+    cfg_permille = 20;
+    inject_permille = 3;
+    generator = 2;
+    wait_cycles(3000);
+    drain();
+  endtask
+
+  // Hazards on one line and one way
+  task automatic test_hazards();
+    logic [39:0] a;
+    logic [39:0] busy_lines[$];
+    turn_lo = 20;
+    turn_hi = 30;
+
+    // Same line one, two and three cycles apart, and three or four in a row
+    for (int gap = 1; gap <= 3; gap++) begin
+      a = fresh_line(gap);
+      void'(send_req(a, KIND_NEW));
+      wait_cycles(gap);
+      void'(send_req(a, KIND_WOKEN));
+      wait_cycles(gap);
+      void'(send_req(a, KIND_WOKEN));
+      settle();
+      drain();
+    end
+    a = fresh_line(9);
+    void'(send_req(a, KIND_NEW));
+    for (int i = 0; i < 3; i++) void'(send_req(a, KIND_WOKEN));
+    void'(send_rsp(a));
+    settle();
+    drain();
+
+    // Completion of the only transaction while a message to its line issues
+    for (int offset = -5; offset <= 5; offset++) begin
+      a = fresh_line(20 + offset + 5);
+      hold(a);
+      void'(send_req(a, KIND_NEW));
+      settle();
+      if (offset < 0) begin
+        void'(send_req(a, offset <= -4 ? KIND_WOKEN : -1));
+        void'(send_rsp(a));
+        wait_cycles(-offset);
+        finish(a, offset % 2 == 0, entry_of(2, 16'h3c3c, 7), 0);
+      end else begin
+        finish(a, offset % 2 == 0, entry_of(2, 16'h3c3c, 7), 0);
+        wait_cycles(offset);
+        void'(send_req(a, offset >= 4 ? KIND_NEW : -1));
+        void'(send_rsp(a));
+      end
+      settle();
+      drain();
+    end
+
+    // Append behind the tail around the tail's completion
+    for (int offset = -4; offset <= 4; offset++) begin
+      a = fresh_line(40 + offset + 4);
+      make_waiter(a);
+      finish(a, 1'b0, entry_of(1, 16'h00aa, 1), 0);
+      wait_cycles(10);
+      if (offset < 0) begin
+        void'(send_req(a, offset <= -4 ? KIND_WOKEN : -1));
+        wait_cycles(-offset);
+        finish(a, 1'b1, entry_of(3, 16'h0055, 2), 0);
+      end else begin
+        finish(a, 1'b1, entry_of(3, 16'h0055, 2), 0);
+        wait_cycles(offset);
+        void'(send_req(a));
+      end
+      settle();
+      drain();
+    end
+
+    // Completions and appends to one way at different sets, many cycles in a row
+    for (int i = 0; i < 48; i++) begin
+      busy_lines.push_back(line_at(4000 + i, i));
+      hold(busy_lines[i]);
+      void'(send_req(busy_lines[i], KIND_NEW));
+    end
+    settle();
+    for (int i = 0; i < 48; i++) begin
+      void'(send_req(busy_lines[(i + 24) % 48], i < 24 ? KIND_WOKEN : -1));
+      finish(busy_lines[i], i % 3 == 0, entry_of(1 + i % 3, i * 77, i % 16), 0);
+      wait_cycles(1);
+    end
+    settle();
+    drain();
+
+    // Random traffic with short turnaround on few lines
+    pool_crowded(2, 2, 2, 4);
+    turn_lo = 1;
+    turn_hi = 8;
+    busy_percent = 40;
+    rsp_percent = 30;
+    req_percent = 90;
+    generator = 2;
+    wait_cycles(2500);
+    drain();
+  endtask
+
+  // Constrained random mix
+  task automatic test_random();
+    pool_crowded(6, 2, 3, 24);
+    busy_percent = 20;
+    rsp_percent = 25;
+    req_percent = 75;
+    cfg_permille = 10;
+    inject_permille = 2;
+    uncached_garbage_percent = 20;
+    ready_mode = 1;
+    ready_percent = 85;
+    if (seed == 2) begin
+      turn_lo = 40;
+      turn_hi = 300;
+    end else begin
+      turn_lo = 1;
+      turn_hi = 40;
+    end
+    generator = 2;
+    wait_cycles(3000);
+    ready_mode = 2;
+    ready_low_lo = 20;
+    ready_low_hi = 120;
+    ready_high_lo = 50;
+    ready_high_hi = 300;
+    wait_cycles(2000);
+    apply_reset(4);
+    ready_mode = 1;
+    wait_cycles(3000);
+    drain(12000);
+  endtask
+
+  // Final checks and verdict
+  function automatic void end_run();
+    if (finished) return;
+    finished = 1'b1;
+    model.final_checks();
+    $display("FIGURE cycles %0d", cycle);
+    $display("summary: accepted %0d dispatched %0d (victims %0d) completions %0d", accepted_messages, dispatches,
+             model.dispatched_victims, completions_sent);
+    $display("summary: directory hits %0d misses %0d evictions %0d drops %0d, ECC single %0d double %0d", model.hits,
+             model.misses, model.evictions, model.drops, model.ecc_single_seen, model.ecc_double_seen);
+    if (model.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors, first at %s", model.errors, model.first_error);
+    $finish;
+  endfunction
+
+  // Run sequence
+  initial begin
+    model = new;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    model.verbose = trace;
+    rng_state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
+    if (rng_state == 0) rng_state = 1;
+    $display("progress: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    // Apply reset
+    rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
+    since_reset = 0;
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "burst": test_burst();
+      "reset": test_reset();
+      "backpressure": test_backpressure();
+      "parking": test_parking();
+      "table_full": test_table_full();
+      "directory": test_directory();
+      "ecc": test_ecc();
+      "hazards": test_hazards();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(2);
+    end_run();
+  end
+
+endmodule
