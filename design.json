@@ -24,11 +24,13 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "hsc_tb",
-    "files": ["tb/hsc_tb.sv"],
+    "files": ["tb/hsc_ref.sv", "tb/hsc_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=burst", "+test=reset", "+test=backpressure",
+                 "+test=parking", "+test=table_full", "+test=directory", "+test=ecc", "+test=hazards",
+                 "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/hsc_ref.sv",

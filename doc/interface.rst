@@ -151,10 +151,14 @@ follows.
 * A request to an idle line whose set already has four busy lines is
   parked. A request to any line of a set that has parked requests is
   parked too, even when its line is busy, so that no request overtakes an
-  older parked request of its line. When a busy line of the set becomes
-  idle, the oldest parked request of the set is issued again and then
-  behaves as a new request would. Requests to other sets and responses
-  keep issuing meanwhile.
+  older parked request of its line. Each completion of a transaction of
+  the set (a wake or a line going idle) lets the oldest parked request of
+  the set issue again. It then behaves as a new request would, except that
+  it ignores its own list, and one that finds the set still full for its
+  idle line is parked again at the head of the list. Requests to other
+  sets and responses keep issuing meanwhile.
+* A victim takes a free way of its set at once, ahead of parked requests.
+  When the set is full it is parked at the head of the set's list.
 * A response never waits for a line. It is dispatched as ``response``.
   When its line is busy, active valid is 1 and active index names the
   active entry. When the line is idle, active valid and active index are
@@ -197,10 +201,13 @@ written less recently is evicted:
   The release of that line's active transaction then writes the
   completion's entry as an update does.
 
-An update with stable state 0 for a line that has no entry writes
-nothing and evicts nothing.
+An update with stable state 0 for a line that has no entry changes no
+entry and evicts nothing. Every update rewrites its whole word, so a
+single-bit error in the word's other entry is corrected in the array and
+an entry with a double-bit error is cleared, after which it reads as empty
+with clean ECC status.
 
-Updates reach the directory in the order of their completions. The hit,
+Updates of one bank are applied in the order of their completions. The hit,
 stable state, presence and owner fields of a ``new`` dispatch reflect every
 earlier completion of its own line. Its way and ECC status fields may show
 the word before or after updates of other lines of the same word that are
@@ -237,7 +244,10 @@ A configuration write takes effect two cycles after it issues, which is
 its cycle 3 when the request queue is empty. It issues in order with the
 requests, so every request accepted after it sees it. A response accepted
 after it can issue before it and may not see it. ECC_INJECT applies to the
-first update that the directory applies after that.
+next update that the directory merges into its word. Updates of different
+banks are merged in any order, so a test that must corrupt one chosen
+entry sends the configuration write while no update is waiting and then
+sends that entry's completion.
 
 Dispatch handshake
 ------------------

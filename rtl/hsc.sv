@@ -60,6 +60,7 @@ module hsc #(
     logic         victim_valid;
     logic [39:0]  victim_line;
     logic [27:0]  victim_entry;
+    logic         victim_cancelled;
     logic         victim_taken;
     logic         victim_done;
     logic         replay_valid;
@@ -89,7 +90,6 @@ module hsc #(
     // Read and busy stages
     logic         read_stage_valid;
     logic [5:0]   read_stage_set;
-    logic [27:0]  search_index;
     logic         busy_valid;
     logic [1:0]   busy_kind;
     logic [6:0]   busy_index;
@@ -104,11 +104,8 @@ module hsc #(
     logic [6:0]   link_row;
     logic [6:0]   link_value;
     logic         place_valid;
-    logic [6:0]   place_row;
     logic [1:0]   place_way;
-    logic         place_active;
     logic         drop_valid;
-    logic [6:0]   drop_row;
     logic         flag_valid;
     logic [6:0]   flag_row;
     logic         item_valid;
@@ -132,19 +129,18 @@ module hsc #(
     logic [1:0]   completion_way;
     logic         completion_flag;
     logic         update_valid;
+    logic         update_release;
     logic [39:0]  update_line;
     logic [21:0]  update_entry;
-    logic         update_ready;
+    logic [3:0]   update_ready;
     logic         release_valid;
     logic [6:0]   release_row;
     logic         wake_valid;
     logic [6:0]   wake_index;
-    logic [5:0]   wake_set;
-    logic [1:0]   wake_way;
     logic [27:0]  wake_result;
     logic         free_valid;
-    logic [5:0]   free_set;
-    logic [1:0]   free_way;
+    logic [5:0]   target_set;
+    logic [1:0]   target_way;
     logic         completion_release;
 
     // Directory and dispatch
@@ -239,23 +235,18 @@ module hsc #(
         .free_count            (free_count),
         .alloc_write           (alloc_write),
         .alloc_header          (alloc_header),
-        .alloc_set             (read_set),
         .alloc_victim          (alloc_victim),
         .link_valid            (link_valid),
         .link_row              (link_row),
         .link_value            (link_value),
+        .busy_row              (busy_index),
         .place_valid           (place_valid),
-        .place_row             (place_row),
         .place_way             (place_way),
-        .place_active          (place_active),
         .drop_valid            (drop_valid),
-        .drop_row              (drop_row),
         .flag_valid            (flag_valid),
         .flag_row              (flag_row),
         .release_valid         (release_valid),
         .release_row           (release_row),
-        .wake_valid            (wake_valid),
-        .wake_row              (wake_index),
         .response_free_valid   (response_free_valid),
         .response_free_row     (response_free_row),
         .completion_row        (completion_row),
@@ -267,9 +258,7 @@ module hsc #(
         .header                (header),
         .replay_row            (replay_index),
         .replay_next           (replay_next),
-        .replay_victim         (replay_victim),
-        .search_set            (read_stage_set),
-        .search_index          (search_index)
+        .replay_victim         (replay_victim)
     );
 
     hsc_state_cache u_state_cache (
@@ -281,7 +270,6 @@ module hsc #(
         .read_set            (read_set),
         .merge_valid         (read_stage_valid),
         .merge_set           (read_stage_set),
-        .search_index        (search_index),
         .busy_valid          (busy_valid),
         .busy_kind           (busy_kind),
         .busy_index          (busy_index),
@@ -291,11 +279,9 @@ module hsc #(
         .append_tail         (append_tail),
         .append_index        (append_index),
         .free_valid          (free_valid),
-        .free_set            (free_set),
-        .free_way            (free_way),
         .wake_valid          (wake_valid),
-        .wake_set            (wake_set),
-        .wake_way            (wake_way),
+        .target_set          (target_set),
+        .target_way          (target_way),
         .wake_index          (wake_index),
         .pending_count       (pending_count),
         .drain_bubble        (drain_bubble),
@@ -303,11 +289,8 @@ module hsc #(
         .link_row            (link_row),
         .link_value          (link_value),
         .place_valid         (place_valid),
-        .place_row           (place_row),
         .place_way           (place_way),
-        .place_active        (place_active),
         .drop_valid          (drop_valid),
-        .drop_row            (drop_row),
         .flag_valid          (flag_valid),
         .flag_row            (flag_row),
         .item_valid          (item_valid),
@@ -317,6 +300,7 @@ module hsc #(
         .item_active_index   (item_active_index),
         .item_needs_result   (item_needs_result),
         .message_release     (message_release),
+        .victim_cancelled    (victim_cancelled),
         .victim_done         (victim_done),
         .replay_read_request (replay_read_request),
         .replay_read_index   (replay_read_index),
@@ -350,6 +334,7 @@ module hsc #(
         .link_row           (link_row),
         .link_value         (link_value),
         .update_valid       (update_valid),
+        .update_release     (update_release),
         .update_line        (update_line),
         .update_entry       (update_entry),
         .update_ready       (update_ready),
@@ -360,38 +345,38 @@ module hsc #(
         .release_row        (release_row),
         .wake_valid         (wake_valid),
         .wake_index         (wake_index),
-        .wake_set           (wake_set),
-        .wake_way           (wake_way),
         .wake_result        (wake_result),
         .free_valid         (free_valid),
-        .free_set           (free_set),
-        .free_way           (free_way),
+        .target_set         (target_set),
+        .target_way         (target_way),
         .completion_release (completion_release)
     );
 
     hsc_directory u_directory (
-        .clk           (clk),
-        .reset         (reset),
-        .scan_en       (scan_en),
-        .init_done     (init_done),
-        .lookup_valid  (lookup_valid),
-        .lookup_line   (lookup_line),
-        .bank_reserved (bank_reserved),
-        .result_valid  (result_valid),
-        .result        (result),
-        .update_valid  (update_valid),
-        .update_line   (update_line),
-        .update_entry  (update_entry),
-        .update_ready  (update_ready),
-        .victim_valid  (victim_valid),
-        .victim_line   (victim_line),
-        .victim_entry  (victim_entry),
-        .victim_taken  (victim_taken),
-        .victim_done   (victim_done),
-        .inject_write  (inject_write),
-        .inject_value  (inject_value),
-        .error_clear   (error_clear),
-        .error_count   (error_count)
+        .clk              (clk),
+        .reset            (reset),
+        .scan_en          (scan_en),
+        .init_done        (init_done),
+        .lookup_valid     (lookup_valid),
+        .lookup_line      (lookup_line),
+        .bank_reserved    (bank_reserved),
+        .result_valid     (result_valid),
+        .result           (result),
+        .update_valid     (update_valid),
+        .update_release   (update_release),
+        .update_line      (update_line),
+        .update_entry     (update_entry),
+        .update_ready     (update_ready),
+        .victim_valid     (victim_valid),
+        .victim_line      (victim_line),
+        .victim_entry     (victim_entry),
+        .victim_cancelled (victim_cancelled),
+        .victim_taken     (victim_taken),
+        .victim_done      (victim_done),
+        .inject_write     (inject_write),
+        .inject_value     (inject_value),
+        .error_clear      (error_clear),
+        .error_count      (error_count)
     );
 
     hsc_dispatch u_dispatch (

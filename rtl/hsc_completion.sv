@@ -28,9 +28,10 @@ module hsc_completion (
 
     // directory update
     output logic         update_valid,
+    output logic         update_release,
     output logic [39:0]  update_line,
     output logic [21:0]  update_entry,
-    input  logic         update_ready,
+    input  logic [3:0]   update_ready,
 
     // busy stage
     input  logic         append_valid,
@@ -40,12 +41,10 @@ module hsc_completion (
     output logic [6:0]   release_row,
     output logic         wake_valid,
     output logic [6:0]   wake_index,
-    output logic [5:0]   wake_set,
-    output logic [1:0]   wake_way,
     output logic [27:0]  wake_result,
     output logic         free_valid,
-    output logic [5:0]   free_set,
-    output logic [1:0]   free_way,
+    output logic [5:0]   target_set,
+    output logic [1:0]   target_way,
     output logic         completion_release
 );
 
@@ -86,16 +85,17 @@ module hsc_completion (
     logic [1:0]  stage_way;
     logic [21:0] stage_entry;
 
-    // Leave the queue when the way can hold one more pending write
+    // Leave the queue when the way can hold one more pending write and the line's bank has room
     assign table_row = head_index;
     assign room_count = pending_count[2*table_way +: 2];
     assign room = (room_count == 2'd0)
                 | ((room_count == 2'd1) & ~(stage_valid & (stage_way == table_way)));
-    assign pop = head_valid & update_ready & room & claim_ok & ~victim_guard;
+    assign pop = head_valid & update_ready[head[23:22]] & room & claim_ok & ~victim_guard;
     assign claim = pop;
 
-    // Send updates, and releases of a line whose entry the directory dropped
-    assign update_valid = pop & (~head_release | table_flag);
+    // Send every completion; a release of a line whose entry the directory dropped becomes an update
+    assign update_valid = pop;
+    assign update_release = head_release & ~table_flag;
     assign update_line = head[61:22];
     assign update_entry = head[21:0];
 
@@ -132,11 +132,9 @@ module hsc_completion (
     assign release_row = stage_index;
     assign wake_valid = stage_valid & (merged | stage_next_valid);
     assign wake_index = merged ? append_index : stage_next;
-    assign wake_set = stage_set;
-    assign wake_way = stage_way;
     assign free_valid = stage_valid & ~merged & ~stage_next_valid;
-    assign free_set = stage_set;
-    assign free_way = stage_way;
+    assign target_set = stage_set;
+    assign target_way = stage_way;
     assign completion_release = free_valid;
 
     // Give a woken message the completion's entry as its directory result

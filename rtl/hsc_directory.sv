@@ -87,6 +87,7 @@ module hsc_directory (
     logic [3:0]   candidate_valid;
     logic [7:0]   candidate_word [4];
     logic [3:0]   hazard;
+    logic [3:0]   merge_hazard;
     logic [3:0]   read_ready;
     logic [1:0]   read_pointer;
     logic [1:0]   rotated_bank;
@@ -109,14 +110,13 @@ module hsc_directory (
     logic [1:0]   fetch_uncorrectable;
 
     logic         merge_valid;
-    logic [1:0]   merge_bank;
-    logic         merge_slot;
+    logic [39:0]  merge_line;
+    logic [21:0]  merge_entry;
     logic [56:0]  merge_data [2];
     logic [1:0]   merge_corrected;
     logic [1:0]   merge_uncorrectable;
     logic         merge_move;
-    logic [39:0]  merge_line;
-    logic [21:0]  merge_entry;
+    logic [1:0]   merge_bank;
     logic         removing;
     logic [1:0]   merge_usable;
     logic [1:0]   merge_match;
@@ -157,6 +157,7 @@ module hsc_directory (
     logic [1:0]   record_update_match;
     logic         record_exists;
     logic [39:0]  evicted_line;
+    logic [1:0]   evicted_queued;
     logic         evicted_pending;
     logic         allocate_pointer;
     logic         take_pointer;
@@ -172,6 +173,7 @@ module hsc_directory (
     logic         queue_newer;
     logic         queue_found;
     logic [21:0]  queue_forward;
+    logic         merge_forward_match;
     logic         write_match;
     logic [2:0]   history_match;
     logic         forward_hit;
@@ -359,7 +361,8 @@ module hsc_directory (
     // Forwarding, cycle 3
 
     // Compare in cycle 3 against the update appended on edge 3, the queue of the
-    // lookup's bank, the write register and the entries written on edges 0 to 2.
+    // lookup's bank, the merge and write registers and the entries written on
+    // edges 0 to 2.
     // Together they hold every change that the bank read of edge 1 missed. A line
     // only ever sits in its own bank's queue, so that queue alone is searched.
     assign incoming_match = append & (update_line == lookup_line_3);
@@ -378,6 +381,7 @@ module hsc_directory (
     assign queue_forward = queue_match[queue_newer] ? queue_entry[lookup_queue_bank][queue_newer]
                                                     : queue_entry[lookup_queue_bank][~queue_newer];
 
+    assign merge_forward_match = merge_valid & (merge_line == lookup_line_3);
     assign write_match = write_valid & (write_line == lookup_line_3);
 
     always_comb begin
@@ -393,6 +397,8 @@ module hsc_directory (
             forward_entry = update_entry;
         end else if (queue_found) begin
             forward_entry = queue_forward;
+        end else if (merge_forward_match) begin
+            forward_entry = merge_entry;
         end else if (write_match) begin
             forward_entry = write_entry;
         end else if (history_match[0]) begin
@@ -506,16 +512,17 @@ module hsc_directory (
         end
     end
 
-    // Mark entries read, return a dropped fetch, retire the entry that moves to the write register
+    // Mark the entry read, return it when its fetch is dropped, retire it when the
+    // fetch is captured; the merge register carries it from there
     always_comb begin
         for (int bank = 0; bank < 4; bank++) begin
-            queue_pop[bank] = merge_move & (merge_bank == 2'(bank));
+            queue_pop[bank] = fetch_capture & (fetch_bank == 2'(bank));
             queue_push[bank] = append & (update_bank == 2'(bank));
             queue_valid_next[bank] = queue_valid[bank];
             queue_read_next[bank] = queue_read[bank];
             if (queue_pop[bank]) begin
-                queue_valid_next[bank][merge_slot] = 1'b0;
-                queue_read_next[bank][merge_slot] = 1'b0;
+                queue_valid_next[bank][fetch_slot] = 1'b0;
+                queue_read_next[bank][fetch_slot] = 1'b0;
             end
             if (fetch_discard && fetch_bank == 2'(bank)) begin
                 queue_read_next[bank][fetch_slot] = 1'b0;
@@ -551,16 +558,19 @@ module hsc_directory (
 
     // Read choice
 
-    // Each bank offers its oldest entry not yet read. The entry behind the head
-    // waits while the head, already read, is for the same word. The bank of the
-    // write register is never read, which also covers a write to the same word.
+    // Each bank offers its oldest entry not yet read. It waits while an earlier
+    // update of the same word is fetched or merged. The bank of the write register
+    // is never read, which also covers a write to the same word.
+    assign merge_bank = merge_line[1:0];
+
     always_comb begin
         for (int bank = 0; bank < 4; bank++) begin
             candidate_slot[bank] = queue_read[bank][queue_head[bank]] ? ~queue_head[bank] : queue_head[bank];
             candidate_valid[bank] = queue_valid[bank][candidate_slot[bank]] & ~queue_read[bank][candidate_slot[bank]];
             candidate_word[bank] = queue_line[bank][candidate_slot[bank]][7:0];
             hazard[bank] = queue_read[bank][queue_head[bank]] & (queue_line[bank][0][7:0] == queue_line[bank][1][7:0]);
-            read_ready[bank] = candidate_valid[bank] & ~hazard[bank] & init_done & ~write_here[bank];
+            merge_hazard[bank] = merge_valid & (merge_bank == 2'(bank)) & (merge_line[9:2] == candidate_word[bank]);
+            read_ready[bank] = candidate_valid[bank] & ~hazard[bank] & ~merge_hazard[bank] & init_done & ~write_here[bank];
         end
     end
 
@@ -604,7 +614,7 @@ module hsc_directory (
         end
     end
 
-    // Merge pipeline: fetch, decode register, write register
+    // Merge pipeline: fetch, merge register, write register
 
     assign write_bank = write_line[1:0];
 
@@ -613,7 +623,7 @@ module hsc_directory (
     assign merge_move = merge_valid & ~(evict & victim_full) & (~write_valid | write_done);
 
     // The read is sent to the bank before the pipeline knows whether it has room.
-    // When the decode register stays full, the fetch is dropped and read again.
+    // When the merge register stays full, the fetch is dropped and read again.
     assign fetch_capture = fetch_valid & (~merge_valid | merge_move);
     assign fetch_discard = fetch_valid & ~fetch_capture;
 
@@ -633,10 +643,6 @@ module hsc_directory (
         if (read_issued) begin
             fetch_bank <= issue_bank;
             fetch_slot <= candidate_slot[issue_bank];
-        end
-        if (fetch_capture) begin
-            merge_bank <= fetch_bank;
-            merge_slot <= fetch_slot;
         end
     end
 
@@ -673,6 +679,8 @@ module hsc_directory (
     );
 
     always_ff @(posedge merge_clk) begin
+        merge_line <= {queue_line[fetch_bank][fetch_slot], fetch_bank};
+        merge_entry <= queue_entry[fetch_bank][fetch_slot];
         merge_data[0] <= fetch_data[0];
         merge_data[1] <= fetch_data[1];
         merge_corrected <= fetch_corrected;
@@ -681,8 +689,6 @@ module hsc_directory (
 
     // Merge, choose the slot and encode
 
-    assign merge_line = {queue_line[merge_bank][merge_slot], merge_bank};
-    assign merge_entry = queue_entry[merge_bank][merge_slot];
     assign removing = merge_entry[21:20] == 2'd0;
 
     always_comb begin
@@ -862,11 +868,16 @@ module hsc_directory (
     end
 
     // A record is born cancelled when a newer update of its line already waits
-    // behind the evicting one, or arrives in the same cycle
+    // in the bank's queue, or arrives in the same cycle
     assign evicted_line = {merge_data[target_slot][TAG_LOW +: 30], merge_line[9:0]};
-    assign evicted_pending = (queue_valid[merge_bank][~merge_slot]
-                              & (queue_line[merge_bank][~merge_slot] == evicted_line[39:2]))
-                           | (append & (update_line == evicted_line));
+
+    always_comb begin
+        for (int slot = 0; slot < 2; slot++) begin
+            evicted_queued[slot] = queue_valid[merge_bank][slot] & (queue_line[merge_bank][slot] == evicted_line[39:2]);
+        end
+    end
+
+    assign evicted_pending = (|evicted_queued) | (append & (update_line == evicted_line));
 
     for (genvar record = 0; record < 2; record++) begin : gen_record
         logic        record_clk;
@@ -936,7 +947,6 @@ module hsc_directory (
         if (!reset) begin
             assert (!lookup_valid || init_done);
             assert (!update_valid || update_ready[update_bank]);
-            assert (!merge_valid || merge_slot == queue_head[merge_bank]);
             assert (!victim_taken || victim_valid);
             assert (!victim_done || (record_occupied[done_pointer] && record_taken[done_pointer]));
             assert (!(lookup_valid && bank_reserved[lookup_line[1:0]]));

@@ -157,7 +157,11 @@ module hsc_dispatch (
     end
 
     // Every new message and response finds its lookup result one cycle after its slot
-    result_aligned: assert property (@(posedge clk) disable iff (reset) late_valid |-> result_valid);
+    always_ff @(posedge clk) begin
+        if (!reset) begin
+            assert (!late_valid || result_valid);
+        end
+    end
 
     // Send the oldest slot when the gather stage is free
     logic        gather_valid;

@@ -12,7 +12,6 @@ module hsc_state_cache (
     // read stage
     input  logic         merge_valid,
     input  logic [5:0]   merge_set,
-    input  logic [27:0]  search_index,
 
     // busy stage message
     input  logic         busy_valid,
@@ -26,11 +25,9 @@ module hsc_state_cache (
     output logic [6:0]   append_tail,
     output logic [6:0]   append_index,
     input  logic         free_valid,
-    input  logic [5:0]   free_set,
-    input  logic [1:0]   free_way,
     input  logic         wake_valid,
-    input  logic [5:0]   wake_set,
-    input  logic [1:0]   wake_way,
+    input  logic [5:0]   target_set,
+    input  logic [1:0]   target_way,
     input  logic [6:0]   wake_index,
     output logic [7:0]   pending_count,
     output logic         drain_bubble,
@@ -40,11 +37,8 @@ module hsc_state_cache (
     output logic [6:0]   link_row,
     output logic [6:0]   link_value,
     output logic         place_valid,
-    output logic [6:0]   place_row,
     output logic [1:0]   place_way,
-    output logic         place_active,
     output logic         drop_valid,
-    output logic [6:0]   drop_row,
     output logic         flag_valid,
     output logic [6:0]   flag_row,
 
@@ -58,6 +52,7 @@ module hsc_state_cache (
     output logic         message_release,
 
     // directory victims
+    input  logic         victim_cancelled,
     output logic         victim_done,
 
     // parked request replay
@@ -86,80 +81,124 @@ module hsc_state_cache (
     localparam logic [2:0] REPLAY_READY = 3'd3;
     localparam logic [2:0] REPLAY_FLIGHT = 3'd4;
 
-    // Way word: valid [41], tag [40:7], tail [6:0]
-    logic        sweeping;
-    logic [5:0]  sweep_set;
-    logic [63:0] read_data     [4];
-    logic [3:0]  write_enable;
-    logic [5:0]  write_address [4];
-    logic [41:0] write_word    [4];
-    logic [3:0]  last_valid;
-    logic [5:0]  last_set      [4];
-    logic [41:0] last_word     [4];
-    logic [41:0] read_word     [4];
-    logic [6:0]  found_index   [4];
+    // Way word: valid [50], transient state [49:48], tag [47:14], head [13:7], tail [6:0].
+    // Transient state bit 48 marks a victim as the active transaction, bit 49 is spare (zero).
+    localparam int WORD_BITS = 51;
+    localparam int VALID_BIT = 50;
+    localparam int VICTIM_BIT = 48;
+    localparam int TAG_LOW = 14;
+    localparam int HEAD_LOW = 7;
+    localparam int TAIL_LOW = 0;
+
+    // Field groups of a masked write
+    localparam int FIELD_TAIL = 0;
+    localparam int FIELD_HEAD = 1;
+    localparam int FIELD_TAG = 2;
+    localparam int FIELD_VALID = 3;
+    localparam logic [3:0] FIELDS_ALL = 4'b1111;
+    localparam logic [3:0] FIELDS_TAIL = 4'b0001;
+    localparam logic [3:0] FIELDS_HEAD = 4'b0010;
+    localparam logic [3:0] FIELDS_VALID = 4'b1000;
+
+    // Expand field groups to bits, the head group with the transient state
+    function automatic logic [WORD_BITS-1:0] field_mask(input logic [3:0] fields);
+        field_mask = {fields[FIELD_VALID], {2{fields[FIELD_HEAD]}}, {34{fields[FIELD_TAG]}},
+                      {7{fields[FIELD_HEAD]}}, {7{fields[FIELD_TAIL]}}};
+    endfunction
+
+    // Apply a masked write to a word
+    function automatic logic [WORD_BITS-1:0] apply_write(input logic [WORD_BITS-1:0] word,
+                                                         input logic [WORD_BITS-1:0] data,
+                                                         input logic [3:0]           fields);
+        logic [WORD_BITS-1:0] mask;
+        mask = field_mask(fields);
+        apply_write = (word & ~mask) | (data & mask);
+    endfunction
+
+    logic                 sweeping;
+    logic [5:0]           sweep_set;
+    logic [63:0]          read_data     [4];
+    logic [3:0]           write_enable;
+    logic [5:0]           write_address [4];
+    logic [WORD_BITS-1:0] write_word    [4];
+    logic [3:0]           write_fields  [4];
+    logic [3:0]           last_valid;
+    logic [5:0]           last_set      [4];
+    logic [WORD_BITS-1:0] last_word     [4];
+    logic [3:0]           last_fields   [4];
+    logic [WORD_BITS-1:0] read_word     [4];
 
     // Busy stage
-    logic        busy_message;
-    logic [5:0]  busy_set;
-    logic [33:0] busy_tag;
-    logic [3:0]  bypass;
-    logic [3:0]  pending_free;
-    logic [3:0]  way_valid;
-    logic [3:0]  way_hit;
-    logic [6:0]  way_tail      [4];
-    logic        any_hit;
-    logic [1:0]  hit_way;
-    logic [6:0]  hit_tail;
-    logic        free_any;
-    logic [1:0]  first_free_way;
-    logic [1:0]  take_start;
-    logic [3:0]  busy_write;
-    logic [41:0] busy_word;
-    logic        is_request;
-    logic        is_response;
-    logic        is_victim;
-    logic        blocked;
-    logic        append;
-    logic        take;
-    logic        drop;
-    logic        park;
-    logic        stay;
-    logic        remove;
-    logic [6:0]  active_index;
-
-    // Active entry changes of the last cycle
-    logic        take_record_valid;
-    logic [5:0]  take_record_set;
-    logic [1:0]  take_record_way;
-    logic [6:0]  take_record_index;
-    logic        wake_record_valid;
-    logic [5:0]  wake_record_set;
-    logic [1:0]  wake_record_way;
-    logic [6:0]  wake_record_index;
+    logic                 busy_message;
+    logic [5:0]           busy_set;
+    logic [33:0]          busy_tag;
+    logic [WORD_BITS-1:0] bypass_word   [4];
+    logic [1:0]           wake_match    [4];
+    logic [1:0]           free_match    [4];
+    logic [3:0]           way_valid;
+    logic [3:0]           way_hit;
+    logic [6:0]           way_head      [4];
+    logic [6:0]           way_tail      [4];
+    logic                 any_hit;
+    logic [1:0]           hit_way;
+    logic [6:0]           hit_head;
+    logic [6:0]           hit_tail;
+    logic                 free_any;
+    logic [1:0]           first_free_way;
+    logic [1:0]           take_start;
+    logic [3:0]           busy_write;
+    logic [WORD_BITS-1:0] busy_word;
+    logic [3:0]           busy_fields;
+    logic                 is_request;
+    logic                 is_response;
+    logic                 is_victim;
+    logic                 cancelled;
+    logic                 blocked;
+    logic                 halt;
+    logic                 park_front;
+    logic                 append;
+    logic                 take;
+    logic                 drop;
+    logic                 park;
+    logic                 remove;
 
     // Pending completion writes, two for each way
-    logic [1:0]  pending_valid [4];
-    logic [5:0]  pending_set   [4][2];
-    logic [2:0]  pending_age   [4][2];
-    logic [3:0]  drain;
-    logic [3:0]  drain_slot;
-    logic [5:0]  drain_set     [4];
+    logic [1:0]           pending_valid [4];
+    logic [1:0]           pending_wake  [4];
+    logic [5:0]           pending_set   [4][2];
+    logic [6:0]           pending_head  [4][2];
+    logic [2:0]           pending_age   [4][2];
+    logic [3:0]           pending_older;
+    logic [3:0]           insert;
+    logic [3:0]           insert_slot;
+    logic [3:0]           drain;
+    logic [3:0]           drain_slot;
+    logic [5:0]           drain_set     [4];
+    logic [WORD_BITS-1:0] drain_word    [4];
+    logic [3:0]           drain_fields  [4];
 
     // Parking lists, one for each set
-    logic [6:0]  list_head     [64];
-    logic [6:0]  list_tail     [64];
-    logic [63:0] list_nonempty;
-    logic [63:0] list_wake;
-    logic        busy_list_nonempty;
-    logic [6:0]  busy_list_tail;
+    logic [6:0]           list_head     [64];
+    logic [6:0]           list_tail     [64];
+    logic [63:0]          list_nonempty;
+    logic [63:0]          list_armed;
+    logic                 busy_list_nonempty;
+    logic [6:0]           head_read;
+    logic                 victim_stage;
+    logic [5:0]           head_read_set;
+    logic [6:0]           busy_list_tail;
+    logic [6:0]           head_value;
 
     // Replay
-    logic [2:0]  replay_state;
-    logic [6:0]  replay_entry;
-    logic [39:0] replay_address;
-    logic        pick_found;
-    logic [5:0]  pick_set;
+    logic [2:0]           replay_state;
+    logic [6:0]           replay_entry;
+    logic [39:0]          replay_address;
+    logic                 pick;
+    logic [5:0]           replay_set;
+    logic                 replay_aborted;
+    logic                 abort;
+    logic                 pick_found;
+    logic [5:0]           pick_set;
 
     // Clear every set after reset
     always_ff @(posedge clk) begin
@@ -176,12 +215,13 @@ module hsc_state_cache (
 
     // Way macros and their write registers
     for (genvar w = 0; w < 4; w++) begin : g_way
-        logic        last_clk;
-        logic        read_clk;
-        logic [5:0]  last_set_q;
-        logic [41:0] last_word_q;
-        logic [41:0] read_word_q;
-        logic [6:0]  found_index_q;
+        logic                 last_clk;
+        logic                 read_clk;
+        logic [5:0]           last_set_q;
+        logic [WORD_BITS-1:0] last_word_q;
+        logic [3:0]           last_fields_q;
+        logic [WORD_BITS-1:0] read_word_q;
+        logic [3:0]           merge_fields;
 
         hsc_way_ram u_ram (
             .clk           (clk),
@@ -191,19 +231,26 @@ module hsc_state_cache (
             .read_data     (read_data[w]),
             .write_enable  (write_enable[w]),
             .write_address (write_address[w]),
-            .write_data    ({22'd0, write_word[w]})
+            .write_data    ({13'd0, write_word[w]}),
+            .write_mask    ({13'd0, field_mask(write_fields[w])})
         );
 
+        // Sweep first, then the busy stage, then a pending completion write
         assign write_enable[w] = sweeping | busy_write[w] | drain[w];
-        assign write_word[w] = busy_write[w] ? busy_word : '0;
 
         always_comb begin
             if (sweeping) begin
                 write_address[w] = sweep_set;
+                write_word[w] = '0;
+                write_fields[w] = FIELDS_ALL;
             end else if (busy_write[w]) begin
                 write_address[w] = busy_set;
+                write_word[w] = busy_word;
+                write_fields[w] = busy_fields;
             end else begin
                 write_address[w] = drain_set[w];
+                write_word[w] = drain_word[w];
+                write_fields[w] = drain_fields[w];
             end
         end
 
@@ -217,10 +264,12 @@ module hsc_state_cache (
         always_ff @(posedge last_clk) begin
             last_set_q <= write_address[w];
             last_word_q <= write_word[w];
+            last_fields_q <= write_fields[w];
         end
 
         assign last_set[w] = last_set_q;
         assign last_word[w] = last_word_q;
+        assign last_fields[w] = last_fields_q;
 
         // Load the read register, merging the write of the edge that sampled the read
         hsc_clock_gate u_read_gate (
@@ -230,17 +279,13 @@ module hsc_state_cache (
             .gated_clk   (read_clk)
         );
 
+        assign merge_fields = (last_valid[w] && last_set_q == merge_set) ? last_fields_q : 4'd0;
+
         always_ff @(posedge read_clk) begin
-            if (last_valid[w] && last_set_q == merge_set) begin
-                read_word_q <= last_word_q;
-            end else begin
-                read_word_q <= read_data[w][41:0];
-            end
-            found_index_q <= search_index[7*w +: 7];
+            read_word_q <= apply_write(read_data[w][WORD_BITS-1:0], last_word_q, merge_fields);
         end
 
         assign read_word[w] = read_word_q;
-        assign found_index[w] = found_index_q;
     end
 
     always_ff @(posedge clk) begin
@@ -251,34 +296,45 @@ module hsc_state_cache (
         end
     end
 
-    // Overlay the last write and the pending frees on the read registers
+    // Overlay the last write, then the pending completion writes, on the read registers
     assign busy_message = busy_valid & (busy_kind != 2'd3);
     assign busy_set = busy_line[5:0];
     assign busy_tag = busy_line[39:6];
 
     always_comb begin
         for (int w = 0; w < 4; w++) begin
-            bypass[w] = last_valid[w] & (last_set[w] == busy_set);
-            pending_free[w] = (pending_valid[w][0] & (pending_set[w][0] == busy_set))
-                            | (pending_valid[w][1] & (pending_set[w][1] == busy_set));
-            if (bypass[w]) begin
-                way_valid[w] = last_word[w][41] & ~pending_free[w];
-                way_hit[w] = last_word[w][41] & ~pending_free[w] & (last_word[w][40:7] == busy_tag);
-                way_tail[w] = last_word[w][6:0];
+            if (last_valid[w] && last_set[w] == busy_set) begin
+                bypass_word[w] = apply_write(read_word[w], last_word[w], last_fields[w]);
             end else begin
-                way_valid[w] = read_word[w][41] & ~pending_free[w];
-                way_hit[w] = read_word[w][41] & ~pending_free[w] & (read_word[w][40:7] == busy_tag);
-                way_tail[w] = read_word[w][6:0];
+                bypass_word[w] = read_word[w];
+            end
+            for (int k = 0; k < 2; k++) begin
+                wake_match[w][k] = pending_valid[w][k] & pending_wake[w][k] & (pending_set[w][k] == busy_set);
+                free_match[w][k] = pending_valid[w][k] & ~pending_wake[w][k] & (pending_set[w][k] == busy_set);
+            end
+
+            // A take clears the pending writes of its set, so a wake never follows a free there.
+            // Of two pending wakes the younger one holds the head.
+            way_valid[w] = bypass_word[w][VALID_BIT] & ~|free_match[w];
+            way_hit[w] = way_valid[w] & (bypass_word[w][TAG_LOW +: 34] == busy_tag);
+            way_tail[w] = bypass_word[w][TAIL_LOW +: 7];
+            if (wake_match[w][~pending_older[w]]) begin
+                way_head[w] = pending_head[w][~pending_older[w]];
+            end else if (wake_match[w][pending_older[w]]) begin
+                way_head[w] = pending_head[w][pending_older[w]];
+            end else begin
+                way_head[w] = bypass_word[w][HEAD_LOW +: 7];
             end
         end
     end
 
     assign any_hit = |way_hit;
     assign hit_way = {way_hit[3] | way_hit[2], way_hit[3] | way_hit[1]};
+    assign hit_head = way_head[hit_way];
     assign hit_tail = way_tail[hit_way];
     assign free_any = ~&way_valid;
 
-    // Take free ways in turn, so that the four write ports share the takes and pending frees drain
+    // Take free ways in turn, so that the four write ports share the takes and pending writes drain
     always_comb begin
         first_free_way = take_start;
         for (int step = 3; step >= 0; step--) begin
@@ -296,23 +352,36 @@ module hsc_state_cache (
         end
     end
 
-    // Append, take a way, park, or drop a busy line's victim
+    // Append, take a way, park, or drop a victim
     assign busy_list_nonempty = list_nonempty[busy_set];
+
+    // A victim in the busy stage borrows the read of the list heads from the replay pick
+    assign victim_stage = busy_message & (busy_kind == KIND_VICTIM);
+    assign head_read_set = victim_stage ? busy_set : pick_set;
+    assign head_read = list_head[head_read_set];
     assign busy_list_tail = list_tail[busy_set];
 
     assign is_request = (busy_kind == KIND_REQUEST);
     assign is_response = (busy_kind == KIND_RESPONSE);
     assign is_victim = (busy_kind == KIND_VICTIM);
 
-    // A request behind parked requests of its set parks too, even on a busy line, so that
-    // it never passes an older request to its line that still waits on the list.
-    assign blocked = ~busy_replay & busy_list_nonempty;
+    // The directory record of a replayed victim retired when it parked
+    assign cancelled = victim_cancelled & ~busy_replay;
 
-    assign append = busy_message & is_request & any_hit & ~blocked;
-    assign take = busy_message & (is_request | is_victim) & ~any_hit & free_any & ~blocked;
-    assign drop = busy_message & is_victim & any_hit;
+    // A request behind parked requests of its set parks too, even on a busy line, so that
+    // it never passes an older request to its line that still waits on the list. A victim
+    // passes them: it takes a free way at once, or parks at the head of the list, so that
+    // requests to its line, older ones included, chain behind it.
+    assign blocked = ~busy_replay & busy_list_nonempty & ~is_victim;
+
+    // A replay whose list a victim entered at the head after the pick does nothing
+    assign halt = busy_replay & replay_aborted;
+
+    assign append = busy_message & ~halt & is_request & any_hit & ~blocked;
+    assign take = busy_message & ~halt & (is_request | (is_victim & ~cancelled)) & ~any_hit & free_any & ~blocked;
+    assign drop = busy_message & ~halt & is_victim & (any_hit | cancelled);
     assign park = busy_message & ~busy_replay & (is_request | is_victim) & ~append & ~take & ~drop;
-    assign stay = busy_message & busy_replay & ~append & ~take & ~drop;
+    assign park_front = park & is_victim;
     assign remove = busy_message & busy_replay & (append | take | drop);
 
     always_comb begin
@@ -321,61 +390,49 @@ module hsc_state_cache (
         end
     end
 
-    assign busy_word = {1'b1, busy_tag, busy_index};
-
-    // Active entry of the hit line, corrected by the changes of the last edge
     always_comb begin
-        if (take_record_valid && take_record_set == busy_set && take_record_way == hit_way) begin
-            active_index = take_record_index;
-        end else if (wake_record_valid && wake_record_set == busy_set && wake_record_way == hit_way) begin
-            active_index = wake_record_index;
-        end else begin
-            active_index = found_index[hit_way];
-        end
+        busy_word = '0;
+        busy_word[VALID_BIT] = 1'b1;
+        busy_word[VICTIM_BIT] = is_victim;
+        busy_word[TAG_LOW +: 34] = busy_tag;
+        busy_word[HEAD_LOW +: 7] = busy_index;
+        busy_word[TAIL_LOW +: 7] = busy_index;
     end
 
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            take_record_valid <= 1'b0;
-            wake_record_valid <= 1'b0;
-        end else begin
-            take_record_valid <= take;
-            wake_record_valid <= wake_valid;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        take_record_set <= busy_set;
-        take_record_way <= first_free_way;
-        take_record_index <= busy_index;
-        wake_record_set <= wake_set;
-        wake_record_way <= wake_way;
-        wake_record_index <= wake_index;
-    end
+    assign busy_fields = take ? FIELDS_ALL : FIELDS_TAIL;
 
     // Drive the table and completion writes
     assign append_valid = append;
     assign append_tail = hit_tail;
     assign append_index = busy_index;
 
-    assign link_valid = append | (park & busy_list_nonempty);
-    assign link_row = append ? hit_tail : busy_list_tail;
-    assign link_value = busy_index;
+    always_comb begin
+        link_valid = append | (park & busy_list_nonempty);
+        if (append) begin
+            link_row = hit_tail;
+            link_value = busy_index;
+        end else if (park_front) begin
+            link_row = busy_index;
+            link_value = head_read;
+        end else begin
+            link_row = busy_list_tail;
+            link_value = busy_index;
+        end
+    end
     assign place_valid = append | take;
-    assign place_row = busy_index;
     assign place_way = append ? hit_way : first_free_way;
-    assign place_active = take;
     assign drop_valid = drop;
-    assign drop_row = busy_index;
-    assign flag_valid = drop;
-    assign flag_row = active_index;
+
+    // A cancelled record means a newer update of the line is already on its way, so nothing is flagged
+    assign flag_valid = drop & any_hit & ~cancelled;
+    assign flag_row = hit_head;
 
     // Hand the message to the dispatch queue
     assign item_valid = take | (busy_message & is_response);
     assign item_index = busy_index;
     assign item_needs_result = ~is_victim;
     assign item_active_valid = is_response & any_hit;
-    assign item_active_index = (is_response & any_hit) ? active_index : '0;
+    assign item_active_index = (is_response & any_hit) ? hit_head : '0;
     assign message_release = busy_valid & ~item_valid;
     assign victim_done = busy_message & is_victim & ~busy_replay;
 
@@ -389,28 +446,45 @@ module hsc_state_cache (
         end
     end
 
-    // Insert, drain and drop pending frees
+    // Choose the slot to insert, to drain, and the drain write
     always_comb begin
         for (int w = 0; w < 4; w++) begin
-            drain_slot[w] = pending_valid[w][1] & (~pending_valid[w][0] | (pending_age[w][1] > pending_age[w][0]));
+            insert[w] = (free_valid | wake_valid) & (target_way == 2'(w));
+            insert_slot[w] = pending_valid[w][0];
+            if (&pending_valid[w]) begin
+                drain_slot[w] = pending_older[w];
+            end else begin
+                drain_slot[w] = pending_valid[w][1];
+            end
             drain[w] = ~sweeping & ~busy_write[w] & (|pending_valid[w]);
             drain_set[w] = pending_set[w][drain_slot[w]];
+            drain_word[w] = '0;
+            drain_word[w][HEAD_LOW +: 7] = pending_head[w][drain_slot[w]];
+            drain_fields[w] = pending_wake[w][drain_slot[w]] ? FIELDS_HEAD : FIELDS_VALID;
             pending_count[2*w +: 2] = {1'b0, pending_valid[w][0]} + {1'b0, pending_valid[w][1]};
         end
     end
 
+    // Insert, drain and cancel pending writes
     always_ff @(posedge clk) begin
         for (int w = 0; w < 4; w++) begin
+            if (reset) begin
+                pending_older[w] <= 1'b0;
+            end else if (insert[w]) begin
+                pending_older[w] <= ~insert_slot[w];
+            end
             for (int k = 0; k < 2; k++) begin
                 if (reset) begin
                     pending_valid[w][k] <= 1'b0;
-                end else if (free_valid && free_way == 2'(w) && pending_valid[w][0] == (k == 1)) begin
+                end else if (insert[w] && insert_slot[w] == 1'(k)) begin
                     pending_valid[w][k] <= 1'b1;
-                    pending_set[w][k] <= free_set;
+                    pending_wake[w][k] <= wake_valid;
+                    pending_set[w][k] <= target_set;
+                    pending_head[w][k] <= wake_index;
                     pending_age[w][k] <= '0;
-                end else if ((drain[w] && drain_slot[w] == (k == 1))
-                             || (busy_write[w] && pending_set[w][k] == busy_set)) begin
-                    // A busy-stage write of the same set saw the free and supersedes it
+                end else if ((drain[w] && drain_slot[w] == 1'(k))
+                             || (take && busy_write[w] && pending_set[w][k] == busy_set)) begin
+                    // A take writes the whole word, which the pending writes of its set no longer change
                     pending_valid[w][k] <= 1'b0;
                 end else if (pending_valid[w][k] && pending_age[w][k] != 3'd7) begin
                     pending_age[w][k] <= pending_age[w][k] + 1'b1;
@@ -430,44 +504,100 @@ module hsc_state_cache (
     end
 
     // Update the parking lists
-    always_ff @(posedge clk) begin
-        for (int s = 0; s < 64; s++) begin
-            if (park && busy_set == 6'(s)) begin
-                if (!list_nonempty[s]) begin
-                    list_head[s] <= busy_index;
-                end
-                list_tail[s] <= busy_index;
-            end
-            if (remove && busy_set == 6'(s)) begin
-                list_head[s] <= replay_next;
-            end
+    assign head_value = remove ? replay_next : busy_index;
+
+    for (genvar s = 0; s < 64; s++) begin : g_list
+        logic       here;
+        logic       head_write;
+        logic       tail_write;
+        logic       head_clk;
+        logic       tail_clk;
+        logic [6:0] head_q;
+        logic [6:0] tail_q;
+        logic       arm;
+        logic       disarm;
+        logic [2:0] arms;
+
+        assign here = (busy_set == 6'(s));
+        assign head_write = here & ((park & (~list_nonempty[s] | is_victim)) | remove);
+        assign tail_write = here & park & (~list_nonempty[s] | ~is_victim);
+
+        hsc_clock_gate u_head_gate (
+            .clk         (clk),
+            .enable      (reset | head_write),
+            .test_enable (scan_en),
+            .gated_clk   (head_clk)
+        );
+
+        hsc_clock_gate u_tail_gate (
+            .clk         (clk),
+            .enable      (reset | tail_write),
+            .test_enable (scan_en),
+            .gated_clk   (tail_clk)
+        );
+
+        always_ff @(posedge head_clk) begin
+            head_q <= head_value;
+        end
+
+        always_ff @(posedge tail_clk) begin
+            tail_q <= busy_index;
+        end
+
+        assign list_head[s] = head_q;
+        assign list_tail[s] = tail_q;
+
+        // Count one replay for every completion in the set, and take one when a replay starts.
+        // A park into an empty list drops the older counts, whose completions it has already seen.
+        assign arm = ((free_valid | wake_valid) & (target_set == 6'(s))) | (abort & here);
+        assign disarm = pick & (pick_set == 6'(s));
+
+        always_ff @(posedge clk) begin
             if (reset) begin
                 list_nonempty[s] <= 1'b0;
-                list_wake[s] <= 1'b0;
+                arms <= '0;
             end else begin
-                if (park && busy_set == 6'(s)) begin
+                if (park && here) begin
                     list_nonempty[s] <= 1'b1;
-                end else if (remove && busy_set == 6'(s) && busy_list_tail == busy_index) begin
+                end else if (remove && here && busy_list_tail == busy_index) begin
                     list_nonempty[s] <= 1'b0;
                 end
-                // A free of the same edge wins over a failed replay
-                if (free_valid && free_set == 6'(s)) begin
-                    list_wake[s] <= 1'b1;
-                end else if ((stay || (park && !list_nonempty[s])) && busy_set == 6'(s)) begin
-                    list_wake[s] <= 1'b0;
+                if (park && here && !list_nonempty[s]) begin
+                    arms <= 3'(arm);
+                end else if (arm && !disarm && arms != 3'd7) begin
+                    arms <= arms + 1'b1;
+                end else if (disarm && !arm) begin
+                    arms <= arms - 1'b1;
                 end
             end
         end
+
+        assign list_armed[s] = (arms != 3'd0);
     end
 
-    // Replay the oldest parked request of a set that lost a busy line
+    // Replay the oldest parked request of a set in which a transaction has ended
     hsc_first_one #(
         .INDEX_BITS (6)
     ) u_pick (
-        .vector (list_nonempty & list_wake),
+        .vector (list_nonempty & list_armed),
         .found  (pick_found),
         .index  (pick_set)
     );
+
+    assign pick = (replay_state == REPLAY_IDLE) & pick_found & ~victim_stage;
+
+    // Abort the replay of a set whose list a victim enters at the head, and arm the set again
+    assign abort = park_front & (replay_state != REPLAY_IDLE) & (replay_set == busy_set);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            replay_aborted <= 1'b0;
+        end else if (abort) begin
+            replay_aborted <= 1'b1;
+        end else if (pick) begin
+            replay_aborted <= 1'b0;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -475,7 +605,7 @@ module hsc_state_cache (
         end else begin
             case (replay_state)
                 REPLAY_IDLE: begin
-                    if (pick_found) begin
+                    if (pick) begin
                         replay_state <= REPLAY_READ;
                     end
                 end
@@ -488,7 +618,9 @@ module hsc_state_cache (
                     replay_state <= REPLAY_READY;
                 end
                 REPLAY_READY: begin
-                    if (replay_taken) begin
+                    if (replay_aborted) begin
+                        replay_state <= REPLAY_IDLE;
+                    end else if (replay_taken) begin
                         replay_state <= REPLAY_FLIGHT;
                     end
                 end
@@ -502,8 +634,9 @@ module hsc_state_cache (
     end
 
     always_ff @(posedge clk) begin
-        if (replay_state == REPLAY_IDLE) begin
-            replay_entry <= list_head[pick_set];
+        if (pick) begin
+            replay_entry <= head_read;
+            replay_set <= pick_set;
         end
         if (replay_state == REPLAY_DATA) begin
             replay_address <= replay_read_line;
@@ -512,7 +645,7 @@ module hsc_state_cache (
 
     assign replay_read_request = (replay_state == REPLAY_READ);
     assign replay_read_index = replay_entry;
-    assign replay_valid = (replay_state == REPLAY_READY);
+    assign replay_valid = (replay_state == REPLAY_READY) & ~replay_aborted;
     assign replay_index = replay_entry;
     assign replay_line = replay_address;
 

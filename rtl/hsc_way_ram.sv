@@ -7,7 +7,8 @@ module hsc_way_ram (
     output logic [63:0] read_data,
     input  logic        write_enable,
     input  logic [5:0]  write_address,
-    input  logic [63:0] write_data
+    input  logic [63:0] write_data,
+    input  logic [63:0] write_mask
 );
 
     // Keep the macro idle during scan shift
@@ -25,7 +26,7 @@ module hsc_way_ram (
         .raddr_in  (read_address),
         .waddr_in  (write_address),
         .wdata_in  (write_data),
-        .wmask_in  ({64{1'b1}}),
+        .wmask_in  (write_mask),
         .rdata_out (read_data)
     );
 

@@ -7,7 +7,6 @@ package hsc_ref_pkg;
   // Cycles of freedom
   localparam int WINDOW   = 8;   // directory window of the specification
   localparam int YOUNG    = 32;  // an entry written later than this may be forwarded from the write buffer
-  localparam int CPL_LAG  = 8;   // a completion has acted on its line by then
   localparam int SETTLE   = 32;  // eviction and injection are decided by then
 
   localparam int KIND_NEW    = 0;
@@ -60,14 +59,25 @@ package hsc_ref_pkg;
     count_event   lookup;
   endclass
 
+  // Cycles below are response acceptance cycles with an empty queue
   class transaction;
     int          index;
     logic [39:0] line;
     int          kind;
-    int          start;
-    int          sure;
+    int          start;       // first cycle that may see the transaction
+    int          sure;        // first cycle that surely sees the line busy
+    int          named;       // first cycle that surely sees this transaction
+    transaction  waker;       // completed transaction that woke this one
     int          dispatched;
     int          completed;
+    int          left;        // credit pulse of its completion
+  endclass
+
+  // Request channel entry
+  class channel_entry;
+    int address;              // -1 for a request
+    int accepted;
+    int left;
   endclass
 
   class victim_note;
@@ -94,6 +104,7 @@ package hsc_ref_pkg;
     int          wake_cycle;
     victim_note  victims[$];
     bit          dropped;
+    bit          overtaken;
     int          hold_until;
   endclass
 
@@ -123,9 +134,13 @@ package hsc_ref_pkg;
 
     // Configuration registers
     int          inject_value;
-    int          inject_cycle;
+    channel_entry inject_write;
     int          last_write;
-    int          clears[$];
+    channel_entry clears[$];
+    channel_entry request_channel[$];
+    transaction  completion_channel[$];
+    int          request_initial;
+    int          completion_initial;
     count_event  count_events[$];
 
     int          write_order;
@@ -166,9 +181,13 @@ package hsc_ref_pkg;
       active_count = 0;
       active_requests = 0;
       inject_value = 0;
-      inject_cycle = EARLY;
+      inject_write = null;
       last_write = EARLY;
       clears.delete();
+      request_channel.delete();
+      completion_channel.delete();
+      request_initial = 8;
+      completion_initial = 4;
       count_events.delete();
       write_order = 0;
     endfunction
@@ -195,6 +214,7 @@ package hsc_ref_pkg;
         created.wake_entry = '0;
         created.wake_cycle = EARLY;
         created.dropped = 0;
+        created.overtaken = 0;
         created.hold_until = EARLY;
         lines[key] = created;
       end
@@ -237,6 +257,12 @@ package hsc_ref_pkg;
       return state.hold_until;
     endfunction
 
+    // Only a write settles a victim that a request overtook, whether it was dropped or still waits
+    function bit line_overtaken(logic [39:0] line);
+      line_state state = get_line(line);
+      return state.overtaken;
+    endfunction
+
     function bit line_dropped(logic [39:0] line);
       line_state state = get_line(line);
       return state.dropped;
@@ -261,11 +287,20 @@ package hsc_ref_pkg;
       if (!(word.slots[0].valid && word.slots[1].valid)) return 0;
       older = (word.slots[0].order < word.slots[1].order) ? 0 : 1;
       evicted = get_line(word.slots[older].line);
-      if (evicted.active == null && evicted.waiting.size() == 0 && evicted.victims.size() == 0) return 0;
-      if (evicted.active != null) begin
-        if (evicted.active.completed == NEVER) return 0;
-      end
-      return 1;
+      return eviction_kind(evicted) == 2;
+    endfunction
+
+    // Eviction outcome (0 victim, 1 drop, 2 unknown)
+    function int eviction_kind(line_state state);
+      transaction last;
+      if (state.victims.size() != 0) return 2;
+      if (state.active != null) return 1;
+      if (state.waiting.size() == 0) return 0;
+      if (state.history.size() == 0) return 0;
+      last = state.history[$];
+      if (last.left == NEVER) return 2;
+      foreach (state.waiting_cycle[i]) if (state.waiting_cycle[i] < last.left - 1) return 2;
+      return 0;
     endfunction
 
     // Acceptance of a message at the ingress
@@ -276,6 +311,13 @@ package hsc_ref_pkg;
       if (!response && data[143:138] == 6'h3f) begin
         configure(data, cycle);
         return;
+      end
+      if (!response) begin
+        channel_entry entry = new;
+        entry.address = -1;
+        entry.accepted = cycle;
+        entry.left = NEVER;
+        request_channel.push_back(entry);
       end
       record = new;
       record.seq = int'(data[87:56]);
@@ -302,16 +344,58 @@ package hsc_ref_pkg;
     endfunction
 
     function void configure(logic [143:0] data, int cycle);
+      channel_entry entry = new;
+      entry.address = int'(data[87:80]);
+      entry.accepted = cycle;
+      entry.left = NEVER;
+      request_channel.push_back(entry);
       case (data[87:80])
         8'h00: begin
+          if (inject_value != 0) fail("bench: ECC_INJECT written while an injection is pending");
           inject_value = int'(data[1:0]);
-          inject_cycle = cycle;
+          inject_write = entry;
           if (data[1:0] != 0 && last_write > cycle - SETTLE)
             fail("bench: ECC_INJECT sent too close to a directory write");
         end
-        8'h01: clears.push_back(cycle);
+        8'h01: clears.push_back(entry);
         default: ;
       endcase
+    endfunction
+
+    // Map credit pulses to queued messages. Past the credits of reset, each pulse means that the oldest message
+    // has left its queue.
+    function void request_credit(int cycle);
+      if (request_initial > 0) begin
+        request_initial--;
+        return;
+      end
+      if (request_channel.size() == 0) begin
+        fail("request credit with no request in the queue");
+        return;
+      end
+      request_channel[0].left = cycle;
+      if (verbose && request_channel[0].address >= 0)
+        $display("trace %0d configuration write of cycle %0d has left its queue", cycle, request_channel[0].accepted);
+      void'(request_channel.pop_front());
+    endfunction
+
+    function void completion_credit(int cycle);
+      if (completion_initial > 0) begin
+        completion_initial--;
+        return;
+      end
+      if (completion_channel.size() == 0) begin
+        fail("completion credit with no completion in the queue");
+        return;
+      end
+      completion_channel[0].left = cycle;
+      void'(completion_channel.pop_front());
+    endfunction
+
+    // An injection is certain to apply to a completion sent from two cycles after it left its queue
+    function bit inject_settled(int cycle);
+      if (inject_value == 0 || inject_write == null) return 1;
+      return inject_write.left != NEVER && cycle >= inject_write.left + 2;
     endfunction
 
     function bit word_may_hold_double(logic [39:0] line);
@@ -350,6 +434,7 @@ package hsc_ref_pkg;
         return;
       end
       done.completed = cycle;
+      completion_channel.push_back(done);
       in_use[index] = null;
       state.active = null;
       active_count--;
@@ -360,6 +445,7 @@ package hsc_ref_pkg;
       state.wake_cycle = cycle;
       writes = !is_release || state.dropped;
       state.dropped = 0;
+      state.overtaken = 0;
       if (count_events.size() != 0) add_replay_lookup(line, cycle);
       if (writes) write_directory(line, entry, cycle);
     endfunction
@@ -389,17 +475,18 @@ package hsc_ref_pkg;
       int          inject = 0;
       logic [1:0]  slot;
 
+      for (int p = 0; p < 2; p++)
+        if (word.slots[p].valid && word.slots[p].line == line) own = p;
+      last_write = cycle;
+      if (entry[21:20] == 0 && own < 0) return;
+
       // Take a pending injection
       if (inject_value != 0) begin
-        if (cycle <= inject_cycle + 4)
+        if (!inject_settled(cycle))
           fail("bench: directory write too close to ECC_INJECT");
         inject = inject_value;
         inject_value = 0;
       end
-      last_write = cycle;
-
-      for (int p = 0; p < 2; p++)
-        if (word.slots[p].valid && word.slots[p].line == line) own = p;
 
       // Mark what a rewrite of the word may scrub
       for (int p = 0; p < 2; p++)
@@ -466,26 +553,24 @@ package hsc_ref_pkg;
 
     function void evict(dir_slot_t slot, int cycle);
       line_state state = get_line(slot.line);
+      int        outcome = eviction_kind(state);
       evictions++;
-      if (state.active == null && state.waiting.size() == 0 && state.victims.size() == 0) begin
+      if (verbose)
+        $display("trace %0d eviction of line %h entry %h outcome %0d", cycle, slot.line, slot.entry, outcome);
+      if (outcome == 0) begin
         victim_note note = new;
         note.line = slot.line;
         note.entry = slot.entry;
         note.evicted = cycle;
         state.victims.push_back(note);
         victims_pending++;
-      end else if (busy_for_sure(state)) begin
+      end else if (outcome == 1) begin
         drops++;
         state.dropped = 1;
         state.hold_until = cycle + SETTLE;
       end else begin
         fail($sformatf("bench: eviction of line %h in an unsure state", slot.line));
       end
-    endfunction
-
-    function bit busy_for_sure(line_state state);
-      if (state.active == null) return 0;
-      return state.active.completed == NEVER;
     endfunction
 
     // Dispatch taken by the handler engines
@@ -543,7 +628,7 @@ package hsc_ref_pkg;
           fail($sformatf("response %0d has table index %0d, in use by line %h", seq, index, in_use[index].line));
         check_active(record, state, active_valid, active_index, first);
         update_lookup(record, kind, result, first);
-        check_count(count, record.accepted, first);
+        check_count(count, record.accepted, first, 1'b1);
         return;
       end
 
@@ -572,10 +657,16 @@ package hsc_ref_pkg;
       started.kind = kind;
       started.dispatched = first;
       started.completed = NEVER;
+      started.left = NEVER;
+      started.waker = null;
       if (kind == KIND_WOKEN) begin
         logic [27:0] expected;
+        transaction  waker = (state.history.size() != 0) ? state.history[$] : null;
         if (!state.wake_ready)
           fail($sformatf("request %0d to line %h woken without a completion of its line", seq, record.line));
+        else if (waker != null && waker.left != NEVER && record.accepted > waker.left - 2)
+          fail($sformatf("request %0d to line %h accepted in cycle %0d woken by entry %0d, which left in cycle %0d",
+                         seq, record.line, record.accepted, waker.index, waker.left));
         expected = woken_result(state.wake_entry);
         if (result !== expected)
           fail($sformatf("woken request %0d to line %h: directory result %h, completion gives %h", seq,
@@ -585,16 +676,20 @@ package hsc_ref_pkg;
           fail($sformatf("woken request %0d latency %0d above 6", seq, last_wake_latency));
         started.start = state.wake_cycle;
         started.sure = state.wake_cycle;
+        started.named = NEVER;
+        started.waker = waker;
       end else begin
         int set = int'(record.line[5:0]);
-        check_directory(record, result, first);
+        if (state.victims.size() != 0) take_evicted(record, state, result);
+        else check_directory(record, result, first);
         if (set_last_new[set] > seq)
           fail($sformatf("new request %0d of set %0d dispatched after younger request %0d of that set", seq, set,
                          set_last_new[set]));
         else
           set_last_new[set] = seq;
         started.start = record.accepted + 1;
-        started.sure = first;
+        started.sure = first - 1;
+        started.named = first - 1;
       end
       start_transaction(state, started);
       update_lookup(record, kind, result, first);
@@ -661,15 +756,47 @@ package hsc_ref_pkg;
       started.kind = KIND_VICTIM;
       started.dispatched = first;
       started.completed = NEVER;
-      started.start = note.evicted;
-      started.sure = first;
+      started.left = NEVER;
+      started.waker = null;
+      started.start = note.evicted + 1;
+      started.sure = first - 1;
+      started.named = first - 1;
       start_transaction(state, started);
+    endfunction
+
+    // Check a new request that overtook a victim
+    function void take_evicted(message record, line_state state, logic [27:0] result);
+      victim_note note = state.victims[0];
+      if (result[27]) hits++; else misses++;
+      if (result[27] !== 1'b1 || result[25:4] !== note.entry || result[3:2] == 3) begin
+        // Keep the victim, which the block evidently still holds, to limit the errors that follow
+        fail($sformatf("new request %0d to line %h ahead of its victim: directory result %s, evicted entry %h",
+                       record.seq, record.line, show_result(result), note.entry));
+        return;
+      end
+      void'(state.victims.pop_front());
+      victims_pending--;
+      drops++;
+      state.dropped = 1;
+      state.overtaken = 1;
+      state.hold_until = now + SETTLE;
+    endfunction
+
+    // Response window of a transaction
+    function int named_from(transaction item);
+      if (item.kind != KIND_WOKEN) return item.named;
+      if (item.waker == null || item.waker.left == NEVER) return NEVER;
+      return item.waker.left - 1;
+    endfunction
+
+    function int seen_until(transaction item);
+      return (item.left == NEVER) ? NEVER : item.left - 2;
     endfunction
 
     // Active index of a response against the transactions of its line
     function void check_active(message record, line_state state, bit active_valid, int active_index, int first);
-      int  lo = record.accepted + 1;
-      int  hi = first - 1;
+      int  lo = record.accepted;
+      int  hi = first - 2;
       int  covered_to;
       bit  busy_throughout;
       bit  matched = 0;
@@ -682,8 +809,9 @@ package hsc_ref_pkg;
       // Find whether the line was busy over the whole window
       covered_to = lo - 1;
       foreach (ordered[i]) begin
-        if (ordered[i].sure <= covered_to + 1 && ordered[i].completed > covered_to) covered_to = ordered[i].completed;
-        if (ordered[i].sure <= lo && ordered[i].completed >= hi) sole = ordered[i];
+        int busy_to = (ordered[i].completed == NEVER) ? NEVER : ordered[i].completed - 1;
+        if (ordered[i].sure <= covered_to + 1 && busy_to > covered_to) covered_to = busy_to;
+        if (named_from(ordered[i]) <= lo && busy_to >= hi) sole = ordered[i];
       end
       busy_throughout = covered_to >= hi;
 
@@ -703,7 +831,7 @@ package hsc_ref_pkg;
         return;
       end
       foreach (ordered[i])
-        if (ordered[i].index == active_index && ordered[i].start <= hi && ordered[i].completed + CPL_LAG >= lo)
+        if (ordered[i].index == active_index && ordered[i].start <= hi && seen_until(ordered[i]) >= lo)
           matched = 1;
       if (matched) return;
       if (undispatched_before(state, hi)) begin
@@ -882,15 +1010,19 @@ package hsc_ref_pkg;
       end
     endfunction
 
-    function void check_count(int count, int accepted, int first);
+    // A request sees every earlier clear, a response only one that had left its queue
+    function void check_count(int count, int accepted, int first, bit response = 1'b0);
       int sure_clear = EARLY;
       int maybe_clear = EARLY;
       int lo = 0;
       int hi = 0;
       foreach (clears[i]) begin
-        int effect = clears[i] + 3;
-        if (clears[i] < accepted) sure_clear = effect;
-        if (effect < first) maybe_clear = effect;
+        int effect = clears[i].accepted + 3;
+        if (response ? clears[i].left <= accepted : clears[i].accepted < accepted) sure_clear = effect;
+        if (effect < first) begin
+          int latest = (clears[i].left == NEVER || clears[i].left + 2 > first) ? first : clears[i].left + 2;
+          if (latest > maybe_clear) maybe_clear = latest;
+        end
       end
       foreach (count_events[i]) begin
         count_event e = count_events[i];

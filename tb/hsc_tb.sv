@@ -77,6 +77,10 @@ module hsc_tb;
   logic [39:0]  pool[$];
   logic [39:0]  active_lines[$];
   int           accepted_at[int];
+  int           dispatched_at[int];
+  int           count_at[int];
+  int           ecc_at[int];
+  int           completed_at[longint];
 
   // Run settings
   string        test_name = "workload";
@@ -123,6 +127,7 @@ module hsc_tb;
   int           first_credit_cycle = -1;
   int           first_credit_use = -1;
   int           last_cpl_sent = -1000;
+  int           injected_at = -1000;
 
   // Dispatch handshake
   bit           held = 1'b0;
@@ -215,6 +220,13 @@ module hsc_tb;
     req_queue.push_back(message_out);
   endfunction
 
+  // An ECC_INJECT write while another is pending would leave the injected update unknown
+  function automatic bit inject_busy();
+    if (model.inject_value != 0) return 1'b1;
+    foreach (req_queue[i]) if (req_queue[i].seq < 0 && req_queue[i].data[87:80] == 8'h00) return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic bit queued_for(logic [39:0] line);
     foreach (req_queue[i]) if (req_queue[i].line == line && req_queue[i].seq >= 0) return 1'b1;
     return 1'b0;
@@ -295,6 +307,7 @@ module hsc_tb;
 
     // Collect credits for the next cycle
     if (req_credit === 1'b1) begin
+      model.request_credit(cycle);
       req_credits++;
       req_returned++;
       if (first_credit_cycle < 0) first_credit_cycle = cycle;
@@ -304,6 +317,7 @@ module hsc_tb;
       rsp_returned++;
     end
     if (cpl_credit === 1'b1) begin
+      model.completion_credit(cycle);
       cpl_credits++;
       cpl_returned++;
     end
@@ -362,6 +376,11 @@ module hsc_tb;
       if (model.last_latency > burst_max) burst_max = model.last_latency;
       if (model.last_wake_latency > burst_max) burst_max = model.last_wake_latency;
     end
+    if (kind != KIND_VICTIM) begin
+      dispatched_at[int'(data[123:92])] = cycle;
+      count_at[int'(data[123:92])] = int'(data[34:27]);
+      ecc_at[int'(data[123:92])] = int'(data[190:189]);
+    end
     if (kind != KIND_RSP) begin
       job handler_job = new;
       handler_job.index = int'(data[221:215]);
@@ -380,8 +399,9 @@ module hsc_tb;
     req_data = {rand32(), rand32(), rand32(), rand32(), rand32()};
     if (req_credits == 0 || req_queue.size() == 0) return;
     head = req_queue[0];
-    if (head.seq >= 0 && model.line_blocked(head.line)) return;
-    if (head.inject && (model.last_write > cycle - SETTLE || last_cpl_sent > cycle - 2)) return;
+    // Send an injection only into an empty queue, because completions wait until it has issued
+    if (head.inject && (model.last_write > cycle - SETTLE || last_cpl_sent > cycle - 2 || req_credits != REQ_QUEUE))
+      return;
     req_valid = 1'b1;
     req_data = head.data;
     if (trace && head.seq < 0)
@@ -390,6 +410,7 @@ module hsc_tb;
       $display("trace %0d request seq %0d line %h", cycle, head.seq, head.line);
     model.accept(1'b0, head.data, cycle, head.expect_kind, head.latency_bound);
     if (head.seq >= 0) accepted_at[head.seq] = cycle;
+    if (head.inject) injected_at = cycle;
     if (first_credit_use < 0 && first_credit_cycle >= 0) first_credit_use = cycle;
     void'(req_queue.pop_front());
     req_credits--;
@@ -423,10 +444,11 @@ module hsc_tb;
     cpl_valid = 1'b0;
     cpl_data = {rand32(), rand32(), 16'(rand32())};
     if (cpl_credits == 0) return;
+    // Quiet the directory for an injection
     if (req_queue.size() != 0) begin
-      if (req_queue[0].inject) return;
+      if (req_queue[0].inject && req_credits == REQ_QUEUE) return;
     end
-    if (model.inject_value != 0 && cycle <= model.inject_cycle + 4) return;
+    if (!model.inject_settled(cycle)) return;
     foreach (jobs[i])
       if (jobs[i].due <= cycle && cycle >= model.hold_until(jobs[i].line) &&
           (chosen < 0 || jobs[i].due < jobs[chosen].due))
@@ -441,6 +463,10 @@ module hsc_tb;
     end else begin
       is_release = chance(release_percent);
       entry = random_entry();
+      if (model.line_overtaken(done.line)) begin
+        is_release = 1'b0;
+        if (entry[21:20] == 0) entry[21:20] = 2'd2;
+      end
     end
     writes = !is_release || model.line_dropped(done.line);
     if (writes && model.inject_value != 0 && entry[21:20] == 0) entry[21:20] = 2'd1;
@@ -461,6 +487,7 @@ module hsc_tb;
       $display("trace %0d completion index %0d line %h %s entry %h", cycle, done.index, done.line,
                is_release ? "release" : "update", entry);
     model.completion(cpl_data, cycle);
+    completed_at[longint'(done.line)] = cycle;
     jobs.delete(chosen);
     foreach (active_lines[i])
       if (active_lines[i] == done.line) begin
@@ -506,10 +533,10 @@ module hsc_tb;
         case (pick(0, 2))
           0: send_cfg(1, rand32());
           1: send_cfg(pick(2, 255), {rand32(), rand32()});
-          default: send_cfg(0, 0);
+          default: if (!inject_busy()) send_cfg(0, 0);
         endcase
       end
-      if (int'(rand32() % 1000) < inject_permille) send_cfg(0, pick(1, 3));
+      if (int'(rand32() % 1000) < inject_permille && !inject_busy()) send_cfg(0, pick(1, 3));
     end
   endfunction
 
@@ -537,6 +564,37 @@ module hsc_tb;
     jobs[found].entry = entry;
     jobs[found].due = cycle + 1 + delay;
   endtask
+
+  // Give a line a directory entry through one held transaction
+  task automatic write_entry(logic [39:0] line, logic [21:0] entry);
+    hold(line);
+    void'(send_req(line, KIND_NEW));
+    settle();
+    finish(line, 1'b0, entry);
+    settle();
+  endtask
+
+  function automatic bit sent_and_waiting(int seq);
+    return !accepted_at.exists(seq) || model.messages.exists(seq);
+  endfunction
+
+  function automatic string state_word(int seq);
+    string word = "dispatched";
+    if (sent_and_waiting(seq)) word = "waiting";
+    return word;
+  endfunction
+
+  function automatic void check_order(string name, int seqs[$]);
+    for (int i = 0; i < seqs.size(); i++) begin
+      if (!dispatched_at.exists(seqs[i])) begin
+        fail($sformatf("%s: request %0d never dispatched", name, seqs[i]));
+        return;
+      end
+      if (i > 0 && dispatched_at[seqs[i]] <= dispatched_at[seqs[i - 1]])
+        fail($sformatf("%s: request %0d dispatched in cycle %0d, not after request %0d in cycle %0d", name, seqs[i],
+                       dispatched_at[seqs[i]], seqs[i - 1], dispatched_at[seqs[i - 1]]));
+    end
+  endfunction
 
   function automatic void unhold_all();
     held_lines.delete();
@@ -859,6 +917,88 @@ module hsc_tb;
     wait_cycles(40);
     drain();
 
+    // Parked order on a fifth line
+    for (int offset = 0; offset <= 8; offset++) begin
+      logic [39:0] full[4];
+      logic [39:0] fifth = line_at(7600 + offset, (4 << 6) | 45);
+      int          requests[$];
+      for (int i = 0; i < 4; i++) begin
+        full[i] = line_at(7500 + offset * 8 + i, (i << 6) | 45);
+        hold(full[i]);
+        void'(send_req(full[i], KIND_NEW));
+      end
+      settle();
+      hold(fifth);
+      requests.push_back(send_req(fifth, KIND_NEW));
+      requests.push_back(send_req(fifth));
+      settle();
+      finish(full[1], 1'b1, entry_of(1, 16'h0020, 2), 0);
+      wait_cycles(offset);
+      requests.push_back(send_req(fifth));
+      wait_cycles(60);
+      if (sent_and_waiting(requests[0]))
+        fail("parked order: first parked request not dispatched after a line went idle");
+      drain();
+      check_order("parked order", requests);
+      $display("progress cycle %0d: parked order, third request %0d cycles after the release, dispatched %0d %0d %0d",
+               cycle, accepted_at[requests[2]] - completed_at[longint'(full[1])], dispatched_at[requests[0]],
+               dispatched_at[requests[1]], dispatched_at[requests[2]]);
+    end
+
+    // Request to a busy line of a set with a parked request
+    begin
+      logic [39:0] full[4];
+      logic [39:0] fifth = line_at(7900, (4 << 6) | 47);
+      int          parked_request;
+      int          busy_request;
+      for (int i = 0; i < 4; i++) begin
+        full[i] = line_at(7910 + i, (i << 6) | 47);
+        hold(full[i]);
+        void'(send_req(full[i], KIND_NEW));
+      end
+      settle();
+      hold(fifth);
+      parked_request = send_req(fifth, KIND_NEW);
+      settle();
+      busy_request = send_req(full[0]);
+      settle();
+      finish(full[0], 1'b1, entry_of(1, 16'h0001, 1), 0);
+      wait_cycles(60);
+      if (sent_and_waiting(parked_request))
+        fail("busy line of a parked set: parked request not dispatched after a line went idle");
+      if (!sent_and_waiting(busy_request))
+        fail("busy line of a parked set: request to the busy line dispatched ahead of the parked request");
+      $display("progress cycle %0d: busy line of a parked set, parked request %0s, request to the busy line %0s", cycle,
+               state_word(parked_request), state_word(busy_request));
+      drain();
+    end
+
+    // Younger request around a replay
+    for (int offset = 0; offset <= 8; offset++) begin
+      logic [39:0] full[4];
+      logic [39:0] fifth = line_at(7700 + offset, (4 << 6) | 46);
+      int          requests[$];
+      for (int i = 0; i < 4; i++) begin
+        full[i] = line_at(7800 + offset * 8 + i, (i << 6) | 46);
+        hold(full[i]);
+        void'(send_req(full[i], KIND_NEW));
+      end
+      settle();
+      hold(fifth);
+      requests.push_back(send_req(fifth, KIND_NEW));
+      settle();
+      finish(full[2], 1'b1, entry_of(2, 16'h0400, 4), 0);
+      wait_cycles(offset);
+      requests.push_back(send_req(fifth));
+      wait_cycles(60);
+      if (sent_and_waiting(requests[0])) fail("replay window: parked request not dispatched after a line went idle");
+      drain();
+      check_order("replay window", requests);
+      $display("progress cycle %0d: replay window, younger request %0d cycles after the completion, dispatched %0d %0d",
+               cycle, accepted_at[requests[1]] - completed_at[longint'(full[2])], dispatched_at[requests[0]],
+               dispatched_at[requests[1]]);
+    end
+
     // Short handler turnaround on a crowded set
     pool.delete();
     for (int i = 0; i < 8; i++) pool.push_back(lines[i]);
@@ -878,7 +1018,7 @@ module hsc_tb;
     turn_hi = 260;
     generator = 2;
     wait_cycles(2500);
-    drain();
+    drain(20000);
   endtask
 
   // Table full: requests take all but the kept entries, responses keep flowing
@@ -902,6 +1042,68 @@ module hsc_tb;
       wait_cycles(2);
     end
     drain();
+
+    // Waiting victims with a full table
+    begin
+      logic [39:0] evicted_lines[$];
+      logic [39:0] writers[$];
+      logic [39:0] crowd[$];
+      int          probe;
+      int          victims_before = model.dispatched_victims;
+      for (int k = 0; k < 12; k++) begin
+        logic [11:0] word = 12'(((k + 4) << 6) | (40 + k));
+        evicted_lines.push_back(line_at(6000 + k, word));
+        writers.push_back(line_at(6200 + k, word));
+        hold(evicted_lines[k]);
+        void'(send_req(evicted_lines[k], KIND_NEW));
+      end
+      settle();
+      for (int k = 0; k < 12; k++) finish(evicted_lines[k], 1'b0, entry_of(2, 16'h0001 << k, k), 0);
+      settle();
+      for (int k = 0; k < 12; k++) begin
+        logic [39:0] second = line_at(6100 + k, 12'(((k + 4) << 6) | (40 + k)));
+        hold(second);
+        void'(send_req(second, KIND_NEW));
+      end
+      settle();
+      for (int k = 0; k < 12; k++) finish(line_at(6100 + k, 12'(((k + 4) << 6) | (40 + k))), 1'b0,
+                                          entry_of(1, 16'h8000 >> k, k), 0);
+      settle();
+      for (int k = 0; k < 12; k++) begin
+        hold(writers[k]);
+        void'(send_req(writers[k], KIND_NEW));
+      end
+      // Fill each writer's set and park two requests on it, so that its victim parks
+      for (int k = 0; k < 12; k++) begin
+        int words[$] = '{1, 3, 5, 6, 7};
+        foreach (words[w]) if (words[w] == k + 4) words.delete(w);
+        for (int j = 0; j < 4; j++) begin
+          crowd.push_back(line_at(6300 + k * 4 + j, 12'((words[j] << 6) | (40 + k))));
+          hold(crowd[$]);
+          void'(send_req(crowd[$]));
+        end
+      end
+      for (int i = 0; i < 160; i++) begin
+        crowd.push_back(line_at(6400 + i, ((i >> 6) << 7) | (i & 63)));
+        hold(crowd[$]);
+        void'(send_req(crowd[$]));
+      end
+      wait_cycles(400);
+      for (int k = 0; k < 12; k++) begin
+        finish(writers[k], 1'b0, entry_of(3, 16'h0101 << (k % 8), k), 0);
+        wait_cycles(4);
+      end
+      wait_cycles(200);
+      $display("progress cycle %0d: victims and a full table, %0d requests and %0d victims held, %0d victims wait",
+               cycle, model.active_requests, model.active_count - model.active_requests, model.victims_pending);
+      probe = send_rsp(crowd[0]);
+      void'(send_rsp(evicted_lines[11]));
+      wait_cycles(100);
+      if (sent_and_waiting(probe)) fail("victims and a full table: response to an active line not dispatched");
+      drain();
+      $display("progress cycle %0d: victims and a full table, %0d victims dispatched", cycle,
+               model.dispatched_victims - victims_before);
+    end
     $display("FIGURE table_requests %0d", max_active_requests);
   endtask
 
@@ -1049,6 +1251,86 @@ module hsc_tb;
       drain();
     end
 
+    // Request racing the victim of its line
+    for (int offset = 0; offset <= 8; offset++) begin
+      logic [39:0] old_line = line_at(2600 + offset, 12'h2c0 + offset);
+      logic [39:0] kept_line = line_at(2700 + offset, 12'h2c0 + offset);
+      logic [39:0] new_line = line_at(2800 + offset, 12'h2c0 + offset);
+      logic [21:0] kept_entry = entry_of(3, 16'h1000 + offset, 6);
+      int          victims_before;
+      int          request;
+      bit          victim_first;
+      write_entry(old_line, entry_of(2, 16'h0800 + offset, 3));
+      write_entry(kept_line, entry_of(1, 16'h0100, 1));
+      hold(new_line);
+      void'(send_req(new_line, KIND_NEW));
+      settle();
+      victims_before = model.dispatched_victims;
+      finish(new_line, 1'b0, entry_of(3, 16'h0011, 2), 0);
+      wait_cycles(offset);
+      request = send_req(old_line);
+      wait_cycles(60);
+      victim_first = model.dispatched_victims != victims_before;
+      if (victim_first == !sent_and_waiting(request))
+        fail($sformatf("victim and busy line: %s", victim_first ? "request not held behind the victim" :
+                       "neither the request nor the victim dispatched"));
+      $display("progress cycle %0d: victim and busy line, request %0d cycles after the update: %s", cycle,
+               accepted_at[request] - completed_at[longint'(new_line)],
+               victim_first ? "victim first, request woken" : "request new, victim dropped");
+      if (victim_first) begin
+        finish(old_line, 1'b0, entry_of(0, 0, 0), 0);
+        wait_cycles(40);
+      end
+      finish(old_line, 1'b1, kept_entry, 0);
+      wait_cycles(40);
+      void'(send_req(old_line, KIND_NEW));
+      settle();
+      drain();
+    end
+
+    // Removal just ahead of an eviction
+    for (int variant = 0; variant < 2; variant++) begin
+      logic [39:0] old_line = line_at(2900 + variant, 12'h2d0 + variant);
+      logic [39:0] kept_line = line_at(2910 + variant, 12'h2d0 + variant);
+      logic [39:0] new_line = line_at(2920 + variant, 12'h2d0 + variant);
+      int          victims_before = model.dispatched_victims;
+      if (variant == 0) begin
+        write_entry(old_line, entry_of(2, 16'h00c0, 7));
+        write_entry(kept_line, entry_of(1, 16'h0003, 0));
+        hold(old_line);
+        hold(new_line);
+        void'(send_req(old_line, KIND_NEW));
+        void'(send_req(new_line, KIND_NEW));
+        settle();
+      end else begin
+        // Write both lines back to back
+        hold(old_line);
+        hold(kept_line);
+        hold(new_line);
+        void'(send_req(old_line, KIND_NEW));
+        void'(send_req(kept_line, KIND_NEW));
+        void'(send_req(new_line, KIND_NEW));
+        settle();
+        void'(send_req(old_line, KIND_WOKEN));
+        settle();
+        finish(old_line, 1'b0, entry_of(2, 16'h00c0, 7), 0);
+        finish(kept_line, 1'b0, entry_of(1, 16'h0003, 0), 1);
+      end
+      finish(old_line, 1'b0, entry_of(0, 0, 0), 0);
+      finish(new_line, 1'b0, entry_of(3, 16'h0a00, 9), 1);
+      settle();
+      wait_cycles(40);
+      if (model.dispatched_victims != victims_before)
+        fail($sformatf("stale victim: %0d victims dispatched", model.dispatched_victims - victims_before));
+      $display("progress cycle %0d: stale victim, variant %0d, B's update %0d cycle after A's removal", cycle,
+               variant, completed_at[longint'(new_line)] - completed_at[longint'(old_line)]);
+      void'(send_req(old_line, KIND_NEW));
+      void'(send_req(kept_line, KIND_NEW));
+      void'(send_req(new_line, KIND_NEW));
+      settle();
+      drain();
+    end
+
     // Random traffic on crowded words
     pool_crowded(3, 2, 4, 8);
     turn_lo = 5;
@@ -1153,6 +1435,103 @@ module hsc_tb;
     drain();
     send_cfg(1, 0);
 
+    // Parked request on a word with a double error looks up twice
+    begin
+      logic [39:0] corrupt = line_at(3400, 12'h1d9);
+      logic [39:0] parked_line = line_at(3401, 12'h1d9);
+      logic [39:0] full[4];
+      int          parked_request;
+      int          probe;
+      hold(corrupt);
+      void'(send_req(corrupt, KIND_NEW));
+      settle();
+      wait_cycles(40);
+      send_cfg(0, 2);
+      finish(corrupt, 1'b0, entry_of(2, 16'h1d90, 9), 0);
+      settle();
+      wait_cycles(40);
+      for (int i = 0; i < 4; i++) begin
+        full[i] = line_at(3410 + i, 12'(((i + 8) << 6) | 12'h19));
+        hold(full[i]);
+        void'(send_req(full[i], KIND_NEW));
+      end
+      settle();
+      send_cfg(1, 0);
+      hold(parked_line);
+      parked_request = send_req(parked_line, KIND_NEW);
+      settle();
+      finish(full[0], 1'b1, entry_of(1, 16'h0001, 0), 0);
+      wait_cycles(60);
+      probe = send_req(line_at(3420, 12'h0e1), KIND_NEW);
+      settle();
+      if (sent_and_waiting(parked_request)) fail("parked lookups: parked request not dispatched");
+      else if (count_at[parked_request] < 1 || count_at[probe] != 2)
+        fail($sformatf("parked lookups: error count %0d at the parked request and %0d after it, expected 1 or 2 and 2",
+                       count_at[parked_request], count_at[probe]));
+      $display("progress cycle %0d: parked lookups, error count %0d at the parked request and %0d after it", cycle,
+               count_at[parked_request], count_at[probe]);
+      drain();
+      send_cfg(1, 0);
+    end
+
+    // Removal of a line whose entry holds a double error writes nothing
+    begin
+      logic [39:0] corrupt = line_at(3500, 12'h1da);
+      logic [39:0] neighbour = line_at(3501, 12'h1da);
+      int          probe;
+      hold(corrupt);
+      void'(send_req(corrupt, KIND_NEW));
+      settle();
+      wait_cycles(40);
+      send_cfg(0, 2);
+      finish(corrupt, 1'b0, entry_of(1, 16'h1da0, 10), 0);
+      settle();
+      wait_cycles(40);
+      void'(send_req(corrupt, KIND_NEW));
+      settle();
+      finish(corrupt, 1'b0, entry_of(0, 0, 0), 0);
+      settle();
+      wait_cycles(40);
+      hold(neighbour);
+      probe = send_req(neighbour, KIND_NEW);
+      settle();
+      $display("progress cycle %0d: removal over a double error, ECC status %0d after it", cycle, ecc_at[probe]);
+      finish(neighbour, 1'b0, entry_of(2, 16'h1da1, 11), 0);
+      settle();
+      drain();
+      send_cfg(1, 0);
+    end
+
+    // Injection followed by updates to two banks in consecutive cycles, the first bank also read every cycle
+    for (int order = 0; order < 4; order++) begin
+      logic [39:0] first_line = line_at(3200 + order, order % 2 ? 12'h142 : 12'h143);
+      logic [39:0] second_line = line_at(3210 + order, order % 2 ? 12'h243 : 12'h242);
+      hold(first_line);
+      hold(second_line);
+      void'(send_req(first_line, KIND_NEW));
+      void'(send_req(second_line, KIND_NEW));
+      settle();
+      wait_cycles(40);
+      send_cfg(0, 2);
+      if (order >= 2) begin
+        while (!model.inject_settled(cycle)) wait_cycles(1);
+        for (int i = 0; i < 16; i++) void'(send_req(line_at(3300 + order * 16 + i, 12'(i << 6) | first_line[5:0])));
+        wait_cycles(3);
+      end
+      finish(first_line, 1'b0, entry_of(2, 16'h0140 + order, 3), 0);
+      finish(second_line, 1'b0, entry_of(1, 16'h0240 + order, 4), 1);
+      settle();
+      wait_cycles(40);
+      $display("progress cycle %0d: injection, then updates in banks %0d and %0d, %0d and %0d cycles after it",
+               cycle, first_line[1:0], second_line[1:0], completed_at[longint'(first_line)] - injected_at,
+               completed_at[longint'(second_line)] - injected_at);
+      void'(send_req(first_line, KIND_NEW));
+      void'(send_req(second_line, KIND_NEW));
+      settle();
+      drain();
+    end
+    send_cfg(1, 0);
+
     // Random traffic with injections
     pool_crowded(3, 2, 3, 20);
     turn_lo = 5;
@@ -1230,6 +1609,29 @@ module hsc_tb;
       end
       settle();
       drain();
+    end
+
+    // Release racing a request, then a second request
+    for (int gap = 1; gap <= 8; gap++) begin
+      int requests[$];
+      a = fresh_line(50 + gap);
+      hold(a);
+      void'(send_req(a, KIND_NEW));
+      settle();
+      finish(a, 1'b1, entry_of(2, 16'h0f0f, 5), 0);
+      requests.push_back(send_req(a));
+      wait_cycles(gap);
+      requests.push_back(send_req(a, KIND_WOKEN));
+      wait_cycles(60);
+      if (!sent_and_waiting(requests[1]))
+        fail("free over a retaken way: second request dispatched while the first is active");
+      $display("progress cycle %0d: free over a retaken way, requests %0d and %0d cycles after the release", cycle,
+               accepted_at[requests[0]] - completed_at[longint'(a)],
+               accepted_at[requests[1]] - completed_at[longint'(a)]);
+      finish(a, 1'b0, entry_of(1, 16'h0100, 8), 0);
+      settle();
+      drain();
+      check_order("free over a retaken way", requests);
     end
 
     // Completions and appends to one way at different sets, many cycles in a row
