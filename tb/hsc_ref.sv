@@ -32,6 +32,7 @@ package hsc_ref_pkg;
     logic [39:0]     fresh_line;
     logic [21:0]     fresh_entry;
     logic [31:0]     fresh_written;
+    logic [31:0]     touched;     // last update merged into the word, removals and scrubs included
   } dir_word_t;
 
   typedef struct packed {
@@ -71,6 +72,7 @@ package hsc_ref_pkg;
     int          dispatched;
     int          completed;
     int          left;        // credit pulse of its completion
+    bit          writes;      // its completion updates the directory
   endclass
 
   // Request channel entry
@@ -112,6 +114,14 @@ package hsc_ref_pkg;
     snapshot_t snaps[$];
   endclass
 
+  // Update that may have taken an injection, with the word it leaves in the other case
+  class inject_candidate;
+    int          key;
+    int          cycle;
+    dir_word_t   other;
+    bit          injected;
+  endclass
+
   class hsc_model;
 
     // Results
@@ -136,6 +146,12 @@ package hsc_ref_pkg;
     int          inject_value;
     channel_entry inject_write;
     int          last_write;
+    int          last_write_left;
+    int          writes_queued;
+    transaction  injected;
+    int          injected_value;
+    bit          inject_choice;
+    inject_candidate candidates[$];
     channel_entry clears[$];
     channel_entry request_channel[$];
     transaction  completion_channel[$];
@@ -156,6 +172,8 @@ package hsc_ref_pkg;
     int          misses;
     int          ecc_single_seen;
     int          ecc_double_seen;
+    int          response_checks;
+    int          injections;
 
     bit          latency_bounds;
     bit          verbose;
@@ -183,6 +201,12 @@ package hsc_ref_pkg;
       inject_value = 0;
       inject_write = null;
       last_write = EARLY;
+      last_write_left = EARLY;
+      writes_queued = 0;
+      injected = null;
+      injected_value = 0;
+      inject_choice = 0;
+      candidates.delete();
       clears.delete();
       request_channel.delete();
       completion_channel.delete();
@@ -228,6 +252,7 @@ package hsc_ref_pkg;
         snapshot_t base;
         base = '0;
         base.cycle = EARLY;
+        base.word.touched = EARLY;
         base.word.slots[0].slot = 2;
         base.word.slots[1].slot = 2;
         created.snaps.push_back(base);
@@ -354,8 +379,8 @@ package hsc_ref_pkg;
           if (inject_value != 0) fail("bench: ECC_INJECT written while an injection is pending");
           inject_value = int'(data[1:0]);
           inject_write = entry;
-          if (data[1:0] != 0 && last_write > cycle - SETTLE)
-            fail("bench: ECC_INJECT sent too close to a directory write");
+          if (data[1:0] != 0 && update_may_wait(cycle))
+            fail("bench: ECC_INJECT sent while an update may wait");
         end
         8'h01: clears.push_back(entry);
         default: ;
@@ -389,7 +414,25 @@ package hsc_ref_pkg;
         return;
       end
       completion_channel[0].left = cycle;
+      if (completion_channel[0].writes) begin
+        writes_queued--;
+        last_write_left = cycle;
+      end
       void'(completion_channel.pop_front());
+    endfunction
+
+    // Updates have no merge deadline, so an update counts as waiting until SETTLE cycles after it left its queue
+    function bit update_may_wait(int cycle);
+      return writes_queued != 0 || last_write_left > cycle - SETTLE || victims_pending != 0;
+    endfunction
+
+    // The injected update may still wait, so an update of another bank could be merged first
+    function bit injection_open(int cycle);
+      return injected != null && (injected.left == NEVER || cycle < injected.left + SETTLE);
+    endfunction
+
+    function bit inject_blocks(logic [39:0] line, int cycle);
+      return !inject_choice && injection_open(cycle) && line[1:0] != injected.line[1:0];
     endfunction
 
     // An injection is certain to apply to a completion sent from two cycles after it left its queue
@@ -444,10 +487,12 @@ package hsc_ref_pkg;
       state.wake_entry = entry;
       state.wake_cycle = cycle;
       writes = !is_release || state.dropped;
+      done.writes = writes;
+      if (writes) writes_queued++;
       state.dropped = 0;
       state.overtaken = 0;
       if (count_events.size() != 0) add_replay_lookup(line, cycle);
-      if (writes) write_directory(line, entry, cycle);
+      if (writes) write_directory(line, entry, cycle, done);
     endfunction
 
     // A line of a set going idle may replay one parked request, which looks up again
@@ -465,20 +510,20 @@ package hsc_ref_pkg;
         end
     endfunction
 
-    function void write_directory(logic [39:0] line, logic [21:0] entry, int cycle);
-      word_history history = get_word(line);
-      dir_word_t   word = history.snaps[$].word;
-      snapshot_t   snap;
-      int          own = -1;
-      int          position = -1;
-      int          valid_after;
-      int          inject = 0;
-      logic [1:0]  slot;
+    function void write_directory(logic [39:0] line, logic [21:0] entry, int cycle, transaction done);
+      word_history     history = get_word(line);
+      dir_word_t       word = history.snaps[$].word;
+      dir_word_t       chosen;
+      snapshot_t       snap;
+      inject_candidate candidate;
+      int              own = -1;
+      int              position = -1;
+      int              inject = 0;
+      logic [1:0]      slot = 2;
 
       for (int p = 0; p < 2; p++)
         if (word.slots[p].valid && word.slots[p].line == line) own = p;
       last_write = cycle;
-      if (entry[21:20] == 0 && own < 0) return;
 
       // Take a pending injection
       if (inject_value != 0) begin
@@ -486,17 +531,17 @@ package hsc_ref_pkg;
           fail("bench: directory write too close to ECC_INJECT");
         inject = inject_value;
         inject_value = 0;
+        injections++;
+        if (entry[21:20] == 0) fail("bench: injection taken by an update with state 0");
       end
 
-      // Mark what a rewrite of the word may scrub
-      for (int p = 0; p < 2; p++)
-        if (word.slots[p].valid && word.slots[p].single == 2) word.slots[p].single = 1;
+      // Rewrite the whole word: singles corrected, double-error entries cleared
+      for (int p = 0; p < 2; p++) word.slots[p].single = 0;
       word.residue_lo = 0;
+      word.residue_hi = 0;
 
-      if (entry[21:20] == 0) begin
-        if (inject != 0) fail("bench: injection taken by an entry removal");
-        if (own >= 0) word.slots[own].valid = 0;
-      end else begin
+      // Choose the slot
+      if (entry[21:20] != 0) begin
         if (own >= 0) begin
           position = own;
           slot = word.slots[own].slot;
@@ -504,14 +549,62 @@ package hsc_ref_pkg;
           position = word.slots[0].valid ? 1 : 0;
           if (word.slots[1 - position].valid && word.slots[1 - position].slot != 2)
             slot = 2'd1 - word.slots[1 - position].slot;
-          else
-            slot = 2;
         end else begin
           position = (word.slots[0].order < word.slots[1].order) ? 0 : 1;
           slot = word.slots[position].slot;
           evict(word.slots[position], cycle);
         end
         write_order++;
+      end
+
+      // Decide which update carries the injection
+      if (inject != 0) begin
+        injected = done;
+        injected_value = inject;
+        candidates.delete();
+        chosen = placed(word, line, entry, cycle, own, position, slot, inject);
+        if (inject >= 2) add_double_lookups(line, cycle);
+        if (inject_choice) begin
+          candidate = new;
+          candidate.key = int'(line[9:0]);
+          candidate.cycle = cycle;
+          candidate.other = placed(word, line, entry, cycle, own, position, slot, 0);
+          candidate.injected = 1;
+          candidates.push_back(candidate);
+        end
+      end else begin
+        chosen = placed(word, line, entry, cycle, own, position, slot, 0);
+        if (injection_open(cycle) && line[1:0] != injected.line[1:0]) begin
+          if (!inject_choice || entry[21:20] == 0 || candidates.size() == 0) begin
+            fail($sformatf("bench: update of line %h while the injected update of bank %0d may wait", line,
+                           injected.line[1:0]));
+          end else begin
+            candidate = new;
+            candidate.key = int'(line[9:0]);
+            candidate.cycle = cycle;
+            candidate.other = placed(word, line, entry, cycle, own, position, slot, injected_value);
+            candidate.injected = 0;
+            candidates.push_back(candidate);
+            if (injected_value >= 2) add_double_lookups(line, cycle);
+          end
+        end
+      end
+
+      snap.cycle = cycle;
+      snap.line = line;
+      snap.word = chosen;
+      history.snaps.push_back(snap);
+      if (history.snaps.size() > 64) void'(history.snaps.pop_front());
+    endfunction
+
+    // Word after an update, with the injection flipping one or two bits of the written entry
+    function dir_word_t placed(dir_word_t word, logic [39:0] line, logic [21:0] entry, int cycle, int own,
+                               int position, logic [1:0] slot, int inject);
+      int valid_after;
+      word.touched = cycle;
+      if (entry[21:20] == 0) begin
+        if (own >= 0) word.slots[own].valid = 0;
+      end else begin
         word.slots[position].valid = 1;
         word.slots[position].line = line;
         word.slots[position].entry = entry;
@@ -525,24 +618,38 @@ package hsc_ref_pkg;
           word.fresh_line = line;
           word.fresh_entry = entry;
           word.fresh_written = cycle;
-          add_double_lookups(line, cycle);
+          word.residue_lo = 1;
+          word.residue_hi = 1;
         end
       end
-
-      // Bound the double-error residues by the free slots
       valid_after = int'(word.slots[0].valid) + int'(word.slots[1].valid);
-      if (inject >= 2) begin
-        word.residue_lo = 1;
-        word.residue_hi = word.residue_hi + 1;
-      end
       if (int'(word.residue_hi) > 2 - valid_after) word.residue_hi = 2 - valid_after;
       if (word.residue_lo > word.residue_hi) word.residue_lo = word.residue_hi;
+      return word;
+    endfunction
 
-      snap.cycle = cycle;
-      snap.line = line;
-      snap.word = word;
-      history.snaps.push_back(snap);
-      if (history.snaps.size() > 64) void'(history.snaps.pop_front());
+    // Move the injection to the update of another bank when a lookup shows it there
+    function bit swap_candidates(int key);
+      int mine = -1;
+      int target = -1;
+      foreach (candidates[i]) begin
+        word_history history = words[candidates[i].key];
+        if (int'($signed(history.snaps[$].cycle)) != candidates[i].cycle) return 0;
+        if (candidates[i].key == key) mine = i;
+      end
+      if (mine < 0 || candidates.size() < 2) return 0;
+      if (!candidates[mine].injected) target = mine;
+      else if (candidates.size() == 2) target = 1 - mine;
+      else return 0;
+      foreach (candidates[i])
+        if (candidates[i].injected != (i == target)) begin
+          word_history history = words[candidates[i].key];
+          dir_word_t   other = candidates[i].other;
+          candidates[i].other = history.snaps[$].word;
+          history.snaps[$].word = other;
+          candidates[i].injected = i == target;
+        end
+      return 1;
     endfunction
 
     function void add_double_lookups(logic [39:0] line, int cycle);
@@ -627,6 +734,10 @@ package hsc_ref_pkg;
         if (in_use[index] != null)
           fail($sformatf("response %0d has table index %0d, in use by line %h", seq, index, in_use[index].line));
         check_active(record, state, active_valid, active_index, first);
+        if (response_sees_idle(record, state, first)) begin
+          response_checks++;
+          check_directory(record, result, first);
+        end
         update_lookup(record, kind, result, first);
         check_count(count, record.accepted, first, 1'b1);
         return;
@@ -874,7 +985,7 @@ package hsc_ref_pkg;
       int          kmax = 0;
       int          last = history.snaps.size() - 1;
       int          upper = (a + WINDOW > first + 3) ? a + WINDOW : first + 3;
-      bit          found = 0;
+      bit          found;
 
       for (int i = 1; i <= last; i++) begin
         int c = int'($signed(history.snaps[i].cycle));
@@ -882,17 +993,44 @@ package hsc_ref_pkg;
         if (c < upper) kmax = i;
       end
       if (kmax < kmin) kmax = kmin;
-      for (int k = kmin; k <= kmax; k++)
-        if (result_fits(history.snaps[k].word, record.line, a, result, stale_worst(history, k, a))) found = 1;
+      found = fits_between(history, record, result, kmin, kmax);
+
+      // Try the injection on the other candidate update
+      if (!found && swap_candidates(int'(record.line[9:0]))) begin
+        found = fits_between(history, record, result, kmin, kmax);
+        if (!found) void'(swap_candidates(int'(record.line[9:0])));
+        else if (verbose) $display("trace %0d injection moved to the update of line %h", now, record.line);
+      end
+
       if (result[27]) hits++; else misses++;
       if (result[3:2] == 1) ecc_single_seen++;
       if (result[3:2] == 2) ecc_double_seen++;
       if (!found) begin
-        fail($sformatf("new request %0d to line %h: directory result %s, reference %s", record.seq, record.line,
+        string what = "new request";
+        if (record.response) what = "response";
+        fail($sformatf("%s %0d to line %h: directory result %s, reference %s", what, record.seq, record.line,
                        show_result(result), show_expected(history.snaps[kmax].word, record.line)));
         return;
       end
       if (kmin == kmax && kmax == last) learn(history, record.line, a, result);
+    endfunction
+
+    function bit fits_between(word_history history, message record, logic [27:0] result, int kmin, int kmax);
+      for (int k = kmin; k <= kmax; k++)
+        if (result_fits(history.snaps[k].word, record.line, record.accepted, result,
+                        stale_worst(history, k, record.accepted))) return 1;
+      return 0;
+    endfunction
+
+    // A response sees its line idle when no transaction, waiter or victim of the line can be in its window
+    function bit response_sees_idle(message record, line_state state, int first);
+      int lo = record.accepted;
+      int hi = first - 2;
+      if (state.victims.size() != 0 || lo < state.hold_until) return 0;
+      if (undispatched_before(state, hi)) return 0;
+      foreach (state.history[i])
+        if (state.history[i].start <= hi && seen_until(state.history[i]) >= lo) return 0;
+      return 1;
     endfunction
 
     function string show_result(logic [27:0] result);
@@ -943,6 +1081,7 @@ package hsc_ref_pkg;
         if (word.slots[p].valid && word.slots[p].single == 2) single_sure = 1;
       end
       if (word.fresh_valid && int'(word.fresh_written) > a - YOUNG) young = 1;
+      if (int'($signed(word.touched)) > a - YOUNG) young = 1;
 
       // ECC status of the word
       worst = (word.residue_hi != 0) ? 2 : (single_any ? 1 : 0);
@@ -975,6 +1114,7 @@ package hsc_ref_pkg;
       for (int p = 0; p < 2; p++)
         if (word.slots[p].valid && int'(word.slots[p].written) > a - YOUNG) young = 1;
       if (word.fresh_valid && int'(word.fresh_written) > a - YOUNG) young = 1;
+      if (int'($signed(word.touched)) > a - YOUNG) young = 1;
       for (int p = 0; p < 2; p++)
         if (word.slots[p].valid && word.slots[p].line == line && word.slots[p].slot == 2 &&
             (result[26] || !young)) begin

@@ -57,6 +57,8 @@ module hsc_tb;
     int           expect_kind;
     int           latency_bound;
     bit           inject;
+    bit           response;
+    int           at;
   endclass
 
   // Transactions held by the handler engines
@@ -81,6 +83,9 @@ module hsc_tb;
   int           count_at[int];
   int           ecc_at[int];
   int           completed_at[longint];
+  int           kind_at[int];
+  int           active_at[int];
+  outgoing      timed[$];
 
   // Run settings
   string        test_name = "workload";
@@ -301,6 +306,7 @@ module hsc_tb;
 
     // Offer messages and completions
     if (generator != 0) generate_traffic();
+    release_timed();
     send_request();
     send_response();
     send_completion();
@@ -380,6 +386,8 @@ module hsc_tb;
       dispatched_at[int'(data[123:92])] = cycle;
       count_at[int'(data[123:92])] = int'(data[34:27]);
       ecc_at[int'(data[123:92])] = int'(data[190:189]);
+      kind_at[int'(data[123:92])] = kind;
+      active_at[int'(data[123:92])] = data[35] ? int'(data[186:180]) : -1;
     end
     if (kind != KIND_RSP) begin
       job handler_job = new;
@@ -392,6 +400,26 @@ module hsc_tb;
     end
   endfunction
 
+  // Messages held for an exact acceptance cycle
+  function automatic int send_at(int at, logic [39:0] line, bit response, int expect_kind = -1);
+    outgoing message_out = make_message(line, expect_kind, -1);
+    message_out.response = response;
+    message_out.at = at;
+    timed.push_back(message_out);
+    return message_out.seq;
+  endfunction
+
+  function automatic void release_timed();
+    for (int i = timed.size() - 1; i >= 0; i--)
+      if (timed[i].at <= cycle) begin
+        if (timed[i].at < cycle || (timed[i].response ? rsp_credits : req_credits) == 0)
+          fail($sformatf("bench: message %0d not sent in cycle %0d", timed[i].seq, timed[i].at));
+        if (timed[i].response) rsp_queue.push_front(timed[i]);
+        else req_queue.push_front(timed[i]);
+        timed.delete(i);
+      end
+  endfunction
+
   // Request channel
   function automatic void send_request();
     outgoing head;
@@ -400,7 +428,7 @@ module hsc_tb;
     if (req_credits == 0 || req_queue.size() == 0) return;
     head = req_queue[0];
     // Send an injection only into an empty queue, because completions wait until it has issued
-    if (head.inject && (model.last_write > cycle - SETTLE || last_cpl_sent > cycle - 2 || req_credits != REQ_QUEUE))
+    if (head.inject && (model.update_may_wait(cycle) || last_cpl_sent > cycle - 2 || req_credits != REQ_QUEUE))
       return;
     req_valid = 1'b1;
     req_data = head.data;
@@ -441,13 +469,12 @@ module hsc_tb;
     bit          is_release;
     logic [21:0] entry;
     bit          writes;
+    bit          quiet;
     cpl_valid = 1'b0;
     cpl_data = {rand32(), rand32(), 16'(rand32())};
     if (cpl_credits == 0) return;
-    // Quiet the directory for an injection
-    if (req_queue.size() != 0) begin
-      if (req_queue[0].inject && req_credits == REQ_QUEUE) return;
-    end
+    // Quiet the directory for an injection. Releases still flow, because a parked victim may need one.
+    quiet = req_queue.size() != 0 && req_queue[0].inject && req_credits == REQ_QUEUE;
     if (!model.inject_settled(cycle)) return;
     foreach (jobs[i])
       if (jobs[i].due <= cycle && cycle >= model.hold_until(jobs[i].line) &&
@@ -461,7 +488,7 @@ module hsc_tb;
       is_release = done.is_release;
       entry = done.entry;
     end else begin
-      is_release = chance(release_percent);
+      is_release = quiet || chance(release_percent);
       entry = random_entry();
       if (model.line_overtaken(done.line)) begin
         is_release = 1'b0;
@@ -469,6 +496,7 @@ module hsc_tb;
       end
     end
     writes = !is_release || model.line_dropped(done.line);
+    if (writes && (quiet || model.inject_blocks(done.line, cycle))) return;
     if (writes && model.inject_value != 0 && entry[21:20] == 0) entry[21:20] = 2'd1;
     if (writes && model.write_unsafe(done.line, is_release, entry)) begin
       if (model.inject_value != 0) begin
@@ -610,7 +638,8 @@ module hsc_tb;
     int waited = 0;
     generator = 0;
     unhold_all();
-    while (req_queue.size() != 0 || rsp_queue.size() != 0 || jobs.size() != 0 || model.outstanding() != 0 ||
+    while (req_queue.size() != 0 || rsp_queue.size() != 0 || timed.size() != 0 || jobs.size() != 0 ||
+           model.outstanding() != 0 ||
            req_credits != REQ_QUEUE || rsp_credits != RSP_QUEUE || cpl_credits != CPL_QUEUE) begin
       @(posedge clk);
       waited++;
@@ -691,7 +720,7 @@ module hsc_tb;
 
   task automatic settle();
     int waited = 0;
-    while (req_queue.size() != 0 || rsp_queue.size() != 0) begin
+    while (req_queue.size() != 0 || rsp_queue.size() != 0 || timed.size() != 0) begin
       @(posedge clk);
       waited++;
       if (waited > 3000) begin
@@ -1474,7 +1503,7 @@ module hsc_tb;
       send_cfg(1, 0);
     end
 
-    // Removal of a line whose entry holds a double error writes nothing
+    // Removal of a line whose entry holds a double error rewrites the word and clears the error
     begin
       logic [39:0] corrupt = line_at(3500, 12'h1da);
       logic [39:0] neighbour = line_at(3501, 12'h1da);
@@ -1496,16 +1525,20 @@ module hsc_tb;
       probe = send_req(neighbour, KIND_NEW);
       settle();
       $display("progress cycle %0d: removal over a double error, ECC status %0d after it", cycle, ecc_at[probe]);
+      if (ecc_at[probe] != 0) fail($sformatf("removal over a double error: ECC status %0d after it", ecc_at[probe]));
       finish(neighbour, 1'b0, entry_of(2, 16'h1da1, 11), 0);
       settle();
       drain();
       send_cfg(1, 0);
     end
 
-    // Injection followed by updates to two banks in consecutive cycles, the first bank also read every cycle
+    // Injection followed by updates to two banks in consecutive cycles, the first bank also read every cycle.
+    // Either update may be merged first, so the error must show on exactly one of the two lines.
+    model.inject_choice = 1'b1;
     for (int order = 0; order < 4; order++) begin
-      logic [39:0] first_line = line_at(3200 + order, order % 2 ? 12'h142 : 12'h143);
-      logic [39:0] second_line = line_at(3210 + order, order % 2 ? 12'h243 : 12'h242);
+      int probes[2];
+      logic [39:0] first_line = line_at(3200 + order, 12'(((order + 4) << 6) | (order % 2 ? 6'h0a : 6'h0b)));
+      logic [39:0] second_line = line_at(3210 + order, 12'(((order + 8) << 6) | (order % 2 ? 6'h0b : 6'h0a)));
       hold(first_line);
       hold(second_line);
       void'(send_req(first_line, KIND_NEW));
@@ -1515,7 +1548,10 @@ module hsc_tb;
       send_cfg(0, 2);
       if (order >= 2) begin
         while (!model.inject_settled(cycle)) wait_cycles(1);
-        for (int i = 0; i < 16; i++) void'(send_req(line_at(3300 + order * 16 + i, 12'(i << 6) | first_line[5:0])));
+        // Keep the stream off the word of the first line, so that both candidate words stay as written
+        for (int i = 0; i < 16; i++)
+          if (i != int'(first_line[9:6]))
+            void'(send_req(line_at(3300 + order * 16 + i, 12'(i << 6) | first_line[5:0])));
         wait_cycles(3);
       end
       finish(first_line, 1'b0, entry_of(2, 16'h0140 + order, 3), 0);
@@ -1525,11 +1561,17 @@ module hsc_tb;
       $display("progress cycle %0d: injection, then updates in banks %0d and %0d, %0d and %0d cycles after it",
                cycle, first_line[1:0], second_line[1:0], completed_at[longint'(first_line)] - injected_at,
                completed_at[longint'(second_line)] - injected_at);
-      void'(send_req(first_line, KIND_NEW));
-      void'(send_req(second_line, KIND_NEW));
+      probes[0] = send_req(first_line, -1);
+      probes[1] = send_req(second_line, -1);
       settle();
       drain();
+      if ((ecc_at[probes[0]] == 2) == (ecc_at[probes[1]] == 2))
+        fail($sformatf("injection and two banks: ECC status %0d and %0d, expected one double error",
+                       ecc_at[probes[0]], ecc_at[probes[1]]));
+      $display("progress cycle %0d: injection taken by the update of bank %0d", cycle,
+               ecc_at[probes[0]] == 2 ? first_line[1:0] : second_line[1:0]);
     end
+    model.inject_choice = 1'b0;
     send_cfg(1, 0);
 
     // Random traffic with injections
@@ -1634,6 +1676,9 @@ module hsc_tb;
       check_order("free over a retaken way", requests);
     end
 
+    // Response and request against a completion's credit pulse, one cycle at a time
+    sweep_credit_pulse();
+
     // Completions and appends to one way at different sets, many cycles in a row
     for (int i = 0; i < 48; i++) begin
       busy_lines.push_back(line_at(4000 + i, i));
@@ -1659,6 +1704,66 @@ module hsc_tb;
     generator = 2;
     wait_cycles(2500);
     drain();
+  endtask
+
+  // Offsets are acceptance cycles counted from the credit pulse of the completion
+  task automatic sweep_credit_pulse();
+    logic [39:0] a;
+    transaction  done;
+    int          lag;
+    int          due;
+    int          index;
+    int          seq;
+    string       what;
+    string       outcome;
+
+    // Measure the credit lag of a lone completion
+    a = fresh_line(60);
+    hold(a);
+    void'(send_req(a, KIND_NEW));
+    settle();
+    finish(a, 1'b0, entry_of(1, 16'h0001, 1), 6);
+    settle();
+    done = model.get_line(a).history[$];
+    lag = done.left - done.completed;
+    $display("progress cycle %0d: completion credit %0d cycles after the completion", cycle, lag);
+    drain();
+
+    // 0 response to an idle line, 1 response with a waiter, 2 request to an idle line
+    for (int variant = 0; variant < 3; variant++)
+      for (int offset = -4; offset <= 4; offset++) begin
+        a = fresh_line(variant * 9 + offset + 4);
+        hold(a);
+        void'(send_req(a, KIND_NEW));
+        settle();
+        if (variant == 1) begin
+          void'(send_req(a, KIND_WOKEN));
+          settle();
+        end
+        index = model.get_line(a).active.index;
+        finish(a, variant == 1, entry_of(2, 16'h0c30 + offset, 5), 6);
+        due = -1;
+        foreach (jobs[i]) if (jobs[i].line == a && jobs[i].forced) due = jobs[i].due;
+        seq = send_at(due + lag + offset, a, variant != 2, (variant == 2 && offset >= -1) ? KIND_NEW : -1);
+        settle();
+        done = model.get_line(a).history[0];
+        if (done.index != index || accepted_at[seq] - done.left != offset)
+          fail($sformatf("bench: credit sweep message at offset %0d instead of %0d", accepted_at[seq] - done.left,
+                         offset));
+        if (variant == 2) begin
+          what = "request";
+          outcome = "new";
+          if (kind_at[seq] == KIND_WOKEN) outcome = "woken";
+        end else begin
+          what = "response";
+          if (variant == 1) what = "response with a waiter";
+          outcome = "names the woken entry";
+          if (active_at[seq] < 0) outcome = "line idle";
+          if (active_at[seq] == index) outcome = "names the completed entry";
+        end
+        $display("progress cycle %0d: credit sweep, %s at offset %0d: %s", cycle, what, offset, outcome);
+        drain();
+      end
   endtask
 
   // Constrained random mix
@@ -1703,6 +1808,8 @@ module hsc_tb;
              model.dispatched_victims, completions_sent);
     $display("summary: directory hits %0d misses %0d evictions %0d drops %0d, ECC single %0d double %0d", model.hits,
              model.misses, model.evictions, model.drops, model.ecc_single_seen, model.ecc_double_seen);
+    $display("summary: %0d injections, %0d responses to idle lines checked against the directory", model.injections,
+             model.response_checks);
     if (model.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors, first at %s", model.errors, model.first_error);
     $finish;
