@@ -1,0 +1,32 @@
+# Power grid
+
+# Connect supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# Rails and straps for the standard cells, main grid with block pins on M9
+define_pdn_grid -name core -voltage_domains Core -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Lay each M8 pair between two M6 pairs, so that the stacked vias from M5
+# to M8 clear the M6 straps. M8 runs parallel to M6 and cannot take vias from it.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 2.205
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 5.0
+
+# Space the cuts wider than pdngen's default arrays, which break the V6 and V8 spacing rules
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Reach the macros' M4 supply stripes from the M5 straps
+define_pdn_grid -name macros -macro -cells $macros -halo [lrepeat 4 $macro_halo] -voltage_domains Core
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
