@@ -162,7 +162,9 @@ follows.
 * A response never waits for a line. It is dispatched as ``response``.
   When its line is busy, active valid is 1 and active index names the
   active entry. When the line is idle, active valid and active index are
-  0. The response's table entry is free again once it is dispatched.
+  0. The response's table entry is free again once its payload has been
+  read for the output register, so its index may appear in a later
+  dispatch before the response itself is taken.
 * A completion of entry t frees t. When t's line has a waiter, the oldest
   is woken. Otherwise the line becomes idle. A completion takes effect when
   it leaves its queue, which its credit pulse marks, so a response to its

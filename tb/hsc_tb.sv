@@ -116,6 +116,7 @@ module hsc_tb;
   int           req_percent = 100;
   int           cfg_permille = 0;
   int           inject_permille = 0;
+  bit           hold_idle_data = 1'b0;   // keep the last message on a data bus while its valid is low
 
   // Sender state
   int           cycle = 0;
@@ -424,7 +425,7 @@ module hsc_tb;
   function automatic void send_request();
     outgoing head;
     req_valid = 1'b0;
-    req_data = {rand32(), rand32(), rand32(), rand32(), rand32()};
+    if (!hold_idle_data) req_data = {rand32(), rand32(), rand32(), rand32(), rand32()};
     if (req_credits == 0 || req_queue.size() == 0) return;
     head = req_queue[0];
     // Send an injection only into an empty queue, because completions wait until it has issued
@@ -449,7 +450,7 @@ module hsc_tb;
   function automatic void send_response();
     outgoing head;
     rsp_valid = 1'b0;
-    rsp_data = {rand32(), rand32(), rand32(), rand32(), rand32()};
+    if (!hold_idle_data) rsp_data = {rand32(), rand32(), rand32(), rand32(), rand32()};
     if (rsp_credits == 0 || rsp_queue.size() == 0) return;
     head = rsp_queue[0];
     rsp_valid = 1'b1;
@@ -471,7 +472,7 @@ module hsc_tb;
     bit          writes;
     bit          quiet;
     cpl_valid = 1'b0;
-    cpl_data = {rand32(), rand32(), 16'(rand32())};
+    if (!hold_idle_data) cpl_data = {rand32(), rand32(), 16'(rand32())};
     if (cpl_credits == 0) return;
     // Quiet the directory for an injection. Releases still flow, because a parked victim may need one.
     quiet = req_queue.size() != 0 && req_queue[0].inject && req_credits == REQ_QUEUE;
@@ -880,6 +881,54 @@ module hsc_tb;
       fail($sformatf("bench: first request in cycle %0d, first credit in cycle %0d", first_credit_use,
                      first_credit_cycle));
     drain();
+    ready_mode = 0;
+    reset_during_updates();
+  endtask
+
+  // Reset while directory updates of one bank wait behind a stream of lookups to that bank. After the reset
+  // the written lines must miss, and a second update of each must be the one that a later lookup finds.
+  // The senders hold their last message on the data buses, so that a queue entry that outlived the reset
+  // would replay a real update.
+  task automatic reset_during_updates();
+    turn_lo = 20;
+    turn_hi = 30;
+    hold_idle_data = 1'b1;
+    for (int trial = 0; trial < 16; trial++) begin
+      logic [39:0] written[4];
+      int          bank = trial % 4;
+      int          delay = 2 + (trial / 4) * 3;
+      for (int k = 0; k < 4; k++)
+        written[k] = line_at(4000 + trial * 4 + k, 12'(((k + 1) << 6) | ((16 + 4 * k + bank) & 63)));
+      for (int k = 0; k < 4; k++) begin
+        hold(written[k]);
+        void'(send_req(written[k], KIND_NEW));
+      end
+      settle();
+
+      // Complete the four lines during the stream, then reset
+      for (int i = 0; i < 12; i++) begin
+        void'(send_req(line_at(4100 + trial * 16 + i, 12'(((i + 5) << 6) | ((4 * i + bank) & 63)))));
+        if (i == 4)
+          for (int k = 0; k < 4; k++) finish(written[k], 1'b0, entry_of(1 + k % 3, 16'h8000 >> k, trial), 0);
+        if (i == 4 + delay) break;
+        wait_cycles(1);
+      end
+      apply_reset(3);
+      $display("progress cycle %0d: reset %0d cycles after updates of bank %0d", cycle, delay, bank);
+
+      // Miss after the reset, then write again and read back
+      for (int k = 0; k < 4; k++) begin
+        hold(written[k]);
+        void'(send_req(written[k], KIND_NEW));
+      end
+      settle();
+      for (int k = 0; k < 4; k++) finish(written[k], 1'b0, entry_of(3, 16'h0001 << (k + 4), k), 0);
+      settle();
+      wait_cycles(20);
+      for (int k = 0; k < 4; k++) void'(send_req(written[k], KIND_NEW));
+      settle();
+      drain();
+    end
   endtask
 
   // Backpressure: long stretches of dsp_ready low
@@ -1028,6 +1077,8 @@ module hsc_tb;
                dispatched_at[requests[1]]);
     end
 
+    park_every_set();
+
     // Short handler turnaround on a crowded set
     pool.delete();
     for (int i = 0; i < 8; i++) pool.push_back(lines[i]);
@@ -1048,6 +1099,85 @@ module hsc_tb;
     generator = 2;
     wait_cycles(2500);
     drain(20000);
+  endtask
+
+  // Two parked requests and a parked victim in every set, eight neighbouring sets at a time, on words that
+  // earlier cases left empty
+  task automatic park_every_set();
+    for (int batch = 0; batch < 8; batch++) begin
+      logic [39:0] evicted[8];
+      logic [39:0] kept[8];
+      logic [39:0] writer[8];
+      logic [39:0] busy[8][3];
+      logic [39:0] parked[8][2];
+      int          parked_requests[$];
+      int          victims_before;
+      for (int k = 0; k < 8; k++) begin
+        int set = batch * 8 + k;
+        int tag = 20000 + set * 16;
+        evicted[k] = line_at(tag, (9 << 6) | set);
+        kept[k] = line_at(tag + 1, (9 << 6) | set);
+        writer[k] = line_at(tag + 2, (9 << 6) | set);
+        for (int j = 0; j < 3; j++) busy[k][j] = line_at(tag + 3 + j, ((10 + j) << 6) | set);
+        for (int j = 0; j < 2; j++) parked[k][j] = line_at(tag + 6 + j, ((13 + j) << 6) | set);
+      end
+
+      // Write two idle lines of one word in each set, the first one earlier
+      for (int k = 0; k < 8; k++) begin
+        hold(evicted[k]);
+        void'(send_req(evicted[k], KIND_NEW));
+      end
+      settle();
+      for (int k = 0; k < 8; k++) finish(evicted[k], 1'b0, entry_of(2, 16'h0001 << k, k), 0);
+      settle();
+      for (int k = 0; k < 8; k++) begin
+        hold(kept[k]);
+        void'(send_req(kept[k], KIND_NEW));
+      end
+      settle();
+      for (int k = 0; k < 8; k++) finish(kept[k], 1'b0, entry_of(1, 16'h0100 << k, k), 0);
+      settle();
+
+      // Fill each set with four busy lines, the writer with a waiter, and park two requests behind them
+      for (int k = 0; k < 8; k++) begin
+        hold(writer[k]);
+        void'(send_req(writer[k], KIND_NEW));
+        for (int j = 0; j < 3; j++) begin
+          hold(busy[k][j]);
+          void'(send_req(busy[k][j], KIND_NEW));
+        end
+      end
+      settle();
+      for (int k = 0; k < 8; k++) void'(send_req(writer[k], KIND_WOKEN));
+      settle();
+      for (int j = 0; j < 2; j++)
+        for (int k = 0; k < 8; k++) parked_requests.push_back(send_req(parked[k][j], KIND_NEW));
+      settle();
+
+      // Evict the older idle line of each word through the writer's update, so that its victim parks at the head
+      victims_before = model.dispatched_victims;
+      for (int k = 0; k < 8; k++) finish(writer[k], 1'b0, entry_of(3, 16'h1000 | (batch * 8 + k), k), 0);
+      wait_cycles(80);
+      if (model.victims_pending != 8)
+        fail($sformatf("bench: every set, %0d victims expected instead of 8", model.victims_pending));
+      if (model.dispatched_victims != victims_before) fail("every set: victim dispatched while its set was full");
+
+      // Free one way of each set, which the victim takes ahead of both requests
+      for (int k = 0; k < 8; k++) finish(busy[k][0], 1'b1, entry_of(1, 16'h0001, 0), 0);
+      wait_cycles(80);
+      if (model.dispatched_victims - victims_before != 8)
+        fail($sformatf("every set: %0d of 8 victims dispatched after a way was freed",
+                       model.dispatched_victims - victims_before));
+      foreach (parked_requests[i])
+        if (!sent_and_waiting(parked_requests[i])) fail("every set: parked request dispatched ahead of the victim");
+      drain();
+      for (int k = 0; k < 8; k++) begin
+        int pair[$] = '{parked_requests[k], parked_requests[8 + k]};
+        check_order("every set", pair);
+      end
+      $display("progress cycle %0d: sets %0d to %0d parked two requests and a victim", cycle, batch * 8,
+               batch * 8 + 7);
+    end
   endtask
 
   // Table full: requests take all but the kept entries, responses keep flowing
@@ -1132,6 +1262,42 @@ module hsc_tb;
       drain();
       $display("progress cycle %0d: victims and a full table, %0d victims dispatched", cycle,
                model.dispatched_victims - victims_before);
+    end
+
+    // Every entry in use: requests up to their limit, then responses held by dsp_ready low. A completion then
+    // frees exactly one entry, so of two more responses only one fits before a dispatch, and every response
+    // must keep its own message.
+    begin
+      logic [39:0] lines[$];
+      logic [39:0] extra = line_at(6803, 12'((14 << 6) | 61));
+      int          extra_request;
+      for (int i = 0; i < 120; i++) begin
+        lines.push_back(line_at(6900 + i, 12'(((3 + (i >> 6)) << 7) | (i & 63))));
+        hold(lines[i]);
+        void'(send_req(lines[i], KIND_NEW));
+      end
+      hold(extra);
+      extra_request = send_req(extra, KIND_NEW);
+      wait_cycles(300);
+      $display("progress cycle %0d: whole table, %0d requests hold entries", cycle, model.active_requests);
+      if (model.active_requests != 120 || !sent_and_waiting(extra_request))
+        fail($sformatf("whole table: %0d requests took entries, expected 120", model.active_requests));
+
+      // Complete one request, whose entry the waiting request takes
+      finish(lines[0], 1'b1, entry_of(1, 16'h0001, 0), 0);
+      wait_cycles(40);
+      if (sent_and_waiting(extra_request)) fail("whole table: request not dispatched after a completion");
+
+      // Take the rest with responses, free the extra request's entry, and offer two more
+      ready_mode = 3;
+      for (int i = 0; i < 12; i++) void'(send_rsp(line_at(7000 + i, 12'((15 << 6) | i))));
+      wait_cycles(60);
+      finish(extra, 1'b1, entry_of(1, 16'h0002, 0), 0);
+      wait_cycles(20);
+      for (int i = 0; i < 2; i++) void'(send_rsp(line_at(7020 + i, 12'((15 << 6) | (12 + i)))));
+      wait_cycles(60);
+      ready_mode = 0;
+      drain();
     end
     $display("FIGURE table_requests %0d", max_active_requests);
   endtask
@@ -1357,6 +1523,53 @@ module hsc_tb;
       void'(send_req(kept_line, KIND_NEW));
       void'(send_req(new_line, KIND_NEW));
       settle();
+      drain();
+    end
+
+    // Four evictions while dsp_ready is low and a backlog of responses has stopped issue, so that the victims
+    // wait in the block, one word in each bank
+    begin
+      logic [39:0] evicted[4];
+      logic [39:0] kept[4];
+      logic [39:0] writer[4];
+      int          victims_before;
+      for (int k = 0; k < 4; k++) begin
+        logic [11:0] word = 12'((11 << 6) | (20 + k * 5));
+        evicted[k] = line_at(3600 + k, word);
+        kept[k] = line_at(3610 + k, word);
+        writer[k] = line_at(3620 + k, word);
+      end
+      for (int k = 0; k < 4; k++) begin
+        hold(evicted[k]);
+        void'(send_req(evicted[k], KIND_NEW));
+      end
+      settle();
+      for (int k = 0; k < 4; k++) finish(evicted[k], 1'b0, entry_of(2, 16'h0010 << k, k), 0);
+      settle();
+      for (int k = 0; k < 4; k++) begin
+        hold(kept[k]);
+        hold(writer[k]);
+        void'(send_req(kept[k], KIND_NEW));
+        void'(send_req(writer[k], KIND_NEW));
+      end
+      settle();
+      for (int k = 0; k < 4; k++) finish(kept[k], 1'b0, entry_of(1, 16'h0100 << k, k), 0);
+      settle();
+
+      // Stop dispatch, then complete the writers once issue has stopped
+      ready_mode = 3;
+      for (int i = 0; i < 20; i++) void'(send_rsp(line_at(3700 + i, 12'((12 << 6) | i))));
+      wait_cycles(60);
+      victims_before = model.dispatched_victims;
+      for (int k = 0; k < 4; k++) finish(writer[k], 1'b0, entry_of(3, 16'h0f00 | k, k), 0);
+      wait_cycles(80);
+      ready_mode = 0;
+      wait_cycles(100);
+      $display("progress cycle %0d: evictions behind a dispatch backlog, %0d victims dispatched", cycle,
+               model.dispatched_victims - victims_before);
+      if (model.dispatched_victims - victims_before != 4)
+        fail($sformatf("evictions behind a dispatch backlog: %0d of 4 victims dispatched",
+                       model.dispatched_victims - victims_before));
       drain();
     end
 

@@ -1,0 +1,68 @@
+Runs
+====
+
+Each row is one run of the flow or of a check that decided something. WNS,
+TNS and hold are at the slow corner (SS, 0.63 V, 100 C) unless marked, in
+ps, with 5% derates, 33 ps setup and 8 ps hold uncertainty. Before the
+clock tree the clocks are ideal. Every figure that involves a memory
+macro rests on its typical-only view and is an estimate. The record of
+each run is the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold (SS / FF)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - ``s1`` (:doc:`s1-first-synthesis`)
+     - 9008f27
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - not taken
+   * - ``s2`` (:doc:`s1-first-synthesis`)
+     - bc9a2c6
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 6,838
+   * - ``p1`` (:doc:`p1-placement`)
+     - bc9a2c6 with d4ebbca's flow
+     - detailed placement and repair
+     - +24.6
+     - 0
+     - +17.9 / -9.9
+     - 0.099 (placer), none (route estimate)
+     - not routed
+     - 7,806 (and 7,116 of macros)
+
+Bench and unit runs that decided something:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What it measured
+     - Result
+   * - ``d1`` (:doc:`d1-directory-throughput`)
+     - 9008f27, directory unit bench
+     - directory updates a cycle under a lookup every cycle
+     - 0.52, then 0.61 with a queue for each bank
+   * - ``m1`` (:doc:`m1-mutants`)
+     - cc65cc1
+     - signoff mutants
+     - 23 of 30 and 13 of 20 caught, under the bars of 26 and 14; 27 and
+       16 after four added cases
