@@ -8,6 +8,7 @@ THREADS ?= 8
 all: place
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # The project's test command: lock, design, bench, coverage and mutants by sign-off
 test:

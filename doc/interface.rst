@@ -33,8 +33,10 @@ Port                      Direction  Width  Use
 
 Every input is sampled on the rising edge of ``clk``. Every output comes
 straight from a register. ``scan_en`` must be low whenever functional
-traffic runs. In the RTL the scan outputs are driven low; the chains are
-stitched in the netlist.
+traffic runs. In the RTL the scan outputs are driven low. The chains are
+stitched in the netlist, where each scan output shows the last register of
+its chain. In functional mode that register holds data, so the scan
+outputs are not defined there.
 
 Credits
 -------
