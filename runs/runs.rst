@@ -61,6 +61,13 @@ Bench and unit runs that decided something:
      - 9008f27, directory unit bench
      - directory updates a cycle under a lookup every cycle
      - 0.52, then 0.61 with a queue for each bank
+   * - ``b1``
+     - 3709bb3
+     - ``make test``: lock, design, bench, coverage, mutants
+     - design, bench, coverage and mutants pass (the lock was not beside
+       that checkout); 999.8 messages per 1,000 cycles, latencies 7 and 6,
+       27 of 30 and 16 of 20 mutants, coverage 99.7% of lines and 99.3%
+       of branches
    * - ``m1`` (:doc:`m1-mutants`)
      - cc65cc1
      - signoff mutants

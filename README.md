@@ -19,9 +19,9 @@ with about 48,000 cells and ten memory macros.
 | Hold | at FF | -9.9 ps before the clock tree | p1, bc9a2c6 |
 | Ingress input budget, base (ECO) | 450 ps (580 ps) | +321 ps (+191 ps) | p1, bc9a2c6 |
 | Dispatch output budget, base (ECO) | 500 ps (610 ps) | +440 ps (+330 ps) | p1, bc9a2c6 |
-| Message to dispatch latency | at most 7 cycles | 7 | BENCH_RUN |
-| Completion to woken dispatch | at most 6 cycles | 6 | BENCH_RUN |
-| Sustained throughput | at least 980 messages per 1,000 cycles | 999.8 | BENCH_RUN |
+| Message to dispatch latency | at most 7 cycles | 7 | b1, 3709bb3 |
+| Completion to woken dispatch | at most 6 cycles | 6 | b1, 3709bb3 |
+| Sustained throughput | at least 980 messages per 1,000 cycles | 999.8 | b1, 3709bb3 |
 | Cells | about 48,000 (96,000 at most) | 47,956 after synthesis | s2, bc9a2c6 |
 | Outline | rectangle, east-west 1.4 times north-south | core 202.608 x 144.720 um | p1, bc9a2c6 |
 | Utilization | 52% at RTL freeze | 51.4% | p1, bc9a2c6 |
