@@ -123,3 +123,115 @@ runs with the plusargs shown.
        cell for each of the 372 input bits, which the budget now lists.
      - cell counts at the first synthesis and after hold repair, in the run
        table in runs/
+
+Faults found by the protocol models
+-----------------------------------
+
+The Murphi models described in *Sargasso-HSC protocol models* were then run on
+the plan as fixed above, and they found the faults below. An M row comes from
+the message model and a P row from the pipeline model. Each names the model
+target that turns its rule back and must fail as that document records, while
+the ``check`` targets pass with every rule in. The bench cases are parts of the
+runs named with them. The last row is the directory's update rate, which the
+directory's unit bench measured once the RTL was written. Where a row here
+changes a fix in the table above, the row here holds.
+
+These changes to the architecture have not had a review by reviewers outside
+the work. That covers the rules below, the update queue of each bank, the
+masked way writes, the single dispatch queue and the rules by which a
+completion leaves its queue. The review above saw only the plan before any
+design work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Line A's entry is evicted while A is idle, so its victim waits for
+       issue. A parked request to A replays first, finds A idle and takes a
+       way. The victim then reaches the busy stage of a busy line, where the
+       plan had no rule for it.
+     - high
+     - Every eviction makes a victim, and whether its line is busy is decided
+       at the victim's busy stage. A victim that meets a busy line is dropped
+       and marks the line's head entry, whose release is then sent as an
+       update. Completions wait while a victim is in the read or busy stage,
+       so no completion reads a mark that is still to be set.
+     - ``messages_victim_busy``, ``+test=directory`` (request racing the
+       victim of its line, 0 to 8 cycles after the update, and eviction of a
+       busy line's entry followed by its release)
+   * - M2
+     - A's entry is written to the bank, and A's next completion (stable
+       state 0) waits to be applied when B's update of the same word evicts
+       A's old entry. The victim is dispatched with that old entry.
+     - high
+     - A victim record is cancelled when an update of its line is accepted
+       into a bank queue, or already waits there when the record is made. A
+       cancelled record is hidden from lookups, and its victim is dropped at
+       the busy stage. The message model removes the case with the same rule
+       in its own terms: a victim overtaken by a later write is deleted from
+       the victim queue or dropped at its busy stage.
+     - ``messages_victim_stale``, ``+test=directory`` (removal just ahead of
+       an eviction, in two variants, where no victim may be dispatched)
+   * - M3
+     - Two requests and a victim hold every table entry. The victim parks on a
+       full set while the active transaction waits for a response, which
+       finds no entry, so the block deadlocks.
+     - high
+     - A victim takes a table entry only while more than 4 are free (more
+       than one in the model's table of four), so the last entries always
+       serve responses.
+     - ``messages_victim_reserve``, ``+test=table_full`` (waiting victims
+       with a full table, where a response to an active line must still be
+       dispatched)
+   * - M4, P3
+     - Two requests to A are parked. A way is freed, the first replays and
+       takes a way for A, and a new request to A hits that way and appends
+       ahead of the second parked request.
+     - high
+     - While a set has parked requests, every request to that set parks,
+       whether its line is busy or not. A victim alone passes them: it takes a
+       free way at once or parks at the head of the list.
+     - ``messages_park_order``, ``pipeline_park_order``,
+       ``+test=parking`` (parked order on a fifth line with the third request
+       0 to 8 cycles after the release, and a request to a busy line of a set
+       with a parked request)
+   * - P1
+     - The only transaction t of line A completes with a release in the cycle
+       in which a request R to A arrives. R's busy stage sees t's pending free,
+       takes the same way and writes it. The pending free drains one edge
+       later and clears R's way, so the next request to A is dispatched new
+       while R is active.
+     - high
+     - A take writes the whole word and cancels the pending writes of its set
+       and way. An append writes only the tail and leaves them in place, and
+       the read merge and the busy bypass apply every write field by field.
+     - ``pipeline_pending``, ``+test=hazards`` (release racing a request,
+       then a second request 1 to 8 cycles later)
+   * - P2
+     - A parked request P to A replays and leaves the waiting list at issue. A
+       younger request Y to A, issued one cycle before P, reaches the busy
+       stage first, finds the list empty and a free way, and is dispatched
+       before P.
+     - high
+     - A replayed request leaves its list only at its busy stage, when it
+       appends or takes a way, and otherwise stays at the head. Each
+       completion in the set arms one replay, and one replay is in flight at a
+       time.
+     - ``pipeline_replay``, ``+test=parking`` (younger request around a
+       replay, 0 to 8 cycles after the completion)
+   * - D1
+     - The planned single write buffer of 8 entries, applied in order,
+       reached 0.52 updates a cycle against a lookup every cycle. The workload
+       asks for about 0.5, so the buffer stayed full and completions stalled.
+     - medium
+     - One update queue of two entries for each bank, each applied in order,
+       so order is kept for every word and line and the banks progress
+       independently. The rate rose to 0.61 to 0.63 updates a cycle.
+     - run d1 (directory unit bench), ``+test=workload`` with 999.8 messages
+       per 1,000 cycles (run b1)

@@ -191,19 +191,25 @@ word is taken. A stable state of 0 removes the line's entry. A release
 writes nothing, with the exception given under victims.
 
 When an update finds both slots of its word taken by other lines, the slot
-written less recently is evicted:
+written less recently is evicted. The evicted line's fate is decided a few
+cycles later, when its victim reaches the busy stage:
 
-* If the evicted line is idle, it is dispatched as ``victim`` with a table
-  entry of its own. Its message field holds opcode 0, source 0, the
-  evicted line's address and zero data, and its directory result is the
-  evicted entry (hit 1). The line is busy until the victim's completion, so
-  requests to it chain behind the victim and responses name the victim's
-  entry. Until the victim holds its line, a lookup of that line still
-  finds the evicted entry, so a response to that line in this window may
-  show either the evicted entry or a miss.
-* If the evicted line is busy, its entry is dropped and no victim is sent.
-  The release of that line's active transaction then writes the
-  completion's entry as an update does.
+* If the evicted line is idle then and no completion of that line came
+  after the eviction, it is dispatched as ``victim`` with a table entry of
+  its own. Its message field holds opcode 0, source 0, the evicted line's
+  address and zero data, and its directory result is the evicted entry
+  (hit 1). The line is busy until the victim's completion, so requests to
+  it chain behind the victim and responses name the victim's entry.
+* Otherwise no victim is dispatched and the line's entry counts as
+  dropped. Where the line is busy, the release of its active transaction
+  writes the completion's entry as an update does. Where a completion of
+  the line came after the eviction, that completion, release or update,
+  writes its entry.
+
+Between the eviction and that decision a request of the line still finds
+the evicted entry, while a response may show either the evicted entry or
+a miss. A victim whose set is full is parked at the head of the set's
+list, and requests of its line park behind it.
 
 An update with stable state 0 for a line that has no entry changes no
 entry and evicts nothing. Every update rewrites its whole word, so a

@@ -10,11 +10,14 @@ line up in a directory cache and is dispatched to the microcoded handler
 engines. When an engine finishes a transaction it returns a completion, which
 carries the line's directory entry and wakes the next message of the line.
 
-The block takes one message and issues one dispatch a cycle, except in a cycle
-in which the directory reserves a bank, and a message to a busy line costs no
-bubble. It is one flat level in ASAP7, clocked by one clock at 900 MHz
-(1,111 ps) at the SS corner (0.63 V, 100 C). What you see at the ports and in
-the configuration registers is given in *Sargasso-HSC interface*.
+The block takes one message and issues one dispatch a cycle, and a message to a
+busy line costs no bubble. At full rate, issue holds a message back only when
+the directory reserves the bank of its line, and it leaves a cycle empty when a
+pending way write has waited 4 cycles. The testbench's workload sustains
+999.8 messages per 1,000 cycles (b1). The block is one flat level in ASAP7,
+clocked by one clock at 900 MHz (1,111 ps) at the SS corner (0.63 V, 100 C).
+What you see at the ports and in the configuration registers is given in
+*Sargasso-HSC interface*.
 
 ==========================  =====================================================
 Item                        Name
@@ -23,43 +26,48 @@ Level and top module        ``hsc``
 Clock                       ``clk``, one domain
 Reset                       ``rst_n``, active low, synchronized inside
 Modes                       ``func`` (1.111 ns) and ``shift`` (scan shift, 10 ns)
-Sizing parameter            ``ENTRIES``, table entries, 128 planned, 96 to 128
+Sizing parameter            ``ENTRIES``, table entries, 128 (accepted 96 to 128)
 ==========================  =====================================================
 
 The table size bounds the transactions in flight. A request may take an entry
 only while more than 8 are free, so at 128 entries up to 120 requests are in
 flight. At one message a cycle this covers a mean time of about 120 cycles from
 issue to completion. If you set ``ENTRIES`` to 96, it covers about 88 cycles.
+At 128 entries synthesis gives 47,956 cells (s2), just under the planned 48,000,
+so ``ENTRIES`` stays at the top of its range.
 
 Units
 -----
 
 The RTL has one module per unit. SRAMs, clock gates and the reset synchronizer
-sit behind wrappers. Cell counts and areas are estimates. Flops are
-counted at ``ENTRIES`` = 128, and the area uses a scan flop (SDFHx1, 0.36 um2)
-and about 0.065 um2 for any other cell.
+sit behind wrappers. The flops and clock gates below are counted in the netlist
+of s2 at ``ENTRIES`` = 128. That netlist has 47,956 cells, 44,622 of them
+without buffers and ties, in 6,838 um2 before the scan flops are swapped in, and
+10.6% of its cells are SLVT (s2). The table alone takes 14,899 cells (s2).
 
-===================  ========================================================  ======  ======  =======
-Unit                 Contents                                                  Cells   Flops   um2
-===================  ========================================================  ======  ======  =======
-``hsc_ingress``      request and response queues of 8 entries of 144 bits,     6,000   2,330   1,090
-                     write pointers, credit counters
-``hsc_issue``        queue choice, configuration registers, entry allocation,  2,500   150     210
-                     issue stalls, replay of parked requests
-``hsc_state_cache``  four way macros, read, write and pending-write            6,500   1,900   990
-                     registers, busy compare and bypass, waiting lists
-``hsc_table``        state, next pointer, mark, header, set and way of each    13,000  4,700   2,250
-                     entry
-``hsc_directory``    bank macros, SEC-DED decode and encode, tag compare,      8,000   1,300   910
-                     write buffer of 8, victim queue of 2, forwarding
-``hsc_completion``   completion queue of 4, wake logic                         2,000   350     240
-``hsc_dispatch``     dispatch and wake queues, oldest-first arbitration,       6,000   1,000   690
-                     payload macros, gather, output register and skid
-other                clock gates, reset synchronizer and sweep, hold and       4,000   2       330
-                     repair buffers
-tap and end cells    about 5,000 physical cells, not counted in the cells                      150
-Total                                                                          48,000  11,730  6,860
-===================  ========================================================  ======  ======  =======
+===================  ========================================================  ======  =====
+Unit                 Contents                                                  Flops   Gates
+===================  ========================================================  ======  =====
+``hsc_ingress``      request and response queues of 8 entries of 144 bits,     2,336   16
+                     pointers, credit counters
+``hsc_issue``        source choice, issue stalls, read-stage and busy-stage    110     2
+                     registers, configuration decode
+``hsc_state_cache``  four way macros, write, read and pending-write            1,802   136
+                     registers, busy compare and bypass, parking lists of the
+                     64 sets, replay
+``hsc_table``        header, next pointer, way, mark and kind of each entry,   3,728   384
+                     free flags, free count, lowest free entry
+``hsc_directory``    bank macros, lookup pipeline with SEC-DED decode, four    1,619   16
+                     update queues of 2, merge and write registers, history
+                     of written entries, two victim records, ``ECC_INJECT``
+                     and the error count
+``hsc_completion``   completion queue of 4, busy-stage register, wake and      342     4
+                     free
+``hsc_dispatch``     dispatch queue of 16 slots, payload macros, gather,       1,170   19
+                     output and skid registers
+``hsc_reset_sync``   two-flop synchronizer                                     2       0
+Total                                                                          11,109  577
+===================  ========================================================  ======  =====
 
 Memories
 --------
@@ -78,9 +86,9 @@ hold), so sign-off derates the macros by 10%, and the figures below that rest
 on these views are marked as estimates. The kit's register-file models have the
 wrong ports and its bank model merges a write into the old word, so the project
 keeps a model of each macro. In these models a read and a write of one address
-on the same edge return the old word, and a bank write replaces the whole
-word. Each wrapper holds chip enable and write enable low
-while ``scan_en`` is high.
+on the same edge return the old word, a register-file write takes its bit mask,
+and a bank write replaces the whole word. Each wrapper holds chip enable and
+write enable low while ``scan_en`` is high.
 
 A state-cache set is the line address bits [5:0] and the way macros are
 addressed by the set. A way holds a busy line in the following word.
@@ -88,17 +96,35 @@ addressed by the set. A way holds a busy line in the following word.
 =======  ================  =========================================================
 Bits     Field             Use
 =======  ================  =========================================================
-[63]     valid             the way holds a busy line
-[62:29]  tag               line address bits [39:6]
-[28:27]  transient state   kind of the active transaction (0 request, 1 victim)
-[26:20]  head              the active entry, at the handler engines
-[19:13]  tail              the last waiter, or the active entry when none waits
-[12:0]   spare             zero
+[63:51]  spare             zero
+[50]     valid             the way holds a busy line
+[49:48]  transient state   bit 48 is set while a victim is the active transaction,
+                           bit 49 is spare (zero)
+[47:14]  tag               line address bits [39:6]
+[13:7]   head              the active entry, at the handler engines
+[6:0]    tail              the last waiter, or the active entry when none waits
 =======  ================  =========================================================
 
-A way whose valid bit is 0 is free, so an all-zero word is a free way. The
-busy stage writes whole words. A completion writes only the head field or the
-valid bit, with the macro's bit mask, because it has no read of the word.
+A way whose valid bit is 0 is free, so an all-zero word is a free way. Every
+way write goes through the macro's bit mask, which the state cache drives by
+field group.
+
+======  ===========================================  =====================================================
+Write   Fields written                               Made by
+======  ===========================================  =====================================================
+take    the whole word                               the busy stage, for a request or victim that takes a
+                                                     free way
+append  tail                                         the busy stage, for a request to a busy line
+wake    head, and the transient state, which it      a completion whose entry has a waiter, through the
+        clears because a woken message is a request  pending register
+free    valid, cleared                               a completion whose entry has no waiter, through the
+                                                     pending register
+======  ===========================================  =====================================================
+
+Because each write carries its field mask, the write register, the read merge
+and the busy bypass lay a write over the word field by field. Writes to
+different fields of one word, such as an append and a wake, therefore never
+undo each other.
 
 The payload macros are addressed by the table index. Macro 0 holds message
 bits [63:0] and macro 1 holds bits [127:64], so the line address
@@ -129,15 +155,20 @@ the following flops.
 ===========  ======  =================================================================
 Field        Bits    Use
 ===========  ======  =================================================================
-state        3       free, parked, waiting, active, or response until dispatched
+free         1       the entry is free
 next         7 + 1   the entry behind this one in its chain or waiting list, and valid
-mark         1       the entry's release is applied as an update (see Victims)
+mark         1       the entry's release is sent as an update (see Victims)
+kind         1       the entry holds a victim
 header       16      message bits [143:128]
-set, way     6, 2    where the entry's line is held
+way          2       the way that holds the entry's line
 ===========  ======  =================================================================
 
-The free list is the set of entries in state free, and issue takes the
-lowest-numbered one.
+The set is not kept, because every completion carries its line. The rows load
+from shared write buses. In each row the header and kind, the next pointer and
+the way each have a clock gate that is enabled only when that row's group is
+written, so no row field needs a hold multiplexer. The free, next-valid and
+mark flags are plain flops with reset. Issue takes the lowest-numbered free
+entry, which the table finds one cycle ahead.
 
 Message pipeline
 ----------------
@@ -149,45 +180,55 @@ pin, and edge k ends cycle k.
 Cycle  Stage       Work
 =====  ==========  ===========================================================================
 0      capture     The message is written into its ingress queue on edge 0.
-1      issue       Issue chooses a queue, takes a table entry, writes the payload macros and
+1      issue       Issue chooses a source, takes a table entry, writes the payload macros and
                    the header flops, and drives the read addresses of the four way macros and
                    of the directory bank. The macros sample them on edge 1.
 2      read        The four way words load into the read registers on edge 2, merged with the
                    way write made on edge 1. The bank word is registered on edge 2.
-3      busy        The busy decision is made and its writes happen on edge 3. The directory
-                   corrects both entries of the word.
-4      arbitrate   The directory compares tags and forwards from its write buffer. The oldest
-                   candidate wins the dispatch stage and reads the payload macros.
+3      busy        The busy decision is made, and its way and table writes happen on edge 3.
+                   A message to be dispatched is written into the dispatch queue. The
+                   directory corrects both entries of the word and compares the line with
+                   its forwarding sources.
+4      queue       The directory compares the tags of the bank word and delivers the result.
+                   The dispatch queue sends its oldest slot, which reads the payload macros
+                   and the header flops.
 5      gather      Payload, header and directory result are collected and cross the block
                    eastward into the output register on edge 5.
 6      dispatch    ``dsp_valid`` is high.
 =====  ==========  ===========================================================================
 
 In the busy stage the four tags are compared with the message's line, on the
-read registers with two updates laid over them: the way write of edge 2 (the
-busy bypass) and any pending completion write to the set. The outcome depends
-on the message.
+read registers with two updates laid over them: the write register of each way
+(the busy bypass) and the pending completion writes to the set. A pending free
+clears the valid bit, and a pending wake replaces the head, the younger of two
+wakes winning. The outcome depends on the message.
 
-* A request that hits a busy line is appended to its chain. Its entry becomes
-  the way's tail, and the next pointer of the old tail is set to it.
-* A request that misses in a set with no free way, or in a set that already
-  has parked requests, is parked (see Parking).
-* Any other request that misses takes the lowest free way of its set. The way
-  gets the line's tag, with the request as head and tail, and the request is
+* A request that hits a busy line is appended to its chain. The way's tail
+  field is set to the request, and the next pointer of the old tail is set to
+  it.
+* A request to a set that has parked requests is parked, whether its line is
+  busy or not (see Parking). A request that misses in a full set is parked
+  too.
+* Any other request that misses takes a free way of its set, the first at or
+  after a start way that moves past each way taken. The takes thus spread over
+  the four write ports and leave the others free for pending writes. The way
+  gets the whole word, with the request as head and tail, and the request is
   dispatched as new.
-* A response does not write the way. It is dispatched with the way's head as
-  its active index when it hits, or as an unexpected response when it misses.
+* A response does not write the way. When it hits, it is dispatched with the
+  way's head as its active index and active valid set. When it misses, both
+  are 0.
 * A configuration write takes no table entry and reads neither the ways nor
-  the directory. It updates its register in this cycle and leaves the
+  the directory. It sets its register in its busy stage and leaves the
   pipeline.
 * A victim is handled as described under Victims.
 
-The way written on edge 3 is also loaded into the write register of that way,
-where it stays for one cycle. A message whose read was sampled on edge 3
-merges it when its read registers load on edge 4, and the message in the busy
-stage in cycle 4 sees it through the bypass. These two paths cover all updates
-that a read misses, because the macro returns the old word when a read and a
-write meet on one edge.
+Every write of a way macro, from the busy stage, the pending register or the
+reset sweep, is also loaded with its set and field mask into the write register
+of that way, where it stays for one cycle. A message whose read was sampled on
+the edge of the write merges it when its read registers load, and the message
+in the busy stage in the next cycle sees it through the bypass. These two paths
+cover all updates that a read misses, because the macro returns the old word
+when a read and a write meet on one edge.
 
 Completions
 -----------
@@ -198,53 +239,80 @@ A completion of entry t is written into the completion queue on edge 0.
 Cycle  Stage       Work
 =====  ==========  ===========================================================================
 0      capture     The completion is written into its queue on edge 0.
-1      read        It reads next[t] with its valid bit, the mark, the set and the way of t.
-                   An append behind t or a mark made by the busy stage in the same cycle is
-                   written through. The completion leaves its queue and hands its directory
-                   update to the write buffer.
-2      busy        It takes part in the busy stage. When t has a waiter, next[t] becomes the
-                   head and is woken, and otherwise the way is freed. Entry t becomes free.
-3      arbitrate   The woken message competes for the dispatch stage and reads the payloads.
+1      read        The completion leaves its queue, when it may, and sends its directory
+                   update to the queue of its line's bank. It reads next[t] with its valid
+                   bit, the mark and the way of t. An append behind t made by the busy stage
+                   in the same cycle is written through.
+2      busy        When t has a waiter, the waiter becomes the head and is written into the
+                   dispatch queue as woken. Otherwise the way is freed. The wake or free
+                   enters the pending register of the way, and entry t becomes free.
+3      queue       The woken message is sent when it is the oldest slot and reads the
+                   payloads.
 4      gather      As for a message.
 5      dispatch    ``dsp_valid`` is high for the woken message.
 =====  ==========  ===========================================================================
 
 An append behind t and the completion of t in the same busy stage are merged.
-When the appended message is the only waiter, it becomes head and tail and is
-woken at once. The woken message is dispatched with the completion's entry as
-its directory result, with hit set when the stable state is not 0.
+When the appended message is the only waiter, it becomes the head and is woken
+at once. The woken message is dispatched with the completion's entry as its
+directory result, with hit set when the stable state is not 0.
 
-A completion leaves its queue only when the pending register of its way has
-room, when the directory write buffer has room, and when the wake queue has
-room for it. It hands the directory an update, or a release whose mark is set,
-and its credit returns as it leaves.
+Every completion is sent to the directory as what it is, an update or a
+release, except that a release of an entry whose mark is set is sent as an
+update. The directory applies a release only where a victim record of its line
+exists (see Victims). A completion leaves its queue, and its credit is
+returned, only in a cycle in which all of the following hold:
 
-Each way macro has one write port, and the busy stage has it first. A
-completion's way write (new head, or valid cleared) waits in a pending register
-of two entries for that way. It is written in the next cycle in which the busy
-stage leaves that macro alone. The read merge and the busy bypass see both
-pending entries. When the busy stage writes the same set and way as a pending
-entry, the busy stage's word already holds the pending change, and the pending
-entry is dropped. When a pending entry has waited 4 cycles, issue leaves one
-cycle empty, so that two cycles later the busy stage leaves the way macros
-alone and the pending register drains.
+* The pending register of its way has room for it and for a completion of the
+  same way one cycle ahead of it.
+* The update queue of its line's bank has room.
+* Fewer than 16 dispatch slots are claimed (see Dispatch and latency).
+* No victim is in the read or busy stage.
+
+The last rule keeps a completion from reading a mark that a victim in the busy
+stage has yet to set, and from waking or freeing a way in the same busy stage
+as a victim.
+
+Each way macro has one write port. The reset sweep has it first, then the busy
+stage, then the pending register. A completion's wake or free waits in a
+pending register of two entries for that way and is written, the older entry
+first, in the next cycle in which the busy stage leaves that macro alone. The
+read merge and the busy bypass see both pending entries. A take writes the
+whole word and cancels the pending writes of its set and way, which would
+otherwise clear or rewrite the new line's word a cycle later. An append writes
+only the tail, so the pending writes stay. When a pending entry has waited 4
+cycles, issue leaves one cycle empty, so that two cycles later the busy stage
+leaves the way macros alone and the pending register drains.
 
 Dispatch and latency
 --------------------
 
-The dispatch stage takes one candidate a cycle, oldest first, where a woken
-message is as old as its completion. A candidate that loses waits in the
-dispatch queue (new, response and victim) or in the wake queue (woken). Issue
-stalls when the dispatch queue has no room for the messages between issue and
-the dispatch stage. When ``dsp_ready`` is low, the output register holds, the
-skid register takes the dispatch already in the gather stage, and the dispatch
-stage grants nothing until the skid register has drained.
+Dispatches wait in one age-ordered queue of 16 slots. In one cycle it takes the
+busy stage's message and then a woken message, so a woken message counts as old
+as its completion's busy stage. A new message or a response gets its directory
+result one cycle after its slot, and the result bypasses the slot when the slot
+is sent at once. The queue sends its oldest slot in each cycle in which the
+gather stage is free. A victim takes its directory result from its payload.
+
+Slots are claimed ahead. Issue claims one for every message that it issues, and
+a completion one as it leaves its queue. A claim is returned when the busy
+stage parks, appends or drops its message or takes a configuration write, when
+a completion frees its way, and when the slot is sent. Issue waits while 15 or
+more slots are claimed and a completion while all 16 are, so the two can claim
+in one cycle without overfilling the queue. A response's table entry is freed
+when its slot is sent, because its payload has then been read for the output
+register.
+
+When ``dsp_ready`` is low, the output register holds, the skid register takes
+the dispatch in the gather stage, and the queue sends nothing while both hold a
+dispatch.
 
 Counted at the ports, a message to an idle line or a response is dispatched in
 cycle 6 and a woken message in cycle 5 after its completion. Each may meet one
-older candidate at the dispatch stage and still keep within its bound. A burst
-that asks for more than one dispatch a cycle delays the younger candidates.
-Both latencies forbid an extra stage anywhere on these paths.
+older candidate at the queue and still keep within its bound. The testbench's
+latency case measures at most 7 and 6 cycles, the bounds (b1). A burst that
+asks for more than one dispatch a cycle delays the younger candidates. Both
+latencies forbid an extra stage anywhere on these paths.
 
 Wait chains
 -----------
@@ -261,81 +329,125 @@ Parking
 
 A request that misses in a full set would otherwise block its whole class, so
 it is parked in its table entry on the waiting list of its set. Each of the
-64 sets has a head, a tail and a non-empty bit in flops, and parked entries are
-linked by their next pointers. A request that misses in a set whose list is not
-empty joins the list too, so no request overtakes an older one to its line.
+64 sets has a head, a tail, a non-empty bit and a replay count in flops, and
+parked entries are linked by their next pointers. While a set has parked
+requests, every request to that set parks, even one to a busy line, so no
+request overtakes an older one to its line.
 
-When a way of a set is freed, the oldest parked entry of that set replays
-through issue. It reads its line address from payload macro 1 in the cycle
-before its issue cycle, in a cycle in which the dispatch stage does not read
-the payload macros. It then behaves as a new request, looking up the directory
-again. Requests to other sets and responses keep issuing meanwhile.
+Each completion of a transaction of the set, a wake or a free, adds one to the
+set's replay count, which saturates at 7. A park into an empty list clears the
+count, because that park has already seen the earlier completions. The
+lowest-numbered set with parked entries and a count above zero starts a replay
+of the head of its list and takes one from its count. One replay is in flight
+in the block at a time.
+
+The replay reads its line from payload macro 1 in a cycle in which the dispatch
+queue leaves the payload macros free, or takes their read port after 8 cycles
+of waiting. It then
+issues ahead of every other source, looks up the directory again and behaves
+as a new request, except that it ignores its own list. It appends when its
+line is busy, takes a free way when the set has one, and otherwise stays at the
+head of the list for the next completion. It leaves the list only at its busy
+stage, so a younger request to its line still finds the list not empty and
+parks behind it. Requests to other sets and responses keep issuing meanwhile.
 
 Directory
 ---------
 
-The bank samples the address of a lookup on edge 1. The directory corrects
-both entries of the word in cycle 3 and compares tags in cycle 4. A single-bit
-error is corrected in the result. An entry with a double-bit error counts as
-absent, its ECC status is set in the result and the error count rises. The ECC
-status of a result is the worse of the two entries read. Each lookup counts,
-including that of a request that is then chained or parked.
+The bank samples the address of a lookup on edge 1 and the word is registered
+on edge 2. The directory corrects both entries of the word in cycle 3 and
+compares the tags in cycle 4. A single-bit error is corrected in the result. An
+entry with a double-bit error counts as absent, the ECC status of the result is
+2, and the error count rises by one, up to 255. The ECC status of a result is
+the worse of the two entries read, also when the entry itself is forwarded.
+Each lookup counts, including that of a request that is then chained or parked
+and that of a replay.
 
-Updates from completions enter a write buffer of 8 entries in completion order.
-Each is applied by a read of its word, correction, slot choice, encoding and a
-write, all in cycles in which no lookup uses the bank. The slot that holds the
-line is used first, then an empty or double-error slot, and otherwise the slot
-whose recent bit is 0 is evicted. The written slot gets its recent bit set and
-the other slot's bit is cleared. A stable state of 0 clears the line's slot,
-and writes nothing when the line has none. When a read or write of the buffer
-has waited 8 cycles for its bank, the directory reserves the bank for one cycle
-and issue holds any lookup to it.
+Each bank has an update queue of two entries, eight in all. A completion's
+update enters the queue of its line's bank, and each queue is applied in
+order, so order is kept for every word and line while the banks progress
+independently. An update is applied by a read, a merge and a write of its word,
+in bank cycles that lookups leave free.
 
-A lookup takes a matching entry from the write buffer in place of the bank's,
-newest first, and reports way 0 for it. A written entry stays visible to
-forwarding for three cycles after its bank write, so a lookup sampled before
-that write still finds it.
+* Each bank offers its oldest unread update, unless an earlier update of the
+  same word is still on its way to the bank.
+* One merge read is sent a cycle, to the first ready bank from a rotating
+  pointer, or to the second when the lookup of that cycle takes the first one's
+  bank.
+* The merge register corrects the word, chooses the slot and encodes both
+  entries.
+* The write register writes the word in the next cycle in which no lookup uses
+  its bank.
 
-At full load the four banks serve one lookup a cycle, a quarter each, and at
-most one update a cycle, two bank cycles each, so a bank is busy in at most
-three cycles out of four.
+When the write, or a ready read, has lost its bank to lookups for 8 cycles, the
+directory reserves that bank for one cycle and issue holds any lookup to it.
+
+The slot that holds the line is used first, then an empty or double-error slot,
+and otherwise the slot whose recent bit is 0 is evicted. The written slot gets
+its recent bit set and the other slot's bit is cleared. A stable state of 0
+clears the line's slot and evicts nothing. Every update rewrites the whole word,
+so the other entry is written back corrected and an entry with a double-bit
+error is written empty. ``ECC_INJECT`` applies to the next update that writes
+an entry.
+
+A lookup takes a matching entry, newest first, from the update accepted in its
+cycle 3, the queue of its bank, the merge register, the write register and a
+history of the last three bank writes, and after these from a victim record of
+its line that is not cancelled. A forwarded entry reports way 0. The history
+keeps a written entry visible for three cycles after its bank write, so a
+lookup sampled before that write still finds it.
+
+With a lookup every cycle the directory applies 0.61 to 0.63 updates a cycle,
+and 0.81 to 0.83 with no lookups (d1). The workload asks for about 0.5. The
+single write register is the limit that remains, because lookups take its bank
+about a quarter of the time.
 
 Victims
 -------
 
-An update that evicts an entry puts the evicted line and entry into a victim
-queue of two. The merge of such an update waits while that queue is full. The
-evicted entry stays visible to lookups of its line until the victim has passed
-its busy stage.
+An update that evicts an entry writes the evicted line and entry into one of
+two victim records, and its merge waits while both are in use. A record stays
+visible to lookups of its line until its victim has passed its busy stage. When
+an update of the record's line is accepted into a bank queue, or already waits
+there when the record is made, the record is cancelled. A cancelled record is
+hidden from lookups, because the update holds the newer entry, and its victim
+is dropped. A release of a line that has a victim record is applied as an
+update and cancels the record. This covers a request that took the line after
+the eviction and completed before the victim reached its busy stage.
 
-Issue takes a victim when a table entry is free for it. Victims and responses
-share the last 8 entries, and a victim takes one only while more than 4 are
-free, so that responses always find an entry. The victim passes issue and the
-busy stage as a message of kind victim. It does not look up the directory,
-because it carries its entry in its payload.
+Issue takes a victim ahead of responses and requests when a table entry is free
+for it. Victims and responses share the last 8 entries, and a victim takes one
+only while more than 4 are free, so that responses always find an entry. The
+victim passes issue and the busy stage as a message of kind victim. It does
+not look up the directory, because its payload holds its entry.
 
-* When its line is idle, the victim takes a way and is dispatched, with the
-  evicted entry as its directory result. The line stays busy until the
-  victim's completion, so requests to it chain behind the victim and responses
-  name the victim's entry as active.
-* When its line is busy, the entry is dropped and no victim is sent. The busy
-  stage sets the mark of the line's head entry, so that the release of that
-  entry writes the directory as an update would. When the head completes in
-  the same busy stage, the entry that it wakes is marked in its place, and
-  when nothing waits the line is idle and the victim takes its way.
-* When its set has no free way, or has parked requests, the victim is parked
-  like a request and replays with the entry that its payload holds.
+* When its line is idle and its set has a free way, the victim takes the way
+  at once, ahead of any parked request, with bit 48 of the word set. It is
+  dispatched with the evicted entry as its directory result. The line stays
+  busy until the victim's completion, so requests to it chain behind the
+  victim and responses name the victim's entry as active.
+* When its line is busy, the victim is dropped. The busy stage sets the mark of
+  the line's head entry, read from the way with any pending wake applied, so
+  that the release of that entry is sent to the directory as an update.
+* When its record is cancelled, the victim is dropped and nothing is marked.
+* When its set is full, the victim parks at the head of the set's list, and
+  requests to its line, older ones included, chain behind it once it replays.
+  Its record retires as it parks. It replays like a request, with the entry
+  that its payload holds and no lookup. A replay of that set already in flight
+  is abandoned and the set counts one replay more.
 
 Stalls
 ------
 
 The ingress only stalls at issue, so no stall signal crosses the block. Issue
-holds a message when no table entry is free for its class, when the dispatch
-queue has no room for the messages in flight, when the directory reserves the
-bank of its line, or when a pending way write has waited 4 cycles. A replay
-goes first, because it has already used a payload read, then a victim, a
-response and a request. A class held for want of an entry or by a reserved
-bank does not hold the others.
+sends nothing until the reset sweep is done, in a cycle left empty for a
+pending way write, or while 15 or more dispatch slots are claimed. A source is
+also held when no table entry is free for its class or when the directory
+reserves the bank of its line. A replay goes first, because it has already used
+a payload read, then a victim, a response and a request. A source held for want
+of an entry or by a reserved bank does not hold the others. A victim and a
+configuration write make no lookup, so a reserved bank does not hold them, and
+a configuration write needs no entry.
 
 Reset
 -----
@@ -360,67 +472,65 @@ Floorplan
 ---------
 
 The data flows from west to east and the floorplan follows it. The core is
-193.9 um east-west by 138.5 um north-south (513 rows), from the areas in
-Budgets, and is set again at RTL freeze from the synthesized area.
-
-===========  ============================  ===================================================  ===========  =======
-Region       Extent (um)                   Contents                                             Cells (um2)  Density
-===========  ============================  ===================================================  ===========  =======
-West band    x 0 to 25                     ingress queues against the pins, issue               1,300        38%
-South-west   x 25 to 64, y 0 to 86         table header rows, directory write buffer,           1,390        41%
-                                           forwarding and victim queue
-Bank row     x 64 to 179, y 0 to 86        four banks flush with the south edge, SEC-DED        460          17%
-                                           and compare in the two 20 um channels
-Way row      x 25 to 94, y 86 to 138.5     four way macros, busy logic in their channels and    990          49%
-                                           below them, read, write and pending registers,
-                                           waiting lists
-Table        x 94 to 150, y 86 to 138.5    next pointers, state, set and way, mark,             1,310        44%
-                                           allocation
-North-east   x 150 to 179, y 86 to 138.5   payload macros                                       small
-East band    x 179 to 193.9                dispatch and wake queues, arbitration, gather,       930          45%
-                                           output register and skid, completion queue in the
-                                           north-east corner
-===========  ============================  ===================================================  ===========  =======
-
-Clock gates, hold and repair buffers and tap cells (about 480 um2) spread over
-all regions. Densities are over the area left after macros and their halos.
+202.608 um east-west by 144.720 um north-south (536 rows), inside a die of
+206.928 x 149.040 um, and is sized from the synthesized cell area as derived
+under Budgets. Coordinates below are those of the die, in which the core starts
+at (2.16, 2.16).
 
 Macros keep a 2 um halo. Their pins face the channel or the logic that uses
-them, so only R0 (pins west) and MY (pins east) are used.
+them, so only R0 (pins west) and MY (pins east) are used. These two keep the
+pins on the M4 tracks when the macro's y origin lies on the 2.16 um grid of the
+rows.
 
-=================  =================  ===============  ===========  =======================
-Macro              Lower left (um)    Orientation      Pins face    Channel
-=================  =================  ===============  ===========  =======================
-bank 0             (66.02, 0)         MY               east         20 um to bank 1
-bank 1             (102.74, 0)        R0               west
-bank 2             (123.46, 0)        MY               east         20 um to bank 3
-bank 3             (160.18, 0)        R0               west
-way 0              (30.0, 100.0)      MY               east         12 um to way 1
-way 1              (50.4, 100.0)      R0               west
-way 2              (62.8, 100.0)      MY               east         12 um to way 3
-way 3              (83.2, 100.0)      R0               west
-payload 0          (152.18, 102.9)    MY               east         8 um to payload 1
-payload 1          (168.54, 102.9)    MY               east         east band
-=================  =================  ===============  ===========  =======================
+=========  =================================  ==================  ===========  ==================
+Macro      Instance                           Lower left (um)     Orientation  Pins face
+=========  =================================  ==================  ===========  ==================
+bank 0     ``u_directory.u_bank0``            (63.504, 2.160)     MY           east, 20 um channel
+bank 1     ``u_directory.u_bank1``            (100.224, 2.160)    R0           west, same channel
+bank 2     ``u_directory.u_bank2``            (120.960, 2.160)    MY           east, 20 um channel
+bank 3     ``u_directory.u_bank3``            (157.680, 2.160)    R0           west, same channel
+way 0      ``u_state_cache.g_way[0].u_ram``   (80.244, 118.800)   MY           east, 20 um channel
+way 1      ``u_state_cache.g_way[1].u_ram``   (108.594, 118.800)  R0           west, same channel
+way 2      ``u_state_cache.g_way[2].u_ram``   (120.960, 118.800)  MY           east, 20 um channel
+way 3      ``u_state_cache.g_way[3].u_ram``   (149.310, 118.800)  R0           west, same channel
+payload 0  ``u_dispatch.u_payload_low``       (178.416, 112.320)  MY           east band
+payload 1  ``u_dispatch.u_payload_high``      (178.416, 77.760)   MY           east band
+=========  =================================  ==================  ===========  ==================
 
-The ingress queue entries are the capture flops of their pins and sit against
-the west edge. Each output is driven by a flop next to its pin. The
-completion queue sits in the north-east corner, so that the completion pins of
-both revisions are close to it.
+The banks stand on the south edge of the core in two facing pairs, and the two
+pairs stand back to back. The ways stand on the north edge, centred over the
+banks, in two facing pairs. The payload macros
+are stacked in the north-east, east of bank 3 and of the way row. The east
+band of 18 um between them and the core edge holds the gather stage and the
+output registers. West of the banks lies a band of 61 um for the ingress queues
+and the table, where the macro script requires at least 40 um. No placement
+regions are set. The placer puts the ingress queues against the west pins, the
+table rows in the west band, the state cache's flops at the west end of the way
+row, the directory logic among the banks, and the dispatch logic and the
+completion queue in the east, beside the payload macros and the east pins.
 
-Signal pins lie on M4 on the west and east edges and on M5 on the north and
-south edges.
+Pins on the west and east edges use M4 and M6, and pins on the south edge M5
+and M7, at least two tracks apart. The north edge has no pins in the base
+revision. The placed pins of p1 are as follows.
 
-=====================  ===================================================  ======  =========================
-Edge                   Pins                                                 Count   Place
-=====================  ===================================================  ======  =========================
-West                   ``req_*`` in the north half, ``rsp_*`` in the south  292     whole edge, 0.47 um apart
-                       half
-East                   ``cpl_valid``, ``cpl_data``, ``cpl_credit``          82      y 96 to 136
-East                   ``dsp_valid``, ``dsp_data``, ``dsp_ready``           226     y 2 to 94
-South                  ``clk``, ``rst_n``, ``scan_en``, ``scan_in``,        19      x 28 to 62
-                       ``scan_out``
-=====================  ===================================================  ======  =========================
+=====  ==================================  =====  ==============  =========================================
+Edge   Pins                                Count  Layers          Place (um)
+=====  ==================================  =====  ==============  =========================================
+West   ``req_*`` and ``rsp_*``             292    M4 148, M6 144  y 50.5 to 141.2, the two channels mixed
+East   ``cpl_valid``, ``cpl_data``,        82     M4              y 111.8 to 119.6
+       ``cpl_credit``
+East   ``dsp_valid``, ``dsp_data``,        226    M4 141, M6 85   y 2.6 to 111.7
+       ``dsp_ready``
+South  ``clk``, ``rst_n``                  2      M5              x 83.3 and 97.1, in the channel of
+                                                                  banks 0 and 1
+South  ``scan_en``, ``scan_in``,           17     M5 11, M7 6     x 5.1 to 24.1
+       ``scan_out``
+=====  ==================================  =====  ==============  =========================================
+
+The completion pins are confined to the upper quarter of the east edge
+(y 111.8 to 149.0), and the pin placer packs them at its foot, next to the
+dispatch pins. The ingress queue entries are the capture flops of their pins,
+and each output is driven by a flop next to its pin.
 
 Clocking
 --------
@@ -433,56 +543,80 @@ useful skew and the insertion delay does not enter a port budget. Setup
 uncertainty is 33 ps and hold uncertainty 8 ps.
 
 Clock gates (ICGx1 behind a wrapper, test enable from ``scan_en``) gate the
-queue entries, table rows, waiting lists and wide pipeline registers, about
-250 gates in all. A gate sits above its flops in the tree, so an enable path
-loses the delay of the gated branch against a path to a flop. For that reason
-no valid input and no ``dsp_ready`` reaches a gate enable. The queue entry at
-the write pointer is clocked in each cycle whether a message arrives or not,
-and the output register holds through a multiplexer.
+queue entries, table rows, parking lists, dispatch slots and wide pipeline
+registers, 577 gates in all (s2). A gate sits above its flops in the tree, so
+an enable path loses the delay of the gated branch against a path to a flop.
+The valid inputs and ``dsp_ready`` do reach gate enables. Each ingress and
+completion queue entry is gated by its valid input and the write pointer, and
+the output and skid registers by ``dsp_ready``. These port paths must keep
+within their budgets with that loss once the tree is built. At placement,
+with ideal clocks, the ingress inputs meet the ECO budget with 191.1 ps to
+spare (p1).
 
 Scan
 ----
 
 Full scan uses eight chains, ``scan_in[i]`` to ``scan_out[i]``, stitched by
-location after placement and shifted at 100 MHz with ``scan_en`` high. With
-11,730 flops a chain holds about 1,470 flops, or about 1,300 with ``ENTRIES``
-set to 96, so a load takes about 15 us. The first stage of the reset
-synchronizer is kept out of the chains. While ``scan_en`` is high the macro
-wrappers hold their macros idle and all clock gates are open. In the RTL the
-scan outputs are driven low.
+location after placement and shifted at 100 MHz with ``scan_en`` high. The
+11,109 flops (s2) less the two of the reset synchronizer, which are kept out of
+the chains, give 11,107 scan flops, about 1,390 a chain, so a load takes about
+14 us. While ``scan_en`` is high the macro wrappers hold their macros idle and
+all clock gates are open. In the RTL the scan outputs are driven low.
 
 Power grid
 ----------
 
-Standard-cell rails on M1 and M2 are strapped on M5 (vertical) and M6
-(horizontal). The main grid uses M8 and M9 only, and its M9 stripes are the
-block's ``VDD`` and ``VSS`` pins. M7 is left to signals except for the via
-stacks from M6 to M8. The M5 straps also cross the macros and connect to their
-M4 power stripes.
+The grid is built as follows. Its M9 stripes are the block's ``VDD`` and
+``VSS`` pins.
+
+=====  =============  ==========  ==========  ==========================================
+Layer  Direction      Width (um)  Pitch (um)  Use
+=====  =============  ==========  ==========  ==========================================
+M1     along the row  0.018       0.54        standard-cell rails
+M2     along the row  0.018       0.54        standard-cell rails
+M5     vertical       0.12        5.4         straps, also across the macros
+M6     horizontal     0.288       5.4         straps
+M8     horizontal     1.6         21.6        main grid, one VDD and VSS pair a pitch
+M9     vertical       1.6         21.6        main grid and block pins
+=====  =============  ==========  ==========  ==========================================
+
+Vias connect M1 to M2, M2 to M5, M5 to M6, M5 to M8 and M8 to M9. M8 runs
+parallel to M6 and cannot take vias from it, so each M8 pair lies between two
+M6 pairs and the via stacks from M5 to M8 clear the M6 straps. Their cuts are
+spaced wider than the tool's default arrays, which break the V6 and V8 spacing
+rules. M7 is left to signals except for these via stacks. The M5 straps reach
+the M4 supply stripes of the macros. The floorplan check finds every shape of
+``VDD`` and ``VSS`` connected.
 
 Budgets
 -------
 
-These figures are derived from the targets and from the estimates above.
-Measured results are kept with the runs.
+These figures are derived from the targets and from the synthesized and placed
+design.
 
 =====================================  ======================================================  ==============
 Item                                   Derivation                                              Figure
 =====================================  ======================================================  ==============
 Macro area                             4 x 8.36 x 28.0 + 2 x 8.36 x 33.6 + 4 x 16.72 x 84.0    7,116 um2
-Standard-cell area (estimate)          sum of the units table                                  6,860 um2
-Core area at 52%                       (7,116 + 6,860) / 0.52                                  26,880 um2
-Core height, width at aspect 1.4       sqrt(26,880 / 1.4), then 1.4 x height                   138.5, 193.9 um
-SLVT cells, at most 32%                0.32 x 48,000                                           15,360
+Standard-cell area, synthesized        plain flops (s2)                                        6,838 um2
+Standard-cell area for sizing          scan flops swapped in, as the floorplan measures it     7,660 um2
+Core area at 52%                       (1.04 x 7,660 + 7,116) / (0.52 - 0.0043 of taps)        29,246 um2
+Core height, width at aspect 1.4       sqrt(29,246 / 1.4) rounded up to a row pair, then       144.720,
+                                       1.4 x height on the site grid                           202.608 um
+Utilization, placed (p1)               (7,806 cells + 159 taps + 7,116 macros) / 29,321        51.4%
+SLVT cells, at most 32%                0.32 x 47,956 = 15,346                                  10.6% (s2),
+                                                                                               5.6% (p1)
 =====================================  ======================================================  ==============
 
+The factor 1.04 leaves room for the cells that placement and repair add.
 Utilization is the area of the standard cells (taps counted, fill left out)
 and the macros over the core area, on the placed design.
 
-The busy stage starts at the read, write and pending registers and ends at the
-write pins of the way macros and at the next-pointer flops. The macro setup is
-the tightest end. The stages that start at a macro output are the read stage,
-the directory read and the gather stage.
+The busy stage starts at the read, write and pending registers and at the
+busy-stage line register. It ends at the write pins of the way macros, at the
+table's next-pointer, way and free flops, and at the dispatch-queue slots. The
+stages that start at a macro output are the read stage, the directory read and
+the gather stage.
 
 =====================================  ======================================================  ==============
 Path                                   Derivation                                              Budget
@@ -497,10 +631,14 @@ Last flop to output pin, ECO           1,111 - 610 - 33                         
 Hold at inputs, at FF                  30 ps window + 8 uncertainty + 11 flop hold             49 ps
 =====================================  ======================================================  ==============
 
-The margin of the busy stage goes to wires. Its decision reaches the four way
-macros in two channels about 35 um apart, the next-pointer flops in the table
-region, and the completion's write-through, so the placement of these flops
-decides its closure.
+At placement, with ideal clocks, setup meets with 24.6 ps to spare (p1,
+estimate). The worst paths run about 28 gate levels from the busy-stage line
+register through the four tag compares, the bypass and the way choice into the
+active index of a dispatch slot. The next ends are the table's free flags
+(27 ps of slack) and a bank address pin (28 ps). The margin of the busy stage
+goes to wires. Its decision reaches the four way macros, whose pin channels lie
+about 41 um apart, the table rows and the dispatch queue, so the placement of
+these flops decides its closure.
 
 Port budgets count from the mean clock arrival. A port register at the edge of
 the 30 ps window leaves 598 and 548 ps in the base revision, and 468 and
@@ -508,17 +646,29 @@ the 30 ps window leaves 598 and 548 ps in the base revision, and 468 and
 and output registers sit against their pins, so these paths are short. The
 base revision is closed with port paths that already meet the ECO budgets.
 
+==============================  ===============  ===============
+Port paths, worst slack (p1)    Base budgets     ECO budgets
+==============================  ===============  ===============
+Ingress inputs                  +321.1 ps        +191.1 ps
+Completion inputs               +378.7 ps        +378.7 ps
+Dispatch outputs                +439.7 ps        +329.7 ps
+Credit outputs                  +401.3 ps        +401.3 ps
+==============================  ===============  ===============
+
 The minimum input delay is 0 from the mean arrival. The pin wire and input
 buffer give 10 to 15 ps at FF, so about one hold cell (HB3xp67 or HB4xp67,
-30 to 38 ps at FF) is needed for each of the 372 input bits.
+30 to 38 ps at FF) is needed for each of the 372 input bits. Before the clock
+tree, hold misses by 9.9 ps at FF on the write data of bank 0, because the
+bank macros need 50 ps of hold (p1, estimate). Hold is repaired after the
+clock tree.
 
 Power is an estimate at 0.7 V. Each flop takes about 1.2 fJ inside and 0.24 fJ
-on its clock pin a cycle, so the 11,730 flops take 15 mW if all are clocked in
+on its clock pin a cycle, so the 11,109 flops take 14 mW if all are clocked in
 every cycle, and the tree adds about half as much again. The clock gates leave
 about a quarter of the flops clocked in a typical cycle, which gives about
 7 mW for the clock. The logic cells switching in 15% of cycles add about 8 mW,
 and leakage at 100 C with the SLVT share at its limit about 1 mW. Logic power
-is thus about 16 mW with the gates working and 32 mW without them. The macros
+is thus about 16 mW with the gates working and 31 mW without them. The macros
 are taken as 2.0 mW for each bank and 1.0 mW for each register file, 14 mW in
 all. The grid is sized for 40 mW of logic and 14 mW of macros, 54 mW, or
 about 86 mA at 0.63 V.
@@ -527,14 +677,14 @@ The static IR drop limit is 2% of each rail, 12.6 mV at 0.63 V, measured from
 the block's M9 pins. The drop of the chip grid above those pins is budgeted at
 the top, because the drops of the levels add. Inside the block the share is
 about 6 mV for M8 and M9, 4 mV for the M5 and M6 straps with their vias, and
-2.6 mV for the rails and their via stacks.
+2.6 mV for the rails and their via stacks. The drop has not been measured yet.
 
 ECO revision
 ------------
 
 The ECO revision starts from the routed base database and is a script on it.
 It moves the completion pins (``cpl_valid``, ``cpl_data``, ``cpl_credit``) to
-the eastern third of the north edge (x 129.3 to 193.9, M5, 0.79 um apart) and
+the eastern third of the north edge (x 138.0 to 206.9 um) and
 tightens the ingress input delay to 580 ps and the dispatch output delay to
 610 ps. The other port delays are unchanged.
 
@@ -547,11 +697,12 @@ Other inputs (completion, dsp_ready)   628 ps        628 ps
 Other outputs (credits)                578 ps        578 ps
 =====================================  ============  ============
 
-The completion queue stays in the north-east corner, so the new pin nets are
-at most about 70 um long. The clock tree is frozen and no clock cell changes.
-No flop is added or moved. Data cells added, resized or moved stay within 3%
-of the instances, about 1,440 of 48,000, which is why the base revision
-already meets the ECO port budgets. The RTL and the latencies are unchanged.
-The routed result is proved equivalent to the base netlist and signed off
-again, with the same limits, a table of what is frozen and its own port
-targets.
+The completion queue is placed at the east edge below the north-east corner,
+so the new pin nets are longer than the base revision's. The completion inputs
+keep their budget in the ECO and meet it with 378.7 ps to spare at placement
+(p1). The clock tree is frozen and no clock cell changes. No flop is added or
+moved. Data cells added, resized or moved stay within 3% of the instances,
+about 1,460 of 48,810 (p1), which is why the base revision already meets the
+ECO port budgets. The RTL and the latencies are unchanged. The routed result is
+proved equivalent to the base netlist and signed off again, with the same
+limits, a table of what is frozen and its own port targets.
