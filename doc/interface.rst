@@ -88,9 +88,11 @@ Bits        Field               Use
 [223:222]   kind                0 new, 1 woken, 2 response, 3 victim
 [221:215]   table index         the entry that holds the message
 [214:187]   directory result    see below
-[186:180]   active index        for a response: the line's active entry
+[186:180]   active index        for a response: the line's active entry;
+                                zero for other kinds
 [179:36]    message             the 144-bit message as received
-[35]        active valid        for a response: the line was busy
+[35]        active valid        for a response: the line was busy; zero
+                                for other kinds
 [34:27]     error count         the double-error count (see registers)
 [26:0]      spare               zero
 ==========  ==================  =============================================
@@ -187,7 +189,9 @@ Directory
 The directory holds up to two entries in each of the 1,024 words (4 banks
 of 256), 2,048 lines in all. An update completion writes its entry for its
 line: an existing entry of the line is replaced, else a free slot of the
-word is taken. A stable state of 0 removes the line's entry. A release
+word is taken, slot 0 first, where an empty slot and a slot with a
+double-bit error both count as free. A stable state of 0 removes the
+line's entry. A release
 writes nothing, with the exception given under victims.
 
 When an update finds both slots of its word taken by other lines, the slot
@@ -196,9 +200,10 @@ cycles later, when its victim reaches the busy stage:
 
 * If the evicted line is idle then and no completion of that line came
   after the eviction, it is dispatched as ``victim`` with a table entry of
-  its own. Its message field holds opcode 0, source 0, the evicted line's
-  address and zero data, and its directory result is the evicted entry
-  (hit 1). The line is busy until the victim's completion, so requests to
+  its own. Its message field holds opcode 0, source node and tag 0, the
+  evicted line's address and zero data. Its directory result is the
+  evicted entry (hit 1) with the slot that it was evicted from as way, and
+  the ECC status of the word as the evicting update read it. The line is busy until the victim's completion, so requests to
   it chain behind the victim and responses name the victim's entry.
 * Otherwise no victim is dispatched and the line's entry counts as
   dropped. Where the line is busy, the release of its active transaction
@@ -245,7 +250,8 @@ Address  Register       Use
 8'h00    ECC_INJECT     bits [1:0]: 1 flips bit 0, 2 or 3 flips bits 0 and 1, of
                         the stored codeword of the entry written by the next
                         directory update; cleared once applied; reset 0
-8'h01    ERROR_CLEAR    a write clears the error count
+8'h01    ERROR_CLEAR    a write clears the error count; a clear and a
+                        count on one edge leave it at zero
 (none)   error count    8 bits, saturates at 255, counts lookups that found a
                         double-bit error; shown in every dispatch; reset 0
 =======  =============  ===========================================================
@@ -254,7 +260,8 @@ A configuration write takes effect two cycles after it issues, which is
 its cycle 3 when the request queue is empty. It issues in order with the
 requests, so every request accepted after it sees it. A response accepted
 after it can issue before it and may not see it. ECC_INJECT applies to the
-next update that the directory merges into its word. Updates of different
+next update that writes an entry. An update that writes no entry (stable
+state 0) leaves it armed. Updates of different
 banks are merged in any order, so a test that must corrupt one chosen
 entry sends the configuration write while no update is waiting and then
 sends that entry's completion.

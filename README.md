@@ -58,7 +58,7 @@ The project needs these tools on `PATH`:
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | sign-off's early checks on the placed database |
 | `make model` | the Murphi models of the protocol and the pipeline (outside CI) |
-| `.ci/run` | what CI runs: `make test`, the flow through global placement, the early checks and the floorplan check |
+| `.ci/run` | what CI runs: `make test`, the flow through placement, the early checks on the placed database, and the floorplan check with its bad case |
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from
 the committed files.
