@@ -177,7 +177,8 @@ follows.
 
 Requests of one line are dispatched in the order in which they were
 accepted. Among dispatches that are ready in one cycle the oldest goes
-first, where a woken message counts as old as its completion.
+first, where a woken message counts as old as the cycle after its
+completion leaves its queue (which its credit pulse marks).
 
 The handler engines return exactly one completion for each ``new``,
 ``woken`` and ``victim`` dispatch, naming its table index and line.
@@ -273,7 +274,11 @@ Dispatch handshake
 taken on an edge where both ``dsp_valid`` and ``dsp_ready`` are high. While
 ``dsp_valid`` is high and ``dsp_ready`` low, ``dsp_data`` holds. The block
 keeps accepting messages and completions while ``dsp_ready`` is low until
-its credits run out.
+its credits run out. A completion whose entry has a waiter needs room for
+the woken dispatch before it leaves its queue, and later completions wait
+behind it. The handler engines must therefore never make ``dsp_ready``
+wait for a completion credit, and must take dispatches within a bounded
+time while they hold completions that they cannot send.
 
 Latencies
 ---------
@@ -292,7 +297,15 @@ of the woken message
 The figures hold for a message that meets at most one older dispatch at
 the dispatch stage. A burst that asks for more than one dispatch a cycle
 delays the younger messages, and issue stops until the backlog has cleared.
-Parked requests, victims and configuration writes have no bound.
+Parked requests, victims and configuration writes have no bound. The
+bounds also do not hold in these cases, which the design accepts:
+
+* a message that issues behind a victim, a replay, a configuration write or
+  a directory bank reservation, each of which takes the issue cycle first;
+* a completion that waits for room in its bank's update queue or in its
+  way's pending register;
+* a completion that arrives while a victim is in its read or busy stage,
+  whose woken dispatch comes in cycle 7.
 
 Reset
 -----

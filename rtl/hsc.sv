@@ -141,7 +141,8 @@ module hsc #(
     logic         free_valid;
     logic [5:0]   target_set;
     logic [1:0]   target_way;
-    logic         completion_release;
+    logic         completion_borrow;
+    logic         borrow_pending;
 
     // Directory and dispatch
     logic         result_valid;
@@ -349,7 +350,8 @@ module hsc #(
         .free_valid         (free_valid),
         .target_set         (target_set),
         .target_way         (target_way),
-        .completion_release (completion_release)
+        .completion_borrow  (completion_borrow),
+        .borrow_pending     (borrow_pending)
     );
 
     hsc_directory u_directory (
@@ -386,7 +388,8 @@ module hsc #(
         .issue_claim         (issue_claim),
         .completion_claim    (completion_claim),
         .message_release     (message_release),
-        .completion_release  (completion_release),
+        .completion_borrow   (completion_borrow),
+        .borrow_pending      (borrow_pending),
         .issue_claim_ok      (issue_claim_ok),
         .completion_claim_ok (completion_claim_ok),
         .item_valid          (item_valid),

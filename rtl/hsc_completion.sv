@@ -45,7 +45,8 @@ module hsc_completion (
     output logic         free_valid,
     output logic [5:0]   target_set,
     output logic [1:0]   target_way,
-    output logic         completion_release
+    output logic         completion_borrow,
+    output logic         borrow_pending
 );
 
     // Queue entry: release, table index, line address, directory entry
@@ -81,17 +82,20 @@ module hsc_completion (
     logic [6:0]  stage_index;
     logic [6:0]  stage_next;
     logic        stage_next_valid;
+    logic        stage_claimed;
     logic [5:0]  stage_set;
     logic [1:0]  stage_way;
     logic [21:0] stage_entry;
 
-    // Leave the queue when the way can hold one more pending write and the line's bank has room
+    // Leave the queue when the way can hold one more pending write and the line's bank has room.
+    // Only an entry that already has a waiter claims a dispatch slot, so a completion that frees
+    // its way does not wait for dsp_ready.
     assign table_row = head_index;
     assign room_count = pending_count[2*table_way +: 2];
     assign room = (room_count == 2'd0)
                 | ((room_count == 2'd1) & ~(stage_valid & (stage_way == table_way)));
-    assign pop = head_valid & update_ready[head[23:22]] & room & claim_ok & ~victim_guard;
-    assign claim = pop;
+    assign pop = head_valid & update_ready[head[23:22]] & room & (claim_ok | ~table_next_valid) & ~victim_guard;
+    assign claim = pop & table_next_valid;
 
     // Send every completion; a release of a line whose entry the directory dropped becomes an update
     assign update_valid = pop;
@@ -111,6 +115,7 @@ module hsc_completion (
     always_ff @(posedge clk) begin
         if (pop) begin
             stage_index <= head_index;
+            stage_claimed <= table_next_valid;
             if (link_valid && link_row == head_index) begin
                 stage_next <= link_value;
                 stage_next_valid <= 1'b1;
@@ -135,7 +140,19 @@ module hsc_completion (
     assign free_valid = stage_valid & ~merged & ~stage_next_valid;
     assign target_set = stage_set;
     assign target_way = stage_way;
-    assign completion_release = free_valid;
+
+    // A waiter that joined in the last two cycles is woken on its own message's claim. A merged
+    // append hands the claim over on the same edge. An append written through a cycle earlier has
+    // returned it already, so the claim checks count it as pending until the wake takes it back.
+    assign completion_borrow = stage_valid & ~stage_claimed & wake_valid;
+    assign borrow_pending = stage_valid & ~stage_claimed & stage_next_valid;
+
+    // An entry that had a waiter when it left the queue always wakes it
+    always_ff @(posedge clk) begin
+        if (!reset) begin
+            assert (!(stage_valid && stage_claimed && free_valid));
+        end
+    end
 
     // Give a woken message the completion's entry as its directory result
     logic hit;

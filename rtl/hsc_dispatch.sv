@@ -8,7 +8,8 @@ module hsc_dispatch (
     input  logic         issue_claim,
     input  logic         completion_claim,
     input  logic         message_release,
-    input  logic         completion_release,
+    input  logic         completion_borrow,
+    input  logic         borrow_pending,
     output logic         issue_claim_ok,
     output logic         completion_claim_ok,
 
@@ -79,12 +80,12 @@ module hsc_dispatch (
             claimed <= '0;
         end else begin
             claimed <= claimed + (SLOT_BITS+1)'(issue_claim) + (SLOT_BITS+1)'(completion_claim)
-                     - (SLOT_BITS+1)'(message_release) - (SLOT_BITS+1)'(completion_release) - (SLOT_BITS+1)'(pop);
+                     + (SLOT_BITS+1)'(completion_borrow) - (SLOT_BITS+1)'(message_release) - (SLOT_BITS+1)'(pop);
         end
     end
 
-    assign issue_claim_ok = (claimed <= (SLOT_BITS+1)'(SLOTS - 2));
-    assign completion_claim_ok = (claimed <= (SLOT_BITS+1)'(SLOTS - 1));
+    assign issue_claim_ok = (claimed + (SLOT_BITS+1)'(borrow_pending) <= (SLOT_BITS+1)'(SLOTS - 2));
+    assign completion_claim_ok = (claimed + (SLOT_BITS+1)'(borrow_pending) <= (SLOT_BITS+1)'(SLOTS - 1));
 
     // Write the busy-stage message first, then the woken message, which is younger
     assign wake_slot = item_valid ? write_pointer + 1'b1 : write_pointer;
@@ -160,6 +161,8 @@ module hsc_dispatch (
     always_ff @(posedge clk) begin
         if (!reset) begin
             assert (!late_valid || result_valid);
+            assert (claimed <= (SLOT_BITS+1)'(SLOTS));
+            assert (count <= claimed);
         end
     end
 
