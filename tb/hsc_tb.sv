@@ -85,6 +85,8 @@ module hsc_tb;
   int           completed_at[longint];
   int           kind_at[int];
   int           active_at[int];
+  int           index_at[int];
+  bit           hit_at[int];
   outgoing      timed[$];
 
   // Run settings
@@ -108,6 +110,12 @@ module hsc_tb;
   int           ready_high_hi = 200;
   int           ready_phase_left = 0;
   bit           ready_phase_high = 1'b1;
+
+  // Scheduled stalls, counted from the first dispatch after arming
+  bit           stall_armed = 1'b0;
+  int           stall_first = -1;
+  int           stall_phase = 0;
+  int           stall_plan[$];
 
   // Traffic generator
   int           generator = 0;    // 0 off, 1 workload, 2 random
@@ -286,6 +294,7 @@ module hsc_tb;
     first = held ? held_first : cycle;
 
     // Take the dispatch
+    if (stall_armed && stall_first < 0 && dsp_valid === 1'b1) stall_first = cycle;
     dsp_ready = choose_ready();
     if (dsp_valid === 1'b1) begin
       if (dsp_ready) begin
@@ -367,6 +376,16 @@ module hsc_tb;
         return ready_phase_high;
       end
       3: return 1'b0;
+      4: begin
+        // Low and high counts alternate in the plan, starting low
+        int offset = cycle - stall_first - stall_phase;
+        if (stall_first < 0 || offset < 0) return 1'b1;
+        foreach (stall_plan[i]) begin
+          if (offset < stall_plan[i]) return i % 2 == 1;
+          offset -= stall_plan[i];
+        end
+        return 1'b1;
+      end
       default: return 1'b1;
     endcase
   endfunction
@@ -389,6 +408,8 @@ module hsc_tb;
       ecc_at[int'(data[123:92])] = int'(data[190:189]);
       kind_at[int'(data[123:92])] = kind;
       active_at[int'(data[123:92])] = data[35] ? int'(data[186:180]) : -1;
+      index_at[int'(data[123:92])] = int'(data[221:215]);
+      hit_at[int'(data[123:92])] = data[214];
     end
     if (kind != KIND_RSP) begin
       job handler_job = new;
@@ -634,6 +655,32 @@ module hsc_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // Wait until every listed message is dispatched
+  task automatic await_dispatch(string name, int seqs[$], int limit);
+    int waited = 0;
+    bit done = 1'b0;
+    while (!done) begin
+      done = 1'b1;
+      foreach (seqs[i]) if (sent_and_waiting(seqs[i])) done = 1'b0;
+      if (!done) begin
+        if (waited == limit) begin
+          foreach (seqs[i])
+            if (sent_and_waiting(seqs[i])) begin
+              fail($sformatf("%s: message %0d not dispatched %0d cycles after the case began", name, seqs[i],
+                             limit));
+              return;
+            end
+        end
+        @(posedge clk);
+        waited++;
+      end
+    end
+  endtask
+
+  function automatic void release_line(logic [39:0] line);
+    held_lines.delete(longint'(line));
+  endfunction
+
   // Wait until every message is dispatched, every transaction completed and every credit returned
   task automatic drain(int limit = 8000);
     int waited = 0;
@@ -831,8 +878,58 @@ module hsc_tb;
     finish(b, 1'b1, entry_of(2, 16'h0400, 10), 1);
     settle();
     drain();
+    victim_wake_sweep();
     $display("FIGURE max_msg_latency %0d", max_msg_latency);
     $display("FIGURE max_wake_latency %0d", max_wake_latency);
+  endtask
+
+  // Woken message of a line whose completion arrives while a victim passes issue and the busy stage. The
+  // latency bound does not cover this case, so the latency is only measured.
+  task automatic victim_wake_sweep();
+    int worst = 0;
+    int kept_wake_latency = max_wake_latency;
+    model.latency_bounds = 1'b0;
+    for (int offset = 0; offset <= 12; offset++) begin
+      logic [11:0] word = 12'(((offset + 2) << 6) | 6'h11);
+      logic [39:0] evicted = line_at(9100 + offset, word);
+      logic [39:0] kept = line_at(9120 + offset, word);
+      logic [39:0] writer = line_at(9140 + offset, word);
+      logic [39:0] a = line_at(9160 + offset, 12'(((offset + 2) << 6) | 6'h22));
+      int          waiter;
+      int          victims_before;
+      int          latency;
+      write_entry(evicted, entry_of(2, 16'h0300, 3));
+      write_entry(kept, entry_of(1, 16'h0004, 1));
+      hold(writer);
+      void'(send_req(writer, KIND_NEW));
+      hold(a);
+      void'(send_req(a, KIND_NEW));
+      settle();
+      waiter = send_req(a, KIND_WOKEN);
+      settle();
+
+      // Evict the older line, then complete the line with the waiter
+      victims_before = model.dispatched_victims;
+      finish(writer, 1'b0, entry_of(3, 16'h0c00, 4), 0);
+      wait_cycles(offset);
+      finish(a, 1'b1, entry_of(2, 16'h0050, 5), 0);
+      settle();
+      if (model.dispatched_victims == victims_before || sent_and_waiting(waiter)) begin
+        fail($sformatf("bench: victim and wake at offset %0d, victim %0s, woken request %0s", offset,
+                       model.dispatched_victims == victims_before ? "missing" : "dispatched",
+                       state_word(waiter)));
+      end else begin
+        latency = dispatched_at[waiter] - completed_at[longint'(a)];
+        if (latency > worst) worst = latency;
+        $display("progress cycle %0d: victim and wake, completion %0d cycles after the evicting update, %s %0d",
+                 cycle, completed_at[longint'(a)] - completed_at[longint'(writer)], "woken in cycle", latency);
+        finish(evicted, 1'b1, entry_of(0, 0, 0), 0);
+      end
+      drain();
+    end
+    model.latency_bounds = 1'b1;
+    max_wake_latency = kept_wake_latency;
+    $display("FIGURE victim_wake_latency %0d", worst);
   endtask
 
   // Burst: four wakes against a request stream
@@ -931,8 +1028,115 @@ module hsc_tb;
     end
   endtask
 
+  // Stalls of one, two and three cycles at every phase of a dispatch stream. The stream is alone, meets the
+  // stall twice, or has woken messages entering the queue beside it.
+  task automatic stall_sweep();
+    turn_lo = 10;
+    turn_hi = 20;
+    drain();
+
+    // Release every transaction, so that no eviction sends a victim into the stream
+    release_percent = 100;
+    for (int shape = 0; shape < 3; shape++)
+      for (int low = 1; low <= 3; low++) begin
+        for (int phase = 0; phase < 12; phase++) begin
+          logic [39:0] waiters[3];
+          int          stream[$];
+          int          woken[$];
+
+          // Give three lines a waiter each
+          if (shape == 2) begin
+            for (int i = 0; i < 3; i++) begin
+              waiters[i] = fresh_line(60 + i);
+              hold(waiters[i]);
+              void'(send_req(waiters[i], KIND_NEW));
+            end
+            for (int i = 0; i < 3; i++) woken.push_back(send_req(waiters[i], KIND_WOKEN));
+            settle();
+          end
+
+          // Arm the stall and send the stream
+          stall_plan.delete();
+          stall_plan.push_back(low);
+          if (shape == 1) begin
+            stall_plan.push_back(1);
+            stall_plan.push_back(low);
+          end
+          stall_phase = phase;
+          stall_first = -1;
+          stall_armed = 1'b1;
+          ready_mode = 4;
+          for (int i = 0; i < 12; i++) stream.push_back(send_req(fresh_line(i * 5 % 60), KIND_NEW));
+          if (shape == 2) begin
+            wait_cycles(1 + phase % 3);
+            for (int i = 0; i < 3; i++) begin
+              finish(waiters[i], 1'b1, entry_of(1, 16'h0001 << i, i), 0);
+              wait_cycles(1 + (i + phase) % 2);
+            end
+          end
+          await_dispatch("stall sweep", stream, 150);
+          if (shape == 2) begin
+            await_dispatch("stall sweep, woken", woken, 150);
+            unhold_all();
+          end
+          check_order("stall sweep", stream);
+          ready_mode = 0;
+          stall_armed = 1'b0;
+        end
+        $display("progress cycle %0d: stall sweep, shape %0d, %0d cycles low at phases 0 to 11", cycle, shape, low);
+      end
+    drain();
+    release_percent = 50;
+  endtask
+
+  // Completions that only free ways, while dsp_ready is low and issue has stopped on a full dispatch queue
+  task automatic frees_under_stall();
+    logic [39:0] busy[16];
+    int          stream[$];
+    int          credits_before;
+    int          sent_before;
+    int          issued;
+    turn_lo = 10;
+    turn_hi = 20;
+    for (int i = 0; i < 16; i++) begin
+      busy[i] = fresh_line((4 * i + 3) % 64);
+      hold(busy[i]);
+      void'(send_req(busy[i], KIND_NEW));
+    end
+    settle();
+
+    // Stop dispatch and fill the queue
+    ready_mode = 3;
+    credits_before = req_returned;
+    for (int i = 0; i < 24; i++) stream.push_back(send_req(fresh_line(8 * (i % 8) + 5)));
+    wait_cycles(80);
+    issued = req_returned - credits_before;
+    $display("progress cycle %0d: frees under a stall, %0d messages issued with dsp_ready low", cycle, issued);
+    if (issued < 15) fail($sformatf("bench: frees under a stall, only %0d messages issued", issued));
+
+    // Free eight ways one every four cycles, then eight as fast as the credits allow
+    credits_before = cpl_returned;
+    sent_before = completions_sent;
+    for (int i = 0; i < 8; i++) begin
+      finish(busy[i], 1'b1, entry_of(1, 16'h0010 << i, i), 0);
+      wait_cycles(4);
+    end
+    for (int i = 8; i < 16; i++) finish(busy[i], 1'b1, entry_of(2, 16'h0001 << i, i), 0);
+    wait_cycles(60);
+    $display("progress cycle %0d: frees under a stall, %0d completions sent and %0d credits returned", cycle,
+             completions_sent - sent_before, cpl_returned - credits_before);
+    if (completions_sent - sent_before != 16 || cpl_returned - credits_before != 16)
+      fail($sformatf("frees under a stall: %0d of 16 completion credits returned while dsp_ready was low",
+                     cpl_returned - credits_before));
+    ready_mode = 0;
+    drain();
+    check_order("frees under a stall", stream);
+  endtask
+
   // Backpressure: long stretches of dsp_ready low
   task automatic test_backpressure();
+    stall_sweep();
+    frees_under_stall();
     pool_spread(256);
     turn_lo = 10;
     turn_hi = 40;
@@ -1077,6 +1281,9 @@ module hsc_tb;
                dispatched_at[requests[1]]);
     end
 
+    park_beside_free();
+    parked_successor();
+    abandoned_replays();
     park_every_set();
 
     // Short handler turnaround on a crowded set
@@ -1099,6 +1306,174 @@ module hsc_tb;
     generator = 2;
     wait_cycles(2500);
     drain(20000);
+  endtask
+
+  // A request reaches an idle line of a full set around the busy cycle of a completion that frees a way of
+  // that set. No other completion of the set follows.
+  task automatic park_beside_free();
+    for (int offset = -7; offset <= 3; offset++) begin
+      int          set = 53;
+      logic [39:0] full[4];
+      logic [39:0] late = line_at(33000 + offset + 8, (6 << 6) | set);
+      int          due = -1;
+      int          request;
+      for (int i = 0; i < 4; i++) begin
+        full[i] = line_at(33100 + (offset + 8) * 4 + i, (i << 6) | set);
+        hold(full[i]);
+        void'(send_req(full[i], KIND_NEW));
+      end
+      settle();
+      hold(late);
+      finish(full[2], 1'b1, entry_of(1, 16'h0100, 1), 8);
+      foreach (jobs[i]) if (jobs[i].line == full[2] && jobs[i].forced) due = jobs[i].due;
+      request = send_at(due + offset, late, 1'b0, KIND_NEW);
+      wait_cycles(80);
+      if (sent_and_waiting(request))
+        fail($sformatf("park beside a free: request %0d accepted %0d cycles from the completion never dispatched",
+                       request, accepted_at[request] - completed_at[longint'(full[2])]));
+      else
+        $display("progress cycle %0d: park beside a free, request %0d cycles from the completion, %s %0d cycles",
+                 cycle, accepted_at[request] - completed_at[longint'(full[2])], "dispatched after",
+                 dispatched_at[request] - accepted_at[request]);
+      drain();
+    end
+  endtask
+
+  // A parked entry with a successor on its list leaves the list by a take, or by an append and a later wake.
+  // Its completion must not wake the successor, which replays and is dispatched once.
+  task automatic parked_successor();
+    for (int variant = 0; variant < 2; variant++) begin
+      int          set = 50 + variant;
+      logic [39:0] full[4];
+      logic [39:0] head_line = line_at(32000 + variant * 16, (4 << 6) | set);
+      logic [39:0] next_line = line_at(32001 + variant * 16, (5 << 6) | set);
+      int          head_request;
+      int          next_request;
+      for (int i = 0; i < 4; i++) begin
+        full[i] = line_at(32003 + variant * 16 + i, (i << 6) | set);
+        hold(full[i]);
+        void'(send_req(full[i], KIND_NEW));
+      end
+      if (variant == 1) void'(send_req(full[0], KIND_WOKEN));
+      settle();
+      hold(next_line);
+      if (variant == 0) begin
+        // Head to an idle line: it takes the way that a free leaves
+        hold(head_line);
+        head_request = send_req(head_line, KIND_NEW);
+        next_request = send_req(next_line, KIND_NEW);
+        settle();
+        finish(full[3], 1'b1, entry_of(1, 16'h0001, 0), 0);
+        wait_cycles(60);
+      end else begin
+        // Head to a busy line behind a request that takes the first free way. A wake keeps the set full while
+        // the head replays and appends, then the line's completion wakes it.
+        hold(head_line);
+        void'(send_req(head_line, KIND_NEW));
+        head_request = send_req(full[1], KIND_WOKEN);
+        next_request = send_req(next_line, KIND_NEW);
+        settle();
+        finish(full[3], 1'b1, entry_of(1, 16'h0001, 0), 0);
+        wait_cycles(60);
+        finish(full[0], 1'b1, entry_of(1, 16'h0002, 0), 0);
+        wait_cycles(60);
+        finish(full[1], 1'b1, entry_of(1, 16'h0004, 0), 0);
+        wait_cycles(60);
+      end
+      if (sent_and_waiting(head_request))
+        fail($sformatf("parked successor, variant %0d: head request %0d not dispatched", variant, head_request));
+      if (!sent_and_waiting(next_request))
+        fail($sformatf("parked successor, variant %0d: request %0d dispatched while its set was full", variant,
+                       next_request));
+
+      // The head's completion frees its way, so the successor replays
+      finish(variant == 1 ? full[1] : head_line, 1'b1, entry_of(2, 16'h0008, 1), 0);
+      wait_cycles(60);
+      if (sent_and_waiting(next_request))
+        fail($sformatf("parked successor, variant %0d: request %0d not dispatched after the head completed",
+                       variant, next_request));
+      $display("progress cycle %0d: parked successor, variant %0d, head %0s and successor %0s", cycle, variant,
+               state_word(head_request), state_word(next_request));
+      drain();
+    end
+  endtask
+
+  // Replays abandoned to a victim that parks at the head of their list, twenty times, then a stream that must
+  // still issue. Each round the update of a line with a waiter keeps the set full, starts a replay and evicts
+  // the older line of its word, whose victim parks.
+  task automatic abandoned_replays();
+    int          set = 54;
+    logic [11:0] word = 12'((7 << 6) | set);
+    logic [39:0] others[3];
+    logic [39:0] writers[$];
+    int          stream[$];
+    turn_lo = 10;
+    turn_hi = 20;
+    writers.push_back(line_at(34010, word));
+    writers.push_back(line_at(34011, word));
+    write_entry(writers[0], entry_of(1, 16'h0001, 1));
+    write_entry(writers[1], entry_of(1, 16'h0002, 2));
+    for (int j = 0; j < 3; j++) begin
+      others[j] = line_at(34000 + j, ((j + 1) << 6) | set);
+      hold(others[j]);
+      void'(send_req(others[j], KIND_NEW));
+    end
+    settle();
+
+    for (int round = 0; round < 20; round++) begin
+      logic [39:0] writer = line_at(34012 + round, word);
+      logic [39:0] evicted = writers[round];
+      logic [39:0] parked_line = line_at(34100 + round, ((8 + round % 4) << 6) | set);
+      int          parked_request;
+      int          victims_before;
+      writers.push_back(writer);
+      hold(writer);
+      void'(send_req(writer, KIND_NEW));
+      void'(send_req(writer, KIND_WOKEN));
+      settle();
+      hold(parked_line);
+      parked_request = send_req(parked_line, KIND_NEW);
+      settle();
+
+      // Update with a wake: the victim parks ahead of the parked request
+      victims_before = model.dispatched_victims;
+      finish(writer, 1'b0, entry_of(2, 16'h0100 + round, round % 16), 0);
+      wait_cycles(60);
+      if (model.dispatched_victims != victims_before || !sent_and_waiting(parked_request))
+        fail($sformatf("abandoned replay, round %0d: dispatch into a full set", round));
+
+      // Free the woken request's way for the victim, then the victim's way for the parked request
+      finish(writer, 1'b1, entry_of(1, 16'h0001, 0), 0);
+      wait_cycles(60);
+      if (model.dispatched_victims == victims_before) begin
+        fail($sformatf("abandoned replay, round %0d: victim of line %h not dispatched after a way was freed", round,
+                       evicted));
+        break;
+      end
+      finish(evicted, 1'b1, entry_of(0, 0, 0), 0);
+      wait_cycles(60);
+      if (sent_and_waiting(parked_request)) begin
+        fail($sformatf("abandoned replay, round %0d: parked request %0d not dispatched", round, parked_request));
+        break;
+      end
+      finish(parked_line, 1'b1, entry_of(0, 0, 0), 0);
+      wait_cycles(30);
+    end
+    $display("progress cycle %0d: abandoned replays, 20 rounds", cycle);
+
+    // Issue keeps its full rate, so a stream to idle lines keeps the latency bound. The stream's lines are held,
+    // so that no update sends a victim ahead of them.
+    drain();
+    for (int i = 0; i < 16; i++) begin
+      logic [39:0] line = fresh_line(i * 3 % 64);
+      hold(line);
+      stream.push_back(send_req(line, KIND_NEW, 7));
+    end
+    await_dispatch("after abandoned replays", stream, 300);
+    drain();
+    for (int i = 0; i < 8; i++) stream.push_back(send_rsp(fresh_line(i * 7 % 64), 7));
+    await_dispatch("after abandoned replays", stream, 300);
+    drain();
   endtask
 
   // Two parked requests and a parked victim in every set, eight neighbouring sets at a time, on words that
@@ -1302,6 +1677,65 @@ module hsc_tb;
     $display("FIGURE table_requests %0d", max_active_requests);
   endtask
 
+  // Entry whose release was marked for an update, taken again by an idle line whose release writes nothing
+  task automatic marked_entry_reuse();
+    for (int variant = 0; variant < 2; variant++) begin
+      logic [11:0] word = 12'h2e4 + 12'(variant);
+      logic [39:0] old_line = line_at(2950 + variant, word);
+      logic [39:0] kept_line = line_at(2960 + variant, word);
+      logic [39:0] new_line = line_at(2970 + variant, word);
+      logic [39:0] c;
+      int          old_request;
+      int          index;
+      int          probe = -1;
+      int          check;
+      write_entry(old_line, entry_of(2, 16'h0060, 6));
+      write_entry(kept_line, entry_of(1, 16'h0006, 2));
+      hold(old_line);
+      old_request = send_req(old_line, KIND_NEW);
+      hold(new_line);
+      void'(send_req(new_line, KIND_NEW));
+      settle();
+      index = index_at[old_request];
+
+      // Evict the busy line, so that its release is marked, then complete it
+      finish(new_line, 1'b0, entry_of(3, 16'h0a0a, 10), 0);
+      wait_cycles(60);
+      if (!model.line_dropped(old_line)) fail("bench: marked entry reuse, busy line not evicted");
+      finish(old_line, 1'b1, entry_of(0, 0, 0), 0);
+      settle();
+
+      // Take the marked entry for another line, in another word or in the same one
+      for (int attempt = 0; attempt < 4 && probe < 0; attempt++) begin
+        int seq;
+        c = line_at(2980 + variant * 4 + attempt, variant == 1 ? word : 12'h2f4);
+        hold(c);
+        seq = send_req(c, KIND_NEW);
+        settle();
+        if (index_at[seq] == index) begin
+          probe = seq;
+        end else begin
+          finish(c, 1'b1, entry_of(0, 0, 0), 0);
+          settle();
+        end
+      end
+      if (probe < 0) begin
+        fail($sformatf("bench: marked entry reuse, entry %0d not taken again", index));
+      end else begin
+        finish(c, 1'b1, entry_of(2, 16'h0c0c, 12), 0);
+        settle();
+        wait_cycles(40);
+        check = send_req(c, KIND_NEW);
+        settle();
+        if (hit_at[check])
+          fail($sformatf("marked entry %0d reused by line %h: its release wrote the directory", index, c));
+        $display("progress cycle %0d: marked entry %0d reused, line %h %0s after its release", cycle, index, c,
+                 hit_at[check] ? "hits" : "misses");
+      end
+      drain();
+    end
+  endtask
+
   // Directory: hit, miss, victims, busy eviction, update racing a lookup
   task automatic test_directory();
     logic [39:0] a = line_at(2001, 12'h155);
@@ -1482,6 +1916,8 @@ module hsc_tb;
       settle();
       drain();
     end
+
+    marked_entry_reuse();
 
     // Removal just ahead of an eviction
     for (int variant = 0; variant < 2; variant++) begin
@@ -1801,12 +2237,64 @@ module hsc_tb;
     drain();
   endtask
 
+  // Entry of a finished chain taken again by an idle line, whose completion must wake nothing
+  task automatic reuse_after_chain();
+    for (int variant = 0; variant < 4; variant++) begin
+      logic [39:0] a = fresh_line(24 + variant);
+      logic [39:0] c;
+      int          chain[$];
+      int          index;
+      int          probe = -1;
+      int          dispatches_before;
+      hold(a);
+      chain.push_back(send_req(a, KIND_NEW));
+      for (int i = 0; i <= variant / 2; i++) chain.push_back(send_req(a, KIND_WOKEN));
+      settle();
+      index = index_at[chain[0]];
+      foreach (chain[i]) begin
+        finish(a, (i + variant) % 2, entry_of(1 + i % 3, 16'h0101 << i, i), 0);
+        settle();
+      end
+      release_line(a);
+
+      // Take the chain's first entry again
+      for (int attempt = 0; attempt < 4 && probe < 0; attempt++) begin
+        int seq;
+        c = fresh_line(28 + variant);
+        hold(c);
+        seq = send_req(c, KIND_NEW);
+        settle();
+        if (index_at[seq] == index) begin
+          probe = seq;
+        end else begin
+          finish(c, 1'b1, entry_of(0, 0, 0), 0);
+          settle();
+        end
+      end
+      if (probe < 0) begin
+        fail($sformatf("bench: chain reuse, entry %0d not taken again", index));
+      end else begin
+        dispatches_before = dispatches;
+        finish(c, variant % 2, entry_of(2, 16'h00f0, 7), 0);
+        wait_cycles(40);
+        if (dispatches != dispatches_before)
+          fail($sformatf("entry %0d reused after a chain of %0d: %0d dispatches after the completion of line %h",
+                         index, chain.size(), dispatches - dispatches_before, c));
+        $display("progress cycle %0d: entry %0d reused after a chain of %0d, %0d dispatches after its completion",
+                 cycle, index, chain.size(), dispatches - dispatches_before);
+      end
+      drain();
+    end
+  endtask
+
   // Hazards on one line and one way
   task automatic test_hazards();
     logic [39:0] a;
     logic [39:0] busy_lines[$];
     turn_lo = 20;
     turn_hi = 30;
+
+    reuse_after_chain();
 
     // Same line one, two and three cycles apart, and three or four in a row
     for (int gap = 1; gap <= 3; gap++) begin
