@@ -136,11 +136,8 @@ runs named with them. The last row is the directory's update rate, which the
 directory's unit bench measured once the RTL was written. Where a row here
 changes a fix in the table above, the row here holds.
 
-These changes to the architecture have not had a review by reviewers outside
-the work. That covers the rules below, the update queue of each bank, the
-masked way writes, the single dispatch queue and the rules by which a
-completion leaves its queue. The review above saw only the plan before any
-design work.
+These changes to the architecture went to a second review, whose findings
+follow this table.
 
 .. list-table::
    :header-rows: 1
@@ -235,3 +232,136 @@ design work.
        independently. The rate rose to 0.61 to 0.63 updates a cycle.
      - run d1 (directory unit bench), ``+test=workload`` with 999.8 messages
        per 1,000 cycles (run b1)
+
+Second review of the revised plan
+---------------------------------
+
+The plan as revised after the models and the first RTL, with the interface
+specification, was reviewed again by three reviewers who had no part in the
+work and had only the requirements, the plan and the interface. One worked
+ordinary operation, one the limits, errors and resets, and one the budgets.
+Each finding was then checked against the RTL with a directed case at the
+ports. Where the RTL already behaved correctly and only the plan's wording
+was at fault, the plan was corrected and the case was kept as a test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With ``dsp_ready`` low for two cycles during back-to-back dispatches,
+       the output register, the skid register and the gather stage all hold
+       a dispatch, and the plan let the queue send a fourth.
+     - high
+     - Wording only. The queue sends only while the gather stage or the skid
+       register is free, and the gather stage and the payload read data hold
+       while both are full. The plan now says so.
+     - ``+test=backpressure`` (stalls of one, two and three cycles at every
+       phase of a stream of twelve dispatches)
+   * - R2
+     - The plan never cleared an entry's next-valid bit or mark, so a reused
+       entry would wake a stale successor, a parked request's list successor
+       would be woken from it, and a reused marked entry would write on
+       release.
+     - high
+     - Wording only. Taking an entry at issue clears both, and a message that
+       takes a way or appends clears its own next-valid bit after the list
+       head has copied it.
+     - ``+test=hazards`` (reuse after chains of two and three),
+       ``+test=parking`` (parked successor), ``+test=directory`` (marked
+       entry reused)
+   * - R3
+     - A replay abandoned because a victim of its set parks in the next cycle
+       never returns its dispatch-slot claim, so issue slows and stops.
+     - high
+     - Wording only. An abandoned replay that has issued passes its busy stage
+       without effect and returns its claim there.
+     - ``+test=parking`` (twenty abandoned replays, then sixteen requests held
+       to the 7-cycle bound)
+   * - R4
+     - With ``dsp_ready`` low and 15 slots claimed, a completion that only
+       frees a way still needed a slot to leave its queue, so completion
+       credits stopped and a handler engine that holds ``dsp_ready`` low
+       until it can send a completion deadlocks.
+     - high
+     - Fixed in the RTL. A completion claims a slot only when its entry has a
+       waiter, and a waiter that joins during the completion's read or busy
+       stage is woken on its own message's claim. The interface states that
+       the handler engines must never make ``dsp_ready`` wait for a
+       completion credit.
+     - ``+test=backpressure`` (eighteen messages with ``dsp_ready`` low, then
+       sixteen frees whose credits must all return)
+   * - R5
+     - A request parks into an empty list in the busy cycle in which a
+       completion frees a way of its set. If the park's clear of the replay
+       count wins, a way is free and nothing replays.
+     - medium
+     - Wording only. A park into an empty list loads the count with the same
+       cycle's completion of the set.
+     - ``+test=parking`` (request sent -7 to +3 cycles around a free of its
+       full set)
+   * - R6
+     - A completion that arrives while a victim is in its read or busy stage
+       is held, and its woken dispatch comes in cycle 7. Victims, replays,
+       configuration writes and bank reservations take the issue cycle ahead
+       of a request, and a completion can wait for its bank's update queue.
+     - medium
+     - Not fixed. The interface lists these cases as ones that the latency
+       bounds do not cover. The RTL change that removes the hold beside a
+       victim was written but waits for the bench engine to stop depending
+       on the old timing.
+     - ``+test=latency`` (completion 0 to 12 cycles after an evicting update,
+       printed as ``victim_wake_latency``)
+   * - R7
+     - A request to a busy line of a set with parked requests is parked, so
+       the completion of its line does not wake it, and it waits for a later
+       completion of the set.
+     - medium
+     - None. Parking it keeps the order of requests to its line behind an
+       older parked request of that line (finding M4). The interface states
+       the rule.
+     - ``+test=parking`` (request to a busy line of a set with a parked
+       request)
+   * - R8
+     - Appends to one way every cycle while wakes of that way wait in its
+       pending register drain only in the forced empty issue cycles, about
+       one message every two cycles with no bank conflict.
+     - medium
+     - None. It is the bubble that finding 6's fix accepts; the workload
+       meets its goal.
+     - ``+test=hazards`` (completion and append to one way at different sets
+       many cycles in a row), ``+test=workload``
+   * - R9
+     - The block's own static drop may take the whole 2% at its pins, while
+       the levels' drops add in a hierarchy.
+     - medium
+     - Open. The block is signed off against the specification's 2% at its
+       own pins, and the share left for the grid above is for chip
+       integration to set.
+     - sign-off's ``ir`` check, not run yet
+   * - R10
+     - At FF many input bits need two hold cells once the 5% early derate is
+       counted, and the ingress valid bits feed clock-gate enables whose
+       clock arrives early.
+     - medium
+     - Open until the clock tree and hold repair run.
+     - sign-off's ``slack`` check at FF, ``make eco-budgets``
+   * - R11
+     - The two payload macros stand 0.96 um apart, against a halo of 2 um on
+       each.
+     - low
+     - Open. The floorplan script places them with their halos apart in the
+       next floorplan.
+     - ``make check_floorplan``
+   * - R12
+     - The interface left open the slot order, a victim's fields, the active
+       fields of other kinds, when ECC_INJECT is consumed, and a clear against
+       a count on one edge.
+     - low
+     - The interface now gives each.
+     - ``+test=directory``, ``+test=ecc``

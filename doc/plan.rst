@@ -168,7 +168,10 @@ from shared write buses. In each row the header and kind, the next pointer and
 the way each have a clock gate that is enabled only when that row's group is
 written, so no row field needs a hold multiplexer. The free, next-valid and
 mark flags are plain flops with reset. Issue takes the lowest-numbered free
-entry, which the table finds one cycle ahead.
+entry, which the table finds one cycle ahead. Taking an entry at issue clears
+its next-valid bit and its mark. A message that takes a way or appends clears
+its own next-valid bit in its busy stage, after the head of its set's list
+has copied it.
 
 Message pipeline
 ----------------
@@ -266,7 +269,8 @@ returned, only in a cycle in which all of the following hold:
 * The pending register of its way has room for it and for a completion of the
   same way one cycle ahead of it.
 * The update queue of its line's bank has room.
-* Fewer than 16 dispatch slots are claimed (see Dispatch and latency).
+* For a completion whose entry has a waiter, fewer than 16 dispatch slots
+  are claimed (see Dispatch and latency).
 * No victim is in the read or busy stage.
 
 The last rule keeps a completion from reading a mark that a victim in the busy
@@ -292,20 +296,27 @@ busy stage's message and then a woken message, so a woken message counts as old
 as its completion's busy stage. A new message or a response gets its directory
 result one cycle after its slot, and the result bypasses the slot when the slot
 is sent at once. The queue sends its oldest slot in each cycle in which the
-gather stage is free. A victim takes its directory result from its payload.
+gather stage or the skid register is free. A victim takes its directory result from its payload.
 
-Slots are claimed ahead. Issue claims one for every message that it issues, and
-a completion one as it leaves its queue. A claim is returned when the busy
-stage parks, appends or drops its message or takes a configuration write, when
-a completion frees its way, and when the slot is sent. Issue waits while 15 or
+Slots are claimed ahead. Issue claims one for every message that it issues,
+and a completion one as it leaves its queue, but only when its entry already
+has a waiter in the table. A waiter that joins in the completion's read or
+busy stage is woken on its own message's claim, and the slot limits count it
+until the wake takes the slot. A claim is returned when the busy stage parks,
+appends or drops its message or takes a configuration write, when an
+abandoned replay passes its busy stage without effect, and when the slot is
+sent. Issue waits while 15 or
 more slots are claimed and a completion while all 16 are, so the two can claim
 in one cycle without overfilling the queue. A response's table entry is freed
 when its slot is sent, because its payload has then been read for the output
 register.
 
-When ``dsp_ready`` is low, the output register holds, the skid register takes
-the dispatch in the gather stage, and the queue sends nothing while both hold a
-dispatch.
+When ``dsp_ready`` is low, the output register holds and the skid register
+takes the dispatch from the gather stage. The gather stage then keeps its own
+dispatch, and the payload macros keep their read data, so the queue sends
+nothing while both the gather stage and the skid register hold one. Three
+dispatches can so wait in the output register, the skid register and the
+gather stage.
 
 Counted at the ports, a message to an idle line or a response is dispatched in
 cycle 6 and a woken message in cycle 5 after its completion. Each may meet one
@@ -335,8 +346,9 @@ requests, every request to that set parks, even one to a busy line, so no
 request overtakes an older one to its line.
 
 Each completion of a transaction of the set, a wake or a free, adds one to the
-set's replay count, which saturates at 7. A park into an empty list clears the
-count, because that park has already seen the earlier completions. The
+set's replay count, which saturates at 7. A park into an empty list sets the
+count to the completions of the set in the same cycle, 0 or 1, because the
+park has seen every earlier one. The
 lowest-numbered set with parked entries and a count above zero starts a replay
 of the head of its list and takes one from its count. One replay is in flight
 in the block at a time.
