@@ -50,7 +50,7 @@ puts "Payload macros"
 set payload_x [expr {$core_right - $east_band - $payload_width}]
 set payload_y [expr {floor(($core_top - $payload_height) / 2.16 + 1e-6) * 2.16}]
 put_macro [lindex $payloads 1] $payload_x $payload_y MY
-put_macro [lindex $payloads 0] $payload_x [expr {$payload_y - $payload_height}] MY
+put_macro [lindex $payloads 0] $payload_x [expr {$payload_y - $payload_height - 2 * $macro_halo}] MY
 
 # Directory banks: flush with the south edge, west of the payload column and
 # back to back with it, in two facing pairs around the ECC and compare channels
