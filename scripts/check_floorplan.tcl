@@ -126,6 +126,21 @@ foreach inst [$block getInsts] {
 }
 result [expr {$intruders == 0}] "no cell within $macro_halo um of a macro ($intruders found)"
 
+# Check that no two macros share a halo
+set crowded 0
+foreach first $halos {
+    lassign $first first_name first_left first_bottom first_right first_top
+    foreach second $halos {
+        lassign $second second_name second_left second_bottom second_right second_top
+        if {[string compare $first_name $second_name] >= 0} continue
+        if {$first_left < $second_right && $first_right > $second_left && $first_bottom < $second_top && $first_top > $second_bottom} {
+            puts "     $first_name and $second_name are less than [expr {2 * $macro_halo}] um apart"
+            incr crowded
+        }
+    }
+}
+result [expr {$crowded == 0}] "every two macros at least [expr {2 * $macro_halo}] um apart ($crowded pairs closer)"
+
 # Check pin edges and layers
 puts "Pins"
 set die [$block getDieArea]
