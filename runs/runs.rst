@@ -20,7 +20,7 @@ each run is the file named in the first column.
      - Overflow
      - DRC
      - Cell area (um2)
-   * - ``s1`` (:doc:`s1-first-synthesis`)
+   * - ``s1`` (``s1-first-synthesis.rst``)
      - 9008f27
      - synthesis
      - not timed
@@ -29,7 +29,7 @@ each run is the file named in the first column.
      - none
      - none
      - not taken
-   * - ``s2`` (:doc:`s1-first-synthesis`)
+   * - ``s2`` (``s1-first-synthesis.rst``)
      - bc9a2c6
      - synthesis
      - not timed
@@ -38,7 +38,7 @@ each run is the file named in the first column.
      - none
      - none
      - 6,838
-   * - ``p1`` (:doc:`p1-placement`)
+   * - ``p1`` (``p1-placement.rst``)
      - bc9a2c6 with d4ebbca's flow
      - detailed placement and repair
      - +24.6
@@ -47,6 +47,15 @@ each run is the file named in the first column.
      - 0.099 (placer), none (route estimate)
      - not routed
      - 7,806 (and 7,116 of macros)
+   * - ``p2`` (``p2-placement.rst``)
+     - d3fbe36 with 83f6d40's flow
+     - detailed placement and repair
+     - -48.7
+     - -987.3
+     - +22.5 / -9.6
+     - 0.0998 (placer), none (route estimate)
+     - not routed
+     - 7,952 (and 7,116 of macros)
 
 Bench and unit runs that decided something:
 
@@ -57,7 +66,7 @@ Bench and unit runs that decided something:
      - Commit
      - What it measured
      - Result
-   * - ``d1`` (:doc:`d1-directory-throughput`)
+   * - ``d1`` (``d1-directory-throughput.rst``)
      - 9008f27, directory unit bench
      - directory updates a cycle under a lookup every cycle
      - 0.52, then 0.61 with a queue for each bank
@@ -68,7 +77,7 @@ Bench and unit runs that decided something:
        that checkout); 999.8 messages per 1,000 cycles, latencies 7 and 6,
        27 of 30 and 16 of 20 mutants, coverage 99.7% of lines and 99.3%
        of branches
-   * - ``m1`` (:doc:`m1-mutants`)
+   * - ``m1`` (``m1-mutants.rst``)
      - cc65cc1
      - signoff mutants
      - 23 of 30 and 13 of 20 caught, under the bars of 26 and 14; 27 and

@@ -15,18 +15,19 @@ with about 48,000 cells and ten memory macros.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Clock | 1.111 ns at SS, setup uncertainty 33 ps, hold 8 ps | setup WNS +24.6 ps, TNS 0, ideal clocks, placement parasitics | p1, bc9a2c6 |
-| Hold | at FF | -9.9 ps before the clock tree | p1, bc9a2c6 |
-| Ingress input budget, base (ECO) | 450 ps (580 ps) | +321 ps (+191 ps) | p1, bc9a2c6 |
-| Dispatch output budget, base (ECO) | 500 ps (610 ps) | +440 ps (+330 ps) | p1, bc9a2c6 |
-| Message to dispatch latency | at most 7 cycles | 7 | b1, 3709bb3 |
-| Completion to woken dispatch | at most 6 cycles | 6 | b1, 3709bb3 |
+| Clock | 1.111 ns at SS, setup uncertainty 33 ps, hold 8 ps | setup WNS -48.7 ps, TNS -987 ps with ideal clocks and placement parasitics (within the 5% allowed before the clock tree) | p2, d3fbe36 |
+| Hold | 8 ps uncertainty, also at FF | +22.5 ps at SS, -9.6 ps at FF before the clock tree | p2, d3fbe36 |
+| Ingress input budget, base (ECO) | 450 ps (580 ps) | +208 ps (+78 ps) | p2, d3fbe36 |
+| Dispatch output budget, base (ECO) | 500 ps (610 ps) | +429 ps (+319 ps) | p2, d3fbe36 |
+| Message to dispatch latency | at most 7 cycles | 7, with the exceptions that the interface lists | b1, 3709bb3 |
+| Completion to woken dispatch | at most 6 cycles | 6; 7 beside a victim in flight (listed) | b1, 3709bb3 |
 | Sustained throughput | at least 980 messages per 1,000 cycles | 999.8 | b1, 3709bb3 |
-| Cells | about 48,000 (96,000 at most) | 47,956 after synthesis | s2, bc9a2c6 |
-| Outline | rectangle, east-west 1.4 times north-south | core 202.608 x 144.720 um | p1, bc9a2c6 |
-| Utilization | 52% at RTL freeze | 51.4% | p1, bc9a2c6 |
-| SLVT share | at most 32% of cells | 5.6% placed, 10.6% synthesized | p1, s2 |
-| Routing layers | signals M1 to M7, supply M8 and M9 | held by the floorplan check | p1 |
+| Cells | about 48,000 (96,000 at most) | 48,150 after synthesis, 44,817 logic cells | p2, d3fbe36 |
+| Table entries | 96 to 128 | 128 | s2 |
+| Outline | rectangle, east-west 1.4 times north-south | core 202.608 x 144.720 um, die 206.928 x 149.040 um | p2, d3fbe36 |
+| Utilization | 52% at RTL freeze | 51.9% | p2, d3fbe36 |
+| SLVT share | at most 32% of cells | 8.0% placed, 12.7% synthesized | p2, d3fbe36 |
+| Routing layers | signals M1 to M7, supply M8 and M9 | held by the floorplan check (not routed yet) | p2 |
 | Static IR drop | at most 2% per rail | not measured yet | |
 
 Figures that involve the memory macros rest on their typical-only timing
@@ -34,10 +35,15 @@ views and are estimates. The runs are described in [runs/runs.rst](runs/runs.rst
 
 ## Status
 
-The design is not signed off. The RTL, the testbench and the flow through
-placement are in place, and placed timing meets the clock. The clock tree,
-scan stitching, routing, GDS and the whole sign-off run are still to come,
-and the open items stand in `signoff/pending`.
+The design is not signed off. The RTL, the testbench, the protocol models
+and the flow through placement are in place, and placed timing is within 5%
+of the period before the clock tree. The worst paths run from the
+completion queue to the directory's forwarding logic, and a register
+between the two is the next RTL change. The clock tree, scan stitching,
+routing, GDS and the whole sign-off run are still to come. The latency
+cases that the design does not bound are listed in the interface
+specification, and the review findings that stay open are in the design
+review.
 
 ## Tools
 
