@@ -176,9 +176,14 @@ follows.
   active entry.
 
 Requests of one line are dispatched in the order in which they were
-accepted. Among dispatches that are ready in one cycle the oldest goes
-first, where a woken message counts as old as the cycle after its
-completion leaves its queue (which its credit pulse marks).
+accepted. Dispatches that wait together go out in the order of their busy
+stages. A message's busy stage is its cycle 3 when it issues at once, and
+later by the cycles that it waits at issue. A woken message's busy stage is
+the cycle before its completion's credit pulse, and a message whose busy
+stage falls in the same cycle goes first. Without a wait at issue, a
+message accepted four or more cycles before the completion's credit pulse
+therefore goes ahead of the woken message, and one accepted later goes
+after it.
 
 The handler engines return exactly one completion for each ``new``,
 ``woken`` and ``victim`` dispatch, naming its table index and line.
@@ -261,8 +266,8 @@ A configuration write takes effect two cycles after it issues, which is
 its cycle 3 when the request queue is empty. It issues in order with the
 requests, so every request accepted after it sees it. A response accepted
 after it can issue before it and may not see it. ECC_INJECT applies to the
-next update that writes an entry. An update that writes no entry (stable
-state 0) leaves it armed. Updates of different
+next update that writes or removes an entry. An update of stable state 0
+for a line that has no entry leaves it armed. Updates of different
 banks are merged in any order, so a test that must corrupt one chosen
 entry sends the configuration write while no update is waiting and then
 sends that entry's completion.

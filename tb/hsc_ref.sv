@@ -86,6 +86,9 @@ package hsc_ref_pkg;
     logic [39:0] line;
     logic [21:0] entry;
     int          evicted;
+    int          slot;        // 2 while not known
+    int          ecc_lo;
+    int          ecc_hi;
   endclass
 
   class claim;
@@ -441,10 +444,15 @@ package hsc_ref_pkg;
       return inject_write.left != NEVER && cycle >= inject_write.left + 2;
     endfunction
 
+    // The array may still hold a word that a young update replaces, so earlier words count as well
     function bit word_may_hold_double(logic [39:0] line);
       word_history history = get_word(line);
-      dir_word_t   word = history.snaps[$].word;
-      return word.residue_hi != 0 || (word.fresh_valid && int'(word.fresh_written) > now - YOUNG);
+      for (int i = history.snaps.size() - 1; i >= 0; i--) begin
+        dir_word_t word = history.snaps[i].word;
+        if (word.residue_hi != 0 || (word.fresh_valid && int'(word.fresh_written) > now - YOUNG)) return 1;
+        if (int'($signed(history.snaps[i].cycle)) <= now - YOUNG) break;
+      end
+      return 0;
     endfunction
 
     function void add_possible_lookup(message record, int cycle);
@@ -520,19 +528,30 @@ package hsc_ref_pkg;
       int              position = -1;
       int              inject = 0;
       logic [1:0]      slot = 2;
+      int              read_lo = 0;
+      int              read_hi = 0;
 
       for (int p = 0; p < 2; p++)
         if (word.slots[p].valid && word.slots[p].line == line) own = p;
       last_write = cycle;
 
-      // Take a pending injection
-      if (inject_value != 0) begin
+      // Note the ECC status of the word as this update reads it
+      for (int p = 0; p < 2; p++) begin
+        if (word.slots[p].valid && word.slots[p].single == 2) read_lo = 1;
+        if (word.slots[p].valid && word.slots[p].single != 0) read_hi = 1;
+      end
+      if (candidates.size() != 0) begin
+        read_lo = 0;
+        read_hi = 1;
+      end
+
+      // Take a pending injection, which an update of stable state 0 leaves armed
+      if (inject_value != 0 && entry[21:20] != 0) begin
         if (!inject_settled(cycle))
           fail("bench: directory write too close to ECC_INJECT");
         inject = inject_value;
         inject_value = 0;
         injections++;
-        if (entry[21:20] == 0) fail("bench: injection taken by an update with state 0");
       end
 
       // Rewrite the whole word: singles corrected, double-error entries cleared
@@ -547,12 +566,12 @@ package hsc_ref_pkg;
           slot = word.slots[own].slot;
         end else if (!word.slots[0].valid || !word.slots[1].valid) begin
           position = word.slots[0].valid ? 1 : 0;
-          if (word.slots[1 - position].valid && word.slots[1 - position].slot != 2)
-            slot = 2'd1 - word.slots[1 - position].slot;
+          if (!word.slots[1 - position].valid) slot = 2'd0;
+          else if (word.slots[1 - position].slot != 2) slot = 2'd1 - word.slots[1 - position].slot;
         end else begin
           position = (word.slots[0].order < word.slots[1].order) ? 0 : 1;
           slot = word.slots[position].slot;
-          evict(word.slots[position], cycle);
+          evict(word.slots[position], cycle, read_lo, read_hi);
         end
         write_order++;
       end
@@ -658,7 +677,7 @@ package hsc_ref_pkg;
           add_possible_lookup(messages[seq], cycle);
     endfunction
 
-    function void evict(dir_slot_t slot, int cycle);
+    function void evict(dir_slot_t slot, int cycle, int read_lo, int read_hi);
       line_state state = get_line(slot.line);
       int        outcome = eviction_kind(state);
       evictions++;
@@ -669,6 +688,9 @@ package hsc_ref_pkg;
         note.line = slot.line;
         note.entry = slot.entry;
         note.evicted = cycle;
+        note.slot = int'(slot.slot);
+        note.ecc_lo = read_lo;
+        note.ecc_hi = read_hi;
         state.victims.push_back(note);
         victims_pending++;
       end else if (outcome == 1) begin
@@ -700,6 +722,10 @@ package hsc_ref_pkg;
       last_wake_latency = -1;
       if (data[26:0] != 0) fail($sformatf("dispatch spare bits [26:0] not zero: %h", data[26:0]));
       if (result[1:0] != 0) fail($sformatf("directory result spare bits not zero: %b", result[1:0]));
+
+      if (kind != KIND_RSP && (active_valid || active_index != 0))
+        fail($sformatf("dispatch of kind %0d with active valid %0d and active index %0d", kind, active_valid,
+                       active_index));
 
       if (kind == KIND_VICTIM) begin
         check_victim(data, first);
@@ -857,6 +883,11 @@ package hsc_ref_pkg;
       dispatched_victims++;
       if (result[27] !== 1'b1 || result[25:4] !== note.entry || result[3:2] > 1)
         fail($sformatf("victim of line %h: directory result %h, evicted entry %h", line, result, note.entry));
+      if (note.slot != 2 && int'(result[26]) != note.slot)
+        fail($sformatf("victim of line %h: way %0d, evicted from slot %0d", line, result[26], note.slot));
+      if (int'(result[3:2]) < note.ecc_lo || int'(result[3:2]) > note.ecc_hi)
+        fail($sformatf("victim of line %h: ECC status %0d, the evicting update read %0d to %0d", line, result[3:2],
+                       note.ecc_lo, note.ecc_hi));
       if (in_use[index] != null)
         fail($sformatf("victim of line %h has table index %0d, in use by line %h", line, index, in_use[index].line));
       if (state.active != null)

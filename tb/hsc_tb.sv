@@ -9,6 +9,8 @@ module hsc_tb;
   localparam int RSP_QUEUE = 8;
   localparam int CPL_QUEUE = 4;
   localparam int MAX_ERRORS = 10;
+  localparam int READY_BOUND = 1000;
+  localparam int WAKE_AGE = -3;   // messages accepted before this cycle, counted from the completion's credit pulse, go ahead of its woken message
 
   // Block ports
   logic         clk = 1'b0;
@@ -87,6 +89,11 @@ module hsc_tb;
   int           active_at[int];
   int           index_at[int];
   bit           hit_at[int];
+  int           way_at[int];
+  logic [27:0]  victim_result[longint];
+  bit           sampling = 1'b0;
+  int           sample_cycle[$];
+  int           sample_count[$];
   outgoing      timed[$];
 
   // Run settings
@@ -148,6 +155,7 @@ module hsc_tb;
   logic [223:0] held_data = '0;
   int           held_first = 0;
   int           last_dispatch = 0;
+  int           refused_holding = 0;
 
   // Statistics
   int           accepted_messages = 0;
@@ -234,6 +242,13 @@ module hsc_tb;
     req_queue.push_back(message_out);
   endfunction
 
+  function automatic void send_cfg_at(int at, int address, longint value);
+    send_cfg(address, value);
+    timed.push_back(req_queue.pop_back());
+    timed[$].response = 1'b0;
+    timed[$].at = at;
+  endfunction
+
   // An ECC_INJECT write while another is pending would leave the injected update unknown
   function automatic bit inject_busy();
     if (model.inject_value != 0) return 1'b1;
@@ -314,6 +329,13 @@ module hsc_tb;
       held = 1'b0;
     end
 
+    // Keep to the integration rule: dispatches are taken within a bounded time while a completion that is due
+    // has no credit
+    if (dsp_ready) refused_holding = 0;
+    else if (dsp_valid === 1'b1 && cpl_credits == 0 && job_due()) refused_holding++;
+    if (refused_holding == READY_BOUND)
+      fail($sformatf("bench: dsp_ready low for %0d cycles while a due completion had no credit", READY_BOUND));
+
     // Offer messages and completions
     if (generator != 0) generate_traffic();
     release_timed();
@@ -355,6 +377,11 @@ module hsc_tb;
       $display("progress cycle %0d: accepted %0d dispatched %0d completions %0d outstanding %0d", cycle,
                accepted_messages, dispatches, completions_sent, model.outstanding());
     if (model.errors >= MAX_ERRORS || cycle >= cycle_limit + 1) end_run();
+  endfunction
+
+  function automatic bit job_due();
+    foreach (jobs[i]) if (jobs[i].due <= cycle) return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic void drive_idle();
@@ -410,6 +437,13 @@ module hsc_tb;
       active_at[int'(data[123:92])] = data[35] ? int'(data[186:180]) : -1;
       index_at[int'(data[123:92])] = int'(data[221:215]);
       hit_at[int'(data[123:92])] = data[214];
+      way_at[int'(data[123:92])] = int'(data[213]);
+    end else begin
+      victim_result[longint'(data[163:124])] = data[214:187];
+    end
+    if (sampling) begin
+      sample_cycle.push_back(cycle);
+      sample_count.push_back(int'(data[34:27]));
     end
     if (kind != KIND_RSP) begin
       job handler_job = new;
@@ -486,50 +520,33 @@ module hsc_tb;
 
   // Completion channel
   function automatic void send_completion();
-    int          chosen = -1;
+    int          chosen;
     job          done;
     bit          is_release;
     logic [21:0] entry;
-    bit          writes;
     bit          quiet;
+    bit          tried[int];
     cpl_valid = 1'b0;
     if (!hold_idle_data) cpl_data = {rand32(), rand32(), 16'(rand32())};
     if (cpl_credits == 0) return;
-    // Quiet the directory for an injection. Releases still flow, because a parked victim may need one.
-    quiet = req_queue.size() != 0 && req_queue[0].inject && req_credits == REQ_QUEUE;
     if (!model.inject_settled(cycle)) return;
-    foreach (jobs[i])
-      if (jobs[i].due <= cycle && cycle >= model.hold_until(jobs[i].line) &&
-          (chosen < 0 || jobs[i].due < jobs[chosen].due))
-        chosen = i;
-    if (chosen < 0) return;
-    done = jobs[chosen];
 
-    // Choose the outcome
-    if (done.forced) begin
-      is_release = done.is_release;
-      entry = done.entry;
-    end else begin
-      is_release = quiet || chance(release_percent);
-      entry = random_entry();
-      if (model.line_overtaken(done.line)) begin
-        is_release = 1'b0;
-        if (entry[21:20] == 0) entry[21:20] = 2'd2;
-      end
+    // Quiet the directory for an injection that can go. Releases still flow, and every write flows while a
+    // victim is pending, because the injection waits for that victim and the victim may wait for a way.
+    quiet = req_queue.size() != 0 && req_queue[0].inject && req_credits == REQ_QUEUE && model.victims_pending == 0;
+
+    // Try the due jobs, earliest first, until one may leave
+    forever begin
+      chosen = -1;
+      foreach (jobs[i])
+        if (!tried.exists(i) && jobs[i].due <= cycle && cycle >= model.hold_until(jobs[i].line) &&
+            (chosen < 0 || jobs[i].due < jobs[chosen].due))
+          chosen = i;
+      if (chosen < 0) return;
+      if (completion_outcome(jobs[chosen], quiet, is_release, entry)) break;
+      tried[chosen] = 1'b1;
     end
-    writes = !is_release || model.line_dropped(done.line);
-    if (writes && (quiet || model.inject_blocks(done.line, cycle))) return;
-    if (writes && model.inject_value != 0 && entry[21:20] == 0) entry[21:20] = 2'd1;
-    if (writes && model.write_unsafe(done.line, is_release, entry)) begin
-      if (model.inject_value != 0) begin
-        if (model.line_dropped(done.line)) return;
-        is_release = 1'b1;
-      end else begin
-        entry = '0;
-      end
-      if (done.forced) $display("note cycle %0d: completion of line %h changed to avoid an unsure eviction", cycle,
-                                done.line);
-    end
+    done = jobs[chosen];
 
     cpl_valid = 1'b1;
     cpl_data = {is_release ? 2'd1 : 2'd0, 7'(done.index), done.line, entry, 9'(rand32())};
@@ -547,6 +564,36 @@ module hsc_tb;
     cpl_credits--;
     completions_sent++;
     last_cpl_sent = cycle;
+  endfunction
+
+  // Choose a job's outcome, or tell that it must wait
+  function automatic bit completion_outcome(job done, bit quiet, output bit is_release, output logic [21:0] entry);
+    bit writes;
+    if (done.forced) begin
+      is_release = done.is_release;
+      entry = done.entry;
+    end else begin
+      is_release = quiet || chance(release_percent);
+      entry = random_entry();
+      if (model.line_overtaken(done.line)) begin
+        is_release = 1'b0;
+        if (entry[21:20] == 0) entry[21:20] = 2'd2;
+      end
+    end
+    writes = !is_release || model.line_dropped(done.line);
+    if (writes && (quiet || model.inject_blocks(done.line, cycle))) return 1'b0;
+    if (writes && !done.forced && model.inject_value != 0 && entry[21:20] == 0) entry[21:20] = 2'd1;
+    if (writes && model.write_unsafe(done.line, is_release, entry)) begin
+      if (model.inject_value != 0) begin
+        if (model.line_dropped(done.line)) return 1'b0;
+        is_release = 1'b1;
+      end else begin
+        entry = '0;
+      end
+      if (done.forced) $display("note cycle %0d: completion of line %h changed to avoid an unsure eviction", cycle,
+                                done.line);
+    end
+    return 1'b1;
   endfunction
 
   // Traffic generators
@@ -1135,6 +1182,7 @@ module hsc_tb;
 
   // Backpressure: long stretches of dsp_ready low
   task automatic test_backpressure();
+    woken_age_sweep();
     stall_sweep();
     frees_under_stall();
     pool_spread(256);
@@ -2009,6 +2057,8 @@ module hsc_tb;
       drain();
     end
 
+    slot_order();
+
     // Random traffic on crowded words
     pool_crowded(3, 2, 4, 8);
     turn_lo = 5;
@@ -2222,6 +2272,8 @@ module hsc_tb;
     end
     model.inject_choice = 1'b0;
     send_cfg(1, 0);
+    ecc_word_cases();
+    clear_beside_count();
 
     // Random traffic with injections
     pool_crowded(3, 2, 3, 20);
@@ -2465,6 +2517,225 @@ module hsc_tb;
         $display("progress cycle %0d: credit sweep, %s at offset %0d: %s", cycle, what, offset, outcome);
         drain();
       end
+  endtask
+
+  // Probe a line with a response and check its hit, way and ECC status
+  task automatic probe_word(string name, logic [39:0] line, bit hit, int way, int ecc);
+    int seq = send_rsp(line);
+    settle();
+    if (sent_and_waiting(seq)) fail($sformatf("%s: probe of line %h not dispatched", name, line));
+    else if (hit_at[seq] != hit || (hit && way_at[seq] != way) || ecc_at[seq] != ecc)
+      fail($sformatf("%s: line %h shows hit %0d way %0d ECC %0d, expected hit %0d way %0d ECC %0d", name, line,
+                     hit_at[seq], way_at[seq], ecc_at[seq], hit, way, ecc));
+  endtask
+
+  // Slot 0 is taken first in an empty word, and a slot emptied by a removal is free again
+  task automatic slot_order();
+    logic [39:0] first_line = line_at(7001, 10'h2e9);
+    logic [39:0] second_line = line_at(7002, 10'h2e9);
+    logic [39:0] third_line = line_at(7003, 10'h2e9);
+    int          victims = model.dispatched_victims;
+    write_entry(first_line, entry_of(1, 16'h0e01, 1));
+    wait_cycles(40);
+    probe_word("slot order", first_line, 1'b1, 0, 0);
+    write_entry(second_line, entry_of(2, 16'h0e02, 2));
+    wait_cycles(40);
+    probe_word("slot order", second_line, 1'b1, 1, 0);
+    write_entry(first_line, entry_of(0, 0, 0));
+    write_entry(third_line, entry_of(3, 16'h0e03, 3));
+    wait_cycles(40);
+    probe_word("slot order", third_line, 1'b1, 0, 0);
+    probe_word("slot order", second_line, 1'b1, 1, 0);
+    if (model.dispatched_victims != victims) fail("slot order: a write into a free slot evicted a line");
+    $display("progress cycle %0d: slot order in one word checked", cycle);
+    drain();
+  endtask
+
+  // Slots freed by a double error, victims' way and ECC status, and an injection kept armed by a removal
+  task automatic ecc_word_cases();
+    logic [39:0] lines[12];
+    int          victims;
+    for (int i = 0; i < 12; i++) lines[i] = line_at(7010 + i, 10'h2ea + 10'(i / 4) * 4);
+    release_percent = 100;
+
+    // Write two slots, then a double error on slot 0, whose slot the next line takes
+    write_entry(lines[0], entry_of(1, 16'h0a01, 1));
+    write_entry(lines[1], entry_of(2, 16'h0a02, 2));
+    hold(lines[0]);
+    void'(send_req(lines[0], KIND_NEW));
+    settle();
+    send_cfg(0, 2);
+    settle();
+    finish(lines[0], 1'b0, entry_of(3, 16'h0a03, 3));
+    settle();
+    wait_cycles(40);
+    probe_word("double-error slot", lines[0], 1'b0, 0, 2);
+    victims = model.dispatched_victims;
+    write_entry(lines[2], entry_of(1, 16'h0a04, 4));
+    wait_cycles(40);
+    probe_word("double-error slot", lines[2], 1'b1, 0, 0);
+    probe_word("double-error slot", lines[1], 1'b1, 1, 0);
+    if (model.dispatched_victims != victims) fail("double-error slot: a write into a free slot evicted a line");
+    drain();
+
+    // Evict a clean slot 0 while slot 1 holds a single error, then evict slot 1
+    write_entry(lines[4], entry_of(2, 16'h0b01, 1));
+    hold(lines[5]);
+    void'(send_req(lines[5], KIND_NEW));
+    settle();
+    send_cfg(0, 1);
+    settle();
+    finish(lines[5], 1'b0, entry_of(1, 16'h0b02, 2));
+    settle();
+    wait_cycles(40);
+    victims = model.dispatched_victims;
+    write_entry(lines[6], entry_of(3, 16'h0b03, 3));
+    wait_cycles(20);
+    write_entry(lines[7], entry_of(1, 16'h0b04, 4));
+    wait_cycles(20);
+    if (model.dispatched_victims != victims + 2 || !victim_result.exists(longint'(lines[4])) ||
+        !victim_result.exists(longint'(lines[5])))
+      fail($sformatf("victim fields: %0d victims, expected 2", model.dispatched_victims - victims));
+    else if (victim_result[longint'(lines[4])][26] != 1'b0 || victim_result[longint'(lines[4])][3:2] != 2'd1 ||
+             victim_result[longint'(lines[5])][26] != 1'b1 || victim_result[longint'(lines[5])][3:2] != 2'd0)
+      fail($sformatf("victim fields: way %0d ECC %0d and way %0d ECC %0d, expected way 0 ECC 1 and way 1 ECC 0",
+                     victim_result[longint'(lines[4])][26], victim_result[longint'(lines[4])][3:2],
+                     victim_result[longint'(lines[5])][26], victim_result[longint'(lines[5])][3:2]));
+    drain();
+
+    // An update of stable state 0 for a line without an entry leaves ECC_INJECT armed
+    hold(lines[8]);
+    hold(lines[9]);
+    void'(send_req(lines[8], KIND_NEW));
+    void'(send_req(lines[9], KIND_NEW));
+    settle();
+    wait_cycles(40);
+    send_cfg(0, 1);
+    settle();
+    finish(lines[8], 1'b0, entry_of(0, 0, 0));
+    settle();
+    finish(lines[9], 1'b0, entry_of(2, 16'h0c02, 5));
+    settle();
+    wait_cycles(40);
+    probe_word("injection after a removal", lines[9], 1'b1, 0, 1);
+    probe_word("injection after a removal", lines[8], 1'b0, 0, 1);
+    release_percent = 50;
+    $display("progress cycle %0d: freed slots, victim fields and an armed injection checked", cycle);
+    drain();
+  endtask
+
+  // A clear and a double-error count on one edge leave zero. A response to a word with a double error moves
+  // through a stream of responses that samples the count in every cycle, while a clear issues in a gap.
+  task automatic clear_beside_count();
+    logic [39:0] corrupt = line_at(7030, 10'h2f9);
+    int          coincident = 0;
+    release_percent = 100;
+    write_entry(corrupt, entry_of(2, 16'h0f01, 1));
+    hold(corrupt);
+    void'(send_req(corrupt, KIND_NEW));
+    settle();
+    send_cfg(0, 2);
+    settle();
+    finish(corrupt, 1'b0, entry_of(2, 16'h0f02, 2));
+    settle();
+    wait_cycles(40);
+    for (int offset = -8; offset <= 3; offset++) begin
+      int    base;
+      int    lookup;
+      bit    rose = 1'b0;
+      int    last_count;
+      string change = "did not rise";
+
+      // Raise the count to two or more
+      void'(send_rsp(corrupt));
+      void'(send_rsp(corrupt));
+      settle();
+      base = cycle + 6;
+      sample_cycle.delete();
+      sample_count.delete();
+      sampling = 1'b1;
+      for (int k = 0; k < 24; k++)
+        if (k != 10 && k != 11 && k != 10 + offset)
+          void'(send_at(base + k, line_at(7040 + (offset + 8) * 24 + k, 10'h3c0 + 10'(k)), 1'b1));
+      lookup = send_at(base + 10 + offset, corrupt, 1'b1);
+      send_cfg_at(base + 10, 1, 0);
+      settle();
+      sampling = 1'b0;
+
+      // Check every step between samples one cycle apart
+      if (sample_count.size() == 0 || sample_count[0] < 2)
+        fail($sformatf("clear beside a count: count %0d before the clear, expected 2 or more",
+                       sample_count.size() ? sample_count[0] : -1));
+      for (int i = 1; i < sample_count.size(); i++) begin
+        if (sample_count[i] > sample_count[i - 1]) rose = 1'b1;
+        if (sample_cycle[i] == sample_cycle[i - 1] + 1 && sample_count[i - 1] != 0 &&
+            sample_count[i] != 0 && sample_count[i] != sample_count[i - 1] &&
+            sample_count[i] != sample_count[i - 1] + 1)
+          fail($sformatf("clear beside a count: error count %0d, then %0d a cycle later", sample_count[i - 1],
+                         sample_count[i]));
+      end
+      last_count = sample_count.size() ? sample_count[$] : -1;
+      if (ecc_at[lookup] != 2) fail($sformatf("clear beside a count: lookup shows ECC %0d", ecc_at[lookup]));
+      if (last_count == 0 && !rose) coincident++;
+      if (rose) change = "rose";
+      $display("progress cycle %0d: clear beside a count, lookup at offset %0d: count %0d, %s", cycle, offset,
+               last_count, change);
+    end
+    if (coincident == 0) fail("clear beside a count: no lookup counted on the edge of the clear");
+    release_percent = 50;
+    drain();
+    send_cfg(1, 0);
+  endtask
+
+  // Order of a woken message and a message that wait together behind a held dispatch
+  task automatic woken_age_sweep();
+    int checked = 0;
+    for (int variant = 0; variant < 2; variant++)
+      for (int offset = -6; offset <= 6; offset++) begin
+        logic [39:0] a = fresh_line(offset + 6);
+        logic [39:0] blocker = fresh_line(offset + 20);
+        logic [39:0] other = fresh_line(offset + 34);
+        int          woken;
+        int          message_seq;
+        int          due;
+        int          wake_age;
+        hold(a);
+        void'(send_req(a, KIND_NEW));
+        settle();
+        woken = send_req(a, KIND_WOKEN);
+        settle();
+
+        // Hold one dispatch at the output, then complete and send the message around the credit pulse
+        ready_mode = 3;
+        void'(send_rsp(blocker));
+        settle();
+        finish(a, 1'b0, entry_of(2, 16'h0700 + offset, 1), 6);
+        due = -1;
+        foreach (jobs[i]) if (jobs[i].line == a && jobs[i].forced) due = jobs[i].due;
+        message_seq = send_at(due + 2 + offset, other, variant == 0, variant == 1 ? KIND_NEW : -1);
+        settle();
+        ready_mode = 0;
+        wait_cycles(20);
+        wake_age = model.get_line(a).history[0].left + WAKE_AGE;
+        if (sent_and_waiting(woken) || sent_and_waiting(message_seq)) begin
+          fail($sformatf("woken age: messages %0d and %0d not dispatched", woken, message_seq));
+        end else begin
+          int    age = accepted_at[message_seq];
+          bit    message_first = dispatched_at[message_seq] < dispatched_at[woken];
+          string what = "request";
+          string winner = "woken";
+          if (variant == 0) what = "response";
+          if (message_first) winner = "message";
+          $display("progress cycle %0d: woken age %0d, %s accepted in cycle %0d, %s first", cycle, wake_age, what,
+                   age, winner);
+          checked++;
+          if (message_first != (age < wake_age))
+            fail($sformatf("woken age: woken message of age %0d and message accepted in cycle %0d, %s first",
+                           wake_age, age, winner));
+        end
+        drain();
+      end
+    if (checked < 8) fail($sformatf("woken age: only %0d orders checked", checked));
   endtask
 
   // Constrained random mix
