@@ -243,7 +243,8 @@ Cycle  Stage       Work
 =====  ==========  ===========================================================================
 0      capture     The completion is written into its queue on edge 0.
 1      read        The completion leaves its queue, when it may, and sends its directory
-                   update to the queue of its line's bank. It reads next[t] with its valid
+                   update to the directory's update register, from which it enters the
+                   queue of its line's bank on edge 2. It reads next[t] with its valid
                    bit, the mark and the way of t. An append behind t made by the busy stage
                    in the same cycle is written through.
 2      busy        When t has a waiter, the waiter becomes the head and is written into the
@@ -254,6 +255,10 @@ Cycle  Stage       Work
 4      gather      As for a message.
 5      dispatch    ``dsp_valid`` is high for the woken message.
 =====  ==========  ===========================================================================
+
+The update register sits beside the banks, so that the directory's forwarding
+compare and the clock-gate enables of its bank queues start from local flops
+and not from the completion queue at the north-east pins (runs p2 and c1).
 
 An append behind t and the completion of t in the same busy stage are merged.
 When the appended message is the only waiter, it becomes the head and is woken
@@ -268,7 +273,8 @@ returned, only in a cycle in which all of the following hold:
 
 * The pending register of its way has room for it and for a completion of the
   same way one cycle ahead of it.
-* The update queue of its line's bank has room.
+* The update queue of its line's bank has room for its update and for the
+  one in the directory's update register.
 * For a completion whose entry has a waiter, fewer than 16 dispatch slots
   are claimed (see Dispatch and latency).
 * No victim is in the read or busy stage.
@@ -400,10 +406,10 @@ its recent bit set and the other slot's bit is cleared. A stable state of 0
 clears the line's slot and evicts nothing. Every update rewrites the whole word,
 so the other entry is written back corrected and an entry with a double-bit
 error is written empty. ``ECC_INJECT`` applies to the next update that writes
-an entry.
+or removes an entry.
 
-A lookup takes a matching entry, newest first, from the update accepted in its
-cycle 3, the queue of its bank, the merge register, the write register and a
+A lookup takes a matching entry, newest first, from the update held in the
+directory's update register in its cycle 3, the queue of its bank, the merge register, the write register and a
 history of the last three bank writes, and after these from a victim record of
 its line that is not cancelled. A forwarded entry reports way 0. The history
 keeps a written entry visible for three cycles after its bank write, so a

@@ -70,7 +70,12 @@ module hsc_directory (
     logic         override_hit_4;
     logic [21:0]  override_fields_4;
 
-    logic [1:0]   update_bank;
+    logic         incoming_valid;
+    logic         incoming_release;
+    logic [39:0]  incoming_line;
+    logic [21:0]  incoming_entry;
+    logic [1:0]   incoming_bank;
+    logic [3:0]   arriving;
     logic         append;
     logic [37:0]  queue_line [4][2];
     logic [21:0]  queue_entry [4][2];
@@ -360,12 +365,12 @@ module hsc_directory (
 
     // Forwarding, cycle 3
 
-    // Compare in cycle 3 against the update appended on edge 3, the queue of the
-    // lookup's bank, the merge and write registers and the entries written on
-    // edges 0 to 2.
+    // Compare in cycle 3 against the update appended from the update register on
+    // edge 3, the queue of the lookup's bank, the merge and write registers and
+    // the entries written on edges 0 to 2.
     // Together they hold every change that the bank read of edge 1 missed. A line
     // only ever sits in its own bank's queue, so that queue alone is searched.
-    assign incoming_match = append & (update_line == lookup_line_3);
+    assign incoming_match = append & (incoming_line == lookup_line_3);
     assign lookup_queue_bank = lookup_line_3[1:0];
 
     always_comb begin
@@ -394,7 +399,7 @@ module hsc_directory (
     always_comb begin
         forward_hit = 1'b1;
         if (incoming_match) begin
-            forward_entry = update_entry;
+            forward_entry = incoming_entry;
         end else if (queue_found) begin
             forward_entry = queue_forward;
         end else if (merge_forward_match) begin
@@ -482,13 +487,35 @@ module hsc_directory (
         end
     end
 
+    // Update register
+
+    // Register each update as it arrives from the completion queue, so that the
+    // forwarding compare and the queue clock gates start from flops placed here.
+    // The fields load every cycle, because an enable would cross the die from the
+    // queue head, and only the valid bit marks an update.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            incoming_valid <= 1'b0;
+        end else begin
+            incoming_valid <= update_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        incoming_release <= update_release;
+        incoming_line <= update_line;
+        incoming_entry <= update_entry;
+    end
+
     // Update queues, one for each bank
 
-    // Accept an update, and a release only while a victim record of its line exists
-    assign update_bank = update_line[1:0];
+    // Append an update, and a release only while a victim record of its line exists
+    assign incoming_bank = incoming_line[1:0];
     assign record_exists = |record_update_match;
-    assign append = update_valid & update_ready[update_bank] & (~update_release | record_exists);
+    assign append = incoming_valid & (~incoming_release | record_exists);
 
+    // The tail slot also loads a release that is dropped. It is free, because
+    // update_ready kept room for the register, and it stays invalid.
     for (genvar bank = 0; bank < 4; bank++) begin : gen_queue
         for (genvar slot = 0; slot < 2; slot++) begin : gen_slot
             logic        slot_clk;
@@ -497,14 +524,14 @@ module hsc_directory (
 
             hsc_clock_gate u_gate (
                 .clk         (clk),
-                .enable      ((append & (update_bank == 2'(bank)) & (queue_tail[bank] == 1'(slot))) | reset),
+                .enable      ((incoming_valid & (incoming_bank == 2'(bank)) & (queue_tail[bank] == 1'(slot))) | reset),
                 .test_enable (scan_en),
                 .gated_clk   (slot_clk)
             );
 
             always_ff @(posedge slot_clk) begin
-                line <= update_line[39:2];
-                entry <= update_entry;
+                line <= incoming_line[39:2];
+                entry <= incoming_entry;
             end
 
             assign queue_line[bank][slot] = line;
@@ -517,7 +544,8 @@ module hsc_directory (
     always_comb begin
         for (int bank = 0; bank < 4; bank++) begin
             queue_pop[bank] = fetch_capture & (fetch_bank == 2'(bank));
-            queue_push[bank] = append & (update_bank == 2'(bank));
+            queue_push[bank] = append & (incoming_bank == 2'(bank));
+            arriving[bank] = update_valid & (update_line[1:0] == 2'(bank));
             queue_valid_next[bank] = queue_valid[bank];
             queue_read_next[bank] = queue_read[bank];
             if (queue_pop[bank]) begin
@@ -536,6 +564,8 @@ module hsc_directory (
         end
     end
 
+    // Offer a bank only while its queue can take the update entering the register
+    // in this cycle and one more, so that the register never waits for a slot
     always_ff @(posedge clk) begin
         if (reset) begin
             for (int bank = 0; bank < 4; bank++) begin
@@ -549,7 +579,7 @@ module hsc_directory (
             for (int bank = 0; bank < 4; bank++) begin
                 queue_valid[bank] <= queue_valid_next[bank];
                 queue_read[bank] <= queue_read_next[bank];
-                update_ready[bank] <= ~&queue_valid_next[bank];
+                update_ready[bank] <= ~&queue_valid_next[bank] & ~(|queue_valid_next[bank] & arriving[bank]);
             end
             queue_head <= queue_head ^ queue_pop;
             queue_tail <= queue_tail ^ queue_push;
@@ -863,7 +893,7 @@ module hsc_directory (
 
     always_comb begin
         for (int record = 0; record < 2; record++) begin
-            record_update_match[record] = record_occupied[record] & (record_line[record] == update_line);
+            record_update_match[record] = record_occupied[record] & (record_line[record] == incoming_line);
         end
     end
 
@@ -877,7 +907,7 @@ module hsc_directory (
         end
     end
 
-    assign evicted_pending = (|evicted_queued) | (append & (update_line == evicted_line));
+    assign evicted_pending = (|evicted_queued) | (append & (incoming_line == evicted_line));
 
     for (genvar record = 0; record < 2; record++) begin : gen_record
         logic        record_clk;
@@ -946,7 +976,8 @@ module hsc_directory (
     always_ff @(posedge clk) begin
         if (!reset) begin
             assert (!lookup_valid || init_done);
-            assert (!update_valid || update_ready[update_bank]);
+            assert (!update_valid || update_ready[update_line[1:0]]);
+            assert (!incoming_valid || !(&queue_valid[incoming_bank]));
             assert (!victim_taken || victim_valid);
             assert (!victim_done || (record_occupied[done_pointer] && record_taken[done_pointer]));
             assert (!(lookup_valid && bank_reserved[lookup_line[1:0]]));
