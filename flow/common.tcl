@@ -2,8 +2,9 @@
 source [file join [file dirname [info script]] config.tcl]
 set_thread_count $threads
 
-# Read the technology, cells and macros
-proc read_views {} {
+# Read the technology, cells and macros, with the slow and fast corners
+# unless others are named
+proc read_views {{names {slow fast}}} {
     global tech_lef macro_lefs macro_libs corners
     read_lef $tech_lef
     foreach lef [cell_lefs] { read_lef $lef }
@@ -13,9 +14,9 @@ proc read_views {} {
     suppress_message STA 1212
     suppress_message STA 1140
 
-    define_corners {*}[dict keys [dict remove $corners typical]]
-    foreach {corner suffix} [dict remove $corners typical] {
-        foreach lib [concat [cell_libs $suffix] $macro_libs] { read_liberty -corner $corner $lib }
+    define_corners {*}$names
+    foreach corner $names {
+        foreach lib [concat [cell_libs [dict get $corners $corner]] $macro_libs] { read_liberty -corner $corner $lib }
     }
 }
 

@@ -10,14 +10,28 @@ THREADS ?= 8
 YOSYS ?= yosys
 OPENROAD ?= openroad -threads $(THREADS)
 SIGNOFF ?= signoff
+PYTHON_EXE ?= python3
 
 export BUILD_DIR := $(abspath $(BUILD))
 export RTL_FILES ?= $(shell jq -r '.files[]' design.json)
 export QT_QPA_PLATFORM ?= offscreen
 
-FLOW_COMMON := flow/config.tcl flow/common.tcl
-FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/place.tcl flow/pins.tcl
+# Stamp each source with its checksum. A stage depends on the stamps, so it is
+# redone when an input's content changes, not when a checkout touches it.
+STAMPS := $(BUILD)/stamps
+stamped = $(patsubst %,$(STAMPS)/%.md5,$(1))
+
+$(STAMPS)/%.md5: % FORCE | $(BUILD)/.exists
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ 2>/dev/null || md5sum $< > $@
+
+.PHONY: FORCE
+FORCE:
+
+FLOW_COMMON := $(call stamped,flow/config.tcl flow/common.tcl)
+FUNC_SDC := $(call stamped,constraints/func.sdc)
+SHIFT_SDC := $(call stamped,constraints/shift.sdc)
+FLOORPLAN_SCRIPTS := $(call stamped,flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl)
 
 # Run a stage, keeping its log and run time
 define run_stage
@@ -30,37 +44,106 @@ define run_stage
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan global place early check_floorplan test_check_floorplan clean_flow
+.PHONY: synth floorplan global scan place cts grt route final gds views flow \
+	early check_floorplan test_check_floorplan clock-report signoff clean_flow
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 global: $(BUILD)/place/global.odb
+scan: $(BUILD)/scan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb $(BUILD)/reports/place/summary_base.txt $(BUILD)/reports/place/summary_eco.txt
+cts: $(BUILD)/cts/$(DESIGN).odb $(BUILD)/reports/cts/clock.txt
+grt: $(BUILD)/grt/$(DESIGN).odb
+route: $(BUILD)/route/$(DESIGN).odb
+final: $(BUILD)/final/$(DESIGN).odb
+gds: $(BUILD)/final/$(DESIGN).gds
 
 # Make the build folder, also where build is a link to a missing folder
 $(BUILD)/.exists:
 	@mkdir -p "$$(readlink -m $(BUILD))"
 	@touch $@
 
-$(BUILD)/synth/$(DESIGN).v: $(RTL_FILES) flow/synth.tcl flow/config.tcl design.json | $(BUILD)/.exists
+# Synthesis
+$(BUILD)/synth/$(DESIGN).v: $(call stamped,$(RTL_FILES) flow/synth.tcl flow/config.tcl design.json) | $(BUILD)/.exists
 	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
 
-$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/synth/$(DESIGN).v $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS) constraints/func.sdc
+# Floorplan, scan flops and power grid
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/synth/$(DESIGN).v $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS) $(FUNC_SDC)
 	$(call run_stage,floorplan,$(OPENROAD) -no_init -exit flow/floorplan.tcl)
 
-# Stop after global placement and its checks, as CI does
-$(BUILD)/place/global.odb: $(BUILD)/floorplan/$(DESIGN).odb $(FLOW_COMMON) $(PLACE_SCRIPTS) constraints/func.sdc
-	$(call run_stage,global,STOP_AFTER_GLOBAL=1 $(OPENROAD) -no_init -exit flow/place.tcl)
+# Global placement, where CI stops
+$(BUILD)/place/global.odb: $(BUILD)/floorplan/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/global_place.tcl flow/pins.tcl) $(FUNC_SDC)
+	$(call run_stage,global,$(OPENROAD) -no_init -exit flow/global_place.tcl)
 
-$(BUILD)/place/$(DESIGN).odb: $(BUILD)/floorplan/$(DESIGN).odb $(FLOW_COMMON) $(PLACE_SCRIPTS) constraints/func.sdc
+# Scan chains by location, with their order for the shift simulation
+$(BUILD)/scan/$(DESIGN).odb: $(BUILD)/place/global.odb $(FLOW_COMMON) $(call stamped,flow/stitch.tcl flow/scan.tcl flow/chains.tcl) $(FUNC_SDC)
+	$(call run_stage,scan,$(OPENROAD) -no_init -exit flow/stitch.tcl)
+
+$(BUILD)/reports/scan/chains.txt: $(BUILD)/scan/$(DESIGN).odb
+
+# Repair and legalization
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/scan/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/place.tcl) $(FUNC_SDC)
 	$(call run_stage,place,$(OPENROAD) -no_init -exit flow/place.tcl)
 
 # Report with the base budgets, then with the ECO revision's
-$(BUILD)/reports/place/summary_base.txt: $(BUILD)/place/$(DESIGN).odb $(FLOW_COMMON) flow/report.tcl constraints/func.sdc
+REPORT_INPUTS := $(FLOW_COMMON) $(call stamped,flow/report.tcl) $(FUNC_SDC)
+
+$(BUILD)/reports/place/summary_base.txt: $(BUILD)/place/$(DESIGN).odb $(REPORT_INPUTS)
 	$(call run_stage,place_report,STAGE=place $(OPENROAD) -no_init -exit flow/report.tcl)
 
-$(BUILD)/reports/place/summary_eco.txt: $(BUILD)/place/$(DESIGN).odb $(FLOW_COMMON) flow/report.tcl constraints/func.sdc
+$(BUILD)/reports/place/summary_eco.txt: $(BUILD)/place/$(DESIGN).odb $(REPORT_INPUTS)
 	$(call run_stage,place_report_eco,STAGE=place BUDGETS=eco $(OPENROAD) -no_init -exit flow/report.tcl)
+
+# Clock tree, then hold and setup repair on propagated clocks
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/cts.tcl flow/clock.tcl) $(FUNC_SDC)
+	$(call run_stage,cts,$(OPENROAD) -no_init -exit flow/cts.tcl)
+
+CLOCK_REPORT_INPUTS := $(FLOW_COMMON) $(call stamped,scripts/clock_report.tcl flow/clock.tcl) $(FUNC_SDC)
+
+$(BUILD)/reports/cts/clock.txt: $(BUILD)/cts/$(DESIGN).odb $(CLOCK_REPORT_INPUTS)
+	$(call run_stage,cts_clock,STAGE=cts $(OPENROAD) -no_init -exit scripts/clock_report.tcl)
+
+# Global routing with repair; read its paths and congestion before going on
+$(BUILD)/grt/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/grt.tcl) $(FUNC_SDC)
+	$(call run_stage,grt,$(OPENROAD) -no_init -exit flow/grt.tcl)
+
+# Detailed routing
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/grt/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/route.tcl)
+	$(call run_stage,route,$(OPENROAD) -no_init -exit flow/route.tcl)
+
+# The final database, DEF, netlist and abstract
+FINAL_FILES := $(addprefix $(BUILD)/final/$(DESIGN),.def .v .lef)
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/final.tcl flow/scan.tcl flow/chains.tcl)
+	$(call run_stage,final,$(OPENROAD) -no_init -exit flow/final.tcl)
+
+$(FINAL_FILES) $(BUILD)/final/scan_chains.txt: $(BUILD)/final/$(DESIGN).odb
+
+# Stream out with the platform's layer map
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def $(call stamped,flow/stream.py flow/config.tcl)
+	$(call run_stage,gds,$(PYTHON_EXE) flow/stream.py $(BUILD)/final/$(DESIGN).def $@)
+
+# Parasitics and timing views, one session a corner
+VIEW_CORNERS := slow typical fast
+VIEWS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(DESIGN)_$(corner).spef $(BUILD)/final/$(DESIGN)_$(corner).lib)
+
+$(BUILD)/final/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/views.tcl) $(FUNC_SDC)
+	$(call run_stage,views_$*,CORNER=$* $(OPENROAD) -no_init -exit flow/views.tcl)
+
+$(BUILD)/final/$(DESIGN)_%.spef: $(BUILD)/final/$(DESIGN)_%.lib ;
+
+# Constraints of each mode, with the budgets resolved on the final tree
+SDC_INPUTS := $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN)_slow.spef $(BUILD)/final/$(DESIGN)_fast.spef $(FLOW_COMMON) $(call stamped,flow/sdc.tcl)
+HANDOFF_SDC := $(BUILD)/final/$(DESIGN).sdc $(BUILD)/final/$(DESIGN)_shift.sdc
+
+$(BUILD)/final/$(DESIGN).sdc: $(SDC_INPUTS) $(FUNC_SDC)
+	$(call run_stage,sdc_func,MODE=func $(OPENROAD) -no_init -exit flow/sdc.tcl)
+
+$(BUILD)/final/$(DESIGN)_shift.sdc: $(SDC_INPUTS) $(SHIFT_SDC)
+	$(call run_stage,sdc_shift,MODE=shift $(OPENROAD) -no_init -exit flow/sdc.tcl)
+
+views: $(VIEWS) $(FINAL_FILES) $(HANDOFF_SDC)
+flow: gds views
 
 # Constraints and taps after global placement, judged by sign-off
 EARLY_ODB ?= $(BUILD)/place/global.odb
@@ -80,5 +163,21 @@ test_check_floorplan: $(BUILD)/place/$(DESIGN).odb
 	    echo "PASS: check_floorplan failed on the bad floorplan, as it must"; \
 	fi
 
+# Insertion delay and skew of the routed tree, on the extracted parasitics
+clock-report: $(BUILD)/final/$(DESIGN).odb $(VIEWS) $(CLOCK_REPORT_INPUTS)
+	$(call run_stage,final_clock,STAGE=final $(OPENROAD) -no_init -exit scripts/clock_report.tcl)
+
+# Whole sign-off of the final layout, then the project's own checks. Each of
+# those scripts adds its target to PROJECT_CHECKS.
+SIGNOFF_OUT ?= build/signoff/full
+PROJECT_CHECKS += clock-report
+
+signoff: $(BUILD)/final/$(DESIGN).gds $(VIEWS) $(FINAL_FILES) $(HANDOFF_SDC)
+	@status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=$$?; \
+	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) || status=1; \
+	echo "sign-off and project checks: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
+	exit $$status
+
 clean_flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/reports $(BUILD)/logs $(BUILD)/lib $(BUILD)/.exists
+	rm -rf $(addprefix $(BUILD)/,synth floorplan place scan cts grt route final reports logs lib stamps cases .exists)

@@ -86,17 +86,20 @@ lassign [count_slvt] cells fast
 note [format "cells %d, SLVT %d (%.1f%%)" [llength $cells] [llength $fast] [expr {100.0 * [llength $fast] / [llength $cells]}]]
 report_cell_usage -verbose -file $reports/cell_usage.rpt
 
-# Overflow from the stage's log
-set log $build/logs/$stage.log
-if {![file exists $log]} { error "no log of the $stage stage at $log" }
-set handle [open $log]
-set text [read $handle]
-close $handle
-set rows [regexp -all -inline -line {^\s*\d+ \|\s+([0-9.]+) \|} $text]
-if {![llength $rows]} { error "no global placement overflow in $log" }
+# Overflow from the placement logs
+proc read_log {name} {
+    set log $::build/logs/$name.log
+    if {![file exists $log]} { error "no log of the $name stage at $log" }
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    return $text
+}
+set rows [regexp -all -inline -line {^\s*\d+ \|\s+([0-9.]+) \|} [read_log global]]
+if {![llength $rows]} { error "no global placement overflow in the global stage's log" }
 note "final global placement overflow [lindex $rows end]"
-if {![regexp {Total\s+\d+\s+\d+\s+([0-9.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $text -> usage horizontal vertical overflow]} {
-    error "no global routing congestion report in $log"
+if {![regexp {Total\s+\d+\s+\d+\s+([0-9.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} [read_log $stage] -> usage horizontal vertical overflow]} {
+    error "no global routing congestion report in the $stage stage's log"
 }
 note "global routing estimate: usage $usage%, overflow $overflow (largest $horizontal horizontal, $vertical vertical)"
 close $summary
