@@ -57,6 +57,34 @@ each run is the file named in the first column.
      - not routed
      - 7,952 (and 7,116 of macros)
 
+   * - ``p3`` (``p3-placement.rst``)
+     - f9ba497 with bee0e3a's flow
+     - stitching, detailed placement and repair
+     - +23.0
+     - 0
+     - +18.5 / -9.5
+     - 0.0995 (placer), none (route estimate)
+     - not routed
+     - 8,156 (and 7,116 of macros)
+   * - ``c1`` (``c1-clock-tree.rst``)
+     - bc9a2c6 with the stage scripts before bee0e3a
+     - clock tree, setup and hold repair
+     - +8.6
+     - 0
+     - not taken / -26.0
+     - none (route estimate)
+     - not routed
+     - not taken
+   * - ``g1`` (``g1-global-route.rst``)
+     - bc9a2c6 with the stage scripts before bee0e3a
+     - global route and repair
+     - +8.5
+     - 0
+     - +15.5 / +11.2
+     - none (19.3% usage)
+     - not routed
+     - not taken
+
 Bench and unit runs that decided something:
 
 .. list-table::

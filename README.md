@@ -15,19 +15,20 @@ with about 48,000 cells and ten memory macros.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Clock | 1.111 ns at SS, setup uncertainty 33 ps, hold 8 ps | setup WNS -48.7 ps, TNS -987 ps with ideal clocks and placement parasitics (within the 5% allowed before the clock tree) | p2, d3fbe36 |
-| Hold | 8 ps uncertainty, also at FF | +22.5 ps at SS, -9.6 ps at FF before the clock tree | p2, d3fbe36 |
-| Ingress input budget, base (ECO) | 450 ps (580 ps) | +208 ps (+78 ps) | p2, d3fbe36 |
-| Dispatch output budget, base (ECO) | 500 ps (610 ps) | +429 ps (+319 ps) | p2, d3fbe36 |
-| Message to dispatch latency | at most 7 cycles | 7, with the exceptions that the interface lists | b1, 3709bb3 |
-| Completion to woken dispatch | at most 6 cycles | 6; 7 beside a victim in flight (listed) | b1, 3709bb3 |
-| Sustained throughput | at least 980 messages per 1,000 cycles | 999.8 | b1, 3709bb3 |
-| Cells | about 48,000 (96,000 at most) | 48,150 after synthesis, 44,817 logic cells | p2, d3fbe36 |
+| Clock | 1.111 ns at SS, setup uncertainty 33 ps, hold 8 ps | setup WNS +23.0 ps, TNS 0 with ideal clocks (gates 60 ps early) and placement parasitics | p3, f9ba497 |
+| Clock, after the tree and global route | the same | setup WNS +8.5 ps, hold +15.5 ps at SS and +11.2 ps at FF, on the earlier RTL | g1, bc9a2c6 |
+| Hold | 8 ps uncertainty, also at FF | +18.5 ps at SS, -9.5 ps at FF before the clock tree | p3, f9ba497 |
+| Ingress input budget, base (ECO) | 450 ps (580 ps) | +284 ps (+154 ps) | p3, f9ba497 |
+| Dispatch output budget, base (ECO) | 500 ps (610 ps) | +428 ps (+318 ps) | p3, f9ba497 |
+| Message to dispatch latency | at most 7 cycles | 7, with the exceptions that the interface lists | make test on f9ba497 |
+| Completion to woken dispatch | at most 6 cycles | 6; 7 beside a victim in flight (listed) | make test on f9ba497 |
+| Sustained throughput | at least 980 messages per 1,000 cycles | 999.3 | make test on f9ba497 (CI run) |
+| Cells | about 48,000 (96,000 at most) | 48,626 after synthesis, 45,288 logic cells | p3, f9ba497 |
 | Table entries | 96 to 128 | 128 | s2 |
-| Outline | rectangle, east-west 1.4 times north-south | core 202.608 x 144.720 um, die 206.928 x 149.040 um | p2, d3fbe36 |
-| Utilization | 52% at RTL freeze | 51.9% | p2, d3fbe36 |
-| SLVT share | at most 32% of cells | 8.0% placed, 12.7% synthesized | p2, d3fbe36 |
-| Routing layers | signals M1 to M7, supply M8 and M9 | held by the floorplan check (not routed yet) | p2 |
+| Outline | rectangle, east-west 1.4 times north-south | core 203.472 x 145.260 um | p3, f9ba497 |
+| Utilization | 52% at RTL freeze | 52.2% | p3, f9ba497 |
+| SLVT share | at most 32% of cells | 5.4% placed, 10.3% synthesized | p3, f9ba497 |
+| Routing layers | signals M1 to M7, supply M8 and M9 | held by the floorplan check | p3 |
 | Static IR drop | at most 2% per rail | not measured yet | |
 
 Figures that involve the memory macros rest on their typical-only timing
@@ -36,11 +37,12 @@ views and are estimates. The runs are described in [runs/runs.rst](runs/runs.rst
 ## Status
 
 The design is not signed off. The RTL, the testbench, the protocol models
-and the flow through placement are in place, and placed timing is within 5%
-of the period before the clock tree. The worst paths run from the
-completion queue to the directory's forwarding logic, and a register
-between the two is the next RTL change. The clock tree, scan stitching,
-routing, GDS and the whole sign-off run are still to come. The latency
+and the flow through placement are in place, and placed timing meets the
+clock before the tree. On the earlier RTL
+of commit bc9a2c6, the scan chains were stitched and the clock tree and
+global route were built with setup and hold met (runs c1 and g1), and
+detailed routing has started. The GDS and the whole sign-off run are still
+to come. The latency
 cases that the design does not bound are listed in the interface
 specification, and the review findings that stay open are in the design
 review.
@@ -60,7 +62,9 @@ The project needs these tools on `PATH`:
 | Command | What it does |
 |---|---|
 | `make test` | the test command: sign-off's lock, design, bench, coverage and mutants checks |
-| `make synth`, `make floorplan`, `make global`, `make place` | the flow, one checkpointed stage each, into `build/hsc/` |
+| `make synth`, `make floorplan`, `make global`, `make place` | the flow through placement, one checkpointed stage each, into `build/hsc/` |
+| `make cts`, `make grt`, `make route`, `make final` | the clock tree, global and detailed routing, and the final database, GDS and views |
+| `make checks` | the project's own checks: four-state simulation, ECO budgets, SLVT share, scan shift |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | sign-off's early checks on the placed database |
 | `make model` | the Murphi models of the protocol and the pipeline (outside CI) |
