@@ -313,8 +313,8 @@ was at fault, the plan was corrected and the case was kept as a test.
      - medium
      - Not fixed. The interface lists these cases as ones that the latency
        bounds do not cover. The RTL change that removes the hold beside a
-       victim was written but waits for the bench engine to stop depending
-       on the old timing.
+       victim was written and tested against the unit benches, and is not
+       yet applied.
      - ``+test=latency`` (completion 0 to 12 cycles after an evicting update,
        printed as ``victim_wake_latency``)
    * - R7
