@@ -560,6 +560,17 @@ registers on port paths within 30 ps of that mean, so port registers get no
 useful skew and the insertion delay does not enter a port budget. Setup
 uncertainty is 33 ps and hold uncertainty 8 ps.
 
+The flow builds the tree on ``clk`` with clusters of at most 12 sinks
+within 12 um; with 20 um, eleven ingress control registers on one leaf came
+up to 46 ps after the mean once the slew was repaired. The macros are taken
+off the tree and each gets a buffer of its own, fed from the net of the
+nearest register leaf. Drivers of clock pins that see over 45 ps of slew at
+the slow corner are split, upsized or buffered, on the placement estimate
+after the tree and again on the global route's wires, since the router takes
+the gates' outputs mostly on M2 and M3, which the estimate misses (f1: 71 ps at
+typical against the limit of 60). Buffers at the clock port then bring the
+mean arrival of the gated registers within 16 ps of the free ones.
+
 Clock gates (ICGx1 behind a wrapper, test enable from ``scan_en``) gate the
 queue entries, table rows, parking lists, dispatch slots and wide pipeline
 registers, 577 gates in all (s2). A gate sits above its flops in the tree, so
@@ -574,8 +585,16 @@ spare (p1).
 Scan
 ----
 
-Full scan uses eight chains, ``scan_in[i]`` to ``scan_out[i]``, stitched by
-location after placement and shifted at 100 MHz with ``scan_en`` high. The
+Full scan uses eight chains, ``scan_in[i]`` to ``scan_out[i]``, stitched
+after global placement and shifted at 100 MHz with ``scan_en`` high. The
+stitching orders the flops by clock net (a gate's output, or the free clock),
+each group as a serpentine over 5 um strips, and the groups by their centres,
+then cuts the order into eight equal chains. A shift path thus crosses from
+one branch of the tree to another only where a group ends, 577 times in all
+instead of about 8,800 when stitched by place alone, for about 16% more chain
+wire (measured point to point on the placement of f1). Stitched by place
+alone, the layout of f1 needed about 11,000 hold buffers, most of them on such
+crossings. The
 11,109 flops (s2) less the two of the reset synchronizer, which are kept out of
 the chains, give 11,107 scan flops, about 1,390 a chain, so a load takes about
 14 us. While ``scan_en`` is high the macro wrappers hold their macros idle and
@@ -594,17 +613,20 @@ M1     along the row  0.018       0.54        standard-cell rails
 M2     along the row  0.018       0.54        standard-cell rails
 M5     vertical       0.12        5.4         straps, also across the macros
 M6     horizontal     0.288       5.4         straps
-M8     horizontal     1.6         21.6        main grid, one VDD and VSS pair a pitch
-M9     vertical       1.6         21.6        main grid and block pins
+M7     vertical       0.544       10.8        straps, one VDD and VSS pair a pitch
+M8     horizontal     1.6         10.8        main grid, one VDD and VSS pair a pitch
+M9     vertical       1.6         10.8        main grid and block pins
 =====  =============  ==========  ==========  ==========================================
 
-Vias connect M1 to M2, M2 to M5, M5 to M6, M5 to M8 and M8 to M9. M8 runs
-parallel to M6 and cannot take vias from it, so each M8 pair lies between two
-M6 pairs and the via stacks from M5 to M8 clear the M6 straps. Their cuts are
-spaced wider than the tool's default arrays, which break the V6 and V8 spacing
-rules. M7 is left to signals except for these via stacks. The M5 straps reach
-the M4 supply stripes of the macros. The floorplan check finds every shape of
-``VDD`` and ``VSS`` connected.
+Vias connect M1 to M2, M2 to M5, and each strap layer to the next from M5 to
+M9, only where two straps cross. Their cuts are spaced wider than the tool's
+default arrays, which break the V6 and V8 spacing rules. The first whole
+sign-off run (f1) had vias stacked from M5 to M8 instead of M7 straps; their
+pads on M6 and M7 broke the deck's width and enclosure rules, and with M8 and
+M9 at 21.6 um the drop reached 2.9% at the state-cache ways. The M7 straps
+take about 13% of the M7 tracks. The M5 straps reach the M4 supply stripes of
+the macros. The floorplan check finds every shape of ``VDD`` and ``VSS``
+connected.
 
 Budgets
 -------

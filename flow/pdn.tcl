@@ -16,13 +16,18 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Lay each M8 pair between two M6 pairs, so that the stacked vias from M5
-# to M8 clear the M6 straps. M8 runs parallel to M6 and cannot take vias from it.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 2.205
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 5.0
+# Carry the supply from M6 to M8 on M7 straps, so that every via joins two
+# straps that cross. Vias stacked from M5 to M8 left pads on M6 and M7 that
+# broke the deck's width and enclosure rules (run f1: M6.W.2, V7.M7.EN.1).
+# The straps stand 10.8 um apart on M7, M8 and M9: with 21.6 um on M8 and M9
+# run f1 dropped 2.9% at the state-cache ways, against 2% allowed.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.205
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 5.0
 
 # Space the cuts wider than pdngen's default arrays, which break the V6 and V8 spacing rules
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Reach the macros' M4 supply stripes from the M5 straps
