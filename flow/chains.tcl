@@ -1,35 +1,89 @@
 # Scan chains
 source [file join [file dirname [info script]] scan.tcl]
 
-# Return the scan flops with their centres, as {name x y}
+# Return the scan flops with their centres and clock nets, as {name x y clock}
 proc scan_flops {} {
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
         if {[kept_out_of_chains [$inst getName]]} { error "[$inst getName] is a scan flop but must stay out of the chains" }
         set box [$inst getBBox]
-        lappend flops [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set clock [[$inst findITerm CLK] getNet]
+        if {$clock eq "NULL"} { error "[$inst getName] has no clock net" }
+        lappend flops [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$clock getName]]
     }
     return $flops
 }
 
-# Stitch placed scan flops into chains by location. Each chain takes a strip of
-# the core from west to east, runs north on the strip's west half and back south
-# on its east half, so that it starts and ends near the scan pins on the south edge.
+# Order points {... x y ...} (x and y at the given indices) as a serpentine
+# over upright strips of the given width: up the first strip, down the next
+proc serpentine {points width {x_index 1} {y_index 2}} {
+    set keyed {}
+    foreach point $points {
+        set strip [expr {int([lindex $point $x_index] / $width)}]
+        set y [lindex $point $y_index]
+        lappend keyed [list $strip [expr {$strip % 2 ? -$y : $y}] $point]
+    }
+    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+}
+
+# Order the scan flops for stitching. The flops behind one clock net (a clock
+# gate's output, or the free clock before the tree) follow each other, as a
+# serpentine over 5 um strips, entered from its end nearer the last group's
+# end. The groups follow each other as a serpentine of their centres over
+# strips of a sixteenth of the core. A shift path then crosses between two
+# branches of the tree only where a group ends: run f1, stitched by place
+# alone, needed about 11,000 hold buffers, most of them between registers
+# behind different gates. On the placement of run f1 this order crossed 577
+# times for 8,802, with 48.3 mm of chain for 41.7 (taken point to point).
+proc scan_order {flops} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set groups {}
+    foreach flop $flops { dict lappend groups [lindex $flop 3] $flop }
+    set centres {}
+    dict for {clock members} $groups {
+        set x 0
+        set y 0
+        foreach flop $members {
+            incr x [lindex $flop 1]
+            incr y [lindex $flop 2]
+        }
+        set n [llength $members]
+        lappend centres [list $clock [expr {$x / $n - [$core xMin]}] [expr {$y / $n}]]
+    }
+    set group_strip [expr {max(1, ([$core xMax] - [$core xMin]) / 16)}]
+    set order {}
+    foreach centre [serpentine $centres $group_strip] {
+        set part [serpentine [dict get $groups [lindex $centre 0]] [expr {5 * $dbu}]]
+        if {[llength $order]} {
+            lassign [lindex $order end] - x y
+            lassign [lindex $part 0] - first_x first_y
+            lassign [lindex $part end] - last_x last_y
+            if {abs($last_x - $x) + abs($last_y - $y) < abs($first_x - $x) + abs($first_y - $y)} {
+                set part [lreverse $part]
+            }
+        }
+        lappend order {*}$part
+    }
+    puts "Scan order: [llength $order] flops in [dict size $groups] clock groups"
+    return $order
+}
+
+# Stitch placed scan flops into chains, cutting the scan order into equal
+# parts, so that each chain crosses between clock groups as seldom as the
+# order does
 proc stitch_scan_chains {count in_port out_port} {
     set block [ord::get_db_block]
-    set flops [lsort -integer -index 1 [scan_flops]]
+    set flops [scan_order [scan_flops]]
     set total [llength $flops]
     if {$total < $count} { error "only $total scan flops for $count chains" }
 
     for {set chain 0} {$chain < $count} {incr chain} {
         set first [expr {$chain * $total / $count}]
         set last [expr {($chain + 1) * $total / $count - 1}]
-        set strip [lrange $flops $first $last]
-        set half [expr {[llength $strip] / 2}]
-        set order [concat \
-            [lsort -integer -increasing -index 2 [lrange $strip 0 [expr {$half - 1}]]] \
-            [lsort -integer -decreasing -index 2 [lrange $strip $half end]]]
+        set order [lrange $flops $first $last]
 
         set net [$block findNet "${in_port}\[$chain\]"]
         if {$net eq "NULL"} { error "no net for ${in_port}\[$chain\]" }
@@ -51,7 +105,8 @@ proc stitch_scan_chains {count in_port out_port} {
         $port disconnect
         $port connect $net
         if {$old ne "NULL"} { remove_unloaded_driver $old }
-        puts "Chain $chain: [llength $order] flops from ${in_port}\[$chain\] to ${out_port}\[$chain\]"
+        set clocks [llength [lsort -unique [lmap flop $order { lindex $flop 3 }]]]
+        puts "Chain $chain: [llength $order] flops behind $clocks clock nets from ${in_port}\[$chain\] to ${out_port}\[$chain\]"
     }
 }
 

@@ -3,6 +3,12 @@
 # Keep registers at ports this close to the mean arrival
 set port_skew_ps 30
 
+# Tree cells. Sign-off allows 60 ps of clock slew at typical; the flow aims
+# at 45 ps at the slow corner, after the tree and again on the routed wires.
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_slew_target_ps 45
+
 # Return the clock pins of the registers that capture from an input port or
 # launch to an output port, as sign-off finds them in the functional mode.
 # The flow leaves scan enable free, so the scan ports are left out here.
@@ -99,3 +105,112 @@ proc gated_means {} {
     }
     return [list [expr {[dict get $sums gated] / [dict get $counts gated]}] [expr {[dict get $sums ungated] / [dict get $counts ungated]}]]
 }
+
+# Return the drivers of clock pins that see over the given slew at the slow
+# corner, in ps
+proc slow_clock_drivers {limit_ps} {
+    set scene [list [sta::find_scene slow]]
+    set drivers {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[[lindex [$pin vertices] 0] slew_scenes_string rise $scene max 0 3] < $limit_ps} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {![llength $driver]} {
+            # A pin on the clock port's own net has no cell to mend
+            puts "  [get_full_name $pin]: [format %.1f [[lindex [$pin vertices] 0] slew_scenes_string rise $scene max 0 3]] ps, driven by the port"
+            continue
+        }
+        dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1
+    }
+    return [dict keys $drivers]
+}
+
+# Split the load of a clock buffer between it and a copy beside it, by
+# location, so that each drives half the pins over half the span
+proc split_clock_net {buffer} {
+    set block [ord::get_db_block]
+    set name [$buffer getName]
+    set net [[$buffer findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [$iterm getBBox]
+        lappend loads [list $iterm [expr {[$box xMin] + [$box yMin]}]]
+    }
+    set half [lrange [lsort -integer -index 1 $loads] [expr {[llength $loads] / 2}] end]
+    # A buffer split before has copies already: number the next one
+    set index 0
+    while {[$block findInst ${name}_split$index] ne "NULL" || [$block findNet [$net getName]_split$index] ne "NULL"} { incr index }
+    set copy [odb::dbInst_create $block [$buffer getMaster] ${name}_split$index]
+    set copy_net [odb::dbNet_create $block [$net getName]_split$index]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach load $half {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    $copy setLocation {*}[$buffer getLocation]
+    $copy setPlacementStatus PLACED
+}
+
+# Put a new clock buffer between a net and some of its loads, beside the
+# first load. The buffer is named with the prefix and the first free number.
+proc insert_clock_buffer {master prefix feed loads} {
+    set block [ord::get_db_block]
+    set index 0
+    while {[$block findInst $prefix$index] ne "NULL" || [$block findNet $prefix${index}_net] ne "NULL"} { incr index }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $prefix$index]
+    set net [odb::dbNet_create $block $prefix${index}_net]
+    $net setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# Mend the drivers of slow clock edges: split a buffer with many loads,
+# upsize another driver, and buffer the net of a clock gate already at the
+# largest size
+proc fix_clock_drivers {drivers} {
+    set block [ord::get_db_block]
+    set larger {
+        BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+        ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
+        ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+    }
+    foreach driver $drivers {
+        set master [[$driver getMaster] getName]
+        if {[string match BUF* $master] && [llength [[[$driver findITerm Y] getNet] getITerms]] > 3} {
+            split_clock_net $driver
+        } elseif {[dict exists $larger $master]} {
+            $driver swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+        } elseif {[string match ICG* $master]} {
+            set net [[$driver findITerm GCLK] getNet]
+            set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+            insert_clock_buffer $::clock_root_buffer [$driver getName]_buffer $net $loads
+            puts "  buffered [$net getName], [llength $loads] pins"
+        }
+    }
+}
+
+# Mend slow clock edges on the placement estimate, pass by pass. The caller
+# estimates parasitics before. Return the count of drivers left over the limit.
+proc repair_clock_slew {limit_ps} {
+    for {set pass 0} {$pass < 8} {incr pass} {
+        set drivers [slow_clock_drivers $limit_ps]
+        puts "Clock drivers over $limit_ps ps at the slow corner: [llength $drivers]"
+        if {![llength $drivers]} { return 0 }
+        fix_clock_drivers $drivers
+        estimate_parasitics -placement
+    }
+    set left [llength [slow_clock_drivers $limit_ps]]
+    puts "Clock drivers still over $limit_ps ps at the slow corner: $left"
+    return $left
+}
+

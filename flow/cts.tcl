@@ -38,10 +38,8 @@ puts "Took [llength $macro_clock_pins] macro clock pins off the tree"
 # Build the tree on the clock net only. The clock gates then drive their
 # registers unbuffered, so that they are clocked only their own delay ahead
 # of the registers, and their enables keep the time that placement gave them.
-set clock_buffer BUFx12_ASAP7_75t_L
-set clock_root_buffer BUFx16f_ASAP7_75t_L
 clock_tree_synthesis -clk_nets [$clock_net getName] -buf_list $clock_buffer -root_buf $clock_root_buffer \
-    -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
+    -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 12 \
     -macro_clustering_size 8 -macro_clustering_max_diameter 40 -repair_clock_nets
 
 # Return the leaf buffers of the tree that no clock gate follows, as
@@ -141,120 +139,32 @@ proc leads_to_gates {inst} {
     return 0
 }
 
-# Put a buffer between the clock port and the loads on one side of the tree
-proc delay_branch {loads name} {
-    set block [ord::get_db_block]
-    set clock_net [[$block findBTerm clk] getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    [$buffer findITerm A] connect $clock_net
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
-    $buffer setPlacementStatus PLACED
-}
-
-# Return the drivers of clock pins that see over 50 ps at the slow corner,
-# which keeps them under the limit of 60 ps at typical with some room
-proc slow_clock_drivers {} {
-    set scene [list [sta::find_scene slow]]
-    set drivers {}
-    foreach pin [sta::all_registers -clock_pins] {
-        if {[[lindex [$pin vertices] 0] slew_scenes_string rise $scene max 0 3] < 50.0} continue
-        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1
-    }
-    return [dict keys $drivers]
-}
-
-# Split the load of a clock buffer between it and a copy beside it, by
-# location, so that each drives half the pins over half the span
-proc split_clock_net {buffer} {
-    set block [ord::get_db_block]
-    set name [$buffer getName]
-    set net [[$buffer findITerm Y] getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set box [$iterm getBBox]
-        lappend loads [list $iterm [expr {[$box xMin] + [$box yMin]}]]
-    }
-    set half [lrange [lsort -integer -index 1 $loads] [expr {[llength $loads] / 2}] end]
-    set copy [odb::dbInst_create $block [$buffer getMaster] ${name}_split]
-    set copy_net [odb::dbNet_create $block [$net getName]_split]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
-    [$copy findITerm Y] connect $copy_net
-    foreach load $half {
-        set iterm [lindex $load 0]
-        $iterm disconnect
-        $iterm connect $copy_net
-    }
-    $copy setLocation {*}[$buffer getLocation]
-    $copy setPlacementStatus PLACED
-}
-
-# Split the buffers with many loads behind slow clock edges, and upsize the
-# other drivers
-set larger {
-    BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-    ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
-    ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
-}
-for {set pass 0} {$pass < 5} {incr pass} {
-    set drivers [slow_clock_drivers]
-    puts "Clock drivers over 50 ps: [llength $drivers]"
-    if {![llength $drivers]} break
-    foreach driver $drivers {
-        set master [[$driver getMaster] getName]
-        if {[string match BUF* $master] && [llength [[[$driver findITerm Y] getNet] getITerms]] > 3} {
-            split_clock_net $driver
-        } elseif {[dict exists $larger $master]} {
-            $driver swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
-        }
-    }
-    estimate_parasitics -placement
-}
-
-# Buffer the gated nets that the largest gate still drives too slowly
-foreach driver [slow_clock_drivers] {
-    if {![string match ICG* [[$driver getMaster] getName]]} continue
-    set net [[$driver findITerm GCLK] getNet]
-    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] [$driver getName]_buffer]
-    set buffered [odb::dbNet_create $block [$net getName]_buffered]
-    $buffered setSigType CLOCK
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $buffered
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffered
-    $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
-    $buffer setPlacementStatus PLACED
-    puts "  buffered [$net getName], [llength $loads] pins"
-}
+# Repair clock slew on the placement estimate, which takes clock wires on
+# M5. The router took the gates' outputs mostly on M2 and M3, and in run f1
+# they read up to 71 ps at typical where this estimate had given under 50 at
+# slow; global routing repairs them again on its own wires.
+repair_clock_slew $clock_slew_target_ps
 estimate_parasitics -placement
-puts "Clock drivers still over 50 ps: [llength [slow_clock_drivers]]"
 
 # Balance the tree of the clock gates against the register tree, which the
 # tree builder leaves tens of ps apart. Each step delays the earlier side by
-# one buffer at the clock port, until the free and the gated registers are
-# clocked within half a step of each other.
+# one buffer at the clock port, about 25 ps at the slow corner. It stops
+# within 16 ps, or once a step has turned the order of the sides: with a
+# bound of 8 ps the sides overtook each other six times and the tree grew by
+# 70 ps (cts of f2).
+set last_sign 0
 for {set step 0} {$step < 6} {incr step} {
     lassign [gated_means] gated free
     puts [format "Gated registers at %.1f ps, free registers at %.1f ps (slow corner)" $gated $free]
-    if {abs($free - $gated) < 8.0} break
+    set sign [expr {$gated < $free ? 1 : -1}]
+    if {abs($free - $gated) < 16.0 || ($last_sign && $sign != $last_sign)} break
+    set last_sign $sign
     set loads {}
     foreach iterm [$clock_net getITerms] {
         if {![$iterm isInputSignal]} continue
         if {[leads_to_gates [$iterm getInst]] == ($gated < $free)} { lappend loads $iterm }
     }
-    delay_branch $loads clkbuf_balance_$step
+    insert_clock_buffer BUFx4_ASAP7_75t_L clkbuf_balance_ $clock_net $loads
     estimate_parasitics -placement
 }
 detailed_placement

@@ -45,7 +45,7 @@ endef
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan global scan place cts grt route final gds views flow \
-	early check_floorplan test_check_floorplan clock-report signoff clean_flow
+	early check_floorplan test_check_floorplan clock-report test-clock-report signoff clean_flow
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
@@ -104,8 +104,12 @@ $(BUILD)/reports/cts/clock.txt: $(BUILD)/cts/$(DESIGN).odb $(CLOCK_REPORT_INPUTS
 	$(call run_stage,cts_clock,STAGE=cts $(OPENROAD) -no_init -exit scripts/clock_report.tcl)
 
 # Global routing with repair; read its paths and congestion before going on
-$(BUILD)/grt/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/grt.tcl) $(FUNC_SDC)
-	$(call run_stage,grt,$(OPENROAD) -no_init -exit flow/grt.tcl)
+# Global routing with clock slew repair, then again with repair of the design
+$(BUILD)/grt/clock.odb: $(BUILD)/cts/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/grt.tcl flow/clock.tcl) $(FUNC_SDC)
+	$(call run_stage,grt_clock,GRT_PHASE=clock $(OPENROAD) -no_init -exit flow/grt.tcl)
+
+$(BUILD)/grt/$(DESIGN).odb: $(BUILD)/grt/clock.odb
+	$(call run_stage,grt,GRT_PHASE=repair $(OPENROAD) -no_init -exit flow/grt.tcl)
 
 # Detailed routing
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/grt/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/route.tcl)
@@ -163,21 +167,29 @@ test_check_floorplan: $(BUILD)/place/$(DESIGN).odb
 	    echo "PASS: check_floorplan failed on the bad floorplan, as it must"; \
 	fi
 
-# Insertion delay and skew of the routed tree, on the extracted parasitics
+# Insertion delay and skew of the routed tree, on the extracted parasitics,
+# with the port registers held within 30 ps of the mean arrival
 clock-report: $(BUILD)/final/$(DESIGN).odb $(VIEWS) $(CLOCK_REPORT_INPUTS)
 	$(call run_stage,final_clock,STAGE=final $(OPENROAD) -no_init -exit scripts/clock_report.tcl)
+
+# The check must fail on a bound of 1 ps, which no tree meets
+test-clock-report: $(BUILD)/final/$(DESIGN).odb $(VIEWS)
+	$(call expect_failure,clock-report,STAGE=final PORT_SKEW_PS=1 $(OPENROAD) -no_init -exit scripts/clock_report.tcl,port register pins over 1 ps)
 
 # Whole sign-off of the final layout, then the project's own checks. Each of
 # those scripts adds its target to PROJECT_CHECKS.
 SIGNOFF_OUT ?= build/signoff/full
 PROJECT_CHECKS += clock-report
 
+# Keep sign-off off the line that calls make, since make -n runs such lines.
+SIGNOFF_FAILED := $(BUILD)/signoff.failed
+
 signoff: $(BUILD)/final/$(DESIGN).gds $(VIEWS) $(FINAL_FILES) $(HANDOFF_SDC)
-	@status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=$$?; \
-	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) || status=1; \
-	echo "sign-off and project checks: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
-	exit $$status
+	@rm -f $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) || echo signoff >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) || echo "project checks" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed: $$(paste -sd, $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "sign-off and project checks passed"
 
 clean_flow:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan place scan cts grt route final reports logs lib stamps cases .exists)
