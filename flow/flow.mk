@@ -45,7 +45,7 @@ endef
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan global scan place cts grt route final gds views flow \
-	early check_floorplan test_check_floorplan clock-report test-clock-report signoff clean_flow
+	early check_floorplan test_check_floorplan clock-report test-clock-report layout-image signoff clean_flow
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
@@ -121,10 +121,13 @@ FINAL_FILES := $(addprefix $(BUILD)/final/$(DESIGN),.def .v .lef)
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/final.tcl flow/scan.tcl flow/chains.tcl)
 	$(call run_stage,final,$(OPENROAD) -no_init -exit flow/final.tcl)
 
-$(FINAL_FILES) $(BUILD)/final/scan_chains.txt: $(BUILD)/final/$(DESIGN).odb
+# The final stage writes these beside the database. The empty recipe makes
+# make look at them again once it has run: without one, run f2 kept the GDS
+# of the earlier layout.
+$(FINAL_FILES) $(BUILD)/final/scan_chains.txt: $(BUILD)/final/$(DESIGN).odb ;
 
 # Stream out with the platform's layer map
-$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def $(call stamped,flow/stream.py flow/config.tcl)
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).def $(call stamped,flow/stream.py flow/config.tcl)
 	$(call run_stage,gds,$(PYTHON_EXE) flow/stream.py $(BUILD)/final/$(DESIGN).def $@)
 
 # Parasitics and timing views, one session a corner
@@ -175,6 +178,13 @@ clock-report: $(BUILD)/final/$(DESIGN).odb $(VIEWS) $(CLOCK_REPORT_INPUTS)
 # The check must fail on a bound of 1 ps, which no tree meets
 test-clock-report: $(BUILD)/final/$(DESIGN).odb $(VIEWS)
 	$(call expect_failure,clock-report,STAGE=final PORT_SKEW_PS=1 $(OPENROAD) -no_init -exit scripts/clock_report.tcl,port register pins over 1 ps)
+
+# Picture of the routed layout, reduced to a small file for runs/
+LAYOUT_IMAGE := $(BUILD)/reports/final/$(DESIGN).png
+layout-image: $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(dir $(LAYOUT_IMAGE))
+	IMAGE=$(LAYOUT_IMAGE) $(OPENROAD) -no_init -exit scripts/layout_image.tcl
+	convert $(LAYOUT_IMAGE) -resize 800x -colors 32 PNG8:runs/layout.png
 
 # Whole sign-off of the final layout, then the project's own checks. Each of
 # those scripts adds its target to PROJECT_CHECKS.

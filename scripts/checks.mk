@@ -16,7 +16,7 @@ SCAN_CHAINS ?= $(BUILD)/final/scan_chains.txt
 PROJECT_CHECKS += xcheck eco-budgets slvt-share scan-shift
 
 checks: xcheck eco-budgets slvt-share scan-shift
-test-checks: test-xcheck test-eco-budgets test-slvt-share test-scan-shift
+test-checks: test-xcheck test-eco-budgets test-slvt-share test-scan-shift test-clock-report
 
 # Run a check on its bad case. It must fail, and for the expected reason.
 CHECK_LOGS := $(BUILD)/checks

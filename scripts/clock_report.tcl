@@ -64,13 +64,17 @@ foreach corner {slow typical fast} {
     }
 }
 
-# Registers at ports against the registers' mean arrival
+# Registers at ports against the registers' mean arrival. The plan holds
+# them within port_skew_ps of it; PORT_SKEW_PS replaces that bound for the
+# check's bad case.
+set port_limit [expr {[info exists ::env(PORT_SKEW_PS)] ? $::env(PORT_SKEW_PS) : $::port_skew_ps}]
+set port_over 0
 set port_pins {}
 foreach pin [port_register_pins] {
     if {[dict exists $arrivals $pin] && $pin ni [dict get $groups macros]} { lappend port_pins $pin }
 }
 line ""
-line "Port registers against the mean arrival (limit $::port_skew_ps ps)"
+line "Port registers against the mean arrival (limit $port_limit ps)"
 line [format "%-8s %7s %8s %10s %8s  %s" corner pins mean "worst off" over "worst pin"]
 foreach corner {slow typical fast} {
     set mean [dict get $means $corner]
@@ -78,10 +82,11 @@ foreach corner {slow typical fast} {
     set over 0
     foreach pin $port_pins {
         set off [expr {[dict get $arrivals $pin $corner] - $mean}]
-        if {abs($off) > $::port_skew_ps} { incr over }
+        if {abs($off) > $port_limit} { incr over }
         if {abs($off) > abs([lindex $worst 0])} { set worst [list $off $pin] }
     }
     line [format "%-8s %7d %8.1f %+10.1f %8d  %s" $corner [llength $port_pins] $mean {*}[lrange $worst 0 0] $over [lindex $worst 1]]
+    incr port_over $over
 }
 
 # Macro clock pins against the mean arrival
@@ -110,3 +115,17 @@ foreach corner {slow typical fast} {
 }
 close $report
 puts "Wrote $reports/clock.txt"
+
+# The verdict, on the routed tree only: no port register off the mean by
+# more than the bound, and a port register found at all. Earlier stages
+# report without one.
+if {$stage ne "final"} exit
+if {![llength $port_pins]} {
+    puts "FAIL: clock-report found no port register"
+    exit 1
+}
+if {$port_over} {
+    puts "FAIL: clock-report $port_over port register pins over $port_limit ps from the mean arrival, counted over the three corners"
+    exit 1
+}
+puts "PASS: clock-report [llength $port_pins] port registers within $port_limit ps of the mean arrival at every corner"
