@@ -342,14 +342,17 @@ was at fault, the plan was corrected and the case was kept as a test.
      - medium
      - Open. The block is signed off against the specification's 2% at its
        own pins, and the share left for the grid above is for chip
-       integration to set.
-     - sign-off's ``ir`` check, not run yet
+       integration to set. Run f2 read 2.24% (VDD) and 2.17% (VSS) at a
+       state-cache way, so the block alone is still over its 2%.
+     - sign-off's ``ir`` check (run f2: fails, in the pending list)
    * - R10
      - At FF many input bits need two hold cells once the 5% early derate is
        counted, and the ingress valid bits feed clock-gate enables whose
        clock arrives early.
      - medium
-     - Open until the clock tree and hold repair run.
+     - Met in run f2 after the tree and hold repair: hold passes in both
+       modes at every corner, worst +4.8 ps at FF on a scan input; the
+       ingress inputs keep 38.1 ps under the ECO budget.
      - sign-off's ``slack`` check at FF, ``make eco-budgets``
    * - R11
      - The two payload macros stand 0.96 um apart, against a halo of 2 um on

@@ -84,6 +84,24 @@ each run is the file named in the first column.
      - none (19.3% usage)
      - not routed
      - not taken
+   * - ``f1`` (``f1-first-signoff.rst``)
+     - bc9a2c6 with bee0e3a's flow
+     - detailed route, GDS, whole sign-off (FAIL, 21 passed)
+     - -9.5 (signed off)
+     - -9.9
+     - +2.0 / +3.9 (signed off)
+     - none
+     - 133 (grid via stacks)
+     - not taken
+   * - ``f2`` (``f2-signoff.rst``)
+     - f9ba497 with 5746d49's flow
+     - detailed route, GDS, views, whole sign-off (FAIL, 24 passed)
+     - -0.4 (signed off)
+     - -0.4
+     - +10.4 / +4.8 (signed off)
+     - none (20.3% usage)
+     - 0
+     - 8,933 (and 7,116 of macros)
 
 Bench and unit runs that decided something:
 
