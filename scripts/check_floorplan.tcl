@@ -282,7 +282,8 @@ foreach name {VDD VSS} {
         }
     }
     set straps [lsort [dict keys $layers]]
-    result [expr {$straps eq {M5 M6 M8 M9}}] "$name straps on [join $straps {, }]"
+    # The plan's grid: straps on M5 to M9, M7 among them since run f2
+    result [expr {$straps eq {M5 M6 M7 M8 M9}}] "$name straps on [join $straps {, }]"
     result [expr {[dict keys $pin_layers] eq $supply_pin_layer}] "$name block pins on [join [dict keys $pin_layers] {, }]"
 }
 
