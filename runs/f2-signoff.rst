@@ -95,6 +95,9 @@ Run with ``make checks clock-report`` on the same layout:
 - ``clock-report``: all 2,805 port registers within 30 ps of the mean
   arrival at every corner (worst +25.6 ps at SS). Its bad case, a bound of
   1 ps, fails as it must.
+- ``check_floorplan`` on the placed database: utilization 52.2% (target
+  52% within 2 points), and the other 47 items, once its list of strap
+  layers took the new M7 straps; with the old list it failed on them.
 
 Clock tree (``make clock-report``, extracted parasitics)::
 
