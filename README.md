@@ -33,7 +33,7 @@ with about 48,000 cells and ten memory macros.
 | Routing layers | signals M1 to M7, supply M8 and M9 | met: 446,510 um of signal wire, none above M7, 0 router violations | f2 |
 | DRC and LVS | no class of error beyond a stock block's | met | f2 |
 | Static IR drop | at most 2% per rail | 2.24% VDD, 2.17% VSS | f2 |
-| Power | (no bar) | 76.1 mW, of which 54.2 mW in the macros (assumed) | f2 |
+| Power | (no bar) | 76.1 mW, of which 54.2 mW in the macros (their Liberty views plus the assumed macro power) | f2 |
 
 Figures that involve the memory macros rest on their typical-only timing
 views and are estimates, and so are power and IR drop, which take the
