@@ -307,8 +307,7 @@ bounds also do not hold in these cases, which the design accepts:
 
 * a message that issues behind a victim, a replay, a configuration write or
   a directory bank reservation, each of which takes the issue cycle first;
-* a completion that waits for room in its bank's update queue or in its
-  way's pending register;
+* a completion that waits for room in its bank's update queue;
 * a completion that arrives while a victim is in its read or busy stage,
   whose woken dispatch comes in cycle 7.
 

@@ -12,9 +12,8 @@ carries the line's directory entry and wakes the next message of the line.
 
 The block takes one message and issues one dispatch a cycle, and a message to a
 busy line costs no bubble. At full rate, issue holds a message back only when
-the directory reserves the bank of its line, and it leaves a cycle empty when a
-pending way write has waited 4 cycles. The testbench's workload sustains
-999.8 messages per 1,000 cycles (b1). The block is one flat level in ASAP7,
+the directory reserves the bank of its line. The testbench's workload sustains
+999.6 messages per 1,000 cycles (b2). The block is one flat level in ASAP7,
 clocked by one clock at 900 MHz (1,111 ps) at the SS corner (0.63 V, 100 C).
 What you see at the ports and in the configuration registers is given in
 *Sargasso-HSC interface*.
@@ -33,40 +32,46 @@ The table size bounds the transactions in flight. A request may take an entry
 only while more than 8 are free, so at 128 entries up to 120 requests are in
 flight. At one message a cycle this covers a mean time of about 120 cycles from
 issue to completion. If you set ``ENTRIES`` to 96, it covers about 88 cycles.
-At 128 entries synthesis gives 47,956 cells (s2), just under the planned 48,000,
-so ``ENTRIES`` stays at the top of its range.
+At 128 entries synthesis gave 47,956 cells (s2), just under the planned 48,000.
+The valid bits, woken bits and heads of the ways, moved into flops so that
+completions no longer use the way macros' port, took it to 55,995 (s3), 17%
+over the plan and well inside the 96,000 allowed. ``ENTRIES`` stays at the top
+of its range, because at 96 the table would save about 3,700 cells and take
+away a quarter of the transactions in flight.
 
 Units
 -----
 
 The RTL has one module per unit. SRAMs, clock gates and the reset synchronizer
-sit behind wrappers. The flops and clock gates below are counted in the netlist
-of s2 at ``ENTRIES`` = 128. That netlist has 47,956 cells, 44,622 of them
-without buffers and ties, in 6,838 um2 before the scan flops are swapped in, and
-10.6% of its cells are SLVT (s2). The table alone takes 14,899 cells (s2).
+sit behind wrappers. The flops and clock gates below are counted in the RTL as
+Yosys elaborates it, at ``ENTRIES`` = 128 (s3). The netlist of s3 has 55,995
+cells, 51,908 of them without buffers and ties, in 7,998 um2 before the scan
+flops are swapped in, and 12.1% of its cells are SLVT. The table alone took
+14,899 cells in s2 and has not changed since.
 
 ===================  ========================================================  ======  =====
 Unit                 Contents                                                  Flops   Gates
 ===================  ========================================================  ======  =====
 ``hsc_ingress``      request and response queues of 8 entries of 144 bits,     2,336   16
                      pointers, credit counters
-``hsc_issue``        source choice, issue stalls, read-stage and busy-stage    110     2
+``hsc_issue``        source choice, issue stalls, read-stage and busy-stage    108     2
                      registers, configuration decode
-``hsc_state_cache``  four way macros, write, read and pending-write            1,802   136
-                     registers, busy compare and bypass, parking lists of the
+``hsc_state_cache``  four way macros, their write and read registers, valid,   3,989   392
+                     woken and head flops of every way and set, completion
+                     register, busy compare and bypass, parking lists of the
                      64 sets, replay
 ``hsc_table``        header, next pointer, way, mark and kind of each entry,   3,728   384
                      free flags, free count, lowest free entry
-``hsc_directory``    bank macros, lookup pipeline with SEC-DED decode, four    1,619   16
+``hsc_directory``    bank macros, lookup pipeline with SEC-DED decode, four    1,692   16
                      update queues of 2, merge and write registers, history
                      of written entries, two victim records, ``ECC_INJECT``
                      and the error count
-``hsc_completion``   completion queue of 4, busy-stage register, wake and      342     4
+``hsc_completion``   completion queue of 4, busy-stage register, wake and      343     4
                      free
-``hsc_dispatch``     dispatch queue of 16 slots, payload macros, gather,       1,170   19
+``hsc_dispatch``     dispatch queue of 16 slots, payload macros, gather,       1,172   19
                      output and skid registers
 ``hsc_reset_sync``   two-flop synchronizer                                     2       0
-Total                                                                          11,109  577
+Total                                                                          13,370  833
 ===================  ========================================================  ======  =====
 
 Memories
@@ -90,41 +95,55 @@ on the same edge return the old word, a register-file write takes its bit mask,
 and a bank write replaces the whole word. Each wrapper holds chip enable and
 write enable low while ``scan_en`` is high.
 
-A state-cache set is the line address bits [5:0] and the way macros are
-addressed by the set. A way holds a busy line in the following word.
+A state-cache set is the line address bits [5:0]. Each way of each set holds
+one busy line in a word of four fields. The macro of the way, addressed by the
+set, keeps the tag, the tail and the head that the take wrote. The valid bit of
+every way and set is a flop with reset, and so is a woken bit, which a wake
+sets and a take clears. A wake writes the new head into a 7-bit register of
+its way and set, and while the woken bit is set that register gives the head.
+These 256 valid bits, 256 woken bits and 256 head registers (2,304 flops) sit
+beside the macros, because completions write them and the macro has a single
+write port, which the busy stage needs in every cycle.
 
-=======  ================  =========================================================
-Bits     Field             Use
-=======  ================  =========================================================
-[63:51]  spare             zero
-[50]     valid             the way holds a busy line
-[49:48]  transient state   bit 48 is set while a victim is the active transaction,
-                           bit 49 is spare (zero)
-[47:14]  tag               line address bits [39:6]
-[13:7]   head              the active entry, at the handler engines
-[6:0]    tail              the last waiter, or the active entry when none waits
-=======  ================  =========================================================
+=======  ================  =================  ============================================
+Bits     Field             Kept in            Use
+=======  ================  =================  ============================================
+[50]     valid             flop               the way holds a busy line
+[47:14]  tag               macro              line address bits [39:6]
+[13:7]   head              macro, or the      the active entry, at the handler engines
+                           head register
+                           when woken
+[6:0]    tail              macro              the last waiter, or the active entry when
+                                              none waits
+=======  ================  =================  ============================================
 
-A way whose valid bit is 0 is free, so an all-zero word is a free way. Every
-way write goes through the macro's bit mask, which the state cache drives by
-field group.
+The macro's bits [63:48] are spare and never written or read. A way whose valid
+bit is 0 is free. The transient state of a busy line is its valid bit together
+with the kind of its head entry, which the table keeps (a victim or a request).
+The writes are the following.
 
 ======  ===========================================  =====================================================
 Write   Fields written                               Made by
 ======  ===========================================  =====================================================
-take    the whole word                               the busy stage, for a request or victim that takes a
-                                                     free way
-append  tail                                         the busy stage, for a request to a busy line
-wake    head, and the transient state, which it      a completion whose entry has a waiter, through the
-        clears because a woken message is a request  pending register
-free    valid, cleared                               a completion whose entry has no waiter, through the
-                                                     pending register
+take    valid set and woken cleared (flops), tag,    the busy stage, for a request or victim that takes a
+        head and tail (macro)                        free way
+append  tail (macro)                                 the busy stage, for a request to a busy line
+wake    woken set and head register (flops)          the busy stage of a completion whose entry has a
+                                                     waiter
+free    valid cleared (flop)                         the busy stage of a completion whose entry has no
+                                                     waiter
 ======  ===========================================  =====================================================
 
-Because each write carries its field mask, the write register, the read merge
-and the busy bypass lay a write over the word field by field. Writes to
-different fields of one word, such as an append and a wake, therefore never
-undo each other.
+The macro is written only by the busy stage and the reset sweep, at most once a
+cycle, so it never holds a write back. A take writes the flops of one way and
+set on the edge that ends its busy stage, and a completion writes them on the
+edge that ends its own busy stage, even in the same cycle and the same way at
+another set. The two never meet on one way and set, because a take only takes a
+way that its busy stage saw free and a completion only writes a busy way. The
+RTL asserts this. Every way write carries its field mask, and the write
+register, the read merge and the busy bypass lay a write over the word field by
+field, so writes to different fields of one word, such as an append and a wake,
+never undo each other.
 
 The payload macros are addressed by the table index. Macro 0 holds message
 bits [63:0] and macro 1 holds bits [127:64], so the line address
@@ -186,8 +205,10 @@ Cycle  Stage       Work
 1      issue       Issue chooses a source, takes a table entry, writes the payload macros and
                    the header flops, and drives the read addresses of the four way macros and
                    of the directory bank. The macros sample them on edge 1.
-2      read        The four way words load into the read registers on edge 2, merged with the
-                   way write made on edge 1. The bank word is registered on edge 2.
+2      read        The four way words load into the read registers on edge 2: the valid bits,
+                   and the heads of woken ways, as the flops hold them in cycle 2, and the
+                   macro fields merged with the way write made on edge 1. The bank word is
+                   registered on edge 2.
 3      busy        The busy decision is made, and its way and table writes happen on edge 3.
                    A message to be dispatched is written into the dispatch queue. The
                    directory corrects both entries of the word and compares the line with
@@ -201,10 +222,11 @@ Cycle  Stage       Work
 =====  ==========  ===========================================================================
 
 In the busy stage the four tags are compared with the message's line, on the
-read registers with two updates laid over them: the write register of each way
-(the busy bypass) and the pending completion writes to the set. A pending free
-clears the valid bit, and a pending wake replaces the head, the younger of two
-wakes winning. The outcome depends on the message.
+read registers with the two writes of edge 2 laid over them (the busy bypass):
+the busy stage's own write, which the write register of its way holds, and the
+previous cycle's completion, which the completion register holds with its set
+and way. A completion's free clears the valid bit and its wake replaces the
+head. The outcome depends on the message.
 
 * A request that hits a busy line is appended to its chain. The way's tail
   field is set to the request, and the next pointer of the old tail is set to
@@ -212,11 +234,9 @@ wakes winning. The outcome depends on the message.
 * A request to a set that has parked requests is parked, whether its line is
   busy or not (see Parking). A request that misses in a full set is parked
   too.
-* Any other request that misses takes a free way of its set, the first at or
-  after a start way that moves past each way taken. The takes thus spread over
-  the four write ports and leave the others free for pending writes. The way
-  gets the whole word, with the request as head and tail, and the request is
-  dispatched as new.
+* Any other request that misses takes the lowest-numbered free way of its set.
+  The way gets the whole word, with the request as head and tail, and the
+  request is dispatched as new.
 * A response does not write the way. When it hits, it is dispatched with the
   way's head as its active index and active valid set. When it misses, both
   are 0.
@@ -225,13 +245,14 @@ wakes winning. The outcome depends on the message.
   pipeline.
 * A victim is handled as described under Victims.
 
-Every write of a way macro, from the busy stage, the pending register or the
-reset sweep, is also loaded with its set and field mask into the write register
-of that way, where it stays for one cycle. A message whose read was sampled on
-the edge of the write merges it when its read registers load, and the message
-in the busy stage in the next cycle sees it through the bypass. These two paths
-cover all updates that a read misses, because the macro returns the old word
-when a read and a write meet on one edge.
+Every way write of the busy stage or the reset sweep is also loaded with its
+set and field mask into the write register of that way, where it stays for one
+cycle. A message whose macro read was sampled on the edge of the write merges
+it when its read registers load, and the message in the busy stage in the next
+cycle sees it through the bypass. These two paths cover all updates that a
+macro read misses, because the macro returns the old word when a read and a
+write meet on one edge. The valid and head flops are read in the read stage, so
+only the completion of the edge that ends that stage needs the bypass.
 
 Completions
 -----------
@@ -249,7 +270,7 @@ Cycle  Stage       Work
                    in the same cycle is written through.
 2      busy        When t has a waiter, the waiter becomes the head and is written into the
                    dispatch queue as woken. Otherwise the way is freed. The wake or free
-                   enters the pending register of the way, and entry t becomes free.
+                   is written into the way's flops on edge 2, and entry t becomes free.
 3      queue       The woken message is sent when it is the oldest slot and reads the
                    payloads.
 4      gather      As for a message.
@@ -271,8 +292,6 @@ update. The directory applies a release only where a victim record of its line
 exists (see Victims). A completion leaves its queue, and its credit is
 returned, only in a cycle in which all of the following hold:
 
-* The pending register of its way has room for it and for a completion of the
-  same way one cycle ahead of it.
 * The update queue of its line's bank has room for its update and for the
   one in the directory's update register.
 * For a completion whose entry has a waiter, fewer than 16 dispatch slots
@@ -283,16 +302,9 @@ The last rule keeps a completion from reading a mark that a victim in the busy
 stage has yet to set, and from waking or freeing a way in the same busy stage
 as a victim.
 
-Each way macro has one write port. The reset sweep has it first, then the busy
-stage, then the pending register. A completion's wake or free waits in a
-pending register of two entries for that way and is written, the older entry
-first, in the next cycle in which the busy stage leaves that macro alone. The
-read merge and the busy bypass see both pending entries. A take writes the
-whole word and cancels the pending writes of its set and way, which would
-otherwise clear or rewrite the new line's word a cycle later. An append writes
-only the tail, so the pending writes stay. When a pending entry has waited 4
-cycles, issue leaves one cycle empty, so that two cycles later the busy stage
-leaves the way macros alone and the pending register drains.
+A completion never waits for its way, since its write goes to flops. A wake or
+free therefore lands on the edge that ends its busy stage, and no write of an
+older transaction can arrive after a take of the same way and set.
 
 Dispatch and latency
 --------------------
@@ -445,7 +457,7 @@ not look up the directory, because its payload holds its entry.
   busy until the victim's completion, so requests to it chain behind the
   victim and responses name the victim's entry as active.
 * When its line is busy, the victim is dropped. The busy stage sets the mark of
-  the line's head entry, read from the way with any pending wake applied, so
+  the line's head entry, read from the way with the last completion applied, so
   that the release of that entry is sent to the directory as an update.
 * When its record is cancelled, the victim is dropped and nothing is marked.
 * When its set is full, the victim parks at the head of the set's list, and
@@ -458,8 +470,8 @@ Stalls
 ------
 
 The ingress only stalls at issue, so no stall signal crosses the block. Issue
-sends nothing until the reset sweep is done, in a cycle left empty for a
-pending way write, or while 15 or more dispatch slots are claimed. A source is
+sends nothing until the reset sweep is done, or while 15 or more dispatch
+slots are claimed. A source is
 also held when no table entry is free for its class or when the directory
 reserves the bank of its line. A replay goes first, because it has already used
 a payload read, then a victim, a response and a request. A source held for want
@@ -652,9 +664,10 @@ The factor 1.04 leaves room for the cells that placement and repair add.
 Utilization is the area of the standard cells (taps counted, fill left out)
 and the macros over the core area, on the placed design.
 
-The busy stage starts at the read, write and pending registers and at the
+The busy stage starts at the read, write and completion registers and at the
 busy-stage line register. It ends at the write pins of the way macros, at the
-table's next-pointer, way and free flops, and at the dispatch-queue slots. The
+valid, woken and head flops of the ways, at the table's next-pointer, way and
+free flops, and at the dispatch-queue slots. The
 stages that start at a macro output are the read stage, the directory read and
 the gather stage.
 

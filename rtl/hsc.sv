@@ -75,7 +75,6 @@ module hsc #(
     logic [3:0]   bank_reserved;
     logic         issue_claim;
     logic         issue_claim_ok;
-    logic         drain_bubble;
     logic         lookup_valid;
     logic [39:0]  lookup_line;
     logic         read_valid;
@@ -99,7 +98,6 @@ module hsc #(
     logic         append_valid;
     logic [6:0]   append_tail;
     logic [6:0]   append_index;
-    logic [7:0]   pending_count;
     logic         link_valid;
     logic [6:0]   link_row;
     logic [6:0]   link_value;
@@ -200,7 +198,6 @@ module hsc #(
         .free_count       (free_count),
         .bank_reserved    (bank_reserved),
         .claim_ok         (issue_claim_ok),
-        .drain_bubble     (drain_bubble),
         .claim            (issue_claim),
         .lookup_valid     (lookup_valid),
         .lookup_line      (lookup_line),
@@ -284,8 +281,6 @@ module hsc #(
         .target_set          (target_set),
         .target_way          (target_way),
         .wake_index          (wake_index),
-        .pending_count       (pending_count),
-        .drain_bubble        (drain_bubble),
         .link_valid          (link_valid),
         .link_row            (link_row),
         .link_value          (link_value),
@@ -322,7 +317,6 @@ module hsc #(
         .cpl_valid          (cpl_valid),
         .cpl_data           (cpl_data),
         .cpl_credit         (cpl_credit),
-        .pending_count      (pending_count),
         .claim_ok           (completion_claim_ok),
         .victim_guard       (victim_guard),
         .claim              (completion_claim),

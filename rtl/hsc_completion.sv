@@ -11,7 +11,6 @@ module hsc_completion (
     output logic         cpl_credit,
 
     // conditions to leave the queue
-    input  logic [7:0]   pending_count,
     input  logic         claim_ok,
     input  logic         victim_guard,
     output logic         claim,
@@ -54,8 +53,6 @@ module hsc_completion (
     logic [69:0] head;
     logic        head_release;
     logic [6:0]  head_index;
-    logic [1:0]  room_count;
-    logic        room;
     logic        pop;
 
     hsc_credit_queue #(
@@ -87,14 +84,10 @@ module hsc_completion (
     logic [1:0]  stage_way;
     logic [21:0] stage_entry;
 
-    // Leave the queue when the way can hold one more pending write and the line's bank has room.
-    // Only an entry that already has a waiter claims a dispatch slot, so a completion that frees
-    // its way does not wait for dsp_ready.
+    // Leave the queue when the line's bank has room. Only an entry that already has a waiter
+    // claims a dispatch slot, so a completion that frees its way does not wait for dsp_ready.
     assign table_row = head_index;
-    assign room_count = pending_count[2*table_way +: 2];
-    assign room = (room_count == 2'd0)
-                | ((room_count == 2'd1) & ~(stage_valid & (stage_way == table_way)));
-    assign pop = head_valid & update_ready[head[23:22]] & room & (claim_ok | ~table_next_valid) & ~victim_guard;
+    assign pop = head_valid & update_ready[head[23:22]] & (claim_ok | ~table_next_valid) & ~victim_guard;
     assign claim = pop & table_next_valid;
 
     // Send every completion; a release of a line whose entry the directory dropped becomes an update

@@ -32,7 +32,6 @@ module hsc_issue (
     input  logic [7:0]   free_count,
     input  logic [3:0]   bank_reserved,
     input  logic         claim_ok,
-    input  logic         drain_bubble,
     output logic         claim,
 
     // issue cycle outputs
@@ -83,7 +82,7 @@ module hsc_issue (
     logic        config_clear;
 
     // Pick the source: replay, victim, response, request
-    assign go = ready & claim_ok & ~drain_bubble;
+    assign go = ready & claim_ok;
     assign request_config = (request[143:138] == 6'h3F);
 
     assign replay_go = go & replay_valid & (replay_victim | ~bank_reserved[replay_line[1:0]]);

@@ -29,8 +29,6 @@ module hsc_state_cache (
     input  logic [5:0]   target_set,
     input  logic [1:0]   target_way,
     input  logic [6:0]   wake_index,
-    output logic [7:0]   pending_count,
-    output logic         drain_bubble,
 
     // table writes
     output logic         link_valid,
@@ -81,11 +79,11 @@ module hsc_state_cache (
     localparam logic [2:0] REPLAY_READY = 3'd3;
     localparam logic [2:0] REPLAY_FLIGHT = 3'd4;
 
-    // Way word: valid [50], transient state [49:48], tag [47:14], head [13:7], tail [6:0].
-    // Transient state bit 48 marks a victim as the active transaction, bit 49 is spare (zero).
+    // Way word: valid [50], tag [47:14], head [13:7], tail [6:0]. Completions write only flops,
+    // so that the macro's port stays with the busy stage: the valid bit is a flop, and the head
+    // comes from the macro as the take wrote it until a wake sets the way's woken flop.
     localparam int WORD_BITS = 51;
     localparam int VALID_BIT = 50;
-    localparam int VICTIM_BIT = 48;
     localparam int TAG_LOW = 14;
     localparam int HEAD_LOW = 7;
     localparam int TAIL_LOW = 0;
@@ -97,12 +95,11 @@ module hsc_state_cache (
     localparam int FIELD_VALID = 3;
     localparam logic [3:0] FIELDS_ALL = 4'b1111;
     localparam logic [3:0] FIELDS_TAIL = 4'b0001;
-    localparam logic [3:0] FIELDS_HEAD = 4'b0010;
-    localparam logic [3:0] FIELDS_VALID = 4'b1000;
+    localparam logic [3:0] FIELDS_MACRO = 4'b0111;
 
-    // Expand field groups to bits, the head group with the transient state
+    // Expand field groups to bits
     function automatic logic [WORD_BITS-1:0] field_mask(input logic [3:0] fields);
-        field_mask = {fields[FIELD_VALID], {2{fields[FIELD_HEAD]}}, {34{fields[FIELD_TAG]}},
+        field_mask = {fields[FIELD_VALID], 2'b00, {34{fields[FIELD_TAG]}},
                       {7{fields[FIELD_HEAD]}}, {7{fields[FIELD_TAIL]}}};
     endfunction
 
@@ -128,13 +125,23 @@ module hsc_state_cache (
     logic [3:0]           last_fields   [4];
     logic [WORD_BITS-1:0] read_word     [4];
 
+    // Valid bits and woken heads of every way and set
+    logic [63:0]          line_valid    [4];
+    logic [63:0]          line_woken    [4];
+    logic [6:0]           line_head     [4][64];
+    logic [WORD_BITS-1:0] stored_word   [4];
+    logic                 done_valid;
+    logic                 done_wake;
+    logic [5:0]           done_set;
+    logic [1:0]           done_way;
+    logic [6:0]           done_head;
+
     // Busy stage
     logic                 busy_message;
     logic [5:0]           busy_set;
     logic [33:0]          busy_tag;
     logic [WORD_BITS-1:0] bypass_word   [4];
-    logic [1:0]           wake_match    [4];
-    logic [1:0]           free_match    [4];
+    logic [3:0]           done_match;
     logic [3:0]           way_valid;
     logic [3:0]           way_hit;
     logic [6:0]           way_head      [4];
@@ -145,7 +152,6 @@ module hsc_state_cache (
     logic [6:0]           hit_tail;
     logic                 free_any;
     logic [1:0]           first_free_way;
-    logic [1:0]           take_start;
     logic [3:0]           busy_write;
     logic [WORD_BITS-1:0] busy_word;
     logic [3:0]           busy_fields;
@@ -161,21 +167,6 @@ module hsc_state_cache (
     logic                 drop;
     logic                 park;
     logic                 remove;
-
-    // Pending completion writes, two for each way
-    logic [1:0]           pending_valid [4];
-    logic [1:0]           pending_wake  [4];
-    logic [5:0]           pending_set   [4][2];
-    logic [6:0]           pending_head  [4][2];
-    logic [2:0]           pending_age   [4][2];
-    logic [3:0]           pending_older;
-    logic [3:0]           insert;
-    logic [3:0]           insert_slot;
-    logic [3:0]           drain;
-    logic [3:0]           drain_slot;
-    logic [5:0]           drain_set     [4];
-    logic [WORD_BITS-1:0] drain_word    [4];
-    logic [3:0]           drain_fields  [4];
 
     // Parking lists, one for each set
     logic [6:0]           list_head     [64];
@@ -232,25 +223,21 @@ module hsc_state_cache (
             .write_enable  (write_enable[w]),
             .write_address (write_address[w]),
             .write_data    ({13'd0, write_word[w]}),
-            .write_mask    ({13'd0, field_mask(write_fields[w])})
+            .write_mask    ({13'd0, field_mask(write_fields[w] & FIELDS_MACRO)})
         );
 
-        // Sweep first, then the busy stage, then a pending completion write
-        assign write_enable[w] = sweeping | busy_write[w] | drain[w];
+        // Sweep first, then the busy stage
+        assign write_enable[w] = sweeping | busy_write[w];
 
         always_comb begin
             if (sweeping) begin
                 write_address[w] = sweep_set;
                 write_word[w] = '0;
                 write_fields[w] = FIELDS_ALL;
-            end else if (busy_write[w]) begin
+            end else begin
                 write_address[w] = busy_set;
                 write_word[w] = busy_word;
                 write_fields[w] = busy_fields;
-            end else begin
-                write_address[w] = drain_set[w];
-                write_word[w] = drain_word[w];
-                write_fields[w] = drain_fields[w];
             end
         end
 
@@ -281,8 +268,16 @@ module hsc_state_cache (
 
         assign merge_fields = (last_valid[w] && last_set_q == merge_set) ? last_fields_q : 4'd0;
 
+        always_comb begin
+            stored_word[w] = read_data[w][WORD_BITS-1:0];
+            stored_word[w][VALID_BIT] = line_valid[w][merge_set];
+            if (line_woken[w][merge_set]) begin
+                stored_word[w][HEAD_LOW +: 7] = line_head[w][merge_set];
+            end
+        end
+
         always_ff @(posedge read_clk) begin
-            read_word_q <= apply_write(read_data[w][WORD_BITS-1:0], last_word_q, merge_fields);
+            read_word_q <= apply_write(stored_word[w], last_word_q, merge_fields);
         end
 
         assign read_word[w] = read_word_q;
@@ -296,7 +291,7 @@ module hsc_state_cache (
         end
     end
 
-    // Overlay the last write, then the pending completion writes, on the read registers
+    // Overlay the last busy-stage write and the last completion on the read registers
     assign busy_message = busy_valid & (busy_kind != 2'd3);
     assign busy_set = busy_line[5:0];
     assign busy_tag = busy_line[39:6];
@@ -308,23 +303,11 @@ module hsc_state_cache (
             end else begin
                 bypass_word[w] = read_word[w];
             end
-            for (int k = 0; k < 2; k++) begin
-                wake_match[w][k] = pending_valid[w][k] & pending_wake[w][k] & (pending_set[w][k] == busy_set);
-                free_match[w][k] = pending_valid[w][k] & ~pending_wake[w][k] & (pending_set[w][k] == busy_set);
-            end
-
-            // A take clears the pending writes of its set, so a wake never follows a free there.
-            // Of two pending wakes the younger one holds the head.
-            way_valid[w] = bypass_word[w][VALID_BIT] & ~|free_match[w];
+            done_match[w] = done_valid & (done_way == 2'(w)) & (done_set == busy_set);
+            way_valid[w] = bypass_word[w][VALID_BIT] & ~(done_match[w] & ~done_wake);
             way_hit[w] = way_valid[w] & (bypass_word[w][TAG_LOW +: 34] == busy_tag);
             way_tail[w] = bypass_word[w][TAIL_LOW +: 7];
-            if (wake_match[w][~pending_older[w]]) begin
-                way_head[w] = pending_head[w][~pending_older[w]];
-            end else if (wake_match[w][pending_older[w]]) begin
-                way_head[w] = pending_head[w][pending_older[w]];
-            end else begin
-                way_head[w] = bypass_word[w][HEAD_LOW +: 7];
-            end
+            way_head[w] = (done_match[w] & done_wake) ? done_head : bypass_word[w][HEAD_LOW +: 7];
         end
     end
 
@@ -334,21 +317,13 @@ module hsc_state_cache (
     assign hit_tail = way_tail[hit_way];
     assign free_any = ~&way_valid;
 
-    // Take free ways in turn, so that the four write ports share the takes and pending writes drain
+    // Take the lowest free way
     always_comb begin
-        first_free_way = take_start;
-        for (int step = 3; step >= 0; step--) begin
-            if (!way_valid[take_start + 2'(step)]) begin
-                first_free_way = take_start + 2'(step);
+        first_free_way = 2'd3;
+        for (int w = 2; w >= 0; w--) begin
+            if (!way_valid[w]) begin
+                first_free_way = 2'(w);
             end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            take_start <= '0;
-        end else if (take) begin
-            take_start <= first_free_way + 2'd1;
         end
     end
 
@@ -393,7 +368,6 @@ module hsc_state_cache (
     always_comb begin
         busy_word = '0;
         busy_word[VALID_BIT] = 1'b1;
-        busy_word[VICTIM_BIT] = is_victim;
         busy_word[TAG_LOW +: 34] = busy_tag;
         busy_word[HEAD_LOW +: 7] = busy_index;
         busy_word[TAIL_LOW +: 7] = busy_index;
@@ -446,60 +420,69 @@ module hsc_state_cache (
         end
     end
 
-    // Choose the slot to insert, to drain, and the drain write
-    always_comb begin
-        for (int w = 0; w < 4; w++) begin
-            insert[w] = (free_valid | wake_valid) & (target_way == 2'(w));
-            insert_slot[w] = pending_valid[w][0];
-            if (&pending_valid[w]) begin
-                drain_slot[w] = pending_older[w];
-            end else begin
-                drain_slot[w] = pending_valid[w][1];
-            end
-            drain[w] = ~sweeping & ~busy_write[w] & (|pending_valid[w]);
-            drain_set[w] = pending_set[w][drain_slot[w]];
-            drain_word[w] = '0;
-            drain_word[w][HEAD_LOW +: 7] = pending_head[w][drain_slot[w]];
-            drain_fields[w] = pending_wake[w][drain_slot[w]] ? FIELDS_HEAD : FIELDS_VALID;
-            pending_count[2*w +: 2] = {1'b0, pending_valid[w][0]} + {1'b0, pending_valid[w][1]};
-        end
-    end
+    // Set and clear the valid and woken flops, and keep the head of each wake
+    for (genvar w = 0; w < 4; w++) begin : g_line
+        for (genvar s = 0; s < 64; s++) begin : g_set
+            logic       take_here;
+            logic       done_here;
+            logic       head_clk;
+            logic [6:0] head_q;
 
-    // Insert, drain and cancel pending writes
-    always_ff @(posedge clk) begin
-        for (int w = 0; w < 4; w++) begin
-            if (reset) begin
-                pending_older[w] <= 1'b0;
-            end else if (insert[w]) begin
-                pending_older[w] <= ~insert_slot[w];
-            end
-            for (int k = 0; k < 2; k++) begin
+            assign take_here = take & (first_free_way == 2'(w)) & (busy_set == 6'(s));
+            assign done_here = (target_way == 2'(w)) & (target_set == 6'(s));
+
+            always_ff @(posedge clk) begin
                 if (reset) begin
-                    pending_valid[w][k] <= 1'b0;
-                end else if (insert[w] && insert_slot[w] == 1'(k)) begin
-                    pending_valid[w][k] <= 1'b1;
-                    pending_wake[w][k] <= wake_valid;
-                    pending_set[w][k] <= target_set;
-                    pending_head[w][k] <= wake_index;
-                    pending_age[w][k] <= '0;
-                end else if ((drain[w] && drain_slot[w] == 1'(k))
-                             || (take && busy_write[w] && pending_set[w][k] == busy_set)) begin
-                    // A take writes the whole word, which the pending writes of its set no longer change
-                    pending_valid[w][k] <= 1'b0;
-                end else if (pending_valid[w][k] && pending_age[w][k] != 3'd7) begin
-                    pending_age[w][k] <= pending_age[w][k] + 1'b1;
+                    line_valid[w][s] <= 1'b0;
+                    line_woken[w][s] <= 1'b0;
+                end else if (take_here) begin
+                    line_valid[w][s] <= 1'b1;
+                    line_woken[w][s] <= 1'b0;
+                end else if (done_here) begin
+                    if (free_valid) begin
+                        line_valid[w][s] <= 1'b0;
+                    end
+                    if (wake_valid) begin
+                        line_woken[w][s] <= 1'b1;
+                    end
                 end
             end
+
+            hsc_clock_gate u_head_gate (
+                .clk         (clk),
+                .enable      (reset | (wake_valid & done_here)),
+                .test_enable (scan_en),
+                .gated_clk   (head_clk)
+            );
+
+            always_ff @(posedge head_clk) begin
+                head_q <= wake_index;
+            end
+
+            assign line_head[w][s] = head_q;
         end
     end
 
-    // Leave one issue cycle empty for a write that has waited four cycles
-    always_comb begin
-        drain_bubble = 1'b0;
-        for (int w = 0; w < 4; w++) begin
-            for (int k = 0; k < 2; k++) begin
-                drain_bubble = drain_bubble | (pending_valid[w][k] & (pending_age[w][k] == 3'd4));
-            end
+    // Keep the last completion for the busy bypass
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            done_valid <= 1'b0;
+        end else begin
+            done_valid <= wake_valid | free_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        done_wake <= wake_valid;
+        done_set <= target_set;
+        done_way <= target_way;
+        done_head <= wake_index;
+    end
+
+    // A take only finds a free way and a completion only writes a busy one
+    always_ff @(posedge clk) begin
+        if (!reset) begin
+            assert (!(take && (wake_valid || free_valid) && target_way == first_free_way && target_set == busy_set));
         end
     end
 
