@@ -5,8 +5,9 @@ Two Murphi models check the handling of busy lines before the RTL is
 written. The message model follows every message, completion, victim and
 directory write as one atomic step and checks the rules of the interface
 specification. The pipeline model runs the state-cache pipeline cycle by
-cycle and checks that its merges, bypasses and pending writes never lose a
-way update. Both use the smallest tables at which requests collide.
+cycle and checks that its merges and bypasses never lose a way update and
+that no completion write lands over a take. Both use the smallest tables
+at which requests collide.
 
 Running the models
 ------------------
@@ -30,83 +31,101 @@ each check can fail.
      - Model and size
      - Expected
      - States
+     - Rules fired
      - Seconds
    * - ``messages``
      - message model, default size
      - pass
      - 693,764
-     - 33
+     - 2,924,255
+     - 41
    * - ``pipeline``
      - pipeline model, 2 lines
      - pass
-     - 24,071
+     - 17,877
+     - 455,134
      - 11
    * - ``pipeline_parking``
      - pipeline model, 3 lines
      - pass
-     - 124,167
+     - 86,847
+     - 3,240,210
      - 80
    * - ``messages_victim_busy``
      - busy test at eviction
      - victim meets a busy line
-     - 1,728
-     - 0
+     - 2,848
+     - 9,288
+     - 1
    * - ``messages_victim_stale``
      - victim carries its evicted entry
      - stale directory entry
-     - 9,189
+     - 9,902
+     - 36,563
      - 0
    * - ``messages_victim_reserve``
      - victims may take the last entry
      - deadlock
-     - 34,227
-     - 1
+     - 28,294
+     - 110,468
+     - 0
    * - ``messages_park_order``
      - a hit bypasses the waiting list
      - request overtakes an older one
-     - 8,217
+     - 3,999
+     - 13,453
      - 0
-   * - ``pipeline_pending``
-     - pending writes survive a busy-stage write
+   * - ``pipeline_late_completion``
+     - wake or free lands one edge late, over a take
      - way contents do not match
-     - 1,594
+     - 211
+     - 1,675
      - 0
    * - ``pipeline_replay``
      - list empty while a replay is in flight, 1 way
      - request overtakes an older one
-     - 1,113
+     - 616
+     - 10,725
      - 0
    * - ``pipeline_park_order``
      - a hit bypasses the waiting list, 1 way
      - request overtakes an older one
-     - 4,203
-     - 0
+     - 2,510
+     - 49,478
+     - 1
    * - ``pipeline_merge``
      - no read merge
      - busy stage misses a way update
      - 66
+     - 498
      - 0
    * - ``pipeline_bypass``
      - no busy bypass
      - busy stage misses a way update
      - 23
+     - 222
      - 0
    * - ``pipeline_write_through``
      - no write-through of next[t]
      - completion misses a waiter
-     - 66
+     - 673
+     - 8,313
      - 0
-   * - ``pipeline_pending_visible``
-     - pending register hidden from merge and bypass
+   * - ``pipeline_completion_bypass``
+     - no completion bypass
      - busy stage misses a way update
-     - 201
+     - 159
+     - 1,524
      - 0
 
-The seconds are those that the verifier reports, with two threads, and
-the whole ``make -C model`` takes about three and a half minutes. The
-liveness proof takes most of the time of the passing runs. A failing run
-stops at its first error, so its state count changes from run to run with
-the timing of the two threads.
+The figures are those that the verifier reports, with two threads, in one
+run of ``make -C model THREADS=2 check plan review``, which took 3 minutes
+49 seconds. The liveness proof takes most of the time of the passing runs.
+A failing run stops at its first error, so its counts change from run to
+run with the timing of the two threads. The two passing pipeline runs also
+report how often they reach the cover described under Pipeline model
+(4,702 times in ``pipeline`` and 25,220 times in ``pipeline_parking``).
+A cover that is never reached fails the run.
 
 Message model
 -------------
@@ -169,41 +188,111 @@ review) is therefore not checked by either model.
 Pipeline model
 --------------
 
-``model/hsc_pipeline.m`` holds one state-cache set of two ways, two lines,
-three table entries and a two-entry pending-write register for each way.
-One rule is one clock edge, with a choice of what issue takes (nothing, a
-request, a victim or a parked request) and of which completion arrives at
-``cpl_valid``. It models:
+``model/hsc_pipeline.m`` holds one state-cache set of two ways, two lines and
+three table entries. One rule is one clock edge, with a choice of what issue
+takes (nothing, a request, a victim or a parked request) and of which
+completion arrives at ``cpl_valid``.
 
-* the way macros, which return the old word when a read and a write of one
-  set meet on one edge;
-* the write register of each way, the read registers loaded with the merge
-  of the write register and the pending register, and the busy stage with
-  the bypass of the write register and the pending register;
-* append to the tail, take a free way, park on a full set and drop a
-  victim of a busy line;
+The way storage is split in two. Each way macro holds the tag and the tail of
+each set and is written only by the busy stage. The valid bit and the head of
+every way and set are flops beside the macros, which a take and a completion
+write directly, so a completion never waits for a macro port.
+
+.. list-table:: Way storage and its registers
+   :header-rows: 1
+
+   * - Storage
+     - Holds
+     - Written on
+   * - Way macro
+     - tag and tail
+     - the edge that ends the busy stage of a take (tag and tail) or an
+       append (tail)
+   * - Valid and head flops
+     - valid bit and head
+     - the edge that ends the busy stage of a take (valid set, head), of a
+       wake (head) or of a free (valid cleared)
+   * - Write register of a way
+     - the take or append of the previous edge, with its field mask
+     - every edge, for one cycle
+   * - Completion register
+     - the wake or free of the previous edge, with its way and set
+     - every edge, for one cycle
+   * - Read registers
+     - the macro word merged with the write register, and the valid and head
+       flops as they stand in the read cycle
+     - the edge that ends the read cycle
+
+The model keeps one head flop for each way. Where the RTL keeps a take's head
+in the macro and a wake's head in a head register selected by a woken bit,
+that flop stands for the head they select, because both are written on the
+same edges as the flop.
+
+The busy stage lays the write register and the completion register over its
+read registers, so it sees every write up to the edge that started its
+cycle. A take uses the lowest-numbered free way in that view. The model
+also covers:
+
+* the macros returning the old word when a read and a write of one set meet
+  on one edge;
+* append to the tail, take a free way, park on a full set and drop a victim
+  of a busy line;
 * the completion's cycle 1, which reads next[t] and the rewrite flag of t
-  with write-through of the same cycle's busy stage, and its cycle 2,
-  which joins the busy stage, merges an append behind t and wakes the next
-  waiter or frees the way;
-* the pending register, which is drained on an edge where the busy stage
-  does not write that way;
+  with write-through of the same cycle's busy stage, and its cycle 2, which
+  joins the busy stage, merges an append behind t and wakes the next waiter
+  or frees the way;
 * the waiting list of the set, with replay through issue.
 
-A reference copy of the set is updated at the moment each write is
-decided. The model checks that the view of the busy stage equals it, that
-the macro with its pending writes applied equals it after every edge, and
-that the completion wakes exactly next[t]. These are the checks for lost
-updates (findings 1, 2 and 6 of the design review). It also checks
-ownership, data, order and deadlock as the message model does, with an
-abstract directory that a completion writes in its cycle 2.
+A reference copy of the set is updated at the moment each write is decided.
+The model checks that the view of the busy stage equals it, that the macro
+word joined with the flops equals it after every edge, and that the
+completion wakes exactly next[t]. These are the checks for lost updates
+(findings 1, 2 and 6 of the design review). It asserts that a take and a
+completion never write the same way on one edge, which holds because a take
+only uses a way that its view shows free and a completion only writes a busy
+way. It also checks ownership, data, order and deadlock as the message model
+does, with an abstract directory that a completion writes in its cycle 2.
+
+The model forgets the tag, the tail and the head of a way once it is free.
+Nothing may read them, and a valid way whose field was never written matches
+nothing, so a stale field that reaches a compare fails the run instead of
+matching by chance.
+
+A free that lands after a take is the hazard that the split removes.
+Suppose the last way of a set holds line X, whose only entry t is active,
+and the other ways are busy. The completion of t frees the way on edge 10.
+In cycle 11 a request to line Y sees the way free through the completion
+register and takes it on edge 11. If any write of the completion were
+applied after the take, the next request to Y would find the line idle and
+be dispatched while the first is active. The property "way contents match
+the decided set" catches this without a property of its own. The reference
+holds Y's take from edge 11 on, so a completion write that lands on edge 11
+or later makes the flops differ from the reference after that edge, before a
+second request to Y can reach its busy stage. The passing runs reach the
+case, which the cover "a take of the last way freed on the edge before, with
+the other ways busy" counts. With two lines only X itself can take the freed
+way, and ``pipeline_parking`` covers a different line Y.
+
+The ``pipeline_late_completion`` target shows that the property fails when
+the case is broken. It writes each wake or free into the flops one edge
+late, from the completion register, after any take of that edge, and lays
+the late write over the read registers meanwhile, so that its landing over a
+take is the only fault. In the recorded run the trace frees way 0 while way 1
+holds another line. A request to the freed line takes way 0 on the next edge,
+and the late free then clears its valid bit, so the property fails on that
+edge.
 
 The ``pipeline`` target cannot park, because two lines always find a way.
-The ``pipeline_parking`` target runs three lines. The model leaves out
-the forced empty issue cycle after a pending write has waited 4 cycles
-(issue may stay empty in any cycle instead), the completion queue (a
-completion simply arrives later), the dispatch stages after arbitration,
-responses, other sets and the directory banks.
+The ``pipeline_parking`` target runs three lines. The model leaves out:
+
+* the completion queue and its exit conditions (dispatch slots, bank queue
+  room, a victim in the read or busy stage), since a completion simply
+  arrives later;
+* other sets, so the set compare of the write register and the completion
+  register is not checked;
+* the reset sweep, since the macros start with nothing written;
+* the transient state bit of a victim's way;
+* the dispatch stages after arbitration, responses and the directory banks.
 
 Decisions
 ---------
@@ -224,18 +313,13 @@ were written. Each is part of the specification.
        free. The replayed request ignores the waiting list. If it finds the
        set full again, it goes back to the head of the list.
    * - Completion writes
-     - A completion writes only the head field or the valid bit of its way
-       word, through the macro's write mask, because it never reads the
-       word.
+     - A wake writes only the head flop and a free only the valid flop of
+       its way, because the completion never reads the way.
    * - Rewrite flag
      - The flag that makes a release write the directory is kept in the
        table entry of the line's active transaction. The completion reads
        it in its cycle 1 with write-through, and sees a flag set by the
        busy stage of its cycle 2.
-   * - Completion admission
-     - A completion enters its cycle 1 only when the pending register of
-       its way has room for it and for the completions already in cycles
-       1 and 2.
    * - Victim completion
      - The handler engines complete a victim with stable state 0.
 
@@ -298,8 +382,9 @@ named with it removes it.
        same way and writes it. The pending write drains one edge later and
        clears R's way, so the next request to A is dispatched new while R
        is active.
-     - A busy-stage write of a way word discards the pending writes to the
-       same set and way, which its view already holds.
+     - The valid bit and the head are flops, which a wake or free writes on
+       the edge that ends its own busy stage, so no completion write is left
+       to land after a take.
      - Send the release of A's only transaction and a request to A in the
        same cycle, then another request to A 1 to 8 cycles later. The
        second is dispatched as woken after R's completion, never as new.
@@ -314,10 +399,19 @@ named with it removes it.
        to 8 cycles after that completion. P is dispatched before Y at
        every offset.
 
+The plan kept the whole way word in the macro and sent each wake and free
+through a pending register of two entries for each way, where it waited for
+the macro's single write port (finding 6 of the design review). That
+register caused the fifth case above, whose first fix was that a take cleared the
+pending writes of its set and way, and it forced empty issue cycles when
+appends and wakes hit one way at full rate. The flops beside the macros
+replace the register, the completion's wait for room in it and the empty
+cycles.
+
 With the read merge, the busy bypass, the write-through of next[t] or the
-visibility of the pending register taken out, the pipeline model fails at
-once (the ``review`` targets). It therefore reproduces findings 1, 2 and 6
-of the design review, and their fixes pass.
+completion bypass taken out, the pipeline model fails at once (the
+``review`` targets). It therefore reproduces findings 1, 2 and 6 of the
+design review, and their fixes pass.
 
 What was not checked
 --------------------

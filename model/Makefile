@@ -22,7 +22,7 @@ define verify
 	@$(CC) $(CFLAGS) -o $(BUILD)/$(1) $(BUILD)/$(1).c -lpthread
 	@echo "$(1): checking, limit $(LIMIT) s"
 	@status=0; timeout $(LIMIT) $(BUILD)/$(1) > $(BUILD)/$(1).log 2>&1 || status=$$?; \
-	grep -h "states, .* rules fired" $(BUILD)/$(1).log | sed 's/^[[:space:]]*/$(1): /'; \
+	grep -h "states, .* rules fired\|cover \".*\" hit" $(BUILD)/$(1).log | sed 's/^[[:space:]]*/$(1): /'; \
 	if [ $$status -eq 124 ]; then \
 	  echo "$(1): FAILED, time-out after $(LIMIT) s"; exit 1; \
 	elif [ "$(4)" = pass ]; then \
@@ -47,15 +47,15 @@ check: messages pipeline pipeline_parking
 
 # Plan as first written, one rule at a time
 plan: messages_victim_busy messages_victim_stale messages_victim_reserve messages_park_order \
-      pipeline_pending pipeline_replay pipeline_park_order
+      pipeline_late_completion pipeline_replay pipeline_park_order
 
 # Review fixes taken out one at a time
-review: pipeline_merge pipeline_bypass pipeline_write_through pipeline_pending_visible
+review: pipeline_merge pipeline_bypass pipeline_write_through pipeline_completion_bypass
 
 .PHONY: messages pipeline pipeline_parking
 .PHONY: messages_victim_busy messages_victim_stale messages_victim_reserve messages_park_order
-.PHONY: pipeline_pending pipeline_replay pipeline_park_order
-.PHONY: pipeline_merge pipeline_bypass pipeline_write_through pipeline_pending_visible
+.PHONY: pipeline_late_completion pipeline_replay pipeline_park_order
+.PHONY: pipeline_merge pipeline_bypass pipeline_write_through pipeline_completion_bypass
 
 messages:
 	$(call verify,$@,hsc_messages.m,,pass)
@@ -78,8 +78,8 @@ messages_victim_reserve:
 messages_park_order:
 	$(call verify,$@,hsc_messages.m,$(call off,PARK_ON_HIT),request overtakes an older one to its line)
 
-pipeline_pending:
-	$(call verify,$@,hsc_pipeline.m,$(call off,PENDING_ABSORB),way contents match the decided set)
+pipeline_late_completion:
+	$(call verify,$@,hsc_pipeline.m,$(call off,COMPLETION_AT_BUSY_EDGE),way contents match the decided set)
 
 pipeline_replay:
 	$(call verify,$@,hsc_pipeline.m,$(call off,REPLAY_HOLDS_LIST);$(one_way),request overtakes an older one to its line)
@@ -96,8 +96,8 @@ pipeline_bypass:
 pipeline_write_through:
 	$(call verify,$@,hsc_pipeline.m,$(call off,NEXT_WRITE_THROUGH),completion misses a waiter)
 
-pipeline_pending_visible:
-	$(call verify,$@,hsc_pipeline.m,$(call off,PENDING_VISIBLE),busy stage misses a way update)
+pipeline_completion_bypass:
+	$(call verify,$@,hsc_pipeline.m,$(call off,COMPLETION_BYPASS),busy stage misses a way update)
 
 clean:
 	rm -rf $(BUILD)

@@ -4,16 +4,15 @@ const
   LINE_COUNT: 2;
   WAY_COUNT: 2;
   ENTRY_COUNT: 3;
-  PENDING_DEPTH: 2;
 
   -- Plan rules that close review findings 1, 2 and 6 (false removes them).
   READ_MERGE: true;
   BUSY_BYPASS: true;
   NEXT_WRITE_THROUGH: true;
-  PENDING_VISIBLE: true;
+  COMPLETION_BYPASS: true;
 
   -- Rules added to the plan (false gives the plan as first written).
-  PENDING_ABSORB: true;
+  COMPLETION_AT_BUSY_EDGE: true;
   PARK_ON_HIT: true;
   REPLAY_HOLDS_LIST: true;
 
@@ -26,7 +25,7 @@ type
   Phase: enum { Free, Pipe, Parked, Waiting, Lookup, Active, Done };
   IssueKind: enum { IssueNone, IssueRequest, IssueVictim, IssueReplay };
   CompletionKind: enum { CompleteNone, Release, Update0, Update1 };
-  WriteKind: enum { NoWrite, WordWrite, HeadWrite, FreeWrite };
+  WriteKind: enum { NoWrite, TakeWrite, AppendWrite, WakeWrite, FreeWrite };
 
   Word: record
     valid: boolean;
@@ -35,8 +34,14 @@ type
     tail: Entry;
   end;
 
+  Tags: record
+    line: Line;
+    tail: Entry;
+  end;
+
   Write: record
     kind: WriteKind;
+    way: Way;
     word: Word;
   end;
 
@@ -51,7 +56,14 @@ type
     ahead: 0..ENTRY_COUNT;
   end;
 
-  Stage: record
+  ReadStage: record
+    valid: boolean;
+    entry: Entry;
+    replay: boolean;
+    tags: array [Way] of Tags;
+  end;
+
+  BusyStage: record
     valid: boolean;
     entry: Entry;
     replay: boolean;
@@ -68,13 +80,14 @@ type
   end;
 
 var
-  macro: array [Way] of Word;
+  macro: array [Way] of Tags;
+  way_valid: array [Way] of boolean;
+  way_head: array [Way] of Entry;
   write_register: array [Way] of Write;
-  pending: array [Way] of array [0..PENDING_DEPTH-1] of Write;
-  pending_count: array [Way] of 0..PENDING_DEPTH;
+  completion_register: Write;
 
-  read_stage: Stage;
-  busy_stage: Stage;
+  read_stage: ReadStage;
+  busy_stage: BusyStage;
   completion1: CompletionStage;
   completion2: CompletionStage;
 
@@ -101,6 +114,11 @@ begin
   return w;
 end;
 
+function written(w: Word): boolean;
+begin
+  return !isundefined(w.line) & !isundefined(w.head) & !isundefined(w.tail);
+end;
+
 function same_word(a: Word; b: Word): boolean;
 begin
   if a.valid != b.valid then
@@ -108,6 +126,10 @@ begin
   endif;
   if !a.valid then
     return true;
+  endif;
+  -- a valid way with a field that was never written matches nothing
+  if !written(a) | !written(b) then
+    return false;
   endif;
   return a.line = b.line & a.head = b.head & a.tail = b.tail;
 end;
@@ -117,9 +139,11 @@ var result: Word;
 begin
   result := w;
   switch x.kind
-  case WordWrite:
+  case TakeWrite:
     result := x.word;
-  case HeadWrite:
+  case AppendWrite:
+    result.tail := x.word.tail;
+  case WakeWrite:
     assert w.valid "head write to a free way";
     result.head := x.word.head;
   case FreeWrite:
@@ -129,16 +153,67 @@ begin
   return result;
 end;
 
-function apply_pending(w: Word; way: Way): Word;
+function apply_tags(t: Tags; x: Write): Tags;
+var result: Tags;
+begin
+  result := t;
+  switch x.kind
+  case TakeWrite:
+    result.line := x.word.line;
+    result.tail := x.word.tail;
+  case AppendWrite:
+    result.tail := x.word.tail;
+  else
+  endswitch;
+  return result;
+end;
+
+function apply_completion(w: Word; way: Way): Word;
+begin
+  if completion_register.kind = NoWrite then
+    return w;
+  endif;
+  if completion_register.way != way then
+    return w;
+  endif;
+  return apply(w, completion_register);
+end;
+
+-- join a macro word with the valid and head flops of its way
+function stored_word(t: Tags; way: Way): Word;
 var result: Word;
 begin
-  result := w;
-  for i := 0 to PENDING_DEPTH-1 do
-    if i < pending_count[way] then
-      result := apply(result, pending[way][i]);
-    endif;
-  end;
+  result := invalid_word();
+  if !way_valid[way] then
+    return result;
+  endif;
+  result.valid := true;
+  if !isundefined(way_head[way]) then
+    result.head := way_head[way];
+  endif;
+  if !isundefined(t.line) then
+    result.line := t.line;
+  endif;
+  if !isundefined(t.tail) then
+    result.tail := t.tail;
+  endif;
   return result;
+end;
+
+procedure write_flops(way: Way; x: Write);
+begin
+  switch x.kind
+  case TakeWrite:
+    way_valid[way] := true;
+    way_head[way] := x.word.head;
+  case WakeWrite:
+    assert way_valid[way] "head write to a free way";
+    way_head[way] := x.word.head;
+  case FreeWrite:
+    assert way_valid[way] "free of a free way";
+    way_valid[way] := false;
+  else
+  endswitch;
 end;
 
 function no_write(): Write;
@@ -166,28 +241,10 @@ begin
   return entries[e].kind = Request & entries[e].line = l;
 end;
 
-function in_flight(way: Way): 0..2;
-var count: 0..2;
-begin
-  count := 0;
-  if completion1.valid then
-    if entries[completion1.entry].way = way then
-      count := count + 1;
-    endif;
-  endif;
-  if completion2.valid then
-    if entries[completion2.entry].way = way then
-      count := count + 1;
-    endif;
-  endif;
-  return count;
-end;
-
 function idle(): boolean;
 begin
   return !read_stage.valid & !busy_stage.valid & !completion1.valid & !completion2.valid
-       & forall e: Entry do entries[e].phase = Free end
-       & forall w: Way do pending_count[w] = 0 end;
+       & forall e: Entry do entries[e].phase = Free end;
 end;
 
 
@@ -223,7 +280,6 @@ begin
 end;
 
 function completion_allowed(kind: CompletionKind; t: Entry): boolean;
-var way: Way;
 begin
   if kind = CompleteNone then
     return true;
@@ -231,11 +287,7 @@ begin
   if entries[t].phase != Active then
     return false;
   endif;
-  if entries[t].kind = Victim & kind != Update0 then
-    return false;
-  endif;
-  way := entries[t].way;
-  return pending_count[way] + in_flight(way) < PENDING_DEPTH;
+  return entries[t].kind = Request | kind = Update0;
 end;
 
 
@@ -245,12 +297,12 @@ procedure edge(issue_kind: IssueKind; issue_line: Line; issue_entry: Entry;
                completion_kind: CompletionKind; completion_entry: Entry);
 var view: array [Way] of Word;
 var busy_write: array [Way] of Write;
-var new_pending: array [Way] of Write;
-var next_read_stage: Stage;
-var next_busy_stage: Stage;
+var completion_write: Write;
+var next_read_stage: ReadStage;
+var next_busy_stage: BusyStage;
 var next_completion1: CompletionStage;
 var next_completion2: CompletionStage;
-var drained: array [Way] of Write;
+var tags: Tags;
 var e: Entry;
 var t: Entry;
 var n: Entry;
@@ -258,7 +310,6 @@ var l: Line;
 var hit: 0..WAY_COUNT;
 var free: 0..WAY_COUNT;
 var appended_behind: Entry;
-var merged: boolean;
 var flagged: Entry;
 var woken: Entry;
 var write_directory: boolean;
@@ -266,11 +317,9 @@ var list_busy: boolean;
 begin
   for w: Way do
     busy_write[w] := no_write();
-    new_pending[w] := no_write();
-    drained[w] := no_write();
   end;
+  completion_write := no_write();
   undefine appended_behind;
-  merged := false;
   undefine flagged;
   undefine woken;
 
@@ -281,8 +330,8 @@ begin
       if BUSY_BYPASS then
         view[w] := apply(view[w], write_register[w]);
       endif;
-      if PENDING_VISIBLE then
-        view[w] := apply_pending(view[w], w);
+      if COMPLETION_BYPASS then
+        view[w] := apply_completion(view[w], w);
       endif;
       assert same_word(view[w], reference[w]) "busy stage misses a way update";
     end;
@@ -322,8 +371,8 @@ begin
     elsif hit < WAY_COUNT & entries[e].kind = Request then
       -- append behind the tail
       appended_behind := view[hit].tail;
-      busy_write[hit].kind := WordWrite;
-      busy_write[hit].word := view[hit];
+      busy_write[hit].kind := AppendWrite;
+      busy_write[hit].way := hit;
       busy_write[hit].word.tail := e;
       reference[hit].tail := e;
       entries[appended_behind].next := e;
@@ -351,10 +400,13 @@ begin
         park_tail := e;
       endif;
     else
-      -- take a free way
+      -- take the lowest free way
       assert isundefined(owner[l]) "two transactions active on one line";
+      cover "a take of the last way freed on the edge before, with the other ways busy"
+        free = WAY_COUNT-1 & completion_register.kind = FreeWrite & completion_register.way = free;
       owner[l] := e;
-      busy_write[free].kind := WordWrite;
+      busy_write[free].kind := TakeWrite;
+      busy_write[free].way := free;
       busy_write[free].word.valid := true;
       busy_write[free].word.line := l;
       busy_write[free].word.head := e;
@@ -376,7 +428,7 @@ begin
     endif;
     if !isundefined(appended_behind) then
       if appended_behind = t then
-        merged := true;
+        -- append and completion of one line in one cycle are merged
         n := busy_write[entries[t].way].word.tail;
       endif;
     endif;
@@ -399,23 +451,20 @@ begin
 
     assert !isundefined(owner[l]) "completion of a transaction that does not own its line";
     assert owner[l] = t "completion of a transaction that does not own its line";
+    completion_write.way := entries[t].way;
     if isundefined(n) then
       undefine owner[l];
       reference[entries[t].way] := invalid_word();
-      new_pending[entries[t].way].kind := FreeWrite;
+      completion_write.kind := FreeWrite;
     else
       owner[l] := n;
       woken := n;
       entries[n].result := truth[l];
       reference[entries[t].way].head := n;
-      if merged then
-        -- append and completion of one line in one cycle are merged
-        busy_write[entries[t].way].word.head := n;
-      else
-        new_pending[entries[t].way].kind := HeadWrite;
-        new_pending[entries[t].way].word.head := n;
-      endif;
+      completion_write.kind := WakeWrite;
+      completion_write.word.head := n;
     endif;
+    assert busy_write[entries[t].way].kind != TakeWrite "take and completion write one way on one edge";
     free_entry(t);
   endif;
 
@@ -462,17 +511,22 @@ begin
     endif;
   endif;
 
-  -- read stage: load read registers with merge
+  -- read stage: load the read registers with the merge and the flops
   undefine next_busy_stage;
   next_busy_stage.valid := false;
   if read_stage.valid then
-    next_busy_stage := read_stage;
+    next_busy_stage.valid := true;
+    next_busy_stage.entry := read_stage.entry;
+    next_busy_stage.replay := read_stage.replay;
     for w: Way do
+      tags := read_stage.tags[w];
       if READ_MERGE then
-        next_busy_stage.words[w] := apply(next_busy_stage.words[w], write_register[w]);
+        tags := apply_tags(tags, write_register[w]);
       endif;
-      if PENDING_VISIBLE then
-        next_busy_stage.words[w] := apply_pending(next_busy_stage.words[w], w);
+      next_busy_stage.words[w] := stored_word(tags, w);
+      if !COMPLETION_AT_BUSY_EDGE then
+        -- keep the late write visible to the read registers, so only its landing can fail
+        next_busy_stage.words[w] := apply_completion(next_busy_stage.words[w], w);
       endif;
     end;
   endif;
@@ -486,7 +540,7 @@ begin
     next_read_stage.entry := e;
     next_read_stage.replay := issue_kind = IssueReplay;
     for w: Way do
-      next_read_stage.words[w] := macro[w];
+      next_read_stage.tags[w] := macro[w];
     end;
     if issue_kind = IssueReplay then
       if park_head = park_tail then
@@ -516,34 +570,33 @@ begin
     entries[e].phase := Pipe;
   endif;
 
-  -- way macro writes: busy stage first, else drain a pending write
+  -- write the way macros and the write register
   for w: Way do
-    if busy_write[w].kind != NoWrite then
-      macro[w] := apply(macro[w], busy_write[w]);
-      write_register[w] := busy_write[w];
-      if PENDING_ABSORB then
-        for i := 0 to PENDING_DEPTH-1 do
-          undefine pending[w][i];
-        end;
-        pending_count[w] := 0;
-      endif;
-    elsif pending_count[w] > 0 then
-      macro[w] := apply(macro[w], pending[w][0]);
-      write_register[w] := pending[w][0];
-      for i := 0 to PENDING_DEPTH-1 do
-        if i + 1 < pending_count[w] then
-          pending[w][i] := pending[w][i+1];
-        endif;
-      end;
-      pending_count[w] := pending_count[w] - 1;
-      undefine pending[w][pending_count[w]];
-    else
-      write_register[w] := no_write();
+    macro[w] := apply_tags(macro[w], busy_write[w]);
+    write_register[w] := busy_write[w];
+  end;
+
+  -- write the valid and head flops
+  for w: Way do
+    write_flops(w, busy_write[w]);
+  end;
+  if COMPLETION_AT_BUSY_EDGE then
+    if completion_write.kind != NoWrite then
+      write_flops(completion_write.way, completion_write);
     endif;
-    if new_pending[w].kind != NoWrite then
-      assert pending_count[w] < PENDING_DEPTH "pending write register overflows";
-      pending[w][pending_count[w]] := new_pending[w];
-      pending_count[w] := pending_count[w] + 1;
+  elsif completion_register.kind != NoWrite then
+    -- plan as first written: last edge's wake or free lands after this edge's take
+    write_flops(completion_register.way, completion_register);
+  endif;
+  completion_register := completion_write;
+
+  -- Forget the fields of free ways. The macro keeps a free way's tag and tail,
+  -- but nothing may read them, so dropping them keeps stale values out of the
+  -- state and turns any use into an error.
+  for w: Way do
+    if !way_valid[w] then
+      undefine macro[w];
+      undefine way_head[w];
     endif;
   end;
 
@@ -615,12 +668,13 @@ end;
 startstate
 begin
   for w: Way do
-    macro[w] := invalid_word();
+    undefine macro[w];
+    way_valid[w] := false;
+    undefine way_head[w];
     reference[w] := invalid_word();
     write_register[w] := no_write();
-    undefine pending[w];
-    pending_count[w] := 0;
   end;
+  completion_register := no_write();
   undefine read_stage;
   read_stage.valid := false;
   undefine busy_stage;
@@ -646,7 +700,10 @@ end;
 function way_consistent(w: Way): boolean;
 var word: Word;
 begin
-  word := apply_pending(macro[w], w);
+  word := stored_word(macro[w], w);
+  if !COMPLETION_AT_BUSY_EDGE then
+    word := apply_completion(word, w);
+  endif;
   return same_word(word, reference[w]);
 end;
 
