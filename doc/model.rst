@@ -291,7 +291,7 @@ The ``pipeline_parking`` target runs three lines. The model leaves out:
 * other sets, so the set compare of the write register and the completion
   register is not checked;
 * the reset sweep, since the macros start with nothing written;
-* the transient state bit of a victim's way;
+* the kind of the head entry, which tells a victim's way from a request's;
 * the dispatch stages after arbitration, responses and the directory banks.
 
 Decisions
