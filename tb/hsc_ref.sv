@@ -145,6 +145,14 @@ package hsc_ref_pkg;
     int          active_count;
     int          active_requests;
 
+    // Table entries held. A request counts from its credit pulse and a victim from its dispatch, each until its
+    // completion is sent, so the counts never exceed what the block holds.
+    int          requests_issued;
+    int          requests_done;
+    int          victims_held;
+    int          peak_held;
+    int          peak_victims_full;
+
     // Configuration registers
     int          inject_value;
     channel_entry inject_write;
@@ -201,6 +209,9 @@ package hsc_ref_pkg;
       victims_pending = 0;
       active_count = 0;
       active_requests = 0;
+      requests_issued = 0;
+      requests_done = 0;
+      victims_held = 0;
       inject_value = 0;
       inject_write = null;
       last_write = EARLY;
@@ -404,7 +415,26 @@ package hsc_ref_pkg;
       request_channel[0].left = cycle;
       if (verbose && request_channel[0].address >= 0)
         $display("trace %0d configuration write of cycle %0d has left its queue", cycle, request_channel[0].accepted);
+      if (request_channel[0].address < 0) begin
+        requests_issued++;
+        check_table();
+      end
       void'(request_channel.pop_front());
+    endfunction
+
+    function int requests_held();
+      return requests_issued - requests_done;
+    endfunction
+
+    // Requests take an entry only while more than 8 are free and victims only while more than 4 are free
+    function void check_table();
+      int requests = requests_held();
+      if (requests + victims_held > peak_held) peak_held = requests + victims_held;
+      if (requests == 120 && victims_held > peak_victims_full) peak_victims_full = victims_held;
+      if (requests > 120) fail($sformatf("%0d requests hold table entries, at most 120 may", requests));
+      if (requests + victims_held > 124)
+        fail($sformatf("%0d requests and %0d victims hold table entries, leaving fewer than 4 for responses",
+                       requests, victims_held));
     endfunction
 
     function void completion_credit(int cycle);
@@ -489,7 +519,12 @@ package hsc_ref_pkg;
       in_use[index] = null;
       state.active = null;
       active_count--;
-      if (done.kind != KIND_VICTIM) active_requests--;
+      if (done.kind == KIND_VICTIM) begin
+        victims_held--;
+      end else begin
+        active_requests--;
+        requests_done++;
+      end
       set_busy[line[5:0]]--;
       state.wake_ready = 1;
       state.wake_entry = entry;
@@ -881,6 +916,8 @@ package hsc_ref_pkg;
       note = state.victims.pop_front();
       victims_pending--;
       dispatched_victims++;
+      victims_held++;
+      check_table();
       if (result[27] !== 1'b1 || result[25:4] !== note.entry || result[3:2] > 1)
         fail($sformatf("victim of line %h: directory result %h, evicted entry %h", line, result, note.entry));
       if (note.slot != 2 && int'(result[26]) != note.slot)
@@ -916,6 +953,9 @@ package hsc_ref_pkg;
                        record.seq, record.line, show_result(result), note.entry));
         return;
       end
+      if (note.slot != 2 && int'(result[26]) != note.slot && result[26] !== 1'b0)
+        fail($sformatf("new request %0d to line %h ahead of its victim: way %0d, the entry was in slot %0d", record.seq,
+                       record.line, result[26], note.slot));
       void'(state.victims.pop_front());
       victims_pending--;
       drops++;

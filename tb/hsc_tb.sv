@@ -90,6 +90,7 @@ module hsc_tb;
   int           index_at[int];
   bit           hit_at[int];
   int           way_at[int];
+  logic [27:0]  result_at[int];
   logic [27:0]  victim_result[longint];
   bit           sampling = 1'b0;
   int           sample_cycle[$];
@@ -438,6 +439,7 @@ module hsc_tb;
       index_at[int'(data[123:92])] = int'(data[221:215]);
       hit_at[int'(data[123:92])] = data[214];
       way_at[int'(data[123:92])] = int'(data[213]);
+      result_at[int'(data[123:92])] = data[214:187];
     end else begin
       victim_result[longint'(data[163:124])] = data[214:187];
     end
@@ -698,6 +700,45 @@ module hsc_tb;
     foreach (jobs[i]) if (jobs[i].due == NEVER) jobs[i].due = cycle + pick(turn_lo, turn_hi);
   endfunction
 
+  // Directed completions without waiting for the job
+  function automatic int held_job(logic [39:0] line);
+    foreach (jobs[i]) if (jobs[i].line == line && jobs[i].due == NEVER) return i;
+    return -1;
+  endfunction
+
+  function automatic int forced_due(logic [39:0] line);
+    foreach (jobs[i]) if (jobs[i].line == line && jobs[i].forced) return jobs[i].due;
+    return -1;
+  endfunction
+
+  function automatic bit complete_now(logic [39:0] line, bit is_release, logic [21:0] entry);
+    int found = held_job(line);
+    if (found < 0) return 1'b0;
+    jobs[found].forced = 1'b1;
+    jobs[found].is_release = is_release;
+    jobs[found].entry = entry;
+    jobs[found].due = cycle;
+    return 1'b1;
+  endfunction
+
+  function automatic bit completion_waiting();
+    foreach (jobs[i]) if (jobs[i].forced && jobs[i].due <= cycle) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Directory results, compared field by field
+  function automatic logic [27:0] hit_result(bit way, logic [21:0] entry);
+    return {1'b1, way, entry, 4'b0000};
+  endfunction
+
+  function automatic void check_result(string name, int seq, logic [27:0] expected);
+    if (!result_at.exists(seq))
+      fail($sformatf("%s: message %0d not dispatched", name, seq));
+    else if (result_at[seq] !== expected)
+      fail($sformatf("%s: message %0d has directory result %s, expected %s", name, seq,
+                     model.show_result(result_at[seq]), model.show_result(expected)));
+  endfunction
+
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
   endtask
@@ -803,6 +844,88 @@ module hsc_tb;
     wait_cycles(window_to - cycle + 1);
     drain();
     $display("FIGURE msgs_per_kcycle %0.1f", 1000.0 * window_messages / (window_to - window_from));
+    busy_way_rate();
+  endtask
+
+  // One request a cycle appends to a busy line in way 0 while one release a cycle wakes a waiter in way 0, so
+  // the busy stage writes a tail and a completion writes a head of way 0 in every cycle. Releases write no
+  // directory bank, so no bank reservation may take an issue cycle and every cycle must accept a request.
+  task automatic busy_way_rate();
+    logic [39:0] lines[32];
+    int          window = 1000;
+    int          warm = 200;
+    int          accepted_from;
+    int          issued_from;
+    int          released_from;
+    int          cycle_from;
+    int          accepted;
+    int          issued;
+    int          released;
+    int          next_line = 0;
+    int          offered = 0;
+    int          waited = 0;
+    real         rate;
+    release_percent = 100;
+    drain();
+    apply_reset(4);
+    while (req_credits < REQ_QUEUE || cpl_credits < CPL_QUEUE) wait_cycles(1);
+
+    // Take way 0 of sets 0 to 31 from an empty state cache. Three fillers to sets 32 to 63 follow each line,
+    // so that a start way that moves past each take is back at way 0 for the next line.
+    for (int i = 0; i < 32; i++) begin
+      lines[i] = line_at(45000 + i, 12'(((i % 16) << 6) | i));
+      hold(lines[i]);
+      void'(send_req(lines[i], KIND_NEW));
+      for (int f = 0; f < 3; f++)
+        void'(send_req(line_at(45100 + i * 3 + f, 12'(((f + 1) << 6) | (32 + (i * 3 + f) % 32))), KIND_NEW));
+    end
+    settle();
+    wait_cycles(40);
+
+    // Give every chain two waiters
+    for (int round = 0; round < 2; round++)
+      for (int i = 0; i < 32; i++) void'(send_req(lines[i], KIND_WOKEN));
+    settle();
+    $display("progress cycle %0d: busy way, 32 lines in way 0 with 64 waiters", cycle);
+
+    // Append to one line and release the active entry of another in every cycle
+    for (int step = 0; step < warm + window; step++) begin
+      if (step == warm) begin
+        accepted_from = accepted_messages;
+        issued_from = req_returned;
+        released_from = completions_sent;
+        cycle_from = cycle;
+      end
+      void'(send_req(lines[(step + 16) % 32], KIND_WOKEN));
+      if (!completion_waiting())
+        for (int tries = 0; tries < 32; tries++) begin
+          int k = next_line;
+          next_line = (next_line + 1) % 32;
+          if (complete_now(lines[k], 1'b1, entry_of(1 + step % 3, 16'(step), step % 16))) begin
+            offered++;
+            break;
+          end
+        end
+      if (completion_waiting() && cpl_credits == 0) waited++;
+      wait_cycles(1);
+      if (step % 400 == 399)
+        $display("progress cycle %0d: busy way, %0d requests accepted, %0d queued at the sender", cycle,
+                 accepted_messages - accepted_from, req_queue.size());
+    end
+    accepted = accepted_messages - accepted_from;
+    issued = req_returned - issued_from;
+    released = completions_sent - released_from;
+    rate = 1000.0 * accepted / (cycle - cycle_from);
+    $display("progress cycle %0d: busy way, %0d requests accepted, %0d issued and %0d releases sent in %0d cycles",
+             cycle, accepted, issued, released, cycle - cycle_from);
+    $display("progress cycle %0d: busy way, releases waited %0d cycles for a credit", cycle, waited);
+    $display("progress cycle %0d: busy way, %0d releases offered in %0d cycles", cycle, offered, warm + window);
+    $display("FIGURE busy_way_msgs_per_kcycle %0.1f", rate);
+    if (accepted < cycle - cycle_from || issued < cycle - cycle_from)
+      fail($sformatf("busy way: %0d requests accepted and %0d issued in %0d cycles, one a cycle required", accepted,
+                     issued, cycle - cycle_from));
+    drain();
+    release_percent = 50;
   endtask
 
   // Latency: each kind alone and against one older contender
@@ -1247,32 +1370,54 @@ module hsc_tb;
     wait_cycles(40);
     drain();
 
-    // Parked order on a fifth line
-    for (int offset = 0; offset <= 8; offset++) begin
-      logic [39:0] full[4];
-      logic [39:0] fifth = line_at(7600 + offset, (4 << 6) | 45);
-      int          requests[$];
-      for (int i = 0; i < 4; i++) begin
-        full[i] = line_at(7500 + offset * 8 + i, (i << 6) | 45);
-        hold(full[i]);
-        void'(send_req(full[i], KIND_NEW));
+    // Parked order on a fifth line. Two requests park on a full set, the first replays into a freed way, and a
+    // third request to the line arrives around that replay's dispatch while the second is still parked.
+    begin
+      bit covered[int];
+      for (int delay = 0; delay <= 22; delay++) begin
+        int          set = 9;
+        logic [39:0] full[4];
+        logic [39:0] fifth = line_at(7600 + delay, 12'((4 << 6) | set));
+        int          requests[$];
+        int          after = 0;
+        for (int i = 0; i < 4; i++) begin
+          full[i] = line_at(7500 + delay * 8 + i, 12'((i << 6) | set));
+          hold(full[i]);
+          void'(send_req(full[i], KIND_NEW));
+        end
+        settle();
+        hold(fifth);
+        requests.push_back(send_req(fifth, KIND_NEW));
+        requests.push_back(send_req(fifth));
+        settle();
+        finish(full[1], 1'b1, entry_of(1, 16'h0020, 2), 2);
+        requests.push_back(send_at(forced_due(full[1]) + delay, fifth, 1'b0));
+        wait_cycles(delay + 40);
+        if (sent_and_waiting(requests[0])) begin
+          fail("parked order: first parked request not dispatched after a line went idle");
+        end else begin
+          after = accepted_at[requests[2]] - dispatched_at[requests[0]];
+          covered[after] = 1'b1;
+        end
+        if (!sent_and_waiting(requests[1]) || !sent_and_waiting(requests[2]))
+          fail($sformatf("parked order: second request %0s and third %0s while the set was full",
+                         state_word(requests[1]), state_word(requests[2])));
+
+        // Complete the first request's line, or another line of the set, and the second goes before the third
+        if (delay % 2 == 0) finish(fifth, 1'b1, entry_of(2, 16'h0040, 3), 0);
+        else finish(full[0], 1'b1, entry_of(2, 16'h0080, 4), 0);
+        wait_cycles(60);
+        if (!sent_and_waiting(requests[2]) && sent_and_waiting(requests[1]))
+          fail("parked order: third request dispatched while the second was waiting");
+        drain();
+        check_order("parked order", requests);
+        $display("progress cycle %0d: parked order, third request %0d cycles after the first dispatch, %s %0d %0d %0d",
+                 cycle, after, "dispatched in", dispatched_at[requests[0]], dispatched_at[requests[1]],
+                 dispatched_at[requests[2]]);
       end
-      settle();
-      hold(fifth);
-      requests.push_back(send_req(fifth, KIND_NEW));
-      requests.push_back(send_req(fifth));
-      settle();
-      finish(full[1], 1'b1, entry_of(1, 16'h0020, 2), 0);
-      wait_cycles(offset);
-      requests.push_back(send_req(fifth));
-      wait_cycles(60);
-      if (sent_and_waiting(requests[0]))
-        fail("parked order: first parked request not dispatched after a line went idle");
-      drain();
-      check_order("parked order", requests);
-      $display("progress cycle %0d: parked order, third request %0d cycles after the release, dispatched %0d %0d %0d",
-               cycle, accepted_at[requests[2]] - completed_at[longint'(full[1])], dispatched_at[requests[0]],
-               dispatched_at[requests[1]], dispatched_at[requests[2]]);
+      for (int after = 0; after <= 8; after++)
+        if (!covered.exists(after))
+          fail($sformatf("bench: parked order, no third request %0d cycles after the first one's dispatch", after));
     end
 
     // Request to a busy line of a set with a parked request
@@ -1510,8 +1655,9 @@ module hsc_tb;
     $display("progress cycle %0d: abandoned replays, 20 rounds", cycle);
 
     // Issue keeps its full rate, so a stream to idle lines keeps the latency bound. The stream's lines are held,
-    // so that no update sends a victim ahead of them.
+    // so that no update sends a victim ahead of them, and released, so that the words stay empty for the next case.
     drain();
+    release_percent = 100;
     for (int i = 0; i < 16; i++) begin
       logic [39:0] line = fresh_line(i * 3 % 64);
       hold(line);
@@ -1522,6 +1668,7 @@ module hsc_tb;
     for (int i = 0; i < 8; i++) stream.push_back(send_rsp(fresh_line(i * 7 % 64), 7));
     await_dispatch("after abandoned replays", stream, 300);
     drain();
+    release_percent = 50;
   endtask
 
   // Two parked requests and a parked victim in every set, eight neighbouring sets at a time, on words that
@@ -1687,6 +1834,8 @@ module hsc_tb;
                model.dispatched_victims - victims_before);
     end
 
+    victims_at_limit();
+
     // Every entry in use: requests up to their limit, then responses held by dsp_ready low. A completion then
     // frees exactly one entry, so of two more responses only one fits before a dispatch, and every response
     // must keep its own message.
@@ -1723,6 +1872,357 @@ module hsc_tb;
       drain();
     end
     $display("FIGURE table_requests %0d", max_active_requests);
+  endtask
+
+  // A parked request to an idle line of a full set replays on the completion that evicts the line's directory
+  // entry and frees a way. A stream of dispatches to other sets holds the payload read of the replay back by 0 to
+  // 8 cycles, so that either the replay or the victim issues first.
+  task automatic replay_ahead_of_victim();
+    int replay_first = 0;
+    for (int length = 0; length <= 8; length++) begin
+      int          set = 24 + length;
+      logic [11:0] word = 12'((13 << 6) | set);
+      logic [39:0] evicted = line_at(41000 + length * 16, word);
+      logic [39:0] kept = line_at(41001 + length * 16, word);
+      logic [39:0] writer = line_at(41002 + length * 16, word);
+      logic [39:0] busy[3];
+      logic [21:0] evicted_entry = entry_of(3 - length % 2, 16'h2400 + length, 5);
+      logic [21:0] written_entry = entry_of(1, 16'h0700 + length, 7);
+      int          parked_request;
+      int          victims_before;
+      int          probe;
+      int          due;
+      bit          victim_first;
+      string       outcome = "replay new, victim dropped";
+      for (int i = 0; i < 3; i++) busy[i] = line_at(41003 + length * 16 + i, 12'(((4 + i) << 6) | set));
+
+      // Write the evicted line into slot 0, then the kept line
+      write_entry(evicted, evicted_entry);
+      write_entry(kept, entry_of(1, 16'h0042, 2));
+
+      // Fill the set and park a request to the evicted line
+      hold(writer);
+      void'(send_req(writer, KIND_NEW));
+      for (int i = 0; i < 3; i++) begin
+        hold(busy[i]);
+        void'(send_req(busy[i], KIND_NEW));
+      end
+      settle();
+      parked_request = send_req(evicted);
+      settle();
+      if (!sent_and_waiting(parked_request)) fail("replay ahead of a victim: request to a full set dispatched");
+
+      // Free the writer's way with an update that evicts the parked request's line
+      victims_before = model.dispatched_victims;
+      finish(writer, 1'b0, entry_of(2, 16'h0a00 + length, 9), 4);
+      due = forced_due(writer);
+      for (int i = 0; i < length; i++)
+        void'(send_at(due - 2 + i, line_at(41200 + length * 16 + i, 12'((6 << 6) | (40 + i))), 1'b0, KIND_NEW));
+      wait_cycles(80);
+      victim_first = model.dispatched_victims != victims_before;
+      if (victim_first == !sent_and_waiting(parked_request))
+        fail($sformatf("replay ahead of a victim, stream of %0d: %s", length, victim_first ?
+                       "request not held behind the victim" : "neither the request nor the victim dispatched"));
+
+      // The replay takes the evicted entry and its release is sent as an update, or the victim goes first
+      if (!victim_first) begin
+        replay_first++;
+        check_result("replay ahead of a victim", parked_request, hit_result(0, evicted_entry));
+        if (kind_at.exists(parked_request) && kind_at[parked_request] != KIND_NEW)
+          fail($sformatf("replay ahead of a victim: request %0d dispatched as kind %0d", parked_request,
+                         kind_at[parked_request]));
+        finish(evicted, 1'b1, written_entry, 0);
+      end else begin
+        if (!victim_result.exists(longint'(evicted)) ||
+            victim_result[longint'(evicted)] !== hit_result(0, evicted_entry))
+          fail($sformatf("replay behind a victim: victim of line %h has directory result %s, evicted entry %h",
+                         evicted, victim_result.exists(longint'(evicted)) ?
+                         model.show_result(victim_result[longint'(evicted)]) : "none", evicted_entry));
+        finish(evicted, 1'b0, written_entry, 0);
+        wait_cycles(40);
+        if (sent_and_waiting(parked_request))
+          fail($sformatf("replay behind a victim: request %0d not woken by the victim's completion", parked_request));
+        finish(evicted, 1'b1, entry_of(1, 16'h0001, 0), 0);
+      end
+      wait_cycles(40);
+      probe = send_rsp(evicted);
+      settle();
+      check_result("replay ahead of a victim, lookup after the line's completions", probe,
+                   hit_result(1, written_entry));
+      if (victim_first) outcome = "victim first, request woken";
+      $display("progress cycle %0d: replay ahead of a victim, stream of %0d dispatches: %s", cycle, length, outcome);
+      drain();
+    end
+    if (replay_first == 0) fail("replay ahead of a victim: the victim went first at every stream length");
+  endtask
+
+  // Requests hold 120 entries and more wait at issue, and completions of requests with updates evict idle shared
+  // lines. Four completions, far apart, each give their entry to a waiting request beside a victim that the
+  // handler completes soon. Eight more come back to back and their victims stay at the handler. Victims may not
+  // take the last 4 entries, which responses to busy lines and to lines of waiting victims must still find, one
+  // after another.
+  task automatic victims_at_limit();
+    logic [39:0] evicted[12];
+    logic [39:0] kept[12];
+    logic [39:0] writer[12];
+    logic [39:0] filler[$];
+    int          other_sets[$];
+    int          waiting[$];
+    int          probes[$];
+    int          victim_probes[$];
+    int          indices[int];
+    int          victims_before;
+    int          requests;
+    int          victims;
+    int          issued_waiting;
+    int          waited;
+    release_percent = 100;
+    for (int set = 0; set < 64; set++) if (set < 8 || set >= 20) other_sets.push_back(set);
+    for (int k = 0; k < 12; k++) begin
+      logic [11:0] word = 12'((12 << 6) | (8 + k));
+      evicted[k] = line_at(42000 + k * 4, word);
+      kept[k] = line_at(42001 + k * 4, word);
+      writer[k] = line_at(42002 + k * 4, word);
+    end
+
+    // Give each word an older shared entry and a newer one
+    for (int k = 0; k < 12; k++) begin
+      hold(evicted[k]);
+      void'(send_req(evicted[k], KIND_NEW));
+    end
+    settle();
+    for (int k = 0; k < 12; k++) finish(evicted[k], 1'b0, entry_of(1, 16'h0001 << k, k), 0);
+    settle();
+    for (int k = 0; k < 12; k++) begin
+      hold(kept[k]);
+      void'(send_req(kept[k], KIND_NEW));
+    end
+    settle();
+    for (int k = 0; k < 12; k++) finish(kept[k], 1'b0, entry_of(2, 16'h0010 << k, k), 0);
+    settle();
+    wait_cycles(40);
+
+    // Take 120 entries with the writers and fillers in the other sets, then queue twelve more requests
+    for (int k = 0; k < 12; k++) begin
+      hold(writer[k]);
+      void'(send_req(writer[k], KIND_NEW));
+    end
+    for (int i = 0; i < 108; i++) begin
+      filler.push_back(line_at(42100 + i, 12'(((13 + i / 52) << 6) | other_sets[i % 52])));
+      hold(filler[i]);
+      void'(send_req(filler[i], KIND_NEW));
+    end
+    for (int i = 0; i < 12; i++) begin
+      logic [39:0] line = line_at(42300 + i, 12'((3 << 6) | other_sets[(i * 4 + 1) % 52]));
+      hold(line);
+      waiting.push_back(send_req(line, KIND_NEW));
+    end
+    waited = 0;
+    while (model.active_requests < 120 && waited < 800) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(20);
+    $display("progress cycle %0d: victims at the limit, %0d requests hold entries", cycle, model.active_requests);
+    if (model.active_requests != 120) fail($sformatf("victims at the limit: %0d requests took entries, expected 120",
+                                                     model.active_requests));
+    foreach (waiting[i])
+      if (!sent_and_waiting(waiting[i])) fail("victims at the limit: a request beyond 120 took an entry");
+
+    // Complete four writers far apart, each entry going to a waiting request
+    victims_before = model.dispatched_victims;
+    for (int k = 0; k < 4; k++) begin
+      release_line(evicted[k]);
+      finish(writer[k], 1'b0, entry_of(3, 16'h1000 | k, 4 + k), 0);
+      wait_cycles(80);
+      issued_waiting = 0;
+      foreach (waiting[i]) if (!sent_and_waiting(waiting[i])) issued_waiting++;
+      $display("progress cycle %0d: victims at the limit, completion %0d: %0d requests hold entries, %0d %s, %0d %s",
+               cycle, k, model.requests_held(), issued_waiting, "waiting requests issued",
+               model.dispatched_victims - victims_before, "victims dispatched");
+      if (model.requests_held() != 120 || issued_waiting != k + 1)
+        fail($sformatf("victims at the limit: after completion %0d, %0d requests hold entries, %0d waiting ones issued",
+                       k, model.requests_held(), issued_waiting));
+      if (model.dispatched_victims - victims_before != k + 1)
+        fail($sformatf("victims at the limit: %0d victims dispatched after %0d completions",
+                       model.dispatched_victims - victims_before, k + 1));
+    end
+
+    // Complete the other eight as fast as the credits allow, and keep their victims at the handler. Once the last
+    // completion is sent, each evicted line whose victim still waits gets a response.
+    for (int k = 4; k < 12; k++) finish(writer[k], 1'b0, entry_of(3, 16'h1000 | k, 4 + k), 0);
+    waited = 0;
+    while (!completed_at.exists(longint'(writer[11])) && waited < 100) begin
+      wait_cycles(1);
+      waited++;
+    end
+    for (int k = 4; k < 12; k++) if (model.line_blocked(evicted[k])) victim_probes.push_back(send_rsp(evicted[k]));
+    wait_cycles(150);
+    requests = model.requests_held();
+    victims = model.victims_held;
+    issued_waiting = 0;
+    foreach (waiting[i]) if (!sent_and_waiting(waiting[i])) issued_waiting++;
+    $display("progress cycle %0d: victims at the limit, %0d requests and %0d victims hold entries, %0d victims wait",
+             cycle, requests, victims, model.victims_pending);
+    $display("progress cycle %0d: victims at the limit, %0d of 12 waiting requests issued, %0d responses to %s", cycle,
+             issued_waiting, victim_probes.size(), "lines of waiting victims");
+    if (model.victims_pending != 0 && requests + victims < 124)
+      fail($sformatf("victims at the limit: %0d victims wait while %0d entries are free", model.victims_pending,
+                     128 - requests - victims));
+    if (issued_waiting < 12 && requests + victims < 120)
+      fail($sformatf("victims at the limit: requests wait while %0d entries are free", 128 - requests - victims));
+    await_dispatch("victims at the limit, responses to lines of waiting victims", victim_probes, 10);
+    if (victim_probes.size() == 0) fail("bench: victims at the limit, no victim waited after the last completion");
+
+    // Send responses to busy and idle lines, more than there are free entries
+    for (int i = 0; i < 6; i++) probes.push_back(send_rsp(filler[i * 17]));
+    for (int i = 0; i < 6; i++) probes.push_back(send_rsp(line_at(42400 + i, 12'((15 << 6) | (40 + i)))));
+    await_dispatch("victims at the limit, responses", probes, 300);
+    foreach (probes[i]) if (index_at.exists(probes[i])) indices[index_at[probes[i]]] = 1;
+    $display("progress cycle %0d: victims at the limit, %0d responses dispatched through %0d entries",
+             cycle, probes.size(), indices.size());
+    if (requests == model.requests_held() && victims == model.victims_held &&
+        indices.size() > 128 - requests - victims)
+      fail($sformatf("victims at the limit: responses used %0d entries while %0d were free", indices.size(),
+                     128 - requests - victims));
+
+    // Complete the held victims one at a time, each entry going to a waiting victim or request
+    for (int round = 0; round < 8; round++) begin
+      int chosen = -1;
+      foreach (evicted[k]) if (chosen < 0 && held_job(evicted[k]) >= 0) chosen = k;
+      if (chosen < 0) begin
+        fail($sformatf("victims at the limit: no victim at the handler while %0d wait", model.victims_pending));
+        break;
+      end
+      finish(evicted[chosen], 1'b1, entry_of(0, 0, 0), 0);
+      wait_cycles(40);
+      requests = model.requests_held();
+      victims = model.victims_held;
+      if (model.victims_pending != 0 && requests + victims < 124)
+        fail($sformatf("victims at the limit: %0d victims wait while %0d entries are free", model.victims_pending,
+                       128 - requests - victims));
+    end
+    $display("progress cycle %0d: victims at the limit, %0d victims dispatched, at most %0d beside 120 requests",
+             cycle, model.dispatched_victims - victims_before, model.peak_victims_full);
+    $display("progress cycle %0d: victims at the limit, at most %0d entries held by requests and victims", cycle,
+             model.peak_held);
+    if (model.dispatched_victims - victims_before != 12)
+      fail($sformatf("victims at the limit: %0d of 12 victims dispatched", model.dispatched_victims - victims_before));
+    drain();
+    release_percent = 50;
+  endtask
+
+  // Lookups of bank 0 in every cycle while the handler returns an update in every cycle for busy lines of bank 0,
+  // four in each of its sixteen sets. Each line is alone in its word. Completions may wait for their credit, but
+  // every update must be applied in order, which the woken and new dispatches show as it runs and a lookup of
+  // every line shows at the end.
+  task automatic bank_pressure_updates();
+    logic [39:0] lines[64];
+    logic [21:0] last_entry[64];
+    bit          written[64];
+    int          probes[64];
+    int          next_line = 0;
+    int          updates = 0;
+    int          waited = 0;
+    int          lookups = 0;
+    int          responses = 0;
+    int          repeats = 0;
+    int          again = -1;
+    int          start;
+    int          sent_before;
+    release_percent = 100;
+    for (int j = 0; j < 16; j++)
+      for (int w = 0; w < 4; w++) begin
+        lines[j * 4 + w] = line_at(43000 + j * 4 + w, 12'(((4 + w) << 6) | (4 * j)));
+        written[j * 4 + w] = 1'b0;
+      end
+
+    // Make every line busy, and give most of them a waiter
+    for (int i = 0; i < 64; i++) begin
+      hold(lines[i]);
+      void'(send_req(lines[i], KIND_NEW));
+    end
+    settle();
+    for (int i = 0; i < 40; i++) void'(send_req(lines[(i * 5) % 64], KIND_WOKEN));
+    settle();
+
+    // Offer one bank 0 message and one update in every cycle
+    start = cycle;
+    sent_before = completions_sent;
+    for (int step = 0; step < 600; step++) begin
+      if (req_queue.size() == 0 && rsp_queue.size() == 0) begin
+        int held = model.active_count;
+        int target = 0;
+        int fewest = 1000;
+        foreach (lines[i]) begin
+          int queued = model.get_line(lines[i]).waiting.size();
+          held += queued;
+          if (queued < fewest) begin
+            fewest = queued;
+            target = i;
+          end
+        end
+        // Append while the table has room, else look the line up with a response
+        if (held < 112) begin
+          void'(send_req(lines[target]));
+        end else begin
+          void'(send_rsp(lines[target]));
+          responses++;
+        end
+        lookups++;
+      end
+      // Follow every third update with one for the same line, so that two updates of a line can meet in the bank
+      // queue
+      if (!completion_waiting()) begin
+        int          k = -1;
+        logic [21:0] entry = entry_of((updates % 8 == 7) ? 0 : 1 + updates % 3, 16'(updates * 37 + 1), updates % 16);
+        if (again >= 0 && held_job(lines[again]) >= 0) k = again;
+        for (int tries = 0; k < 0 && tries < 64; tries++) begin
+          if (held_job(lines[next_line]) >= 0) k = next_line;
+          next_line = (next_line + 1) % 64;
+        end
+        if (k >= 0 && complete_now(lines[k], 1'b0, entry)) begin
+          last_entry[k] = entry;
+          written[k] = 1'b1;
+          updates++;
+          if (k == again) begin
+            again = -1;
+            repeats++;
+          end else if (again < 0 && updates % 3 == 0) begin
+            again = k;
+          end
+        end
+      end
+      if (completion_waiting() && cpl_credits == 0) waited++;
+      wait_cycles(1);
+      if (step % 100 == 99)
+        $display("progress cycle %0d: bank pressure, %0d updates offered, %0d lookups, completions waited %0d cycles",
+                 cycle, updates, lookups, waited);
+    end
+    $display("progress cycle %0d: bank pressure, %0d updates (%0d right behind one of the same line) in %0d cycles",
+             cycle, updates, repeats, cycle - start);
+    $display("progress cycle %0d: bank pressure, %0d lookups (%0d responses), completions waited %0d cycles %s",
+             cycle, lookups, responses, waited, "for a credit");
+
+    // A bank 0 update loses its merge read and its write to lookups for at most 8 cycles each before the bank is
+    // reserved, so one leaves the queue at least every 20 cycles
+    if (completions_sent - sent_before < (cycle - start) / 20 - 2)
+      fail($sformatf("bank pressure: %0d updates in %0d cycles of lookups", completions_sent - sent_before,
+                     cycle - start));
+
+    // Release what remains, then look every line up
+    drain(12000);
+    wait_cycles(40);
+    for (int i = 0; i < 64; i++) probes[i] = send_rsp(lines[i]);
+    settle();
+    for (int i = 0; i < 64; i++) begin
+      logic [27:0] expected = '0;
+      if (written[i] && last_entry[i][21:20] != 0) expected = hit_result(0, last_entry[i]);
+      check_result($sformatf("bank pressure, line %0d after its updates", i), probes[i], expected);
+    end
+    $display("progress cycle %0d: bank pressure, 64 lines looked up after their updates", cycle);
+    drain();
+    release_percent = 50;
   endtask
 
   // Entry whose release was marked for an update, taken again by an idle line whose release writes nothing
@@ -1928,24 +2428,28 @@ module hsc_tb;
       drain();
     end
 
-    // Request racing the victim of its line
+    // Request racing the victim of its line. The evicted line is idle, exclusive or owned by node 5, in slot 0.
+    // Whichever goes first, its directory result must be the evicted entry, and a later lookup must find what
+    // the line's completions wrote. Random completions are releases, so that no other write moves the word.
+    release_percent = 100;
     for (int offset = 0; offset <= 8; offset++) begin
       logic [39:0] old_line = line_at(2600 + offset, 12'h2c0 + offset);
       logic [39:0] kept_line = line_at(2700 + offset, 12'h2c0 + offset);
       logic [39:0] new_line = line_at(2800 + offset, 12'h2c0 + offset);
+      logic [21:0] old_entry = entry_of(2 + offset % 2, 16'h0800 + offset, 5);
       logic [21:0] kept_entry = entry_of(3, 16'h1000 + offset, 6);
       int          victims_before;
       int          request;
+      int          probe;
       bit          victim_first;
-      write_entry(old_line, entry_of(2, 16'h0800 + offset, 3));
+      write_entry(old_line, old_entry);
       write_entry(kept_line, entry_of(1, 16'h0100, 1));
       hold(new_line);
       void'(send_req(new_line, KIND_NEW));
       settle();
       victims_before = model.dispatched_victims;
-      finish(new_line, 1'b0, entry_of(3, 16'h0011, 2), 0);
-      wait_cycles(offset);
-      request = send_req(old_line);
+      finish(new_line, 1'b0, entry_of(3, 16'h0011, 2), 2);
+      request = send_at(forced_due(new_line) + offset, old_line, 1'b0);
       wait_cycles(60);
       victim_first = model.dispatched_victims != victims_before;
       if (victim_first == !sent_and_waiting(request))
@@ -1954,16 +2458,32 @@ module hsc_tb;
       $display("progress cycle %0d: victim and busy line, request %0d cycles after the update: %s", cycle,
                accepted_at[request] - completed_at[longint'(new_line)],
                victim_first ? "victim first, request woken" : "request new, victim dropped");
+
+      // Check the evicted entry where it went, and complete the victim
       if (victim_first) begin
+        if (!victim_result.exists(longint'(old_line)) ||
+            victim_result[longint'(old_line)] !== hit_result(0, old_entry))
+          fail($sformatf("victim and busy line: victim of line %h has directory result %s, evicted entry %h",
+                         old_line, victim_result.exists(longint'(old_line)) ?
+                         model.show_result(victim_result[longint'(old_line)]) : "none", old_entry));
+        if (offset == 0) fail("victim and busy line: victim dispatched ahead of a request accepted with its update");
         finish(old_line, 1'b0, entry_of(0, 0, 0), 0);
         wait_cycles(40);
+      end else begin
+        check_result("victim and busy line, request ahead of the victim", request, hit_result(0, old_entry));
       end
+
+      // The release writes the line again only where the victim was dropped
       finish(old_line, 1'b1, kept_entry, 0);
       wait_cycles(40);
-      void'(send_req(old_line, KIND_NEW));
+      probe = send_req(old_line, KIND_NEW);
       settle();
+      check_result("victim and busy line, lookup after the release", probe,
+                   victim_first ? 28'h0 : hit_result(1, kept_entry));
       drain();
     end
+    replay_ahead_of_victim();
+    release_percent = 50;
 
     marked_entry_reuse();
 
@@ -2058,6 +2578,7 @@ module hsc_tb;
     end
 
     slot_order();
+    bank_pressure_updates();
 
     // Random traffic on crowded words
     pool_crowded(3, 2, 4, 8);
@@ -2429,6 +2950,9 @@ module hsc_tb;
       check_order("free over a retaken way", requests);
     end
 
+    // Another line of a full set takes the way that a completion frees
+    retaken_way();
+
     // Response and request against a completion's credit pulse, one cycle at a time
     sweep_credit_pulse();
 
@@ -2459,6 +2983,115 @@ module hsc_tb;
     drain();
   endtask
 
+  // A completion of the only entry of one line of a full set frees its way, and a request to another line of
+  // the set takes that way. A second request to that line must chain behind the first. In the second variant
+  // the completion wakes a waiter instead, so the set stays full and the requests park. Steps count the busy
+  // stage of the first request from the cycle after the completion's busy stage.
+  task automatic retaken_way();
+    int set = 5;
+    int lag;
+    measure_credit_lag(lag);
+    for (int variant = 0; variant < 2; variant++)
+      for (int step = -3; step <= 8; step++) begin
+        int          point = variant * 12 + step + 3;
+        logic [39:0] busy[3];
+        logic [39:0] x = line_at(40000 + point * 8, 12'((2 << 6) | set));
+        logic [39:0] y = line_at(40001 + point * 8, 12'((3 << 6) | set));
+        int          x_waiter = -1;
+        int          x_late = -1;
+        int          first_y;
+        int          second_y;
+        int          at;
+        int          seen;
+        string       what = "free";
+        for (int i = 0; i < 3; i++) busy[i] = line_at(40002 + point * 8 + i, 12'(((4 + i) << 6) | set));
+
+        // Fill the set, x third
+        hold(busy[0]);
+        void'(send_req(busy[0], KIND_NEW));
+        hold(busy[1]);
+        void'(send_req(busy[1], KIND_NEW));
+        hold(x);
+        void'(send_req(x, KIND_NEW));
+        hold(busy[2]);
+        void'(send_req(busy[2], KIND_NEW));
+        hold(y);
+        settle();
+        if (variant == 1) begin
+          what = "wake";
+          x_waiter = send_req(x, KIND_WOKEN);
+          settle();
+        end
+
+        // Complete x and send the requests to y around its busy stage
+        finish(x, 1'b1, entry_of(1, 16'h0020 + point, 5), 6);
+        at = forced_due(x) + lag - 3 + step;
+        first_y = send_at(at, y, 1'b0, KIND_NEW);
+        second_y = send_at(at + 1 + (step + 3) % 3, y, 1'b0);
+        if (variant == 1) x_late = send_at(at + 5, x, 1'b0);
+        wait_cycles(60);
+        seen = accepted_at[first_y] - (model.get_line(x).history[0].left - 3);
+        if (seen != step) fail($sformatf("bench: retaken way, request at step %0d instead of %0d", seen, step));
+
+        // Check the first request, then free a way for it in the wake variant
+        if (variant == 0 && sent_and_waiting(first_y))
+          fail($sformatf("retaken way, step %0d: request %0d to y not dispatched after x freed its way", step,
+                         first_y));
+        if (variant == 1) begin
+          if (sent_and_waiting(x_waiter))
+            fail($sformatf("retaken way, wake at step %0d: waiter %0d of x not woken", step, x_waiter));
+          if (!sent_and_waiting(first_y))
+            fail($sformatf("retaken way, wake at step %0d: request %0d to y dispatched while its set was full", step,
+                           first_y));
+          finish(x, 1'b1, entry_of(2, 16'h0040 + point, 6), 0);
+          wait_cycles(60);
+          if (sent_and_waiting(first_y))
+            fail($sformatf("retaken way, wake at step %0d: request %0d to y not dispatched after x went idle", step,
+                           first_y));
+        end
+        if (!sent_and_waiting(second_y))
+          fail($sformatf("retaken way, %s at step %0d: second request %0d to y dispatched while the first was busy",
+                         what, step, second_y));
+
+        // Complete y, which lets the second request go
+        finish(y, 1'b1, entry_of(1, 16'h0080 + point, 7), 0);
+        wait_cycles(60);
+        if (sent_and_waiting(second_y))
+          fail($sformatf("retaken way, %s at step %0d: second request %0d to y not dispatched after the first one",
+                         what, step, second_y));
+        else if (variant == 0 && step >= 0 && kind_at[second_y] != KIND_WOKEN)
+          fail($sformatf("retaken way, step %0d: second request %0d to y dispatched as kind %0d, not woken", step,
+                         second_y, kind_at[second_y]));
+        $display("progress cycle %0d: retaken way, %s of x, y at step %0d: first request kind %0d, second kind %0d",
+                 cycle, what, step, kind_at.exists(first_y) ? kind_at[first_y] : -1,
+                 kind_at.exists(second_y) ? kind_at[second_y] : -1);
+        drain();
+        begin
+          int pair[$] = '{first_y, second_y};
+          check_order("retaken way", pair);
+        end
+        if (variant == 1) begin
+          int pair[$] = '{x_waiter, x_late};
+          check_order("retaken way, wake", pair);
+        end
+      end
+  endtask
+
+  // Credit lag of a lone completion
+  task automatic measure_credit_lag(output int lag);
+    logic [39:0] a = fresh_line(60);
+    transaction  done;
+    hold(a);
+    void'(send_req(a, KIND_NEW));
+    settle();
+    finish(a, 1'b0, entry_of(1, 16'h0001, 1), 6);
+    settle();
+    done = model.get_line(a).history[$];
+    lag = done.left - done.completed;
+    $display("progress cycle %0d: completion credit %0d cycles after the completion", cycle, lag);
+    drain();
+  endtask
+
   // Offsets are acceptance cycles counted from the credit pulse of the completion
   task automatic sweep_credit_pulse();
     logic [39:0] a;
@@ -2470,17 +3103,7 @@ module hsc_tb;
     string       what;
     string       outcome;
 
-    // Measure the credit lag of a lone completion
-    a = fresh_line(60);
-    hold(a);
-    void'(send_req(a, KIND_NEW));
-    settle();
-    finish(a, 1'b0, entry_of(1, 16'h0001, 1), 6);
-    settle();
-    done = model.get_line(a).history[$];
-    lag = done.left - done.completed;
-    $display("progress cycle %0d: completion credit %0d cycles after the completion", cycle, lag);
-    drain();
+    measure_credit_lag(lag);
 
     // 0 response to an idle line, 1 response with a waiter, 2 request to an idle line
     for (int variant = 0; variant < 3; variant++)
