@@ -208,8 +208,8 @@ follow this table.
      - A take writes the whole word and cancels the pending writes of its set
        and way. An append writes only the tail and leaves them in place, and
        the read merge and the busy bypass apply every write field by field.
-     - ``pipeline_pending``, ``+test=hazards`` (release racing a request,
-       then a second request 1 to 8 cycles later)
+     - ``pipeline_late_completion``, ``+test=hazards`` (release racing a
+       request, then a second request 1 to 8 cycles later)
    * - P2
      - A parked request P to A replays and leaves the waiting list at issue. A
        younger request Y to A, issued one cycle before P, reaches the busy
@@ -332,8 +332,8 @@ was at fault, the plan was corrected and the case was kept as a test.
        pending register drain only in the forced empty issue cycles, about
        one message every two cycles with no bank conflict.
      - medium
-     - None. It is the bubble that finding 6's fix accepts; the workload
-       meets its goal.
+     - None at the time; the workload met its goal. Finding T6 below
+       removes the bubble.
      - ``+test=hazards`` (completion and append to one way at different sets
        many cycles in a row), ``+test=workload``
    * - R9
@@ -368,3 +368,100 @@ was at fault, the plan was corrected and the case was kept as a test.
      - low
      - The interface now gives each.
      - ``+test=directory``, ``+test=ecc``
+
+Third review of the plan
+------------------------
+
+A further reading of the plan and the requirements worked the six cases below
+through the plan step by step. Nothing was run for the review itself. Each
+case was then written as a directed case at the ports and run on the RTL of
+that time and on the RTL after the fix of T6, and the pipeline model was given
+the structure of T6. Five cases were already held by the plan as fixed after
+the models, and one was a fault. The fix of T6 replaces the pending-write
+register of finding 6 and removes the bubble of R8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - Line X has only entry t in way 2 of set 5, whose other ways are busy.
+       The completion of t queues a free for way 2, a request to Y takes way 2
+       a cycle later, and the delayed free then lands over Y, so a second
+       request to Y is dispatched while the first is active.
+     - high
+     - Already held: a take cancelled the pending writes of its way and set
+       (P1). Since T6 a completion writes the way's flops on the edge that
+       ends its busy stage, so no older write can land after a take.
+     - ``+test=hazards`` (way retaken -3 to 8 steps after a release of a
+       full set, and a wake variant), ``pipeline_late_completion`` and the
+       cover of the ``pipeline`` targets
+   * - T2
+     - An update for N evicts idle line V (owned by node 5) from its word.
+       Before V's victim takes a way, a request to V looks it up, sees
+       neither V in the bank nor an update of V, and is dispatched as a miss
+       while node 5 holds the line.
+     - high
+     - Already held: the victim record keeps V's entry visible to lookups
+       until the victim passes its busy stage (M1, M2). The request gets V's
+       entry, the victim is then dropped and marks the request's entry, and
+       its release is sent as an update.
+     - ``+test=directory`` (request racing the victim at offsets 0 to 8,
+       result checked field by field, and a replayed request ahead of the
+       victim)
+   * - T3
+     - With 120 requests and 8 free entries, eight completions each hand
+       their entry to a waiting request and evict a line, and eight victims
+       take the last entries. Responses then find no entry, and every
+       transaction waits for one, so the slice hangs.
+     - high
+     - Already held: a victim takes an entry only while more than 4 are
+       free (M3), so the last 4 serve responses alone. A response's entry is
+       freed when its slot is sent, and no completion is returned for it.
+     - ``+test=table_full`` (victims beside 120 requests; the model holds
+       requests to 120 entries and requests and victims to 124)
+   * - T4
+     - Lookups take bank 0 in every cycle while one update a cycle arrives
+       for bank 0. The write buffer fills, and the next completion is still
+       accepted, so an update is lost.
+     - high
+     - Already held: each bank has a queue of two updates (D1), and a
+       completion leaves its queue only when its bank's queue has room, so
+       its credit is held back instead. A bank that loses its write or read
+       to lookups for 8 cycles is reserved for one. The directory applies
+       0.61 to 0.63 updates a cycle against a lookup every cycle (d1), which
+       is below one a cycle; the workload asks for about 0.5.
+     - ``+test=directory`` (600 cycles of bank-0 lookups against one
+       update a cycle, every line checked afterwards; completions waited 561
+       cycles for a credit)
+   * - T5
+     - P1 and P2 to line X are parked in a full set. P1 replays and takes a
+       way, and a new request N to X hits the busy line and is appended, so N
+       is dispatched before P2.
+     - high
+     - Already held: while a set has parked requests every request to it
+       parks, even on a busy line (M4, P3).
+     - ``+test=parking`` (parked order on set 9 with N 0 to 22 cycles after
+       the completion)
+   * - T6
+     - Thirty-two sets each hold a busy line in way 0. One append (a tail
+       write) and one wake (a head write) reach way 0 in every cycle, two
+       writes for one port. The pending register fills, issue leaves empty
+       cycles, and the rate falls to about one message in two, although a
+       message to a busy line must cost no bubble.
+     - high
+     - Fixed. The valid bit, a woken bit and the woken head of every way and
+       set are flops (2,304) beside the macros, and completions write only
+       those, on the edge that ends their busy stage. The macro keeps tag,
+       tail and the take's head, and serves the busy stage alone. The
+       pending register and the forced empty cycle are gone, and takes use
+       the lowest free way. Synthesis grew from 48,626 to 55,699 cells
+       (s3).
+     - ``+test=workload`` (case with 32 lines in way 0: 500 messages per
+       1,000 cycles before the fix, 1,000.0 after), pipeline model
+

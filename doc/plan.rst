@@ -34,7 +34,7 @@ flight. At one message a cycle this covers a mean time of about 120 cycles from
 issue to completion. If you set ``ENTRIES`` to 96, it covers about 88 cycles.
 At 128 entries synthesis gave 47,956 cells (s2), just under the planned 48,000.
 The valid bits, woken bits and heads of the ways, moved into flops so that
-completions no longer use the way macros' port, took it to 55,995 (s3), 17%
+completions no longer use the way macros' port, took it to 55,699 (s3), 16%
 over the plan and well inside the 96,000 allowed. ``ENTRIES`` stays at the top
 of its range, because at 96 the table would save about 3,700 cells and take
 away a quarter of the transactions in flight.
@@ -44,9 +44,9 @@ Units
 
 The RTL has one module per unit. SRAMs, clock gates and the reset synchronizer
 sit behind wrappers. The flops and clock gates below are counted in the RTL as
-Yosys elaborates it, at ``ENTRIES`` = 128 (s3). The netlist of s3 has 55,995
-cells, 51,908 of them without buffers and ties, in 7,998 um2 before the scan
-flops are swapped in, and 12.1% of its cells are SLVT. The table alone took
+Yosys elaborates it, at ``ENTRIES`` = 128 (s3). The netlist of s3 has 55,699
+cells, 51,582 of them without buffers and ties, in 7,998 um2 before the scan
+flops are swapped in, and 12.8% of its cells are SLVT. The table alone took
 14,899 cells in s2 and has not changed since.
 
 ===================  ========================================================  ======  =====
@@ -54,7 +54,7 @@ Unit                 Contents                                                  F
 ===================  ========================================================  ======  =====
 ``hsc_ingress``      request and response queues of 8 entries of 144 bits,     2,336   16
                      pointers, credit counters
-``hsc_issue``        source choice, issue stalls, read-stage and busy-stage    108     2
+``hsc_issue``        source choice, issue stalls, read-stage and busy-stage    108     1
                      registers, configuration decode
 ``hsc_state_cache``  four way macros, their write and read registers, valid,   3,989   392
                      woken and head flops of every way and set, completion
@@ -71,7 +71,7 @@ Unit                 Contents                                                  F
 ``hsc_dispatch``     dispatch queue of 16 slots, payload macros, gather,       1,172   19
                      output and skid registers
 ``hsc_reset_sync``   two-flop synchronizer                                     2       0
-Total                                                                          13,370  833
+Total                                                                          13,370  832
 ===================  ========================================================  ======  =====
 
 Memories
@@ -502,9 +502,9 @@ Floorplan
 ---------
 
 The data flows from west to east and the floorplan follows it. The core is
-202.608 um east-west by 144.720 um north-south (536 rows), inside a die of
-206.928 x 149.040 um, and is sized from the synthesized cell area as derived
-under Budgets. Coordinates below are those of the die, in which the core starts
+211.680 um east-west by 151.200 um north-south (560 rows), inside a die of
+216.000 x 155.520 um, and is sized from the synthesized cell area as derived
+under Budgets (f3). Coordinates below are those of the die, in which the core starts
 at (2.16, 2.16).
 
 Macros keep a 2 um halo. Their pins face the channel or the logic that uses
@@ -515,16 +515,16 @@ rows.
 =========  =================================  ==================  ===========  ==================
 Macro      Instance                           Lower left (um)     Orientation  Pins face
 =========  =================================  ==================  ===========  ==================
-bank 0     ``u_directory.u_bank0``            (63.504, 2.160)     MY           east, 20 um channel
-bank 1     ``u_directory.u_bank1``            (100.224, 2.160)    R0           west, same channel
-bank 2     ``u_directory.u_bank2``            (120.960, 2.160)    MY           east, 20 um channel
-bank 3     ``u_directory.u_bank3``            (157.680, 2.160)    R0           west, same channel
-way 0      ``u_state_cache.g_way[0].u_ram``   (80.244, 118.800)   MY           east, 20 um channel
-way 1      ``u_state_cache.g_way[1].u_ram``   (108.594, 118.800)  R0           west, same channel
-way 2      ``u_state_cache.g_way[2].u_ram``   (120.960, 118.800)  MY           east, 20 um channel
-way 3      ``u_state_cache.g_way[3].u_ram``   (149.310, 118.800)  R0           west, same channel
-payload 0  ``u_dispatch.u_payload_low``       (178.416, 112.320)  MY           east band
-payload 1  ``u_dispatch.u_payload_high``      (178.416, 77.760)   MY           east band
+bank 0     ``u_directory.u_bank0``            (72.576, 2.160)     MY           east, 20 um channel
+bank 1     ``u_directory.u_bank1``            (109.296, 2.160)    R0           west, same channel
+bank 2     ``u_directory.u_bank2``            (130.032, 2.160)    MY           east, 20 um channel
+bank 3     ``u_directory.u_bank3``            (166.752, 2.160)    R0           west, same channel
+way 0      ``u_state_cache.g_way[0].u_ram``   (89.316, 125.280)   MY           east, 20 um channel
+way 1      ``u_state_cache.g_way[1].u_ram``   (117.666, 125.280)  R0           west, same channel
+way 2      ``u_state_cache.g_way[2].u_ram``   (130.032, 125.280)  MY           east, 20 um channel
+way 3      ``u_state_cache.g_way[3].u_ram``   (158.382, 125.280)  R0           west, same channel
+payload 0  ``u_dispatch.u_payload_low``       (187.488, 118.800)  MY           east band
+payload 1  ``u_dispatch.u_payload_high``      (187.488, 79.920)   MY           east band
 =========  =================================  ==================  ===========  ==================
 
 The banks stand on the south edge of the core in two facing pairs, and the two
@@ -532,7 +532,7 @@ pairs stand back to back. The ways stand on the north edge, centred over the
 banks, in two facing pairs. The payload macros
 are stacked in the north-east, east of bank 3 and of the way row. The east
 band of 18 um between them and the core edge holds the gather stage and the
-output registers. West of the banks lies a band of 61 um for the ingress queues
+output registers. West of the banks lies a band of 70 um for the ingress queues
 and the table, where the macro script requires at least 40 um. No placement
 regions are set. The placer puts the ingress queues against the west pins, the
 table rows in the west band, the state cache's flops at the west end of the way
@@ -576,7 +576,7 @@ The flow builds the tree on ``clk`` with clusters of at most 12 sinks
 within 12 um; with 20 um, eleven ingress control registers on one leaf came
 up to 46 ps after the mean once the slew was repaired. The macros are taken
 off the tree and each gets a buffer of its own, fed from the net of the
-nearest register leaf. Drivers of clock pins that see over 45 ps of slew at
+nearest register leaf. Drivers of clock pins that see over 36 ps of slew at
 the slow corner are split, upsized or buffered, on the placement estimate
 after the tree and again on the global route's wires, since the router takes
 the gates' outputs mostly on M2 and M3, which the estimate misses (f1: 71 ps at
@@ -585,14 +585,20 @@ mean arrival of the gated registers within 16 ps of the free ones.
 
 Clock gates (ICGx1 behind a wrapper, test enable from ``scan_en``) gate the
 queue entries, table rows, parking lists, dispatch slots and wide pipeline
-registers, 577 gates in all (s2). A gate sits above its flops in the tree, so
-an enable path loses the delay of the gated branch against a path to a flop.
-The valid inputs and ``dsp_ready`` do reach gate enables. Each ingress and
-completion queue entry is gated by its valid input and the write pointer, and
-the output and skid registers by ``dsp_ready``. These port paths must keep
-within their budgets with that loss once the tree is built. At placement,
-with ideal clocks, the ingress inputs meet the ECO budget with 191.1 ps to
-spare (p1).
+registers and the woken heads of the ways, 832 gates in all (s3). A gate sits
+above its flops in the tree, so an enable path loses the delay of the gated
+branch against a path to a flop. The valid inputs and ``dsp_ready`` do reach
+gate enables. Each ingress and completion queue entry is gated by its valid
+input and the write pointer, and the output and skid registers by
+``dsp_ready``. These port paths must keep within their budgets with that loss
+once the tree is built. At placement, with ideal clocks, the ingress inputs
+meet the ECO budget with 191.1 ps to spare (p1).
+
+The busy-stage registers of issue are not gated. They load in every cycle
+from the read-stage registers, which change only at issue, so they hold what a
+gated register would. The busy decision starts at them, and at the end of a
+gated branch they were clocked 170 ps after the table's gates that its paths
+end on, which left the busy stage 18.1 ps short at global route (g2).
 
 Scan
 ----
@@ -607,9 +613,9 @@ instead of about 8,800 when stitched by place alone, for about 16% more chain
 wire (measured point to point on the placement of f1). Stitched by place
 alone, the layout of f1 needed about 11,000 hold buffers, most of them on such
 crossings. The
-11,109 flops (s2) less the two of the reset synchronizer, which are kept out of
-the chains, give 11,107 scan flops, about 1,390 a chain, so a load takes about
-14 us. While ``scan_en`` is high the macro wrappers hold their macros idle and
+13,304 flops (f3) less the two of the reset synchronizer, which are kept out of
+the chains, give 13,302 scan flops, 1,662 or 1,663 a chain, so a load takes
+about 17 us. While ``scan_en`` is high the macro wrappers hold their macros idle and
 all clock gates are open. In the RTL the scan outputs are driven low.
 
 Power grid
@@ -650,14 +656,14 @@ design.
 Item                                   Derivation                                              Figure
 =====================================  ======================================================  ==============
 Macro area                             4 x 8.36 x 28.0 + 2 x 8.36 x 33.6 + 4 x 16.72 x 84.0    7,116 um2
-Standard-cell area, synthesized        plain flops (s2)                                        6,838 um2
-Standard-cell area for sizing          scan flops swapped in, as the floorplan measures it     7,660 um2
-Core area at 52%                       (1.04 x 7,660 + 7,116) / (0.52 - 0.0043 of taps)        29,246 um2
-Core height, width at aspect 1.4       sqrt(29,246 / 1.4) rounded up to a row pair, then       144.720,
-                                       1.4 x height on the site grid                           202.608 um
-Utilization, placed (p1)               (7,806 cells + 159 taps + 7,116 macros) / 29,321        51.4%
-SLVT cells, at most 32%                0.32 x 47,956 = 15,346                                  10.6% (s2),
-                                                                                               5.6% (p1)
+Standard-cell area, synthesized        plain flops (s3)                                        7,998 um2
+Standard-cell area for sizing          scan flops swapped in, as the floorplan measures it     8,982 um2
+Core area at 52%                       (1.04 x 8,982 + 7,116) / (0.52 - 0.0043 of taps)        31,912 um2
+Core height, width at aspect 1.4       sqrt(31,912 / 1.4) rounded up to a row pair, then       151.200,
+                                       1.4 x height on the site grid                           211.680 um
+Utilization, placed (f3)               (standard cells + taps + 7,116 macros) / 32,006         52.0%
+SLVT cells, at most 32%                0.32 x 55,699 = 17,824                                  12.8% (s3),
+                                                                                               7.2% (f3)
 =====================================  ======================================================  ==============
 
 The factor 1.04 leaves room for the cells that placement and repair add.
@@ -755,7 +761,7 @@ so the new pin nets are longer than the base revision's. The completion inputs
 keep their budget in the ECO and meet it with 378.7 ps to spare at placement
 (p1). The clock tree is frozen and no clock cell changes. No flop is added or
 moved. Data cells added, resized or moved stay within 3% of the instances,
-about 1,460 of 48,810 (p1), which is why the base revision already meets the
-ECO port budgets. The RTL and the latencies are unchanged. The routed result is
+about 1,740 of 58,052 at placement (f3), which is why the base revision
+already meets the ECO port budgets. The RTL and the latencies are unchanged. The routed result is
 proved equivalent to the base netlist and signed off again, with the same
 limits, a table of what is frozen and its own port targets.

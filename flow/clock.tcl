@@ -4,10 +4,12 @@
 set port_skew_ps 30
 
 # Tree cells. Sign-off allows 60 ps of clock slew at typical; the flow aims
-# at 45 ps at the slow corner, after the tree and again on the routed wires.
+# at 36 ps at the slow corner, after the tree and again on the routed wires.
+# Extraction read up to 74 ps at the slow corner (71 at typical) where the
+# routed estimate had been held to 45 (run f2), so the aim is 60 / 1.65.
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_slew_target_ps 45
+set clock_slew_target_ps 36
 
 # Return the clock pins of the registers that capture from an input port or
 # launch to an output port, as sign-off finds them in the functional mode.

@@ -52,8 +52,9 @@ estimate_parasitics -global_routing
 
 # Repair slew and capacitance on the routed wires, then reroute what moved.
 # The margins cover extraction, which read up to 6% more slew than these
-# estimates on the enables of cloned clock gates (run f1).
-repair_design -slew_margin 15 -cap_margin 15
+# estimates on the enables of cloned clock gates (run f1) and at least 23%
+# more on the scan enable net at those gates' test inputs (run f2).
+repair_design -slew_margin 25 -cap_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_design.rpt

@@ -161,7 +161,6 @@ module hsc_issue (
     logic        busy_clear;
     logic [1:0]  busy_value;
     logic        read_clk;
-    logic        busy_clk;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -190,14 +189,10 @@ module hsc_issue (
         read_stage_value <= request[1:0];
     end
 
-    hsc_clock_gate u_busy_gate (
-        .clk         (clk),
-        .enable      (reset | read_stage_valid),
-        .test_enable (scan_en),
-        .gated_clk   (busy_clk)
-    );
-
-    always_ff @(posedge busy_clk) begin
+    // Load the busy stage in every cycle: the read stage changes only at issue, so this copies
+    // what a gated register would hold, and the busy decision starts from the free clock, which
+    // arrives well before the end of a gated branch.
+    always_ff @(posedge clk) begin
         busy_kind <= read_stage_kind;
         busy_index <= read_stage_index;
         busy_line <= read_stage_line;
