@@ -711,14 +711,18 @@ module hsc_tb;
     return -1;
   endfunction
 
-  function automatic bit complete_now(logic [39:0] line, bit is_release, logic [21:0] entry);
+  function automatic bit complete_at(logic [39:0] line, bit is_release, logic [21:0] entry, int at);
     int found = held_job(line);
     if (found < 0) return 1'b0;
     jobs[found].forced = 1'b1;
     jobs[found].is_release = is_release;
     jobs[found].entry = entry;
-    jobs[found].due = cycle;
+    jobs[found].due = at;
     return 1'b1;
+  endfunction
+
+  function automatic bit complete_now(logic [39:0] line, bit is_release, logic [21:0] entry);
+    return complete_at(line, is_release, entry, cycle);
   endfunction
 
   function automatic bit completion_waiting();
@@ -1956,17 +1960,20 @@ module hsc_tb;
     if (replay_first == 0) fail("replay ahead of a victim: the victim went first at every stream length");
   endtask
 
-  // Requests hold 120 entries and more wait at issue, and completions of requests with updates evict idle shared
-  // lines. Four completions, far apart, each give their entry to a waiting request beside a victim that the
-  // handler completes soon. Eight more come back to back and their victims stay at the handler. Victims may not
-  // take the last 4 entries, which responses to busy lines and to lines of waiting victims must still find, one
-  // after another.
+  // Requests hold 120 entries and twelve more wait at the sender. Nine completions with updates come within ten
+  // cycles, and each entry goes at once to a waiting request of bank 0. The lookups of those requests keep the first
+  // update, which evicts nothing, in the write register, so the evictions of the other eight reach issue only
+  // after the refills. Their victims then find the last 8 entries free and may take 4 of them. Responses to busy
+  // lines and to lines of waiting victims must still find an entry, and each victim completion hands its entry to
+  // a waiting victim.
   task automatic victims_at_limit();
-    logic [39:0] evicted[12];
-    logic [39:0] kept[12];
-    logic [39:0] writer[12];
+    logic [39:0] evicted[8];
+    logic [39:0] kept[8];
+    logic [39:0] writer[8];
+    logic [39:0] lead = line_at(42040, (12 << 6) | 20);
     logic [39:0] filler[$];
-    int          other_sets[$];
+    int          filler_sets[$];
+    int          refill_sets[$];
     int          waiting[$];
     int          probes[$];
     int          victim_probes[$];
@@ -1974,46 +1981,54 @@ module hsc_tb;
     int          victims_before;
     int          requests;
     int          victims;
-    int          issued_waiting;
+    int          refilled;
     int          waited;
+    int          start;
     release_percent = 100;
-    for (int set = 0; set < 64; set++) if (set < 8 || set >= 20) other_sets.push_back(set);
-    for (int k = 0; k < 12; k++) begin
-      logic [11:0] word = 12'((12 << 6) | (8 + k));
+    for (int set = 0; set < 64; set++)
+      if (set < 8 || set > 20) begin
+        if (set % 4 == 0) refill_sets.push_back(set);
+        else filler_sets.push_back(set);
+      end
+    for (int k = 0; k < 8; k++) begin
+      int word = (12 << 6) | (9 + k);
       evicted[k] = line_at(42000 + k * 4, word);
       kept[k] = line_at(42001 + k * 4, word);
       writer[k] = line_at(42002 + k * 4, word);
     end
 
     // Give each word an older shared entry and a newer one
-    for (int k = 0; k < 12; k++) begin
+    for (int k = 0; k < 8; k++) begin
       hold(evicted[k]);
       void'(send_req(evicted[k], KIND_NEW));
     end
     settle();
-    for (int k = 0; k < 12; k++) finish(evicted[k], 1'b0, entry_of(1, 16'h0001 << k, k), 0);
+    for (int k = 0; k < 8; k++) finish(evicted[k], 1'b0, entry_of(1, 16'h0001 << k, k), 0);
     settle();
-    for (int k = 0; k < 12; k++) begin
+    for (int k = 0; k < 8; k++) begin
       hold(kept[k]);
       void'(send_req(kept[k], KIND_NEW));
     end
     settle();
-    for (int k = 0; k < 12; k++) finish(kept[k], 1'b0, entry_of(2, 16'h0010 << k, k), 0);
+    for (int k = 0; k < 8; k++) finish(kept[k], 1'b0, entry_of(2, 16'h0010 << k, k), 0);
     settle();
     wait_cycles(40);
 
-    // Take 120 entries with the writers and fillers in the other sets, then queue twelve more requests
-    for (int k = 0; k < 12; k++) begin
+    // Take 120 entries with the writers, the lead line and fillers outside bank 0, then queue twelve requests of
+    // bank 0
+    hold(lead);
+    void'(send_req(lead, KIND_NEW));
+    for (int k = 0; k < 8; k++) begin
       hold(writer[k]);
       void'(send_req(writer[k], KIND_NEW));
     end
-    for (int i = 0; i < 108; i++) begin
-      filler.push_back(line_at(42100 + i, 12'(((13 + i / 52) << 6) | other_sets[i % 52])));
+    for (int i = 0; i < 111; i++) begin
+      filler.push_back(line_at(42100 + i, ((13 + i / 39) << 6) | filler_sets[i % 39]));
       hold(filler[i]);
       void'(send_req(filler[i], KIND_NEW));
     end
     for (int i = 0; i < 12; i++) begin
-      logic [39:0] line = line_at(42300 + i, 12'((3 << 6) | other_sets[(i * 4 + 1) % 52]));
+      logic [39:0] line = line_at(42300 + i, (3 << 6) | refill_sets[i]);
       hold(line);
       waiting.push_back(send_req(line, KIND_NEW));
     end
@@ -2029,64 +2044,59 @@ module hsc_tb;
     foreach (waiting[i])
       if (!sent_and_waiting(waiting[i])) fail("victims at the limit: a request beyond 120 took an entry");
 
-    // Complete four writers far apart, each entry going to a waiting request
+    // Complete the lead line two cycles ahead of the writers, which follow one a cycle
     victims_before = model.dispatched_victims;
-    for (int k = 0; k < 4; k++) begin
-      release_line(evicted[k]);
-      finish(writer[k], 1'b0, entry_of(3, 16'h1000 | k, 4 + k), 0);
-      wait_cycles(80);
-      issued_waiting = 0;
-      foreach (waiting[i]) if (!sent_and_waiting(waiting[i])) issued_waiting++;
-      $display("progress cycle %0d: victims at the limit, completion %0d: %0d requests hold entries, %0d %s, %0d %s",
-               cycle, k, model.requests_held(), issued_waiting, "waiting requests issued",
-               model.dispatched_victims - victims_before, "victims dispatched");
-      if (model.requests_held() != 120 || issued_waiting != k + 1)
-        fail($sformatf("victims at the limit: after completion %0d, %0d requests hold entries, %0d waiting ones issued",
-                       k, model.requests_held(), issued_waiting));
-      if (model.dispatched_victims - victims_before != k + 1)
-        fail($sformatf("victims at the limit: %0d victims dispatched after %0d completions",
-                       model.dispatched_victims - victims_before, k + 1));
-    end
+    start = cycle + 10;
+    if (!complete_at(lead, 1'b0, entry_of(1, 16'h0100, 1), start - 2))
+      fail("bench: victims at the limit, lead line not at the handler");
+    for (int k = 0; k < 8; k++)
+      if (!complete_at(writer[k], 1'b0, entry_of(3, 16'h1000 | k, 4 + k), start + k))
+        fail($sformatf("bench: victims at the limit, writer %0d not at the handler", k));
+    wait_cycles(70);
+    if (!completed_at.exists(longint'(lead)) || completed_at[longint'(lead)] != start - 2)
+      fail("bench: victims at the limit, lead completion not sent in its cycle");
+    foreach (writer[k])
+      if (!completed_at.exists(longint'(writer[k])) || completed_at[longint'(writer[k])] != start + k)
+        fail($sformatf("bench: victims at the limit, completion of writer %0d not sent in its cycle", k));
 
-    // Complete the other eight as fast as the credits allow, and keep their victims at the handler. Once the last
-    // completion is sent, each evicted line whose victim still waits gets a response.
-    for (int k = 4; k < 12; k++) finish(writer[k], 1'b0, entry_of(3, 16'h1000 | k, 4 + k), 0);
-    waited = 0;
-    while (!completed_at.exists(longint'(writer[11])) && waited < 100) begin
-      wait_cycles(1);
-      waited++;
-    end
-    for (int k = 4; k < 12; k++) if (model.line_blocked(evicted[k])) victim_probes.push_back(send_rsp(evicted[k]));
-    wait_cycles(150);
+    // Check the state: 120 requests, 4 victims beside them and the other four waiting
     requests = model.requests_held();
     victims = model.victims_held;
-    issued_waiting = 0;
-    foreach (waiting[i]) if (!sent_and_waiting(waiting[i])) issued_waiting++;
+    refilled = 0;
+    foreach (waiting[i]) if (!sent_and_waiting(waiting[i])) refilled++;
+    $display("progress cycle %0d: victims at the limit, 9 completions: %0d waiting requests refilled, %0d %s",
+             cycle, refilled, model.dispatched_victims - victims_before, "victims dispatched");
     $display("progress cycle %0d: victims at the limit, %0d requests and %0d victims hold entries, %0d victims wait",
              cycle, requests, victims, model.victims_pending);
-    $display("progress cycle %0d: victims at the limit, %0d of 12 waiting requests issued, %0d responses to %s", cycle,
-             issued_waiting, victim_probes.size(), "lines of waiting victims");
+    if (refilled != 9)
+      fail($sformatf("victims at the limit: %0d of 12 waiting requests issued after 9 completions, expected 9",
+                     refilled));
+    if (victims > 4 && requests >= 120)
+      fail($sformatf("victims at the limit: %0d victims took entries beside %0d requests", victims, requests));
+    else if (requests != 120 || model.victims_pending == 0)
+      fail($sformatf("bench: victims at the limit, the reserve did not bind (%0d requests, %0d victims waiting)",
+                     requests, model.victims_pending));
     if (model.victims_pending != 0 && requests + victims < 124)
       fail($sformatf("victims at the limit: %0d victims wait while %0d entries are free", model.victims_pending,
                      128 - requests - victims));
-    if (issued_waiting < 12 && requests + victims < 120)
-      fail($sformatf("victims at the limit: requests wait while %0d entries are free", 128 - requests - victims));
-    await_dispatch("victims at the limit, responses to lines of waiting victims", victim_probes, 10);
-    if (victim_probes.size() == 0) fail("bench: victims at the limit, no victim waited after the last completion");
 
-    // Send responses to busy and idle lines, more than there are free entries
+    // Send responses to lines of waiting victims, to busy lines and to idle lines, more than there are free
+    // entries
+    foreach (evicted[k]) if (model.line_blocked(evicted[k])) victim_probes.push_back(send_rsp(evicted[k]));
     for (int i = 0; i < 6; i++) probes.push_back(send_rsp(filler[i * 17]));
-    for (int i = 0; i < 6; i++) probes.push_back(send_rsp(line_at(42400 + i, 12'((15 << 6) | (40 + i)))));
+    for (int i = 0; i < 6; i++) probes.push_back(send_rsp(line_at(42400 + i, (15 << 6) | (40 + i))));
+    await_dispatch("victims at the limit, responses to lines of waiting victims", victim_probes, 60);
     await_dispatch("victims at the limit, responses", probes, 300);
     foreach (probes[i]) if (index_at.exists(probes[i])) indices[index_at[probes[i]]] = 1;
-    $display("progress cycle %0d: victims at the limit, %0d responses dispatched through %0d entries",
-             cycle, probes.size(), indices.size());
+    foreach (victim_probes[i]) if (index_at.exists(victim_probes[i])) indices[index_at[victim_probes[i]]] = 1;
+    $display("progress cycle %0d: victims at the limit, %0d responses dispatched through %0d entries", cycle,
+             probes.size() + victim_probes.size(), indices.size());
     if (requests == model.requests_held() && victims == model.victims_held &&
         indices.size() > 128 - requests - victims)
       fail($sformatf("victims at the limit: responses used %0d entries while %0d were free", indices.size(),
                      128 - requests - victims));
 
-    // Complete the held victims one at a time, each entry going to a waiting victim or request
+    // Complete the held victims one at a time, each entry going to a waiting victim
     for (int round = 0; round < 8; round++) begin
       int chosen = -1;
       foreach (evicted[k]) if (chosen < 0 && held_job(evicted[k]) >= 0) chosen = k;
@@ -2106,10 +2116,70 @@ module hsc_tb;
              cycle, model.dispatched_victims - victims_before, model.peak_victims_full);
     $display("progress cycle %0d: victims at the limit, at most %0d entries held by requests and victims", cycle,
              model.peak_held);
-    if (model.dispatched_victims - victims_before != 12)
-      fail($sformatf("victims at the limit: %0d of 12 victims dispatched", model.dispatched_victims - victims_before));
+    if (model.dispatched_victims - victims_before != 8)
+      fail($sformatf("victims at the limit: %0d of 8 victims dispatched", model.dispatched_victims - victims_before));
     drain();
     release_percent = 50;
+  endtask
+
+  // A busy line of bank 0 completes with one update and its woken waiter completes at once with another, while a
+  // request to another line of bank 0 issues in every cycle. These lookups hold the first update in the bank queue
+  // for 8 cycles, and the second joins it there. A request to the line, accepted 0 to 2 cycles after the second
+  // completion, looks the line up while both wait, and it must be dispatched as new with the second entry. No
+  // request issues in the cycle of the first completion, so that its woken message meets no older dispatch.
+  task automatic queued_update_order();
+    for (int offset = 0; offset <= 2; offset++) begin
+      logic [39:0] a = line_at(43200 + offset, (9 << 6) | (8 + offset * 4));
+      logic [21:0] first_entry = entry_of(2, 16'h0c00 | 16'(offset), 3);
+      logic [21:0] second_entry = entry_of(3, 16'h00c0 | 16'(offset), 12);
+      int          first_sent;
+      int          second_sent = -1;
+      int          probe = -1;
+      int          streamed = 0;
+      hold(a);
+      void'(send_req(a, KIND_NEW));
+      settle();
+      void'(send_req(a, KIND_WOKEN));
+      settle();
+
+      // Offer one request a cycle, and complete the line twice
+      first_sent = cycle + 12;
+      for (int step = 0; step < 40; step++) begin
+        int accept = cycle + 1;
+        if (accept == first_sent && !complete_now(a, 1'b0, first_entry))
+          fail("bench: queued updates, line not at the handler");
+        if (second_sent < 0 && accept > first_sent && held_job(a) >= 0) begin
+          void'(complete_now(a, 1'b0, second_entry));
+          second_sent = accept;
+        end
+        if (second_sent >= 0 && accept == second_sent + offset) begin
+          probe = send_req(a, KIND_NEW);
+        end else if (accept != first_sent - 1 && (second_sent < 0 || accept < second_sent + 10)) begin
+          logic [39:0] line = line_at(43300 + offset * 64 + streamed,
+                                      ((10 + streamed / 16) << 6) | (4 * (streamed % 16)));
+          hold(line);
+          void'(send_req(line));
+          streamed++;
+        end
+        wait_cycles(1);
+      end
+
+      // Check the request against the second entry
+      if (probe < 0) begin
+        fail("bench: queued updates, the woken waiter never reached the handler");
+      end else begin
+        await_dispatch("queued updates", '{probe}, 100);
+        $display("progress cycle %0d: queued updates, second completion %0d cycles after the first, %s %0d %s",
+                 cycle, second_sent - first_sent, "request accepted", accepted_at[probe] - second_sent,
+                 "cycles after it");
+        if (second_sent - first_sent > 6)
+          fail($sformatf("bench: queued updates, second completion %0d cycles after the first, too late to meet it",
+                         second_sent - first_sent));
+        check_result($sformatf("queued updates, request %0d cycles after the second completion", offset), probe,
+                     hit_result(0, second_entry));
+      end
+      drain();
+    end
   endtask
 
   // Lookups of bank 0 in every cycle while the handler returns an update in every cycle for busy lines of bank 0,
@@ -2222,6 +2292,9 @@ module hsc_tb;
     end
     $display("progress cycle %0d: bank pressure, 64 lines looked up after their updates", cycle);
     drain();
+
+    // Two updates of one line in its bank queue, looked up between them
+    queued_update_order();
     release_percent = 50;
   endtask
 
