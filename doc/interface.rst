@@ -186,8 +186,9 @@ therefore goes ahead of the woken message, and one accepted later goes
 after it.
 
 The handler engines return exactly one completion for each ``new``,
-``woken`` and ``victim`` dispatch, naming its table index and line.
-They send none for a response.
+``woken`` and ``victim`` dispatch, naming its table index and line, at the
+earliest in the cycle after the dispatch is taken (``dsp_valid`` and
+``dsp_ready`` high). They send none for a response.
 
 Directory
 ---------

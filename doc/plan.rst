@@ -436,7 +436,8 @@ Victims
 -------
 
 An update that evicts an entry writes the evicted line and entry into one of
-two victim records, and its merge waits while both are in use. A record stays
+two victim records as its merged word moves from the merge register to the
+write register, and that move waits while both records are in use. A record stays
 visible to lookups of its line until its victim has passed its busy stage. When
 an update of the record's line is accepted into a bank queue, or already waits
 there when the record is made, the record is cancelled. A cancelled record is
