@@ -184,6 +184,7 @@ package hsc_ref_pkg;
     int          ecc_single_seen;
     int          ecc_double_seen;
     int          response_checks;
+    int          exact_active_checks;    // responses with one allowed active index
     int          injections;
 
     bit          latency_bounds;
@@ -1007,6 +1008,7 @@ package hsc_ref_pkg;
       end
 
       if (sole != null) begin
+        exact_active_checks++;
         if (active_index != sole.index)
           fail($sformatf("response %0d to line %h: active index %0d, active entry %0d", record.seq, record.line,
                          active_index, sole.index));

@@ -2933,6 +2933,185 @@ module hsc_tb;
     end
   endtask
 
+  // Wait until every queued message has left its ingress queue and passed the busy stage
+  task automatic await_issue(string name);
+    int waited = 0;
+    while (req_queue.size() != 0 || rsp_queue.size() != 0 || req_credits != REQ_QUEUE || rsp_credits != RSP_QUEUE)
+    begin
+      wait_cycles(1);
+      waited++;
+      if (waited == 1000) begin
+        fail($sformatf("bench: %s, messages not issued in 1000 cycles", name));
+        return;
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  // Wait until every completion that is due has left its queue and passed the busy stage
+  task automatic await_completions(string name);
+    int waited = 0;
+    while (completion_waiting() || cpl_credits != CPL_QUEUE) begin
+      wait_cycles(1);
+      waited++;
+      if (waited == 1000) begin
+        fail($sformatf("bench: %s, completions not sent in 1000 cycles", name));
+        return;
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  // Hold a chain of one line
+  task automatic fill_chain(logic [39:0] line, int length);
+    hold(line);
+    void'(send_req(line, KIND_NEW));
+    for (int i = 1; i < length; i++) void'(send_req(line, KIND_WOKEN));
+    settle();
+  endtask
+
+  // Complete a held chain link by link
+  task automatic empty_chain(logic [39:0] line, int length);
+    for (int i = 0; i < length; i++) begin
+      int waited;
+      waited = 0;
+      while (held_job(line) < 0) begin
+        wait_cycles(1);
+        waited++;
+        if (waited == 200) begin
+          fail($sformatf("bench: link %0d of the chain of line %h never reached the handler engines", i, line));
+          return;
+        end
+      end
+      void'(complete_now(line, 1'b1, entry_of(1 + i % 3, 16'(i), i % 16)));
+      wait_cycles(1);
+    end
+    release_line(line);
+    await_completions("chain");
+  endtask
+
+  // Wake a waiter in every way of every set, twice, and read each woken head back with a response. Eight sets at a
+  // time take their four ways.
+  task automatic woken_head_sweep();
+    localparam int GROUP = 8;
+    localparam int LINES = 4 * GROUP;
+    localparam int PAD = 64 - LINES;
+    logic [39:0] pad_lines[2];
+    logic [6:0]  seen_one[4][64];
+    logic [6:0]  seen_zero[4][64];
+    logic [6:0]  all_one = '0;
+    logic [6:0]  all_zero = '0;
+    int          full_ways = 0;
+    int          checks_before = model.exact_active_checks;
+    int          reads = 0;
+
+    // Hold the lowest PAD entries with a chain in a set outside the group. With the lowest free entry taken at
+    // issue, the first waiters then get entries 64 up and the second waiters, appended in reverse, entries 63 down,
+    // so the two heads of every way and set differ in all seven bits. The checks do not rely on this.
+    pad_lines[0] = line_at(61000, 12'((5 << 6) | 63));
+    pad_lines[1] = line_at(61001, 12'((5 << 6) | 0));
+    foreach (seen_one[w, s]) begin
+      seen_one[w][s] = '0;
+      seen_zero[w][s] = '0;
+    end
+    fill_chain(pad_lines[0], PAD);
+
+    for (int group = 0; group < 64 / GROUP; group++) begin
+      logic [39:0] lines[LINES];
+      int          first[$];
+      int          waiters[2][$];
+      int          lowest[2];
+      int          highest[2];
+      lowest = '{127, 127};
+      highest = '{0, 0};
+      first.delete();
+      waiters[0].delete();
+      waiters[1].delete();
+
+      // Move the chain out of the last group
+      if (group == 64 / GROUP - 1) begin
+        empty_chain(pad_lines[0], PAD);
+        fill_chain(pad_lines[1], PAD);
+      end
+
+      // Take ways 0 to 3 of each set, then queue a waiter on every line
+      for (int j = 0; j < LINES; j++) begin
+        int set = group * GROUP + j / 4;
+        int way = j % 4;
+        lines[j] = line_at(60000 + set * 4 + way, 12'(((way * 4 + set % 4) << 6) | set));
+        hold(lines[j]);
+        first.push_back(send_req(lines[j], KIND_NEW));
+      end
+      for (int j = 0; j < LINES; j++) waiters[0].push_back(send_req(lines[j], KIND_WOKEN));
+      await_dispatch("woken head sweep", first, 400);
+      await_issue("woken head sweep");
+
+      for (int round = 0; round < 2; round++) begin
+        int probes[$];
+        probes.delete();
+
+        // Release the active entries, which wakes the waiters
+        for (int j = 0; j < LINES; j++)
+          void'(complete_now(lines[j], 1'b1, entry_of(1 + (j + round) % 3, 16'(j * 37 + group), (j + round) % 16)));
+        await_dispatch("woken head sweep", waiters[round], 400);
+
+        // Read each head with a response
+        for (int j = 0; j < LINES; j++) probes.push_back(send_rsp(lines[j]));
+        await_dispatch("woken head sweep", probes, 400);
+        for (int j = 0; j < LINES; j++) begin
+          int set = group * GROUP + j / 4;
+          int way = j % 4;
+          int expected = index_at.exists(waiters[round][j]) ? index_at[waiters[round][j]] : -1;
+          int named = active_at.exists(probes[j]) ? active_at[probes[j]] : -2;
+          logic [6:0] index = 7'(expected);
+          reads++;
+          if (named == -1)
+            fail($sformatf("woken head, way %0d set %0d, wake %0d: response %0d shows the line idle", way, set,
+                           round + 1, probes[j]));
+          else if (expected < 0 || named != expected)
+            fail($sformatf("woken head, way %0d set %0d, wake %0d: response %0d names entry %0d, woken entry %0d",
+                           way, set, round + 1, probes[j], named, expected));
+          if (expected >= 0) begin
+            seen_one[way][set] |= index;
+            seen_zero[way][set] |= ~index;
+            if (expected < lowest[round]) lowest[round] = expected;
+            if (expected > highest[round]) highest[round] = expected;
+          end
+        end
+
+        // Queue the second waiters, last line first
+        if (round == 0) begin
+          for (int j = LINES - 1; j >= 0; j--) waiters[1].push_front(send_req(lines[j], KIND_WOKEN));
+          await_issue("woken head sweep");
+        end
+      end
+
+      // Release the second waiters
+      for (int j = 0; j < LINES; j++) begin
+        void'(complete_now(lines[j], 1'b1, entry_of(0, 0, 0)));
+        release_line(lines[j]);
+      end
+      await_completions("woken head sweep");
+      $display("progress cycle %0d: woken head sweep, sets %0d to %0d: first heads %0d to %0d, second heads %0d to %0d",
+               cycle, group * GROUP, group * GROUP + GROUP - 1, lowest[0], highest[0], lowest[1], highest[1]);
+    end
+    empty_chain(pad_lines[1], PAD);
+
+    // Report the index bits that each head register held as 0 and as 1
+    foreach (seen_one[w, s]) begin
+      all_one |= seen_one[w][s];
+      all_zero |= seen_zero[w][s];
+      if (&seen_one[w][s] && &seen_zero[w][s]) full_ways++;
+    end
+    $display("progress cycle %0d: woken head sweep, %0d heads read, %0d of 256 head registers held each bit at 0 and 1",
+             cycle, reads, full_ways);
+    $display("progress cycle %0d: woken head sweep, index bits seen at 1 %b, at 0 %b", cycle, all_one, all_zero);
+    if (model.exact_active_checks - checks_before < reads)
+      fail($sformatf("woken head sweep: the model fixed the active index of %0d of %0d responses",
+                     model.exact_active_checks - checks_before, reads));
+    drain();
+  endtask
+
   // Hazards on one line and one way
   task automatic test_hazards();
     logic [39:0] a;
@@ -2940,6 +3119,7 @@ module hsc_tb;
     turn_lo = 20;
     turn_hi = 30;
 
+    woken_head_sweep();
     reuse_after_chain();
 
     // Same line one, two and three cycles apart, and three or four in a row
