@@ -1675,6 +1675,25 @@ module hsc_tb;
     release_percent = 50;
   endtask
 
+  // Write the older line of each of eight words, then the newer one, each as an idle line with its own entry
+  task automatic write_idle_pairs(logic [39:0] older[8], int older_state, logic [15:0] older_presence,
+                                  logic [39:0] newer[8], int newer_state, logic [15:0] newer_presence);
+    for (int k = 0; k < 8; k++) begin
+      hold(older[k]);
+      void'(send_req(older[k], KIND_NEW));
+    end
+    settle();
+    for (int k = 0; k < 8; k++) finish(older[k], 1'b0, entry_of(older_state, older_presence << k, k), 0);
+    settle();
+    for (int k = 0; k < 8; k++) begin
+      hold(newer[k]);
+      void'(send_req(newer[k], KIND_NEW));
+    end
+    settle();
+    for (int k = 0; k < 8; k++) finish(newer[k], 1'b0, entry_of(newer_state, newer_presence << k, k), 0);
+    settle();
+  endtask
+
   // Two parked requests and a parked victim in every set, eight neighbouring sets at a time, on words that
   // earlier cases left empty
   task automatic park_every_set();
@@ -1697,20 +1716,7 @@ module hsc_tb;
       end
 
       // Write two idle lines of one word in each set, the first one earlier
-      for (int k = 0; k < 8; k++) begin
-        hold(evicted[k]);
-        void'(send_req(evicted[k], KIND_NEW));
-      end
-      settle();
-      for (int k = 0; k < 8; k++) finish(evicted[k], 1'b0, entry_of(2, 16'h0001 << k, k), 0);
-      settle();
-      for (int k = 0; k < 8; k++) begin
-        hold(kept[k]);
-        void'(send_req(kept[k], KIND_NEW));
-      end
-      settle();
-      for (int k = 0; k < 8; k++) finish(kept[k], 1'b0, entry_of(1, 16'h0100 << k, k), 0);
-      settle();
+      write_idle_pairs(evicted, 2, 16'h0001, kept, 1, 16'h0100);
 
       // Fill each set with four busy lines, the writer with a waiter, and park two requests behind them
       for (int k = 0; k < 8; k++) begin
@@ -1998,20 +2004,7 @@ module hsc_tb;
     end
 
     // Give each word an older shared entry and a newer one
-    for (int k = 0; k < 8; k++) begin
-      hold(evicted[k]);
-      void'(send_req(evicted[k], KIND_NEW));
-    end
-    settle();
-    for (int k = 0; k < 8; k++) finish(evicted[k], 1'b0, entry_of(1, 16'h0001 << k, k), 0);
-    settle();
-    for (int k = 0; k < 8; k++) begin
-      hold(kept[k]);
-      void'(send_req(kept[k], KIND_NEW));
-    end
-    settle();
-    for (int k = 0; k < 8; k++) finish(kept[k], 1'b0, entry_of(2, 16'h0010 << k, k), 0);
-    settle();
+    write_idle_pairs(evicted, 1, 16'h0001, kept, 2, 16'h0010);
     wait_cycles(40);
 
     // Take 120 entries with the writers, the lead line and fillers outside bank 0, then queue twelve requests of
