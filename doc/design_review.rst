@@ -342,24 +342,25 @@ was at fault, the plan was corrected and the case was kept as a test.
      - medium
      - Open. The block is signed off against the specification's 2% at its
        own pins, and the share left for the grid above is for chip
-       integration to set. Run f2 read 2.24% (VDD) and 2.17% (VSS) at a
+       integration to set. Run f3 read 2.28% (VDD) and 2.19% (VSS) at a
        state-cache way, so the block alone is still over its 2%.
-     - sign-off's ``ir`` check (run f2: fails, in the pending list)
+     - sign-off's ``ir`` check (run f3: open, in the pending list)
    * - R10
      - At FF many input bits need two hold cells once the 5% early derate is
        counted, and the ingress valid bits feed clock-gate enables whose
        clock arrives early.
      - medium
-     - Met in run f2 after the tree and hold repair: hold passes in both
-       modes at every corner, worst +4.8 ps at FF on a scan input; the
-       ingress inputs keep 38.1 ps under the ECO budget.
+     - Met in run f3 after the tree and hold repair: hold passes in both
+       modes at every corner, worst +3.7 ps at FF into a bank's write data;
+       the ingress inputs keep 29.9 ps under the ECO budget.
      - sign-off's ``slack`` check at FF, ``make eco-budgets``
    * - R11
      - The two payload macros stand 0.96 um apart, against a halo of 2 um on
        each.
      - low
-     - Open. The floorplan script places them with their halos apart in the
-       next floorplan.
+     - Fixed in the floorplan script, which stacks them with their halos
+       apart: in f3 they stand 5.28 um apart, and the floorplan check holds
+       every two macros at least 4 um apart.
      - ``make check_floorplan``
    * - R12
      - The interface left open the slot order, a victim's fields, the active

@@ -10,13 +10,14 @@ line up in a directory cache and is dispatched to the microcoded handler
 engines. When an engine finishes a transaction it returns a completion, which
 carries the line's directory entry and wakes the next message of the line.
 
-The block takes one message and issues one dispatch a cycle, and a message to a
-busy line costs no bubble. At full rate, issue holds a message back only when
-the directory reserves the bank of its line. The testbench's workload sustains
-999.6 messages per 1,000 cycles (b2). The block is one flat level in ASAP7,
-clocked by one clock at 900 MHz (1,111 ps) at the SS corner (0.63 V, 100 C).
-What you see at the ports and in the configuration registers is given in
-*Sargasso-HSC interface*.
+The block takes one message and issues one dispatch a cycle, and a message to
+a busy line costs no bubble. At full rate, issue holds a message back only
+when the directory reserves the bank of its line. The testbench's workload
+sustains 999.6 messages per 1,000 cycles, and a stream that appends to and
+wakes chains in one way every cycle keeps 1,000 (f3). The block is one flat
+level in ASAP7, clocked by one clock at 900 MHz (1,111 ps) at the SS corner
+(0.63 V, 100 C). What you see at the ports and in the configuration registers
+is given in *Sargasso-HSC interface*.
 
 ==========================  =====================================================
 Item                        Name

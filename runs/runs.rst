@@ -38,6 +38,15 @@ each run is the file named in the first column.
      - none
      - none
      - 6,838
+   * - ``s3`` (``f3-signoff.rst``)
+     - a35d20b
+     - synthesis, with the way valid bits and heads in flops
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 7,998
    * - ``p1`` (``p1-placement.rst``)
      - bc9a2c6 with d4ebbca's flow
      - detailed placement and repair
@@ -102,6 +111,25 @@ each run is the file named in the first column.
      - none (20.3% usage)
      - 0
      - 8,933 (and 7,116 of macros)
+   * - ``g2`` (``f3-signoff.rst``)
+     - 307b597 with 5746d49's flow
+     - global route and repair (stopped there)
+     - -18.1 (estimate)
+     - -1,019.1
+     - +17.0 / +9.6
+     - none (20.8% usage)
+     - not routed
+     - not taken
+   * - ``f3`` (``f3-signoff.rst``)
+     - a35d20b
+     - detailed route, GDS, views, whole sign-off (FAIL on three stale
+       pending rows, 24 passed; ir open)
+     - +12.8 (signed off)
+     - 0
+     - +18.1 / +3.7 (signed off)
+     - none (21.1% usage)
+     - 0
+     - 10,102 (and 7,116 of macros)
 
 Bench and unit runs that decided something:
 

@@ -15,49 +15,53 @@ with about 48,000 cells and ten memory macros.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Clock, func mode | 1.111 ns at SS, setup uncertainty 33 ps, hold 8 ps | setup WNS -0.4 ps at SS on 1 endpoint (TNS -0.4 ps), +237.8 ps at TT, +340.5 ps at FF | f2, f9ba497 and 5746d49 |
-| Hold, both modes | 8 ps uncertainty, every corner | met: worst +10.4 ps at SS, +4.8 ps at FF | f2 |
-| Scan shift mode | 10 ns | setup +6,482 ps at SS, hold as above | f2 |
-| Clock slew | at most 60 ps at TT | 70.8 ps on 7 of 11,173 clock pins | f2 |
-| Port registers against the mean clock arrival | within 30 ps (sign-off's bar: 55.6 ps) | 25.6 ps at SS | f2, `make clock-report` |
-| Ingress input budget, base (ECO) | 450 ps (580 ps) | ECO budget met with 38.1 ps to spare on the routed layout | f2, `make eco-budgets` |
-| Dispatch output budget, base (ECO) | 500 ps (610 ps) | ECO budget met with 289.5 ps to spare | f2, `make eco-budgets` |
-| Message to dispatch latency | at most 7 cycles | 7, with the exceptions that the interface lists | f2 (sign-off's bench) |
-| Completion to woken dispatch | at most 6 cycles | 6; 7 beside a victim in flight (listed) | f2 (sign-off's bench) |
-| Sustained throughput | at least 980 messages per 1,000 cycles | 999.3 | f2 (sign-off's bench) |
-| Cells | about 48,000 (96,000 at most) | 48,616 after synthesis (sign-off's count), 45,288 logic cells; 61,692 in the final layout | f2 |
+| Clock, func mode | 1.111 ns at SS, setup uncertainty 33 ps, hold 8 ps | met: setup WNS +12.8 ps at SS, +265.4 ps at TT, +354.0 ps at FF | f3, a35d20b |
+| Hold, both modes | 8 ps uncertainty, every corner | met: worst +18.1 ps at SS, +3.7 ps at FF | f3 |
+| Scan shift mode | 10 ns | setup +6,471 ps at SS, hold as above | f3 |
+| Clock slew | at most 60 ps at TT | met: 42.7 ps | f3 |
+| Port registers against the mean clock arrival | within 30 ps (sign-off's bar: 55.6 ps) | 26.8 ps at SS | f3, `make clock-report` |
+| Ingress input budget, base (ECO) | 450 ps (580 ps) | ECO budget met with 29.9 ps to spare on the routed layout | f3, `make eco-budgets` |
+| Dispatch output budget, base (ECO) | 500 ps (610 ps) | ECO budget met with 250.2 ps to spare | f3, `make eco-budgets` |
+| Message to dispatch latency | at most 7 cycles | 7, with the exceptions that the interface lists | f3 (sign-off's bench) |
+| Completion to woken dispatch | at most 6 cycles | 6; 7 beside a victim in flight (listed) | f3 (sign-off's bench) |
+| Sustained throughput | at least 980 messages per 1,000 cycles | 999.6 | f3 (sign-off's bench) |
+| Messages to busy lines | no bubble | 1,000 per 1,000 cycles with an append and a wake on one way every cycle | f3 (sign-off's bench) |
+| Cells | about 48,000 (96,000 at most) | 55,689 after synthesis (sign-off's count), 51,582 logic cells; 69,476 in the final layout, taps included | f3 |
 | Table entries | 96 to 128 | 128 | s2 |
-| Outline, proposed for RTL freeze | rectangle, east-west 1.4 times north-south | die 207.792 x 149.580 um (31,082 um2); core 203.472 x 145.260 um (29,556 um2), 2.16 um from the die edge | f2 |
-| Utilization | 52% at RTL freeze, on the placed design | 52.2% placed, 54.3% in the final layout | f2 |
-| SLVT share | at most 32% of cells | 6.5% final, 10.3% synthesized | f2, `make slvt-share` |
-| Routing layers | signals M1 to M7, supply M8 and M9 | met: 446,510 um of signal wire, none above M7, 0 router violations | f2 |
-| DRC and LVS | no class of error beyond a stock block's | met | f2 |
-| Static IR drop | at most 2% per rail | 2.24% VDD, 2.17% VSS | f2 |
-| Power | (no bar) | 76.1 mW, of which 54.2 mW in the macros (their Liberty views plus the assumed macro power) | f2 |
+| Outline, proposed for RTL freeze | rectangle, east-west 1.4 times north-south | die 216.000 x 155.520 um (33,592 um2); core 211.680 x 151.200 um (32,006 um2), 2.16 um from the die edge | f3 |
+| Utilization | 52% at RTL freeze, on the placed design | 52.0% placed, 54.3% in the final layout | f3 |
+| SLVT share | at most 32% of cells | 8.5% final, 12.8% synthesized | f3, `make slvt-share` |
+| Routing layers | signals M1 to M7, supply M8 and M9 | met: 510,854 um of signal wire, none above M7, 0 router violations | f3 |
+| DRC and LVS | no class of error beyond a stock block's | met | f3 |
+| Static IR drop | at most 2% per rail | 2.28% VDD, 2.19% VSS | f3 |
+| Power | (no bar) | 77.9 mW, of which 54.2 mW in the macros (their Liberty views plus the assumed macro power) | f3 |
 
 Figures that involve the memory macros rest on their typical-only timing
 views and are estimates, and so are power and IR drop, which take the
 macros' power as assumed. The runs are described in
-[runs/runs.rst](runs/runs.rst); run f2 is in
-[runs/f2-signoff.rst](runs/f2-signoff.rst), and `runs/signoff.csv` holds
+[runs/runs.rst](runs/runs.rst); run f3 is in
+[runs/f3-signoff.rst](runs/f3-signoff.rst), and `runs/signoff.csv` holds
 its recorded figures.
 
 ## Status
 
-The design is not signed off. The whole sign-off of run f2, on the current
-RTL in both modes at every corner, gave SIGNOFF FAIL with 24 checks passed
-and four failing, each listed in `signoff/pending` with its figure: the
-static drop (2.24% against 2%), setup at SS (-0.4 ps on one endpoint),
-clock slew at TT (70.8 ps against 60 on seven pins) and the slew on the
-scan enable at twelve clock-gate test inputs (up to 343 ps against 320).
-DRC, LVS, routing, equivalence, crossings, the bench, coverage and mutants
-pass, as do the project's own checks on the same layout.
+The design is not signed off. The whole sign-off of run f3, on the current
+RTL in both modes at every corner, passed every check but the static drop,
+which reads 2.28% (VDD) and 2.19% (VSS) against 2% at a state-cache way and
+stands in `signoff/pending` with its figure. Setup, hold, clock slew,
+electrical limits, DRC, LVS, routing, equivalence, crossings, the bench,
+coverage and mutants pass, as do the project's own checks on the same
+layout. The run itself ended in SIGNOFF FAIL, because three rows of
+`signoff/pending` still stood for the misses of run f2 that f3 no longer
+had; they were removed afterwards, as the run record describes.
 
-The outline above is proposed for RTL freeze: the placed design fills 52.2%
-of that core at an aspect of 1.4. From freeze on, an RTL change needs a
-reason from a report, a review or a failing test. The latency cases that
-the design does not bound are listed in the interface specification, and
-the review findings that stay open are in the design review.
+The RTL changed after f2: the valid bits and heads of the state-cache ways
+moved into flops, so that a message to a busy line costs no bubble, and the
+outline above, sized by the floorplan script at 52%, is proposed for RTL
+freeze in place of f2's. From freeze on, an RTL change needs a reason from a
+report, a review or a failing test. The latency cases that the design does
+not bound are listed in the interface specification, and the review
+findings that stay open are in the design review.
 
 ## Tools
 
