@@ -165,10 +165,21 @@ utilization). The die is 216.000 x 155.520 um and the core 211.680 x
 Pending rows
 ------------
 
-With the rows of slack, clocks and electrical removed and the ir row given
-f3's figures, those four checks were run again on the same layout with
-``signoff run signoff/hsc.toml --only slack,clocks,electrical,ir -j 8``
-(result below).
+With the rows of slack, clocks and electrical removed, those four checks were
+run again on the same layout with ``signoff run signoff/hsc.toml --only
+slack,clocks,electrical,ir -j 8``. Slack (39 of 39 items), clocks (10 of 10)
+and electrical (13 of 13) passed, and ir stayed open on its row with the same
+figures::
+
+   PASS  electrical   13 of 13 items passed, 191 s
+   PASS  slack        39 of 39 items passed, 192 s
+   OPEN  ir           0 of 2 items passed, 870 s
+           fail drop/VDD: 2.276 % (at most 2), 15.9 mV at u_state_cache.g_way[0].u_ram.u_macro (93.496, 139.2)
+   PASS  clocks       10 of 10 items passed, 1372 s
+
+That run read the ir row as it stood before it was given f3's figures. A
+whole sign-off with the pending list as it now stands would thus give
+SIGNOFF OPEN, with ir the only item not met; it was not run again.
 
 Left for the next runs: the static drop at the state-cache ways, which needs
 more vias or straps at the macros, and the ECO revision. Hold at FF into the

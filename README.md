@@ -53,7 +53,9 @@ electrical limits, DRC, LVS, routing, equivalence, crossings, the bench,
 coverage and mutants pass, as do the project's own checks on the same
 layout. The run itself ended in SIGNOFF FAIL, because three rows of
 `signoff/pending` still stood for the misses of run f2 that f3 no longer
-had; they were removed afterwards, as the run record describes.
+had. They were removed, and a run of slack, clocks, electrical and ir alone on
+the same layout then passed the first three and left ir open, as the run
+record describes.
 
 The RTL changed after f2: the valid bits and heads of the state-cache ways
 moved into flops, so that a message to a busy line costs no bubble, and the
