@@ -87,3 +87,9 @@ max = 7
 [[goal]]
 figure = "bench_max_wake_latency"
 max = 6
+
+# outline at RTL freeze: core 211.680 x 151.200 um at 52% placed
+# utilization, die east-west 1.4 times north-south (217.728 x 155.520 um)
+[[goal]]
+figure = "die_area_um2"
+max = 33862
