@@ -60,7 +60,11 @@ set target_utilization 0.52
 set utilization_tolerance 0.02
 set aspect_ratio 1.4
 set plan_core {193.0 138.0}
-set core_margin 2.16
+
+# Outline frozen with the RTL: the core of run f3 at 52% placed, and a die
+# 1.4 times as wide as it is tall (4,032 sites by 72 rows)
+set core_size {211.680 151.200}
+set die_size {217.728 155.520}
 set area_growth 1.04
 set macro_halo 2.0
 set bank_channel 20.0

@@ -30,7 +30,7 @@ set scan_enable_free 1
 read_constraints $root/constraints/func.sdc
 check_constraints
 
-# Size the core from the cell area
+# Compare the frozen core with the one that the cell area asks for
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -46,28 +46,30 @@ foreach inst [$block getInsts] {
 }
 set tap_master [[ord::get_db] findMaster $tap_cell]
 set tap_share [expr {double([$tap_master getWidth]) / $dbu / $tap_distance}]
-set core_area [expr {($cell_area * $area_growth + $macro_area) / ($target_utilization - $tap_share)}]
-set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / 0.54) * 0.54}]
-set core_width [expr {ceil($core_height * $aspect_ratio / 0.216) * 0.216}]
+set sized_area [expr {($cell_area * $area_growth + $macro_area) / ($target_utilization - $tap_share)}]
+lassign $core_size core_width core_height
+lassign $die_size die_width die_height
 set sizing [open $reports/sizing.rpt w]
 foreach line [list \
     [format "cell area         %9.1f um2 (scan flops in)" $cell_area] \
     [format "growth allowance  %9.2f" $area_growth] \
     [format "macro area        %9.1f um2" $macro_area] \
     [format "tap share         %9.4f" $tap_share] \
-    [format "core              %9.3f x %.3f um (%.0f um2)" $core_width $core_height [expr {$core_width * $core_height}]] \
+    [format "core for %2.0f%%     %9.0f um2" [expr {100 * $target_utilization}] $sized_area] \
+    [format "frozen core       %9.3f x %.3f um (%.0f um2)" $core_width $core_height [expr {$core_width * $core_height}]] \
+    [format "die               %9.3f x %.3f um, east-west %.4f times north-south" $die_width $die_height [expr {$die_width / $die_height}]] \
     [format "plan estimate     %9.3f x %.3f um" {*}$plan_core]] {
     puts $line
     puts $sizing $line
 }
 close $sizing
 
-# Lay out the die, rows and tracks
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+# Lay out the die, rows and tracks, with the core centred
+set margin_x [expr {($die_width - $core_width) / 2}]
+set margin_y [expr {($die_height - $core_height) / 2}]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Place macros and pins

@@ -161,14 +161,16 @@ early: $(EARLY_ODB)
 check_floorplan: $(BUILD)/place/$(DESIGN).odb
 	$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
-# The check must fail on a copy with a mirrored bank and the payload macros turned west
+# The check must fail on a copy with a mirrored bank and the payload macros
+# turned west, and on one with run f3's die, 1.389 times as wide as it is tall
 test_check_floorplan: $(BUILD)/place/$(DESIGN).odb
-	$(OPENROAD) -no_init -exit tests/cases/check_floorplan_bad.tcl
-	@if CHECKED_ODB=$(BUILD_DIR)/cases/check_floorplan_bad.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl; then \
-	    echo "FAIL: check_floorplan passed a bad floorplan"; exit 1; \
-	else \
-	    echo "PASS: check_floorplan failed on the bad floorplan, as it must"; \
-	fi
+	@for case in bad narrow_die; do \
+	    $(OPENROAD) -no_init -exit tests/cases/check_floorplan_$$case.tcl || exit 1; \
+	    if CHECKED_ODB=$(BUILD_DIR)/cases/check_floorplan_$$case.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl; then \
+	        echo "FAIL: check_floorplan passed the $$case case"; exit 1; \
+	    fi; \
+	    echo "PASS: check_floorplan failed on the $$case case, as it must"; \
+	done
 
 # Insertion delay and skew of the routed tree, on the extracted parasitics,
 # with the port registers held within 30 ps of the mean arrival

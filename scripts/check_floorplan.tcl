@@ -28,10 +28,22 @@ set core_middle_x [expr {($core_left + $core_right) / 2}]
 set core_middle_y [expr {($core_bottom + $core_top) / 2}]
 set tolerance 0.01
 
-# Check the outline
+# Check the outline: the die holds the aspect ratio within one site, and
+# both die and core have the frozen sizes
 puts "Outline"
-set ratio [expr {$core_width / $core_height}]
-result [expr {abs($ratio - $aspect_ratio) <= 0.01}] [format "core %.3f x %.3f um, east-west %.3f times north-south (%.2f)" $core_width $core_height $ratio $aspect_ratio]
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+set ratio [expr {$die_width / $die_height}]
+result [expr {abs($die_width - $aspect_ratio * $die_height) <= $site_width + 1e-6}] \
+    [format "die %.3f x %.3f um, east-west %.4f times north-south (%.2f within one site of %.3f um)" $die_width $die_height $ratio $aspect_ratio $site_width]
+lassign $die_size frozen_width frozen_height
+result [expr {abs($die_width - $frozen_width) < 1e-6 && abs($die_height - $frozen_height) < 1e-6}] \
+    [format "die is the frozen %.3f x %.3f um" $frozen_width $frozen_height]
+lassign $core_size frozen_width frozen_height
+result [expr {abs($core_width - $frozen_width) < 1e-6 && abs($core_height - $frozen_height) < 1e-6}] \
+    [format "core %.3f x %.3f um is the frozen %.3f x %.3f um" $core_width $core_height $frozen_width $frozen_height]
 
 # Check utilization
 puts "Utilization"
@@ -143,7 +155,6 @@ result [expr {$crowded == 0}] "every two macros at least [expr {2 * $macro_halo}
 
 # Check pin edges and layers
 puts "Pins"
-set die [$block getDieArea]
 proc pin_side {bterm} {
     set die [[ord::get_db_block] getDieArea]
     foreach bpin [$bterm getBPins] {
