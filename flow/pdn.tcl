@@ -30,8 +30,25 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Reach the macros' M4 supply stripes from the M5 straps
-define_pdn_grid -name macros -macro -cells $macros -halo [lrepeat 4 $macro_halo] -voltage_domains Core
-add_pdn_connect -grid macros -layers {M4 M5}
+# Give each register file a grid of its own down to its M4 supply stripes.
+# With only the core's M5 straps over them (5.4 um apart, one or two over a
+# macro 8.4 um wide), run f3 dropped 15.9 mV at a way, 8.8 mV of it in M5 and
+# 5.1 mV in M6. Straps every 2.16 um on M5 and pairs every 4.32 um on M7, down
+# from the M8 straps, feed each macro over its whole width. With no halo the
+# core's straps run up to the macro's edge, as they do around the banks.
+define_pdn_grid -name register_files -macro -cells {fakeregfile_64x64 fakeregfile_128x64} \
+    -halo {0 0 0 0} -voltage_domains Core
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid register_files -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid register_files -layer M7 -width 0.544 -spacing 0.256 -pitch 4.32 -offset 1.0
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid register_files -layers {M7 M8} -cut_pitch {0.078 0.078}
+
+# Reach the banks' M4 stripes from the core's M5 straps, which cross each
+# bank three times; f3 dropped 2 mV there
+define_pdn_grid -name banks -macro -cells fakeram_256x128 -halo [lrepeat 4 $macro_halo] -voltage_domains Core
+add_pdn_connect -grid banks -layers {M4 M5}
 
 pdngen
