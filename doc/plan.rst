@@ -297,11 +297,16 @@ returned, only in a cycle in which all of the following hold:
   one in the directory's update register.
 * For a completion whose entry has a waiter, fewer than 16 dispatch slots
   are claimed (see Dispatch and latency).
-* No victim is in the read or busy stage.
 
-The last rule keeps a completion from reading a mark that a victim in the busy
-stage has yet to set, and from waking or freeing a way in the same busy stage
-as a victim.
+A completion may leave its queue while a victim is in its read or busy stage.
+One that leaves in the victim's busy cycle reads its entry's mark before the
+victim sets it, so its release reaches the directory a cycle after the record
+has retired. The directory therefore still applies it as an update (see
+Victims). One that leaves in the victim's read stage reaches the directory
+while the record is in use, and wakes or frees its way in the victim's busy
+stage, where the victim still sees the line busy and marks the old head. The
+release has then already been applied as an update, and the mark is cleared
+when the entry is taken again.
 
 A completion never waits for its way, since its write goes to flops. A wake or
 free therefore lands on the edge that ends its busy stage, and no write of an
@@ -445,7 +450,10 @@ there when the record is made, the record is cancelled. A cancelled record is
 hidden from lookups, because the update holds the newer entry, and its victim
 is dropped. A release of a line that has a victim record is applied as an
 update and cancels the record. This covers a request that took the line after
-the eviction and completed before the victim reached its busy stage.
+the eviction and completed before the victim reached its busy stage. For
+releases alone, a record counts for one more cycle after its victim has passed
+the busy stage. It is free in that cycle, so a new eviction may take it on the
+edge that ends it, and its cancel bit and lookups are no longer affected.
 
 Issue takes a victim ahead of responses and requests when a table entry is free
 for it. Victims and responses share the last 8 entries, and a victim takes one
@@ -644,9 +652,46 @@ default arrays, which break the V6 and V8 spacing rules. The first whole
 sign-off run (f1) had vias stacked from M5 to M8 instead of M7 straps; their
 pads on M6 and M7 broke the deck's width and enclosure rules, and with M8 and
 M9 at 21.6 um the drop reached 2.9% at the state-cache ways. The M7 straps
-take about 13% of the M7 tracks. The M5 straps reach the M4 supply stripes of
-the macros. The floorplan check finds every shape of ``VDD`` and ``VSS``
-connected.
+take about 13% of the M7 tracks.
+
+Every macro has its supply pins as horizontal M4 stripes across its width,
+about 1.5 um apart. Over the banks, the core's M5 straps cross each bank three
+times and reach its stripes through M4 to M5 vias. Over the four way macros and
+the two payload macros, each 8.36 um wide, the core's straps crossed only once
+or twice, and run f3 dropped 15.9 mV at a way. Taking each layer's resistance
+out of that run in turn showed where the drop lay:
+
+==============================  ==========================
+Layer taken out (f3 layout)     Worst drop left (mV, VDD)
+==============================  ==========================
+none                            15.9
+M5 straps                       7.1
+M6 straps                       10.8
+M4 to M5 vias                   12.8
+M4 stripes                      14.4
+M7 straps                       14.2
+M8 straps                       15.1
+M5 to M6, M6 to M7, M7 to M8    15.7 to 15.9
+==============================  ==========================
+
+The register files therefore have a grid of their own, over each macro only:
+
+=====  ==========  ==========  ========================================
+Layer  Width (um)  Pitch (um)  Use
+=====  ==========  ==========  ========================================
+M5     0.12        2.16        four straps of each rail over a macro
+M6     0.288       5.4         as the core's
+M7     0.544       4.32        two pairs over a macro, down from M8
+=====  ==========  ==========  ========================================
+
+This grid has no halo, so the core's straps run up to each macro's edge, as
+they do around the banks. On the placed and routed design of f3, with the
+same power per instance, it gave 5.96 mV on VDD and 7.67 mV on VSS (estimate,
+scratch analysis by the sign-off method, before run f4). Straps on M7 every
+8.64 um instead gave 9.1 mV, and M5 straps every 1.08 um with M6 every 2.7 um
+gained 1 to 2 mV more at the ways only. Over a register file the grid takes
+about 14% of the M5 tracks and 31% of the M7 tracks. The floorplan check finds
+every shape of ``VDD`` and ``VSS`` connected.
 
 Budgets
 -------
@@ -734,11 +779,10 @@ are taken as 2.0 mW for each bank and 1.0 mW for each register file, 14 mW in
 all. The grid is sized for 40 mW of logic and 14 mW of macros, 54 mW, or
 about 86 mA at 0.63 V.
 
-The static IR drop limit is 2% of each rail, 12.6 mV at 0.63 V, measured from
-the block's M9 pins. The drop of the chip grid above those pins is budgeted at
-the top, because the drops of the levels add. Inside the block the share is
-about 6 mV for M8 and M9, 4 mV for the M5 and M6 straps with their vias, and
-2.6 mV for the rails and their via stacks. The drop has not been measured yet.
+The static IR drop limit is 2% of each rail, measured from the block's M9
+pins. Sign-off takes it at 0.7 V with typical power, so it is 14 mV. The drop
+of the chip grid above those pins is budgeted at the top, because the drops of
+the levels add. The block aims at 1.8% so that the ECO revision keeps the bar.
 
 ECO revision
 ------------

@@ -94,7 +94,6 @@ module hsc #(
     logic [6:0]   busy_index;
     logic [39:0]  busy_line;
     logic         busy_replay;
-    logic         victim_guard;
     logic         append_valid;
     logic [6:0]   append_tail;
     logic [6:0]   append_index;
@@ -216,7 +215,6 @@ module hsc #(
         .busy_index       (busy_index),
         .busy_line        (busy_line),
         .busy_replay      (busy_replay),
-        .victim_guard     (victim_guard),
         .inject_write     (inject_write),
         .inject_value     (inject_value),
         .error_clear      (error_clear)
@@ -318,7 +316,6 @@ module hsc #(
         .cpl_data           (cpl_data),
         .cpl_credit         (cpl_credit),
         .claim_ok           (completion_claim_ok),
-        .victim_guard       (victim_guard),
         .claim              (completion_claim),
         .table_row          (completion_row),
         .table_next         (completion_next),

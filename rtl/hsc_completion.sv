@@ -12,7 +12,6 @@ module hsc_completion (
 
     // conditions to leave the queue
     input  logic         claim_ok,
-    input  logic         victim_guard,
     output logic         claim,
 
     // table read in the queue cycle
@@ -87,7 +86,7 @@ module hsc_completion (
     // Leave the queue when the line's bank has room. Only an entry that already has a waiter
     // claims a dispatch slot, so a completion that frees its way does not wait for dsp_ready.
     assign table_row = head_index;
-    assign pop = head_valid & update_ready[head[23:22]] & (claim_ok | ~table_next_valid) & ~victim_guard;
+    assign pop = head_valid & update_ready[head[23:22]] & (claim_ok | ~table_next_valid);
     assign claim = pop & table_next_valid;
 
     // Send every completion; a release of a line whose entry the directory dropped becomes an update

@@ -155,11 +155,13 @@ module hsc_directory (
     logic [1:0]   record_occupied;
     logic [1:0]   record_taken;
     logic [1:0]   record_cancelled;
+    logic [1:0]   record_leaving;
     logic [39:0]  record_line [2];
     logic [21:0]  record_fields [2];
     logic [1:0]   record_way;
     logic [1:0]   record_ecc [2];
     logic [1:0]   record_update_match;
+    logic [1:0]   record_release_match;
     logic         record_exists;
     logic [39:0]  evicted_line;
     logic [1:0]   evicted_queued;
@@ -511,7 +513,7 @@ module hsc_directory (
 
     // Append an update, and a release only while a victim record of its line exists
     assign incoming_bank = incoming_line[1:0];
-    assign record_exists = |record_update_match;
+    assign record_exists = |record_release_match;
     assign append = incoming_valid & (~incoming_release | record_exists);
 
     // The tail slot also loads a release that is dropped. It is free, because
@@ -894,6 +896,8 @@ module hsc_directory (
     always_comb begin
         for (int record = 0; record < 2; record++) begin
             record_update_match[record] = record_occupied[record] & (record_line[record] == incoming_line);
+            record_release_match[record] = (record_occupied[record] | record_leaving[record])
+                                         & (record_line[record] == incoming_line);
         end
     end
 
@@ -955,6 +959,20 @@ module hsc_directory (
                 if (append && record_update_match[record]) begin
                     record_cancelled[record] <= 1'b1;
                 end
+            end
+        end
+    end
+
+    // Keep a retired record for releases one cycle longer. A completion that left its queue in
+    // its victim's busy cycle read the entry's mark before the victim set it, so its release
+    // must still be applied as an update. The record is not in use then, so a new eviction may
+    // take it on the same edge, and only its line is read.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            record_leaving <= 2'b00;
+        end else begin
+            for (int record = 0; record < 2; record++) begin
+                record_leaving[record] <= release_record & (done_pointer == 1'(record));
             end
         end
     end

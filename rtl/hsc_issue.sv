@@ -56,7 +56,6 @@ module hsc_issue (
     output logic [6:0]   busy_index,
     output logic [39:0]  busy_line,
     output logic         busy_replay,
-    output logic         victim_guard,
 
     // configuration, in the busy cycle
     output logic         inject_write,
@@ -149,7 +148,6 @@ module hsc_issue (
     assign config_clear = (request[87:80] == 8'h01);
 
     // Read and busy stage registers
-    logic        read_kind_victim;
     logic [1:0]  read_stage_kind;
     logic [6:0]  read_stage_index;
     logic [39:0] read_stage_line;
@@ -203,10 +201,6 @@ module hsc_issue (
     end
 
     assign read_stage_set = read_stage_line[5:0];
-
-    // Hold completions while a victim is between issue and its busy stage
-    assign read_kind_victim = read_stage_valid & (read_stage_kind == KIND_VICTIM);
-    assign victim_guard = read_kind_victim | (busy_valid & (busy_kind == KIND_VICTIM));
 
     // Configuration writes take effect in the busy cycle
     assign inject_write = busy_valid & (busy_kind == KIND_CONFIG) & busy_inject;
