@@ -191,14 +191,15 @@ layout-image: $(BUILD)/final/$(DESIGN).odb
 # Whole sign-off of the final layout, then the project's own checks. Each of
 # those scripts adds its target to PROJECT_CHECKS.
 SIGNOFF_OUT ?= build/signoff/full
-PROJECT_CHECKS += clock-report
+SIGNOFF_FLAGS ?= --record
+PROJECT_CHECKS += clock-report check_floorplan
 
 # Keep sign-off off the line that calls make, since make -n runs such lines.
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 
 signoff: $(BUILD)/final/$(DESIGN).gds $(VIEWS) $(FINAL_FILES) $(HANDOFF_SDC)
 	@rm -f $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) || echo signoff >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || echo signoff >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) || echo "project checks" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed: $$(paste -sd, $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "sign-off and project checks passed"
