@@ -285,9 +285,8 @@ edge.
 The ``pipeline`` target cannot park, because two lines always find a way.
 The ``pipeline_parking`` target runs three lines. The model leaves out:
 
-* the completion queue and its exit conditions (dispatch slots, bank queue
-  room, a victim in the read or busy stage), since a completion simply
-  arrives later;
+* the completion queue and its exit conditions (dispatch slots and bank
+  queue room), since a completion simply arrives later;
 * other sets, so the set compare of the write register and the completion
   register is not checked;
 * the reset sweep, since the macros start with nothing written;
@@ -319,7 +318,11 @@ were written. Each is part of the specification.
      - The flag that makes a release write the directory is kept in the
        table entry of the line's active transaction. The completion reads
        it in its cycle 1 with write-through, and sees a flag set by the
-       busy stage of its cycle 2.
+       busy stage of its cycle 2. A victim may be in its busy stage in
+       either cycle. In the RTL the write-through is the victim record,
+       which applies a release of its line as an update for one cycle after
+       the victim's busy stage, and the flag of cycle 2 is the record still
+       in use when the release reaches the directory.
    * - Victim completion
      - The handler engines complete a victim with stable state 0.
 

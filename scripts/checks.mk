@@ -11,7 +11,7 @@ LATEST_ODB = $(if $(ODB_CANDIDATES),$(shell ls -t $(ODB_CANDIDATES) | head -1))
 STITCHED_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 SCAN_CHAINS ?= $(BUILD)/final/scan_chains.txt
 
-.PHONY: checks test-checks xcheck test-xcheck eco-budgets test-eco-budgets slvt-share test-slvt-share scan-shift test-scan-shift
+.PHONY: pin-table checks test-checks xcheck test-xcheck eco-budgets test-eco-budgets slvt-share test-slvt-share scan-shift test-scan-shift
 
 PROJECT_CHECKS += xcheck eco-budgets slvt-share scan-shift
 
@@ -74,3 +74,9 @@ scan-shift: $(STITCHED_NETLIST) $(SCAN_CHAINS)
 test-scan-shift: $(STITCHED_NETLIST) $(SCAN_CHAINS)
 	tclsh tests/cases/scan_shift_broken.tcl $(STITCHED_NETLIST) $(CHECK_CASES)/scan_shift_broken.v
 	$(call expect_failure,scan-shift,scripts/scan_shift.sh $(CHECK_CASES)/scan_shift_broken.v "$(SCAN_CHAINS)",1 of 8 chains fail)
+
+# Pin and macro tables of the plan, from the final database
+pin-table: $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(BUILD)/reports/final
+	$(OPENROAD) -no_init -exit scripts/pin_table.tcl > $(BUILD)/reports/final/pin_table.rst
+	@cat $(BUILD)/reports/final/pin_table.rst
