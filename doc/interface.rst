@@ -170,10 +170,12 @@ follows.
   read for the output register, so its index may appear in a later
   dispatch before the response itself is taken.
 * A completion of entry t frees t. When t's line has a waiter, the oldest
-  is woken. Otherwise the line becomes idle. A completion takes effect when
-  it leaves its queue, which its credit pulse marks, so a response to its
-  line accepted up to two cycles before that pulse may still name t as the
-  active entry.
+  is woken. Otherwise the line becomes idle. A completion leaves its queue
+  two cycles before its credit pulse and takes effect in the cycle after
+  it leaves. A response to its line that is accepted four or more cycles
+  before the credit pulse names t as the active entry, and one accepted
+  later names the woken entry or finds the line idle. A response that
+  waits at issue counts as accepted later by the cycles that it waits.
 
 Requests of one line are dispatched in the order in which they were
 accepted. Dispatches that wait together go out in the order of their busy
@@ -213,10 +215,15 @@ cycles later, when its victim reaches the busy stage:
   the ECC status of the word as the evicting update read it. The line is busy until the victim's completion, so requests to
   it chain behind the victim and responses name the victim's entry.
 * Otherwise no victim is dispatched and the line's entry counts as
-  dropped. Where the line is busy, the release of its active transaction
-  writes the completion's entry as an update does. Where a completion of
-  the line came after the eviction, that completion, release or update,
-  writes its entry.
+  dropped. The first completion of the line after the eviction, release
+  or update, then writes its entry as an update does, and a later release
+  of the line writes nothing.
+
+A completion of the evicted line that leaves its queue in or after the
+cycle in which the victim issues comes after the eviction. The eviction
+is made a few cycles after the evicting update leaves its queue, so a
+completion that leaves its queue just behind the update may come before
+it.
 
 Between the eviction and that decision a request of the line still finds
 the evicted entry, while a response may show either the evicted entry or
@@ -308,9 +315,7 @@ bounds also do not hold in these cases, which the design accepts:
 
 * a message that issues behind a victim, a replay, a configuration write or
   a directory bank reservation, each of which takes the issue cycle first;
-* a completion that waits for room in its bank's update queue;
-* a completion that arrives while a victim is in its read or busy stage,
-  whose woken dispatch comes in cycle 7.
+* a completion that waits for room in its bank's update queue.
 
 Reset
 -----

@@ -965,21 +965,29 @@ package hsc_ref_pkg;
       state.hold_until = now + SETTLE;
     endfunction
 
-    // Response window of a transaction
+    // Response window of a transaction. A completion takes effect in its busy stage, the cycle before its credit
+    // pulse, so a response accepted four or more cycles before the pulse names the completed entry and one accepted
+    // later names the woken entry.
     function int named_from(transaction item);
       if (item.kind != KIND_WOKEN) return item.named;
       if (item.waker == null || item.waker.left == NEVER) return NEVER;
-      return item.waker.left - 1;
+      return item.waker.left - 3;
     endfunction
 
+    function int named_until(transaction item);
+      return (item.left == NEVER) ? NEVER : item.left - 4;
+    endfunction
+
+    // Looser end for the directory check of a response, which is skipped while the line may still be busy
     function int seen_until(transaction item);
       return (item.left == NEVER) ? NEVER : item.left - 2;
     endfunction
 
-    // Active index of a response against the transactions of its line
+    // Active index of a response against the transactions of its line. A dispatch comes at least three cycles after
+    // its busy stage, so the response counts as accepted between its acceptance and six cycles before its dispatch.
     function void check_active(message record, line_state state, bit active_valid, int active_index, int first);
       int  lo = record.accepted;
-      int  hi = first - 2;
+      int  hi = first - 6;
       int  covered_to;
       bit  busy_throughout;
       bit  matched = 0;
@@ -992,7 +1000,7 @@ package hsc_ref_pkg;
       // Find whether the line was busy over the whole window
       covered_to = lo - 1;
       foreach (ordered[i]) begin
-        int busy_to = (ordered[i].completed == NEVER) ? NEVER : ordered[i].completed - 1;
+        int busy_to = named_until(ordered[i]);
         if (ordered[i].sure <= covered_to + 1 && busy_to > covered_to) covered_to = busy_to;
         if (named_from(ordered[i]) <= lo && busy_to >= hi) sole = ordered[i];
       end
@@ -1015,7 +1023,7 @@ package hsc_ref_pkg;
         return;
       end
       foreach (ordered[i])
-        if (ordered[i].index == active_index && ordered[i].start <= hi && seen_until(ordered[i]) >= lo)
+        if (ordered[i].index == active_index && ordered[i].start <= hi && named_until(ordered[i]) >= lo)
           matched = 1;
       if (matched) return;
       if (undispatched_before(state, hi)) begin

@@ -10,7 +10,10 @@ module hsc_tb;
   localparam int CPL_QUEUE = 4;
   localparam int MAX_ERRORS = 10;
   localparam int READY_BOUND = 1000;
-  localparam int WAKE_AGE = -3;   // messages accepted before this cycle, counted from the completion's credit pulse, go ahead of its woken message
+
+  // Messages accepted before this cycle, counted from a completion's credit pulse, still find the completing entry
+  // active and go ahead of its woken message
+  localparam int WAKE_AGE = -3;
 
   // Block ports
   logic         clk = 1'b0;
@@ -69,6 +72,7 @@ module hsc_tb;
     logic [39:0] line;
     int          due;
     bit          forced;
+    bit          on_time;
     bit          is_release;
     logic [21:0] entry;
   endclass
@@ -452,6 +456,7 @@ module hsc_tb;
       handler_job.index = int'(data[221:215]);
       handler_job.line = data[127 + 36:88 + 36];
       handler_job.forced = 1'b0;
+      handler_job.on_time = 1'b0;
       handler_job.due = held_lines.exists(longint'(handler_job.line)) ? NEVER : cycle + pick(turn_lo, turn_hi);
       jobs.push_back(handler_job);
       active_lines.push_back(handler_job.line);
@@ -541,7 +546,8 @@ module hsc_tb;
     forever begin
       chosen = -1;
       foreach (jobs[i])
-        if (!tried.exists(i) && jobs[i].due <= cycle && cycle >= model.hold_until(jobs[i].line) &&
+        if (!tried.exists(i) && jobs[i].due <= cycle &&
+            (jobs[i].on_time || cycle >= model.hold_until(jobs[i].line)) &&
             (chosen < 0 || jobs[i].due < jobs[chosen].due))
           chosen = i;
       if (chosen < 0) return;
@@ -644,7 +650,7 @@ module hsc_tb;
     held_lines[longint'(line)] = 1'b1;
   endfunction
 
-  task automatic finish(logic [39:0] line, bit is_release, logic [21:0] entry, int delay = 1);
+  task automatic finish(logic [39:0] line, bit is_release, logic [21:0] entry, int delay = 1, bit on_time = 1'b0);
     int found = -1;
     int waited = 0;
     while (found < 0) begin
@@ -659,6 +665,7 @@ module hsc_tb;
       end
     end
     jobs[found].forced = 1'b1;
+    jobs[found].on_time = on_time;
     jobs[found].is_release = is_release;
     jobs[found].entry = entry;
     jobs[found].due = cycle + 1 + delay;
@@ -1057,52 +1064,74 @@ module hsc_tb;
     $display("FIGURE max_wake_latency %0d", max_wake_latency);
   endtask
 
-  // Woken message of a line whose completion arrives while a victim passes issue and the busy stage. The
-  // latency bound does not cover this case, so the latency is only measured.
+  // A completion of line a leaves its queue around the issue, read and busy stages of a victim. Variant 0 wakes a
+  // waiter of a line in another set, variant 1 a waiter in the victim's set, and variant 2 frees a's way in the
+  // victim's set. The step is the completion's read stage, two cycles before its credit pulse, counted from the
+  // victim's busy stage, which is its dispatch less 3 with nothing else in flight.
   task automatic victim_wake_sweep();
     int worst = 0;
-    int kept_wake_latency = max_wake_latency;
-    model.latency_bounds = 1'b0;
-    for (int offset = 0; offset <= 12; offset++) begin
-      logic [11:0] word = 12'(((offset + 2) << 6) | 6'h11);
-      logic [39:0] evicted = line_at(9100 + offset, word);
-      logic [39:0] kept = line_at(9120 + offset, word);
-      logic [39:0] writer = line_at(9140 + offset, word);
-      logic [39:0] a = line_at(9160 + offset, 12'(((offset + 2) << 6) | 6'h22));
-      int          waiter;
-      int          victims_before;
-      int          latency;
-      write_entry(evicted, entry_of(2, 16'h0300, 3));
-      write_entry(kept, entry_of(1, 16'h0004, 1));
-      hold(writer);
-      void'(send_req(writer, KIND_NEW));
-      hold(a);
-      void'(send_req(a, KIND_NEW));
-      settle();
-      waiter = send_req(a, KIND_WOKEN);
-      settle();
+    bit steps_hit[int];
+    for (int variant = 0; variant < 3; variant++)
+      for (int offset = 0; offset <= 13; offset++) begin
+        int          set = 24 + variant;
+        logic [11:0] word = 12'(((offset + 2) << 6) | set);
+        logic [39:0] evicted = line_at(9100 + variant * 100 + offset, word);
+        logic [39:0] kept = line_at(9120 + variant * 100 + offset, word);
+        logic [39:0] writer = line_at(9140 + variant * 100 + offset, word);
+        logic [39:0] a = line_at(9160 + variant * 100 + offset, variant == 0 ? 12'((1 << 6) | 27) :
+                                 12'((1 << 6) | set));
+        transaction  done;
+        transaction  victim;
+        int          waiter = -1;
+        int          victims_before;
+        int          latency;
+        int          step;
+        string       outcome = "way freed";
+        write_entry(evicted, entry_of(2, 16'h0300, 3));
+        write_entry(kept, entry_of(1, 16'h0004, 1));
+        hold(writer);
+        void'(send_req(writer, KIND_NEW));
+        hold(a);
+        void'(send_req(a, KIND_NEW));
+        settle();
+        if (variant < 2) begin
+          waiter = send_req(a, KIND_WOKEN);
+          settle();
+        end
+        done = model.get_line(a).active;
 
-      // Evict the older line, then complete the line with the waiter
-      victims_before = model.dispatched_victims;
-      finish(writer, 1'b0, entry_of(3, 16'h0c00, 4), 0);
-      wait_cycles(offset);
-      finish(a, 1'b1, entry_of(2, 16'h0050, 5), 0);
-      settle();
-      if (model.dispatched_victims == victims_before || sent_and_waiting(waiter)) begin
-        fail($sformatf("bench: victim and wake at offset %0d, victim %0s, woken request %0s", offset,
-                       model.dispatched_victims == victims_before ? "missing" : "dispatched",
-                       state_word(waiter)));
-      end else begin
-        latency = dispatched_at[waiter] - completed_at[longint'(a)];
-        if (latency > worst) worst = latency;
-        $display("progress cycle %0d: victim and wake, completion %0d cycles after the evicting update, %s %0d",
-                 cycle, completed_at[longint'(a)] - completed_at[longint'(writer)], "woken in cycle", latency);
-        finish(evicted, 1'b1, entry_of(0, 0, 0), 0);
+        // Evict the older line, then complete line a
+        victims_before = model.dispatched_victims;
+        finish(writer, 1'b0, entry_of(3, 16'h0c00, 4), 0);
+        wait_cycles(offset);
+        finish(a, 1'b1, entry_of(2, 16'h0050, 5), 0);
+        settle();
+        victim = model.get_line(evicted).active;
+        if (model.dispatched_victims != victims_before + 1 || victim == null || victim.kind != KIND_VICTIM ||
+            done.left == NEVER || (waiter >= 0 && sent_and_waiting(waiter))) begin
+          fail($sformatf("bench: victim and wake, variant %0d offset %0d: %0d victims, completion credit %0s%0s",
+                         variant, offset, model.dispatched_victims - victims_before,
+                         done.left == NEVER ? "missing" : "seen",
+                         (waiter >= 0 && sent_and_waiting(waiter)) ? ", woken request waiting" : ""));
+        end else begin
+          step = done.left - 2 - (victim.dispatched - 3);
+          steps_hit[step] = 1'b1;
+          if (waiter >= 0) begin
+            latency = dispatched_at[waiter] - completed_at[longint'(a)];
+            if (latency > worst) worst = latency;
+            outcome = $sformatf("woken in cycle %0d", latency);
+          end
+          $display("progress cycle %0d: victim and wake, variant %0d, completion read stage at victim busy %0d: %s",
+                   cycle, variant, step, outcome);
+          finish(evicted, 1'b1, entry_of(0, 0, 0), 0);
+        end
+        drain();
       end
-      drain();
-    end
-    model.latency_bounds = 1'b1;
-    max_wake_latency = kept_wake_latency;
+
+    // Cover the victim's issue (-2), read (-1) and busy (0) stages and one cycle on either side
+    for (int step = -3; step <= 1; step++)
+      if (!steps_hit.exists(step))
+        fail($sformatf("bench: victim and wake, no completion read stage at victim busy stage %0d", step));
     $display("FIGURE victim_wake_latency %0d", worst);
   endtask
 
@@ -2350,6 +2379,113 @@ module hsc_tb;
     end
   endtask
 
+  // Line v is busy with entry e, and an update of line w evicts v's entry from their word, so v's victim is dropped
+  // at its busy stage. Then e completes with a release (variants 0 and 1) or an update (2 and 3), in variants 1 and
+  // 3 waking a waiter. e's completion must write its entry, which evicts the kept line k, and a later release of
+  // the waiter writes nothing. The step is e's read stage, two cycles before its credit pulse, counted from the
+  // victim's busy stage. The dropped victim has no dispatch, so its busy stage is taken from an idle line's victim
+  // behind the same update.
+  task automatic dropped_victim_completion();
+    int victim_lag = -1;
+    int sets[5] = '{50, 51, 54, 55, 58};
+    bit steps_hit[int];
+    for (int variant = -1; variant < 4; variant++)
+      for (int offset = 5; offset <= ((variant < 0) ? 5 : 16); offset++) begin
+        bit          is_release = variant < 2;
+        bit          with_waiter = variant == 1 || variant == 3;
+        logic [11:0] word = 12'(((offset - 3) << 6) | sets[variant + 1]);
+        logic [39:0] v = line_at(44000 + variant * 40 + offset, word);
+        logic [39:0] k = line_at(44020 + variant * 40 + offset, word);
+        logic [39:0] w = line_at(44240 + variant * 40 + offset, word);
+        logic [21:0] v_entry = entry_of(2, 16'h4100 + offset, 4);
+        logic [21:0] k_entry = entry_of(1, 16'h0230 + offset, 2);
+        logic [21:0] e_entry = entry_of(3 - variant % 2, 16'h1800 + 16'(variant << 8) + offset, 9 + variant);
+        logic [21:0] waiter_entry = entry_of(1, 16'h0066, 6);
+        transaction  e;
+        int          waiter = -1;
+        int          probe;
+        int          step;
+        string       name;
+        write_entry(v, v_entry);
+        write_entry(k, k_entry);
+        hold(v);
+        hold(w);
+        if (variant >= 0) begin
+          void'(send_req(v, KIND_NEW));
+          if (with_waiter) waiter = send_req(v, KIND_WOKEN);
+        end
+        void'(send_req(w, KIND_NEW));
+        settle();
+
+        // Time the victim behind the update while v is idle
+        if (variant < 0) begin
+          transaction victim;
+          finish(w, 1'b0, entry_of(2, 16'h0c00, 3), 0);
+          settle();
+          victim = model.get_line(v).active;
+          if (victim == null || victim.kind != KIND_VICTIM) begin
+            fail("bench: dropped victim, the idle line's victim was not dispatched");
+          end else begin
+            victim_lag = victim.dispatched - 3 - completed_at[longint'(w)];
+            $display("progress cycle %0d: dropped victim, a victim's busy stage comes %0d cycles after its update",
+                     cycle, victim_lag);
+            finish(v, 1'b1, entry_of(0, 0, 0), 0);
+          end
+          drain();
+          continue;
+        end
+
+        // Evict v's entry, then complete e on time, without the hold after a drop
+        hold(k);
+        e = model.get_line(v).active;
+        finish(w, 1'b0, entry_of(2, 16'h0c00, 3), 0);
+        wait_cycles(offset);
+        finish(v, is_release, e_entry, 0, 1'b1);
+        settle();
+        wait_cycles(40);
+        step = e.left - 2 - (completed_at[longint'(w)] + victim_lag);
+        steps_hit[variant * 100 + step] = 1'b1;
+        name = $sformatf("dropped victim, variant %0d step %0d", variant, step);
+        $display("progress cycle %0d: dropped victim, variant %0d, %s of v %0d cycles after w, %s %0d", cycle,
+                 variant, is_release ? "release" : "update", completed_at[longint'(v)] - completed_at[longint'(w)],
+                 "read stage at victim busy", step);
+
+        // Check that e's entry took k's slot, which sent k out as a victim
+        if (!victim_result.exists(longint'(k)) || victim_result[longint'(k)] !== hit_result(1, k_entry))
+          fail($sformatf("%s: kept line %h not evicted by the %s of v, victim result %s", name, k,
+                         is_release ? "release" : "update", victim_result.exists(longint'(k)) ?
+                         model.show_result(victim_result[longint'(k)]) : "none"));
+        else
+          finish(k, 1'b1, entry_of(0, 0, 0), 0);
+
+        // Look v up while the waiter is active, then complete the waiter
+        if (with_waiter) begin
+          check_result({name, ", woken waiter"}, waiter, hit_result(0, e_entry));
+          probe = send_rsp(v);
+          settle();
+          check_result({name, ", response during the waiter"}, probe, hit_result(1, e_entry));
+          if (active_at.exists(probe) && index_at.exists(waiter) && active_at[probe] != index_at[waiter])
+            fail($sformatf("%s: response names entry %0d, the waiter is %0d", name, active_at[probe],
+                           index_at[waiter]));
+          finish(v, is_release, waiter_entry, 0);
+          settle();
+          wait_cycles(40);
+        end
+        probe = send_req(v, KIND_NEW);
+        settle();
+        check_result({name, ", lookup after the line's completions"}, probe,
+                     hit_result(1, (variant == 3) ? waiter_entry : e_entry));
+        drain();
+      end
+
+    // Cover the victim's issue (-2), read (-1) and busy (0) stages and the cycle after them in every variant
+    for (int variant = 0; variant < 4; variant++)
+      for (int step = -2; step <= 1; step++)
+        if (!steps_hit.exists(variant * 100 + step))
+          fail($sformatf("bench: dropped victim, variant %0d, no completion read stage at victim busy stage %0d",
+                         variant, step));
+  endtask
+
   // Directory: hit, miss, victims, busy eviction, update racing a lookup
   task automatic test_directory();
     logic [39:0] a = line_at(2001, 12'h155);
@@ -2552,6 +2688,7 @@ module hsc_tb;
     release_percent = 50;
 
     marked_entry_reuse();
+    dropped_victim_completion();
 
     // Removal just ahead of an eviction
     for (int variant = 0; variant < 2; variant++) begin
@@ -3353,20 +3490,22 @@ module hsc_tb;
 
     // 0 response to an idle line, 1 response with a waiter, 2 request to an idle line
     for (int variant = 0; variant < 3; variant++)
-      for (int offset = -4; offset <= 4; offset++) begin
-        a = fresh_line(variant * 9 + offset + 4);
+      for (int offset = -5; offset <= 4; offset++) begin
+        int waiter = -1;
+        a = fresh_line(variant * 10 + offset + 5);
         hold(a);
         void'(send_req(a, KIND_NEW));
         settle();
         if (variant == 1) begin
-          void'(send_req(a, KIND_WOKEN));
+          waiter = send_req(a, KIND_WOKEN);
           settle();
         end
         index = model.get_line(a).active.index;
         finish(a, variant == 1, entry_of(2, 16'h0c30 + offset, 5), 6);
         due = -1;
         foreach (jobs[i]) if (jobs[i].line == a && jobs[i].forced) due = jobs[i].due;
-        seq = send_at(due + lag + offset, a, variant != 2, (variant == 2 && offset >= -1) ? KIND_NEW : -1);
+        seq = send_at(due + lag + offset, a, variant != 2, (variant < 2) ? -1 : (offset < WAKE_AGE) ? KIND_WOKEN :
+                      KIND_NEW);
         settle();
         done = model.get_line(a).history[0];
         if (done.index != index || accepted_at[seq] - done.left != offset)
@@ -3382,6 +3521,11 @@ module hsc_tb;
           outcome = "names the woken entry";
           if (active_at[seq] < 0) outcome = "line idle";
           if (active_at[seq] == index) outcome = "names the completed entry";
+
+          // Check the response against the completion's busy stage, the cycle before the credit pulse
+          if (offset < WAKE_AGE ? active_at[seq] != index :
+              active_at[seq] != ((variant == 1) ? index_at[waiter] : -1))
+            fail($sformatf("credit sweep, %s at offset %0d: %s", what, offset, outcome));
         end
         $display("progress cycle %0d: credit sweep, %s at offset %0d: %s", cycle, what, offset, outcome);
         drain();
