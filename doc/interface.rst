@@ -315,7 +315,10 @@ bounds also do not hold in these cases, which the design accepts:
 
 * a message that issues behind a victim, a replay, a configuration write or
   a directory bank reservation, each of which takes the issue cycle first;
-* a completion that waits for room in its bank's update queue.
+* a completion that waits for room in its bank's update queue;
+* a message or woken message whose dispatch waits while a parked request
+  that has waited 8 cycles reads its line from the payload macros, which
+  the dispatch queue cannot read in that cycle.
 
 Reset
 -----

@@ -45,7 +45,7 @@ endef
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan global scan place cts grt route final gds views flow \
-	early check_floorplan test_check_floorplan clock-report test-clock-report layout-image signoff clean_flow
+	early check_floorplan test_check_floorplan clock-report test-clock-report layout-image grid-image signoff clean_flow
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
@@ -187,6 +187,13 @@ layout-image: $(BUILD)/final/$(DESIGN).odb
 	@mkdir -p $(dir $(LAYOUT_IMAGE))
 	IMAGE=$(LAYOUT_IMAGE) $(OPENROAD) -no_init -exit scripts/layout_image.tcl
 	convert $(LAYOUT_IMAGE) -resize 800x -colors 32 PNG8:runs/layout.png
+
+# Picture of the supply grid over state-cache way 0, for the run records
+GRID_IMAGE := $(BUILD)/reports/final/way0-grid.png
+grid-image: $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(dir $(GRID_IMAGE))
+	IMAGE=$(GRID_IMAGE) GRID_MACRO='u_state_cache.g_way\[0\].u_ram.u_macro' $(OPENROAD) -no_init -exit scripts/layout_image.tcl
+	convert $(GRID_IMAGE) -resize 300x -colors 32 PNG8:runs/way0-grid.png
 
 # Whole sign-off of the final layout, then the project's own checks. Each of
 # those scripts adds its target to PROJECT_CHECKS.

@@ -1,17 +1,41 @@
 # Picture of the routed layout of hsc, for the README and the run records.
-# make layout-image writes it, then reduces it to runs/layout.png.
+# make layout-image writes it, then reduces it to runs/layout.png. With
+# GRID_MACRO set, it draws only the supply grid around that macro.
 source [file join [file dirname [info script]] .. flow common.tcl]
 
 read_views {slow}
 read_db $build/final/$design.odb
 set image $::env(IMAGE)
-gui::show [string map [list IMAGE $image] {
+
+# Frame the named macro with 6 um around it
+set area {}
+if {[info exists ::env(GRID_MACRO)]} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inst [$block findInst $::env(GRID_MACRO)]
+    if {$inst eq "NULL"} { error "no instance $::env(GRID_MACRO)" }
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] / double($dbu) - 6}] [expr {[$box yMin] / double($dbu) - 6}] \
+        [expr {[$box xMax] / double($dbu) + 6}] [expr {[$box yMax] / double($dbu) + 6}]]
+}
+
+gui::show [string map [list IMAGE $image AREA $area] {
     gui::fit
-    gui::set_display_controls "Nets/Power" visible false
-    gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
-    save_image -width 900 IMAGE
+    if {[llength {AREA}]} {
+        gui::set_display_controls "Nets/*" visible false
+        gui::set_display_controls "Nets/Power" visible true
+        gui::set_display_controls "Nets/Ground" visible true
+        gui::set_display_controls "Instances/StdCells/*" visible false
+        gui::set_display_controls "Layers/*" visible false
+        foreach layer {M4 V4 M5 V5 M6 V6 M7 V7 M8} { gui::set_display_controls "Layers/$layer" visible true }
+        save_image -area {AREA} -width 700 IMAGE
+    } else {
+        gui::set_display_controls "Nets/Power" visible false
+        gui::set_display_controls "Nets/Ground" visible false
+        save_image -width 900 IMAGE
+    }
 }] false
 if {![file exists $image]} { error "no image written to $image" }
 puts "Wrote $image"
