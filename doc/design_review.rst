@@ -311,12 +311,12 @@ was at fault, the plan was corrected and the case was kept as a test.
        configuration writes and bank reservations take the issue cycle ahead
        of a request, and a completion can wait for its bank's update queue.
      - medium
-     - Not fixed. The interface lists these cases as ones that the latency
-       bounds do not cover. The RTL change that removes the hold beside a
-       victim was written and tested against the unit benches, and is not
-       yet applied.
-     - ``+test=latency`` (completion 0 to 12 cycles after an evicting update,
-       printed as ``victim_wake_latency``)
+     - The hold beside a victim is removed (see the review of that change
+       below), so the woken dispatch comes in cycle 6 at most. The other
+       cases stay as ones that the latency bounds do not cover, each listed
+       in the interface with the worst latency that its burst measures.
+     - ``+test=latency`` (victim sweep at steps -6 to +6, counted in
+       ``max_wake_latency``; exception bursts)
    * - R7
      - A request to a busy line of a set with parked requests is parked, so
        the completion of its line does not wake it, and it waits for a later
@@ -466,3 +466,75 @@ register of finding 6 and removes the bubble of R8.
      - ``+test=workload`` (case with 32 lines in way 0: 500 messages per
        1,000 cycles before the fix, 1,000.0 after), pipeline model
 
+
+Review of the wake beside a victim
+----------------------------------
+
+The RTL held a completion in its queue while a victim was in its read or
+busy stage, so its woken dispatch could come in cycle 7 against the bound of
+6 (R6). The hold was removed, and the directory keeps a retired victim
+record for releases one cycle longer. A further review, given only the
+requirements, the plan and this change, worked the cases below through it
+cycle by cycle. Each case was then written at the ports and run on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - Both victim records are in use and a third eviction waits. Victim V
+       of line L is dropped in cycle b because L is busy, and the release
+       of L's head leaves its queue in cycle b. In cycle b+1 the release
+       matches V's retired record, whose cancel bit it sets, while the third
+       eviction takes the same record on edge b+1. If the cancel wins, the
+       new record is hidden and its line's entry is lost.
+     - high
+     - Fixed before the change landed. The record counts for releases alone
+       in its extra cycle. Its cancel bit and lookups see only a record in
+       use, so the new record starts with the cancel bit of its own
+       eviction.
+     - ``+test=table_full`` (release at steps -2 to +2 around V's busy
+       stage, with the third line looked up or not; two altered copies of
+       the RTL fail at step 0)
+   * - V2
+     - A parked request that has waited 8 cycles takes the payload read
+       port from the dispatch queue. A woken message that meets one older
+       dispatch and this read is dispatched in cycle 7.
+     - low
+     - None. It was so before the change. The interface lists the read
+       among the cases that the latency bounds do not cover.
+     - ``+test=latency`` (probe swept across the read: 7 for a message and
+       6 for a woken message with no older contender)
+   * - V3
+     - A victim parks at the head of its set's list and abandons the replay
+       in flight while a completion of the same set frees a way. Both add a
+       replay to the set's count on one edge, and the RTL added one, so the
+       request behind the victim stayed parked until a later completion.
+     - high
+     - Fixed in the RTL. The count takes both, since a victim can now park
+       in the busy stage of a completion.
+     - ``+test=parking`` (completion at steps -2 to +3 around the park;
+       failed at step 0 before the fix)
+   * - V4
+     - A victim parks at the head of its set's list in the cycle in which a
+       completion frees a way of the set.
+     - medium
+     - Already held: the park takes the count of the completion, so the
+       victim replays, takes the way and is dispatched.
+     - ``+test=parking`` (steps -2 to +3; an altered copy of the RTL that
+       ignores the free fails at step 0)
+   * - V5
+     - A completion leaves its queue in the busy stage of a victim of its
+       own line, which is dropped and marks the line's head after the
+       completion has read the mark. Its release would write nothing.
+     - high
+     - This is the case the hold covered. The retired record applies the
+       release as an update.
+     - ``+test=directory`` (release and update, with and without a waiter,
+       at steps -2 to +9; an RTL copy without the kept record fails at step
+       0), ``+test=latency`` (victim sweep, 6 cycles at most)

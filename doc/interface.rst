@@ -320,6 +320,21 @@ bounds also do not hold in these cases, which the design accepts:
   that has waited 8 cycles reads its line from the payload macros, which
   the dispatch queue cannot read in that cycle.
 
+The latency run measures each case in a burst against a stream of one
+message a cycle:
+
+==========================================================  ======================
+Case                                                        Worst latency (cycles)
+==========================================================  ======================
+two victims issued back to back                             8
+one replay, its payload read and its issue                  8
+two configuration writes beside responses                   10
+one bank reservation among lookups of the bank              8
+completion with a waiter behind two updates of its bank     16 (woken message)
+replay payload read alone, message and woken message        7 and 6
+four wakes against a request stream                         10
+==========================================================  ======================
+
 Reset
 -----
 

@@ -497,9 +497,11 @@ module hsc_state_cache (
         logic       tail_clk;
         logic [6:0] head_q;
         logic [6:0] tail_q;
-        logic       arm;
+        logic       completion_arm;
+        logic       abort_arm;
         logic       disarm;
         logic [2:0] arms;
+        logic [3:0] arms_next;
 
         assign here = (busy_set == 6'(s));
         assign head_write = here & ((park & (~list_nonempty[s] | is_victim)) | remove);
@@ -530,10 +532,14 @@ module hsc_state_cache (
         assign list_head[s] = head_q;
         assign list_tail[s] = tail_q;
 
-        // Count one replay for every completion in the set, and take one when a replay starts.
-        // A park into an empty list drops the older counts, whose completions it has already seen.
-        assign arm = ((free_valid | wake_valid) & (target_set == 6'(s))) | (abort & here);
+        // Count one replay for every completion in the set and one for an abandoned replay, and
+        // take one when a replay starts. Both can come on one edge once a victim parks beside a
+        // completion. A park into an empty list drops the older counts, whose completions it has
+        // already seen.
+        assign completion_arm = (free_valid | wake_valid) & (target_set == 6'(s));
+        assign abort_arm = abort & here;
         assign disarm = pick & (pick_set == 6'(s));
+        assign arms_next = 4'(arms) + 4'(completion_arm) + 4'(abort_arm) - 4'(disarm);
 
         always_ff @(posedge clk) begin
             if (reset) begin
@@ -546,11 +552,11 @@ module hsc_state_cache (
                     list_nonempty[s] <= 1'b0;
                 end
                 if (park && here && !list_nonempty[s]) begin
-                    arms <= 3'(arm);
-                end else if (arm && !disarm && arms != 3'd7) begin
-                    arms <= arms + 1'b1;
-                end else if (disarm && !arm) begin
-                    arms <= arms - 1'b1;
+                    arms <= 3'(completion_arm);
+                end else if (arms_next > 4'd7) begin
+                    arms <= 3'd7;
+                end else begin
+                    arms <= 3'(arms_next);
                 end
             end
         end

@@ -718,10 +718,12 @@ module hsc_tb;
     return -1;
   endfunction
 
-  function automatic bit complete_at(logic [39:0] line, bit is_release, logic [21:0] entry, int at);
+  function automatic bit complete_at(logic [39:0] line, bit is_release, logic [21:0] entry, int at,
+                                     bit on_time = 1'b0);
     int found = held_job(line);
     if (found < 0) return 1'b0;
     jobs[found].forced = 1'b1;
+    jobs[found].on_time = on_time;
     jobs[found].is_release = is_release;
     jobs[found].entry = entry;
     jobs[found].due = at;
@@ -1062,6 +1064,267 @@ module hsc_tb;
     victim_wake_sweep();
     $display("FIGURE max_msg_latency %0d", max_msg_latency);
     $display("FIGURE max_wake_latency %0d", max_wake_latency);
+    replay_read_sweep();
+    exception_bursts();
+  endtask
+
+  // Requests one a cycle from cycle at to idle lines of the given bank, or of any bank below zero, outside sets 60
+  // to 63. The lines are held, so that no completion meets a directed one.
+  function automatic void stream_at(int at, int count, int bank, ref int seqs[$]);
+    for (int i = 0; i < count; i++) begin
+      logic [39:0] line = fresh_line((bank < 0) ? (i * 5 + 3) % 60 : 4 * (i % 15) + bank);
+      hold(line);
+      seqs.push_back(send_at(at + i, line, 1'b0, KIND_NEW));
+    end
+  endfunction
+
+  function automatic int worst_latency(string name, int seqs[$]);
+    int worst = 0;
+    foreach (seqs[i])
+      if (!dispatched_at.exists(seqs[i]))
+        fail($sformatf("%s: message %0d not dispatched", name, seqs[i]));
+      else if (dispatched_at[seqs[i]] - accepted_at[seqs[i]] > worst)
+        worst = dispatched_at[seqs[i]] - accepted_at[seqs[i]];
+    return worst;
+  endfunction
+
+  // A parked request replays on a free of its full set while a stream of dispatches keeps the payload read port
+  // busy, so that the replay takes the port after its wait. The probe is the last message of the stream (variant 0)
+  // or a woken message right behind it (variant 1), and point k moves both the end of the stream and the probe, so
+  // that one point puts the probe on the read. Only points at which the replay is dispatched after the probe count,
+  // so that the replay's issue cycle cannot be the cause of a delay.
+  task automatic replay_read_sweep();
+    int kept_message = max_msg_latency;
+    int kept_wake = max_wake_latency;
+    int worst[2] = '{0, 0};
+    model.latency_bounds = 1'b0;
+    release_percent = 100;
+    for (int variant = 0; variant < 2; variant++)
+      for (int k = 5; k <= 9; k++) begin
+        int          set = 61;
+        logic [39:0] full[4];
+        logic [39:0] parked_line = fresh_line(set);
+        logic [39:0] a = fresh_line(40);
+        int          parked;
+        int          probe = -1;
+        int          start;
+        int          stream[$];
+        int          latency = -1;
+        string       what = "message";
+        for (int i = 0; i < 4; i++) begin
+          full[i] = fresh_line(set);
+          hold(full[i]);
+          void'(send_req(full[i], KIND_NEW));
+        end
+        if (variant == 1) begin
+          what = "woken message";
+          hold(a);
+          void'(send_req(a, KIND_NEW));
+        end
+        settle();
+        if (variant == 1) probe = send_req(a, KIND_WOKEN);
+        hold(parked_line);
+        parked = send_req(parked_line, KIND_NEW);
+        settle();
+
+        // Free a way of the set, then end the stream just ahead of the probe
+        start = cycle + 4;
+        if (!complete_at(full[0], 1'b1, entry_of(1, 16'h0001, 0), start + 3))
+          fail("bench: replay read, line of the full set not at the handler");
+        stream_at(start, k + 3 + (variant == 0), -1, stream);
+        if (variant == 0) probe = stream.pop_back();
+        else if (!complete_at(a, 1'b1, entry_of(2, 16'h0030, 3), start + 4 + k))
+          fail("bench: replay read, line with a waiter not at the handler");
+        wait_cycles(60);
+        if (sent_and_waiting(parked) || sent_and_waiting(probe)) begin
+          fail($sformatf("replay read, %s at point %0d: replay %0s, probe %0s", what, k, state_word(parked),
+                         state_word(probe)));
+        end else begin
+          latency = dispatched_at[probe] - ((variant == 0) ? accepted_at[probe] : completed_at[longint'(a)]);
+          if (dispatched_at[parked] > dispatched_at[probe] && latency > worst[variant]) worst[variant] = latency;
+          $display("progress cycle %0d: replay read, %s at point %0d: latency %0d, replay dispatched %0d cycles %s",
+                   cycle, what, k, latency, dispatched_at[parked] - dispatched_at[probe], "after it");
+        end
+        drain();
+      end
+
+    // The stolen read cycle must have delayed each kind of probe at some point
+    if (worst[0] <= 6) fail("bench: replay read, no message delayed by the payload read of a replay");
+    if (worst[1] <= 5) fail("bench: replay read, no woken message delayed by the payload read of a replay");
+    $display("FIGURE replay_read_wake_latency %0d", worst[1]);
+    $display("FIGURE replay_read_msg_latency %0d", worst[0]);
+    model.latency_bounds = 1'b1;
+    max_msg_latency = kept_message;
+    max_wake_latency = kept_wake;
+    release_percent = 50;
+  endtask
+
+  // Bursts that the latency bounds do not cover, each against a stream of one message a cycle. The bound is off
+  // only while a burst's own messages are in flight.
+  task automatic exception_bursts();
+    int kept_message = max_msg_latency;
+    int kept_wake = max_wake_latency;
+    int worst;
+    release_percent = 100;
+
+    // Two victims issue back to back in a stream of requests
+    begin
+      logic [39:0] old_lines[2];
+      logic [39:0] writers[2];
+      int          stream[$];
+      int          start;
+      int          victims_before;
+      for (int b = 0; b < 2; b++) begin
+        logic [11:0] word = 12'((11 << 6) | (60 + b));
+        old_lines[b] = line_at(49000 + b, word);
+        writers[b] = line_at(49002 + b, word);
+        write_entry(old_lines[b], entry_of(2, 16'h0100 << b, b));
+        write_entry(line_at(49004 + b, word), entry_of(1, 16'h0010 << b, b));
+        hold(writers[b]);
+        hold(old_lines[b]);
+        void'(send_req(writers[b], KIND_NEW));
+      end
+      settle();
+      victims_before = model.dispatched_victims;
+      model.latency_bounds = 1'b0;
+      start = cycle + 4;
+      for (int b = 0; b < 2; b++)
+        if (!complete_at(writers[b], 1'b0, entry_of(3, 16'h1000 << b, b), start + 2 + b))
+          fail("bench: victim burst, writer not at the handler");
+      stream_at(start, 16, -1, stream);
+      await_dispatch("victim burst", stream, 100);
+      model.latency_bounds = 1'b1;
+      worst = worst_latency("victim burst", stream);
+      if (model.dispatched_victims - victims_before != 2)
+        fail($sformatf("bench: victim burst, %0d of 2 victims dispatched", model.dispatched_victims - victims_before));
+      if (worst <= 6) fail("bench: victim burst, no message delayed");
+      $display("progress cycle %0d: two victims in a stream of 16 requests, worst latency %0d", cycle, worst);
+      $display("FIGURE exception_victim_issue_latency %0d", worst);
+      for (int b = 0; b < 2; b++) finish(old_lines[b], 1'b1, entry_of(0, 0, 0), 0);
+      drain();
+    end
+
+    // A replay takes the payload read port and an issue cycle in a stream of requests
+    begin
+      int          set = 62;
+      logic [39:0] full[4];
+      logic [39:0] parked_line = fresh_line(set);
+      int          parked;
+      int          stream[$];
+      int          start;
+      for (int i = 0; i < 4; i++) begin
+        full[i] = fresh_line(set);
+        hold(full[i]);
+        void'(send_req(full[i], KIND_NEW));
+      end
+      settle();
+      hold(parked_line);
+      model.latency_bounds = 1'b0;
+      parked = send_req(parked_line, KIND_NEW);
+      settle();
+      start = cycle + 4;
+      if (!complete_at(full[0], 1'b1, entry_of(1, 16'h0001, 0), start + 1))
+        fail("bench: replay burst, line of the full set not at the handler");
+      stream_at(start, 16, -1, stream);
+      await_dispatch("replay burst", stream, 100);
+      await_dispatch("replay burst, parked request", '{parked}, 100);
+      model.latency_bounds = 1'b1;
+      worst = worst_latency("replay burst", stream);
+      if (worst <= 6) fail("bench: replay burst, no message delayed");
+      $display("progress cycle %0d: replay in a stream of 16 requests, worst latency %0d, replay dispatched in %0d",
+               cycle, worst, dispatched_at[parked] - start);
+      $display("FIGURE exception_replay_issue_latency %0d", worst);
+      drain();
+    end
+
+    // Two configuration writes beside responses in a stream of responses and requests, one message a cycle
+    begin
+      int stream[$];
+      int start;
+      model.latency_bounds = 1'b0;
+      start = cycle + 4;
+      for (int i = 0; i < 16; i++) begin
+        logic [39:0] line = fresh_line(i * 7 % 60);
+        if (i % 2 == 1) hold(line);
+        stream.push_back(send_at(start + i, line, i % 2 == 0, (i % 2 == 1) ? KIND_NEW : -1));
+      end
+      send_cfg_at(start + 4, 5, 0);
+      send_cfg_at(start + 10, 5, 0);
+      await_dispatch("configuration burst", stream, 100);
+      model.latency_bounds = 1'b1;
+      worst = worst_latency("configuration burst", stream);
+      if (worst <= 6) fail("bench: configuration burst, no message delayed");
+      $display("progress cycle %0d: two configuration writes in a stream of 16 messages, worst latency %0d", cycle,
+               worst);
+      $display("FIGURE exception_config_issue_latency %0d", worst);
+      drain();
+    end
+
+    // One update of bank 0 among lookups of bank 0 in every cycle
+    begin
+      logic [39:0] written = fresh_line(32);
+      int          stream[$];
+      int          start;
+      hold(written);
+      void'(send_req(written, KIND_NEW));
+      settle();
+      model.latency_bounds = 1'b0;
+      start = cycle + 4;
+      if (!complete_at(written, 1'b0, entry_of(2, 16'h0044, 4), start + 2))
+        fail("bench: bank burst, line not at the handler");
+      stream_at(start, 30, 0, stream);
+      await_dispatch("bank burst", stream, 100);
+      model.latency_bounds = 1'b1;
+      worst = worst_latency("bank burst", stream);
+      if (worst <= 6) fail("bench: bank burst, no lookup held by a reserved bank");
+      $display("progress cycle %0d: an update of bank 0 among 30 lookups of bank 0, worst latency %0d", cycle, worst);
+      $display("FIGURE exception_bank_reserve_latency %0d", worst);
+      drain();
+    end
+
+    // Two updates fill the update queue of bank 0 while lookups of bank 0 come in every cycle, and a third
+    // completion, whose entry has a waiter, waits for room
+    begin
+      logic [39:0] updated[2];
+      logic [39:0] a = fresh_line(36);
+      int          woken;
+      int          stream[$];
+      int          start;
+      transaction  done;
+      for (int i = 0; i < 2; i++) begin
+        updated[i] = fresh_line(40 + 4 * i);
+        hold(updated[i]);
+        void'(send_req(updated[i], KIND_NEW));
+      end
+      hold(a);
+      void'(send_req(a, KIND_NEW));
+      settle();
+      woken = send_req(a, KIND_WOKEN);
+      settle();
+      done = model.get_line(a).active;
+      model.latency_bounds = 1'b0;
+      start = cycle + 4;
+      for (int i = 0; i < 2; i++)
+        if (!complete_at(updated[i], 1'b0, entry_of(1, 16'h0101 << i, i), start + 2 + i))
+          fail("bench: update queue burst, line not at the handler");
+      if (!complete_at(a, 1'b0, entry_of(3, 16'h0808, 8), start + 4))
+        fail("bench: update queue burst, line with a waiter not at the handler");
+      stream_at(start, 40, 0, stream);
+      await_dispatch("update queue burst", stream, 150);
+      await_dispatch("update queue burst, woken message", '{woken}, 150);
+      model.latency_bounds = 1'b1;
+      worst = dispatched_at[woken] - completed_at[longint'(a)];
+      if (done.left - done.completed <= 2) fail("bench: update queue burst, the completion did not wait");
+      $display("progress cycle %0d: %s, credit %0d cycles after it, woken message %0d, stream worst %0d", cycle,
+               "a completion behind two updates of bank 0 among lookups of bank 0", done.left - done.completed,
+               worst, worst_latency("update queue burst", stream));
+      $display("FIGURE exception_update_queue_wake_latency %0d", worst);
+      drain();
+    end
+
+    max_msg_latency = kept_message;
+    max_wake_latency = kept_wake;
+    release_percent = 50;
   endtask
 
   // A completion of line a leaves its queue around the issue, read and busy stages of a victim. Variant 0 wakes a
@@ -1510,6 +1773,8 @@ module hsc_tb;
     park_beside_free();
     parked_successor();
     abandoned_replays();
+    victim_park_beside_free();
+    abandoned_replay_beside_free();
     park_every_set();
 
     // Short handler turnaround on a crowded set
@@ -1701,6 +1966,220 @@ module hsc_tb;
     for (int i = 0; i < 8; i++) stream.push_back(send_rsp(fresh_line(i * 7 % 64), 7));
     await_dispatch("after abandoned replays", stream, 300);
     drain();
+    release_percent = 50;
+  endtask
+
+  // An update of writer w, which wakes a waiter and so keeps set s full, evicts idle line v, whose victim parks at
+  // the head of the empty list. Line f of the set completes around the victim's busy stage and frees a way, which
+  // the victim must take, at once or by a replay. A request to v sent after the park waits behind the victim, replays
+  // on the completion of line g, and is woken by the victim's completion. Trial -1 leaves a way free to time the
+  // victim's busy stage. The step is f's busy stage, the cycle before its credit pulse, counted from the victim's.
+  task automatic victim_park_beside_free();
+    int lag = 0;
+    bit steps_hit[int];
+    release_percent = 100;
+    for (int trial = -1; trial <= 5; trial++) begin
+      int          set = 56 + (trial + 1) % 8;
+      int          goal = trial - 2;
+      logic [11:0] word = 12'((15 << 6) | set);
+      logic [39:0] v = line_at(47000 + (trial + 1) * 16, word);
+      logic [39:0] kept = line_at(47001 + (trial + 1) * 16, word);
+      logic [39:0] w = line_at(47002 + (trial + 1) * 16, word);
+      logic [39:0] f = line_at(47003 + (trial + 1) * 16, 12'((2 << 6) | set));
+      logic [39:0] g = line_at(47004 + (trial + 1) * 16, 12'((3 << 6) | set));
+      logic [39:0] filler = line_at(47005 + (trial + 1) * 16, 12'((4 << 6) | set));
+      logic [21:0] v_entry = entry_of(2, 16'h0500 + 16'(trial + 1), 5);
+      logic [21:0] victim_entry = entry_of(1, 16'h0050 + 16'(trial + 1), 1);
+      transaction  victim;
+      int          start;
+      int          busy;
+      int          request;
+      int          step;
+      string       how = "at once";
+      write_entry(v, v_entry);
+      write_entry(kept, entry_of(1, 16'h0005, 2));
+
+      // Fill the set, w with a waiter
+      hold(w);
+      void'(send_req(w, KIND_NEW));
+      void'(send_req(w, KIND_WOKEN));
+      hold(f);
+      void'(send_req(f, KIND_NEW));
+      hold(g);
+      void'(send_req(g, KIND_NEW));
+      if (trial >= 0) begin
+        hold(filler);
+        void'(send_req(filler, KIND_NEW));
+      end
+      hold(v);
+      settle();
+
+      // Evict v, free f's way around the victim's busy stage, and send a request to v after it
+      start = cycle + 4;
+      if (!complete_at(w, 1'b0, entry_of(3, 16'h3000, 3), start))
+        fail("bench: victim park beside a free, writer not at the handler");
+      if (trial < 0) begin
+        wait_cycles(40);
+        victim = model.get_line(v).active;
+        if (victim == null || victim.kind != KIND_VICTIM) begin
+          fail("bench: victim park beside a free, the victim was not dispatched into a free way");
+        end else begin
+          lag = victim.dispatched - 3 - start;
+          $display("progress cycle %0d: victim park beside a free, victim busy stage %0d cycles after the update",
+                   cycle, lag);
+        end
+        drain();
+        continue;
+      end
+      busy = start + lag;
+      if (!complete_at(f, 1'b1, entry_of(1, 16'h0002, 0), busy + goal - 2))
+        fail("bench: victim park beside a free, line f not at the handler");
+      request = send_at(busy + 1, v, 1'b0, KIND_WOKEN);
+      wait_cycles(60);
+      if (!completed_at.exists(longint'(w)) || completed_at[longint'(w)] != start)
+        fail("bench: victim park beside a free, update not sent in its cycle");
+      step = model.get_line(f).history[$].left - 1 - busy;
+      steps_hit[step] = 1'b1;
+
+      // Check that the victim took f's way, then let g's completion replay the request behind it
+      victim = model.get_line(v).active;
+      if (victim == null || victim.kind != KIND_VICTIM) begin
+        fail($sformatf("victim park beside a free, step %0d: victim of line %h not dispatched after f freed a way",
+                       step, v));
+      end else begin
+        if (victim.dispatched > busy + 3) how = $sformatf("by a replay %0d cycles later", victim.dispatched - busy - 3);
+        if (victim_result[longint'(v)] !== hit_result(0, v_entry))
+          fail($sformatf("victim park beside a free, step %0d: victim has directory result %s", step,
+                         model.show_result(victim_result[longint'(v)])));
+        if (!sent_and_waiting(request))
+          fail($sformatf("victim park beside a free, step %0d: request %0d to v dispatched while the victim was active",
+                         step, request));
+        finish(g, 1'b1, entry_of(1, 16'h0004, 0), 0);
+        wait_cycles(40);
+        finish(v, 1'b1, victim_entry, 0);
+        wait_cycles(40);
+        check_result($sformatf("victim park beside a free, step %0d, request behind the victim", step), request,
+                     hit_result(0, victim_entry));
+      end
+      $display("progress cycle %0d: victim park beside a free, f's busy stage at step %0d, victim dispatched %s",
+               cycle, step, how);
+      drain();
+    end
+
+    // Cover the victim's busy stage and two cycles on either side
+    for (int step = -2; step <= 2; step++)
+      if (!steps_hit.exists(step))
+        fail($sformatf("bench: victim park beside a free, no completion busy stage at victim busy stage %0d", step));
+    release_percent = 50;
+  endtask
+
+  // Request p to busy line y waits behind request a on the list of full set s, and a replays into the way that q
+  // frees. An update of writer w wakes a waiter, which keeps the set full and starts p's replay, and evicts idle line
+  // v, whose victim parks at the head of the list and abandons that replay. Line f completes around the victim's
+  // busy stage and frees a way. The abandoned replay and f's completion each count one replay, so the victim takes
+  // f's way and p appends to y, to be woken by y's completion. Trial -1 completes f early to time the victim.
+  task automatic abandoned_replay_beside_free();
+    int lag = 0;
+    bit steps_hit[int];
+    release_percent = 100;
+    for (int trial = -1; trial <= 5; trial++) begin
+      int          set = 56 + (trial + 1) % 8;
+      int          goal = trial - 2;
+      logic [11:0] word = 12'((8 << 6) | set);
+      logic [39:0] v = line_at(48000 + (trial + 1) * 16, word);
+      logic [39:0] kept = line_at(48001 + (trial + 1) * 16, word);
+      logic [39:0] w = line_at(48002 + (trial + 1) * 16, word);
+      logic [39:0] y = line_at(48003 + (trial + 1) * 16, 12'((2 << 6) | set));
+      logic [39:0] f = line_at(48004 + (trial + 1) * 16, 12'((3 << 6) | set));
+      logic [39:0] q = line_at(48005 + (trial + 1) * 16, 12'((4 << 6) | set));
+      logic [39:0] a = line_at(48006 + (trial + 1) * 16, 12'((5 << 6) | set));
+      logic [21:0] v_entry = entry_of(3, 16'h0900 + 16'(trial + 1), 9);
+      logic [21:0] y_entry = entry_of(2, 16'h0090 + 16'(trial + 1), 4);
+      transaction  victim;
+      int          start;
+      int          busy;
+      int          parked;
+      int          step;
+      string       outcome = "waiting";
+      write_entry(v, v_entry);
+      write_entry(kept, entry_of(1, 16'h0009, 2));
+
+      // Fill the set, park a request to an idle line and one to busy line y, and let q's free replay the first
+      hold(w);
+      void'(send_req(w, KIND_NEW));
+      void'(send_req(w, KIND_WOKEN));
+      hold(y);
+      void'(send_req(y, KIND_NEW));
+      hold(f);
+      void'(send_req(f, KIND_NEW));
+      hold(q);
+      void'(send_req(q, KIND_NEW));
+      settle();
+      hold(a);
+      void'(send_req(a, KIND_NEW));
+      parked = send_req(y, KIND_WOKEN);
+      hold(v);
+      settle();
+      finish(q, 1'b1, entry_of(1, 16'h0001, 0), 0);
+      wait_cycles(40);
+      if (!sent_and_waiting(parked))
+        fail("bench: abandoned replay beside a free, request to the busy line dispatched from the list");
+
+      // Evict v with a wake of w, and free f's way around the victim's busy stage. Two dispatches to other sets
+      // hold the payload read of p's replay back, so that the replay is still in flight at the victim's busy stage.
+      start = cycle + 4;
+      if (!complete_at(w, 1'b0, entry_of(2, 16'h2000, 2), start))
+        fail("bench: abandoned replay beside a free, writer not at the handler");
+      for (int i = 0; i < 2; i++)
+        void'(send_at(start + i, line_at(48008 + (trial + 1) * 16 + i, 12'((6 << 6) | (set - 20 + i))), 1'b0,
+                      KIND_NEW));
+      if (trial < 0) begin
+        if (!complete_at(f, 1'b1, entry_of(1, 16'h0002, 0), start + 1))
+          fail("bench: abandoned replay beside a free, line f not at the handler");
+        wait_cycles(40);
+        victim = model.get_line(v).active;
+        if (victim == null || victim.kind != KIND_VICTIM) begin
+          fail("bench: abandoned replay beside a free, the victim was not dispatched into a free way");
+        end else begin
+          lag = victim.dispatched - 3 - start;
+          $display("progress cycle %0d: abandoned replay beside a free, victim busy stage %0d cycles after the update",
+                   cycle, lag);
+        end
+        drain();
+        continue;
+      end
+      busy = start + lag;
+      if (!complete_at(f, 1'b1, entry_of(1, 16'h0002, 0), busy + goal - 2))
+        fail("bench: abandoned replay beside a free, line f not at the handler");
+      wait_cycles(60);
+      step = model.get_line(f).history[$].left - 1 - busy;
+      steps_hit[step] = 1'b1;
+      victim = model.get_line(v).active;
+      if (victim == null || victim.kind != KIND_VICTIM)
+        fail($sformatf("abandoned replay beside a free, step %0d: victim of line %h not dispatched after f freed a way",
+                       step, v));
+      else if (victim_result[longint'(v)] !== hit_result(0, v_entry))
+        fail($sformatf("abandoned replay beside a free, step %0d: victim has directory result %s", step,
+                       model.show_result(victim_result[longint'(v)])));
+
+      // Wait 60 quiet cycles, then let y's completion wake p
+      wait_cycles(60);
+      finish(y, 1'b1, y_entry, 0);
+      wait_cycles(40);
+      check_result($sformatf("abandoned replay beside a free, step %0d, request to y", step), parked,
+                   hit_result(0, y_entry));
+      if (kind_at.exists(parked) && kind_at[parked] == KIND_WOKEN) outcome = "woken";
+      else if (kind_at.exists(parked)) outcome = "new";
+      $display("progress cycle %0d: abandoned replay beside a free, f's busy stage at step %0d, request to y %s", cycle,
+               step, outcome);
+      drain();
+    end
+
+    // Cover the victim's busy stage and two cycles on either side
+    for (int step = -2; step <= 2; step++)
+      if (!steps_hit.exists(step))
+        fail($sformatf("bench: abandoned replay beside a free, no completion busy stage at victim busy stage %0d",
+                       step));
     release_percent = 50;
   endtask
 
@@ -1911,6 +2390,164 @@ module hsc_tb;
       drain();
     end
     $display("FIGURE table_requests %0d", max_active_requests);
+    victim_record_reuse();
+  endtask
+
+  // Updates of banks 0, 1 and 2 in consecutive cycles evict the older line of their words in that order, so that
+  // both victim records are in use and the third eviction waits for one. The first evicted line is busy with one
+  // entry, the head, so its victim is dropped, and the third eviction takes its record on the edge that ends the
+  // cycle after that victim's busy stage. The head's release leaves its queue around that busy stage and must still
+  // be applied as an update, which evicts the kept line of the first word. Trial -1 leaves the first evicted line
+  // idle to time the victims. Odd trials send a request to the third evicted line that issues just ahead of its
+  // victim. The step is the head's read stage, two cycles before its credit pulse, counted from the first victim's
+  // busy stage.
+  task automatic victim_record_reuse();
+    int lag[3];
+    bit steps_hit[int];
+    release_percent = 100;
+    for (int trial = -1; trial < 10; trial++) begin
+      int          goal = (trial < 0) ? 0 : trial / 2 - 2;
+      bit          probe_third = trial >= 0 && trial % 2 == 1;
+      logic [39:0] evicted[3];
+      logic [39:0] kept[3];
+      logic [39:0] writer[3];
+      logic [21:0] evicted_entry[3];
+      logic [21:0] kept_entry[3];
+      logic [21:0] head_entry = entry_of(2 + trial % 2, 16'h0a00 + 16'(trial + 1), 6);
+      transaction  head;
+      int          start;
+      int          third = -1;
+      int          step = 0;
+      int          probes[3];
+      string       name;
+      string       what = "no request to the third line";
+      for (int b = 0; b < 3; b++) begin
+        logic [11:0] word = 12'((9 << 6) | (4 * (trial + 1) + b));
+        evicted[b] = line_at(46000 + (trial + 1) * 16 + b, word);
+        kept[b] = line_at(46004 + (trial + 1) * 16 + b, word);
+        writer[b] = line_at(46008 + (trial + 1) * 16 + b, word);
+        evicted_entry[b] = entry_of(1 + b, 16'h0100 << b | 16'(trial + 1), b);
+        kept_entry[b] = entry_of(3 - b, 16'h1000 >> b | 16'(trial + 1), 8 + b);
+      end
+
+      // Write the evicted line, then the kept one, into each word
+      for (int b = 0; b < 3; b++) begin
+        hold(evicted[b]);
+        void'(send_req(evicted[b], KIND_NEW));
+      end
+      settle();
+      for (int b = 0; b < 3; b++) finish(evicted[b], 1'b0, evicted_entry[b], 0);
+      settle();
+      for (int b = 0; b < 3; b++) begin
+        hold(kept[b]);
+        void'(send_req(kept[b], KIND_NEW));
+      end
+      settle();
+      for (int b = 0; b < 3; b++) finish(kept[b], 1'b0, kept_entry[b], 0);
+      settle();
+
+      // Take the first evicted line with the head, and the three writers
+      if (trial >= 0) void'(send_req(evicted[0], KIND_NEW));
+      for (int b = 0; b < 3; b++) begin
+        hold(writer[b]);
+        void'(send_req(writer[b], KIND_NEW));
+      end
+      settle();
+
+      // Evict one line a cycle, and release the head around the first victim's busy stage
+      start = cycle + 4;
+      for (int b = 0; b < 3; b++)
+        if (!complete_at(writer[b], 1'b0, entry_of(2, 16'h0c00 | 16'(b), b), start + b))
+          fail($sformatf("bench: victim record reuse, writer %0d not at the handler", b));
+      if (trial >= 0) begin
+        head = model.get_line(evicted[0]).active;
+        if (!complete_at(evicted[0], 1'b1, head_entry, start + lag[0] - 1 + goal, 1'b1))
+          fail("bench: victim record reuse, head not at the handler");
+      end
+      if (probe_third) third = send_at(start + lag[2] - 7, evicted[2], 1'b0, KIND_NEW);
+      wait_cycles(60);
+      for (int b = 0; b < 3; b++)
+        if (!completed_at.exists(longint'(writer[b])) || completed_at[longint'(writer[b])] != start + b)
+          fail($sformatf("bench: victim record reuse, completion of writer %0d not sent in its cycle", b));
+
+      // Time the victims behind the updates
+      if (trial < 0) begin
+        transaction victims[3];
+        for (int b = 0; b < 3; b++) victims[b] = model.get_line(evicted[b]).active;
+        if (victims[0] == null || victims[1] == null || victims[2] == null || victims[0].kind != KIND_VICTIM ||
+            victims[1].kind != KIND_VICTIM || victims[2].kind != KIND_VICTIM) begin
+          fail("bench: victim record reuse, the three idle lines' victims were not dispatched");
+          drain();
+          return;
+        end
+        lag[0] = victims[0].dispatched - 3 - start;
+        lag[1] = victims[1].dispatched - start;
+        lag[2] = victims[2].dispatched - start;
+        $display("progress cycle %0d: victim record reuse, victim busy stage %0d, second and third victims %s %0d %0d",
+                 cycle, lag[0], "dispatched", lag[1], lag[2]);
+        for (int b = 0; b < 3; b++) finish(evicted[b], 1'b1, entry_of(0, 0, 0), 0);
+        drain();
+        continue;
+      end
+      step = head.left - 2 - (start + lag[0]);
+      steps_hit[step] = 1'b1;
+      name = $sformatf("victim record reuse, step %0d", step);
+      if (probe_third) what = "request to the third line ahead of its victim";
+      $display("progress cycle %0d: victim record reuse, release of the head leaves its queue at step %0d, %s", cycle,
+               step, what);
+
+      // Check the second victim in its cycle, which places the first one's busy stage, and the kept line of the
+      // first word, which the head's write evicted
+      if (!victim_result.exists(longint'(evicted[1])) ||
+          victim_result[longint'(evicted[1])] !== hit_result(0, evicted_entry[1]))
+        fail($sformatf("%s: second victim, line %h, has directory result %s", name, evicted[1],
+                       victim_result.exists(longint'(evicted[1])) ?
+                       model.show_result(victim_result[longint'(evicted[1])]) : "none"));
+      else if (model.get_line(evicted[1]).active.dispatched != start + lag[1])
+        fail($sformatf("bench: %s, second victim dispatched %0d cycles after the first update instead of %0d", name,
+                       model.get_line(evicted[1]).active.dispatched - start, lag[1]));
+      if (!victim_result.exists(longint'(kept[0])) || victim_result[longint'(kept[0])] !== hit_result(1, kept_entry[0]))
+        fail($sformatf("%s: kept line %h not evicted by the head's release, victim result %s", name, kept[0],
+                       victim_result.exists(longint'(kept[0])) ?
+                       model.show_result(victim_result[longint'(kept[0])]) : "none"));
+
+      // Check the third line: its request found the evicted entry and its victim was dropped, or its victim went out
+      if (probe_third) begin
+        check_result({name, ", request to the third line ahead of its victim"}, third,
+                     hit_result(0, evicted_entry[2]));
+        if (victim_result.exists(longint'(evicted[2])))
+          fail($sformatf("%s: third victim dispatched after a request took its line", name));
+        finish(evicted[2], 1'b0, entry_of(0, 0, 0), 0);
+      end else begin
+        transaction victim = model.get_line(evicted[2]).active;
+        if (!victim_result.exists(longint'(evicted[2])) ||
+            victim_result[longint'(evicted[2])] !== hit_result(0, evicted_entry[2]))
+          fail($sformatf("%s: third victim, line %h, has directory result %s", name, evicted[2],
+                         victim_result.exists(longint'(evicted[2])) ?
+                         model.show_result(victim_result[longint'(evicted[2])]) : "none"));
+        else if (victim == null || victim.dispatched != start + lag[2])
+          fail($sformatf("bench: %s, third victim not dispatched %0d cycles after the first update", name, lag[2]));
+        finish(evicted[2], 1'b1, entry_of(0, 0, 0), 0);
+      end
+
+      // Release the victims, then look the three lines up
+      finish(evicted[1], 1'b1, entry_of(0, 0, 0), 0);
+      if (victim_result.exists(longint'(kept[0]))) finish(kept[0], 1'b1, entry_of(0, 0, 0), 0);
+      settle();
+      wait_cycles(40);
+      for (int b = 0; b < 3; b++) probes[b] = send_req(evicted[b], KIND_NEW);
+      settle();
+      check_result({name, ", first line after the head's release"}, probes[0], hit_result(1, head_entry));
+      check_result({name, ", second line after its victim"}, probes[1], 28'h0);
+      check_result({name, ", third line after its last completion"}, probes[2], 28'h0);
+      drain();
+    end
+
+    // Cover the head's read stage from two cycles before the first victim's busy stage to two after it
+    for (int step = -2; step <= 2; step++)
+      if (!steps_hit.exists(step))
+        fail($sformatf("bench: victim record reuse, no release of the head at victim busy stage %0d", step));
+    release_percent = 50;
   endtask
 
   // A parked request to an idle line of a full set replays on the completion that evicts the line's directory
