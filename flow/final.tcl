@@ -6,9 +6,9 @@ set stage_dir $build/final
 set reports $build/reports/final
 file mkdir $stage_dir $reports
 
-# Read the routed design
+# Read the routed and repaired design
 read_views
-read_db $build/route/$design.odb
+read_db $build/repair/$design.odb
 global_connect
 check_supplies
 save final

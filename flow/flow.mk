@@ -44,7 +44,7 @@ define run_stage
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan global scan place cts grt route final gds views flow \
+.PHONY: synth floorplan global scan place cts grt route repair final gds views flow \
 	early check_floorplan test_check_floorplan clock-report test-clock-report layout-image grid-image signoff clean_flow
 
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -55,6 +55,7 @@ place: $(BUILD)/place/$(DESIGN).odb $(BUILD)/reports/place/summary_base.txt $(BU
 cts: $(BUILD)/cts/$(DESIGN).odb $(BUILD)/reports/cts/clock.txt
 grt: $(BUILD)/grt/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
+repair: $(BUILD)/repair/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
 
@@ -115,10 +116,14 @@ $(BUILD)/grt/$(DESIGN).odb: $(BUILD)/grt/clock.odb
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/grt/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/route.tcl)
 	$(call run_stage,route,$(OPENROAD) -no_init -exit flow/route.tcl)
 
+# Timing repair on the extracted routed wires, where they miss the margins
+$(BUILD)/repair/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/repair.tcl) $(FUNC_SDC)
+	$(call run_stage,repair,$(OPENROAD) -no_init -exit flow/repair.tcl)
+
 # The final database, DEF, netlist and abstract
 FINAL_FILES := $(addprefix $(BUILD)/final/$(DESIGN),.def .v .lef)
 
-$(BUILD)/final/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/final.tcl flow/scan.tcl flow/chains.tcl)
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/repair/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/final.tcl flow/scan.tcl flow/chains.tcl)
 	$(call run_stage,final,$(OPENROAD) -no_init -exit flow/final.tcl)
 
 # The final stage writes these beside the database. The empty recipe makes
@@ -212,4 +217,4 @@ signoff: $(BUILD)/final/$(DESIGN).gds $(VIEWS) $(FINAL_FILES) $(HANDOFF_SDC)
 	@echo "sign-off and project checks passed"
 
 clean_flow:
-	rm -rf $(addprefix $(BUILD)/,synth floorplan place scan cts grt route final reports logs lib stamps cases .exists)
+	rm -rf $(addprefix $(BUILD)/,synth floorplan place scan cts grt route repair final reports logs lib stamps cases .exists)
