@@ -8,7 +8,7 @@ file mkdir $stage_dir $reports
 # Read the routed design at both corners
 read_views
 read_db $build/route/$design.odb
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set_wire_models
 
 # Extract the routed wires once and annotate both corners, as the hand-off
 # views and sign-off do
@@ -37,69 +37,47 @@ lassign [report_slack routed] setup hold
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -corner slow > $reports/setup_routed.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -corner fast > $reports/hold_routed.rpt
 
-# Repair only a database that misses these margins, so that a routed design
-# that meets them passes through unchanged. Global routing judged the wires
-# from estimates: run f3 lost 7 ps of hold at FF from there to the routed
-# wires, and run f4 met setup at global routing by -2.5 ps.
+# Repair setup by threshold swaps alone, which keep every cell's footprint
+# and pins, so that the routed wires stay as they are. Hold repair needs new
+# buffers and so new wires: an incremental detailed route of f3's database
+# left 3,038 nets broken ("pin not visited"), so this stage leaves hold to
+# the routed result and only reports it. The margin covers the difference
+# between this extraction and sign-off's, which was nil on f3.
 set setup_target_ps 5
-set hold_target_ps 5
-if {$setup >= $setup_target_ps && $hold >= $hold_target_ps} {
-    puts "Routed timing meets the margins; nothing to repair"
+if {$setup >= $setup_target_ps} {
+    puts "Routed setup meets its margin; nothing to repair"
     save final
     exit
 }
 
-# Note each cell's master and place, so that the nets of changed cells can be found
+# Note each cell's master, footprint and place
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    set master [$inst getMaster]
+    dict set before [$inst getName] [list [$master getName] [$master getWidth] [$inst getLocation]]
 }
 
-# Repair with data cells only, the clock tree kept, and place the changes
-remove_fillers
+# Start an incremental global route only so that the router follows the
+# swaps, which crash it otherwise; it is never ended, so the guides stay
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 global_route -start_incremental
-if {$setup < $setup_target_ps} {
-    repair_timing -setup -setup_margin [expr {$setup_target_ps + 5}]
-}
-if {$hold < $hold_target_ps} {
-    repair_timing -hold -hold_margin [expr {$hold_target_ps + 5}] -max_buffer_percent 5
-}
-detailed_placement
+repair_timing -setup -setup_margin [expr {$setup_target_ps + 5}] -sequence vt_swap -match_cell_footprint
 
-# Take up the wires of every net on a new, resized or moved cell, so that
-# the router routes them again
-set changed 0
-set nets {}
+# Stop if any cell was added, moved or changed its footprint
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+    if {![dict exists $before $name]} { error "repair added $name" }
+    lassign [dict get $before $name] master width location
+    if {[[$inst getMaster] getWidth] != $width || [$inst getLocation] ne $location} {
+        error "repair moved or resized $name"
     }
+    if {[[$inst getMaster] getName] ne $master} { incr swapped }
 }
-dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "Changed $changed cells; rerouting [dict size $nets] nets"
-global_route -end_incremental
+if {[dict size $before] != [llength [$block getInsts]]} { error "repair removed cells" }
+puts "Swapped the threshold flavor of $swapped cells; no wire changed"
 
-# Route the changed nets and fill again
-detailed_route -output_drc $reports/drc.rpt -droute_end_iter 40 -verbose 1
-set fill_cells {}
-foreach flavor $flavors {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$flavor }
-}
-filler_placement [lsort -unique $fill_cells]
-global_connect
-check_placement -verbose
-
-# Judge the repaired wires as the routed ones
-annotate repaired
 report_slack repaired
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -corner slow > $reports/setup_repaired.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -corner fast > $reports/hold_repaired.rpt
 save final
