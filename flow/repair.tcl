@@ -62,7 +62,9 @@ foreach inst [$block getInsts] {
 # swaps, which crash it otherwise; it is never ended, so the guides stay
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 global_route -start_incremental
-repair_timing -setup -setup_margin [expr {$setup_target_ps + 5}] -sequence vt_swap -match_cell_footprint
+# Leave out pin swaps and the last sizing pass, which move pins under the wires
+repair_timing -setup -setup_margin [expr {$setup_target_ps + 5}] -sequence vt_swap -match_cell_footprint \
+    -skip_pin_swap -skip_last_gasp
 
 # Stop if any cell was added, moved or changed its footprint
 set swapped 0
