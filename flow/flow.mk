@@ -116,7 +116,7 @@ $(BUILD)/grt/$(DESIGN).odb: $(BUILD)/grt/clock.odb
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/grt/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/route.tcl)
 	$(call run_stage,route,$(OPENROAD) -no_init -exit flow/route.tcl)
 
-# Timing repair on the extracted routed wires, where they miss the margins
+# Timing of the extracted routed wires; the stage passes the database on unchanged
 $(BUILD)/repair/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/repair.tcl) $(FUNC_SDC)
 	$(call run_stage,repair,$(OPENROAD) -no_init -exit flow/repair.tcl)
 

@@ -1,4 +1,4 @@
-# Timing repair on the routed database of hsc
+# Timing report on the routed database of hsc
 source [file join [file dirname [info script]] common.tcl]
 
 set stage_dir $build/repair
@@ -37,49 +37,10 @@ lassign [report_slack routed] setup hold
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -corner slow > $reports/setup_routed.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -corner fast > $reports/hold_routed.rpt
 
-# Repair setup by threshold swaps alone, which keep every cell's footprint
-# and pins, so that the routed wires stay as they are. Hold repair needs new
-# buffers and so new wires: an incremental detailed route of f3's database
-# left 3,038 nets broken ("pin not visited"), so this stage leaves hold to
-# the routed result and only reports it. The margin covers the difference
-# between this extraction and sign-off's, which was nil on f3.
-set setup_target_ps 5
-if {$setup >= $setup_target_ps} {
-    puts "Routed setup meets its margin; nothing to repair"
-    save final
-    exit
-}
-
-# Note each cell's master, footprint and place
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    dict set before [$inst getName] [list [$master getName] [$master getWidth] [$inst getLocation]]
-}
-
-# Start an incremental global route only so that the router follows the
-# swaps, which crash it otherwise; it is never ended, so the guides stay
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-global_route -start_incremental
-# Leave out pin swaps and the last sizing pass, which move pins under the wires
-repair_timing -setup -setup_margin [expr {$setup_target_ps + 5}] -sequence vt_swap -match_cell_footprint \
-    -skip_pin_swap -skip_last_gasp
-
-# Stop if any cell was added, moved or changed its footprint
-set swapped 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} { error "repair added $name" }
-    lassign [dict get $before $name] master width location
-    if {[[$inst getMaster] getWidth] != $width || [$inst getLocation] ne $location} {
-        error "repair moved or resized $name"
-    }
-    if {[[$inst getMaster] getName] ne $master} { incr swapped }
-}
-if {[dict size $before] != [llength [$block getInsts]]} { error "repair removed cells" }
-puts "Swapped the threshold flavor of $swapped cells; no wire changed"
-
-report_slack repaired
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -corner slow > $reports/setup_repaired.rpt
+# Report only, and pass the routed database on unchanged. Two ways of
+# repairing on the routed wires broke them here: an incremental detailed
+# route of f3's database after 224 changed cells left 3,038 nets broken
+# (pin not visited), and threshold swaps, which call the global router
+# back, took the wires off all 339 nets of the 143 swapped cells in f5, so
+# that sign-off found them open. A repair must route its nets again in full.
 save final
