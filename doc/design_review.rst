@@ -340,11 +340,12 @@ was at fault, the plan was corrected and the case was kept as a test.
      - The block's own static drop may take the whole 2% at its pins, while
        the levels' drops add in a hierarchy.
      - medium
-     - Open. The block is signed off against the specification's 2% at its
-       own pins, and the share left for the grid above is for chip
-       integration to set. Run f3 read 2.28% (VDD) and 2.19% (VSS) at a
-       state-cache way, so the block alone is still over its 2%.
-     - sign-off's ``ir`` check (run f3: open, in the pending list)
+     - The block is signed off against the specification's 2% at its own
+       pins, and the share left for the grid above is for chip integration
+       to set. Run f3 read 2.28% (VDD) and 2.19% (VSS) at a state-cache way.
+       A grid of its own over each register file took run f5 to 0.86% and
+       1.10%, which leaves the grid above about 0.9% of each rail.
+     - sign-off's ``ir`` check (run f5: pass)
    * - R10
      - At FF many input bits need two hold cells once the 5% early derate is
        counted, and the ingress valid bits feed clock-gate enables whose

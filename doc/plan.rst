@@ -511,11 +511,15 @@ registers).
 Floorplan
 ---------
 
-The data flows from west to east and the floorplan follows it. The core is
-211.680 um east-west by 151.200 um north-south (560 rows), inside a die of
-216.000 x 155.520 um, and is sized from the synthesized cell area as derived
-under Budgets (f3). Coordinates below are those of the die, in which the core starts
-at (2.16, 2.16).
+The data flows from west to east and the floorplan follows it. The outline
+was frozen with the RTL. The core is 211.680 um east-west by 151.200 um
+north-south (560 rows), as sized from the synthesized cell area under Budgets
+(f3), inside a die of 217.728 x 155.520 um (4,032 sites by 72 rows of the
+kit's 2.16 um grid), whose east-west side is exactly 1.4 times its
+north-south side. The floorplan takes both as fixed numbers, so a small RTL
+change no longer resizes them, and reports the core that 52% would ask for.
+Coordinates below are those of the die, in which the core starts at
+(3.024, 2.160).
 
 Macros keep a 2 um halo. Their pins face the channel or the logic that uses
 them, so only R0 (pins west) and MY (pins east) are used. These two keep the
@@ -525,16 +529,16 @@ rows.
 =========  =================================  ==================  ===========  ==================
 Macro      Instance                           Lower left (um)     Orientation  Pins face
 =========  =================================  ==================  ===========  ==================
-bank 0     ``u_directory.u_bank0``            (72.576, 2.160)     MY           east, 20 um channel
-bank 1     ``u_directory.u_bank1``            (109.296, 2.160)    R0           west, same channel
-bank 2     ``u_directory.u_bank2``            (130.032, 2.160)    MY           east, 20 um channel
-bank 3     ``u_directory.u_bank3``            (166.752, 2.160)    R0           west, same channel
-way 0      ``u_state_cache.g_way[0].u_ram``   (89.316, 125.280)   MY           east, 20 um channel
-way 1      ``u_state_cache.g_way[1].u_ram``   (117.666, 125.280)  R0           west, same channel
-way 2      ``u_state_cache.g_way[2].u_ram``   (130.032, 125.280)  MY           east, 20 um channel
-way 3      ``u_state_cache.g_way[3].u_ram``   (158.382, 125.280)  R0           west, same channel
-payload 0  ``u_dispatch.u_payload_low``       (187.488, 118.800)  MY           east band
-payload 1  ``u_dispatch.u_payload_high``      (187.488, 79.920)   MY           east band
+bank 0     ``u_directory.u_bank0``            (73.440, 2.160)     MY           east, 20 um channel
+bank 1     ``u_directory.u_bank1``            (110.160, 2.160)    R0           west, same channel
+bank 2     ``u_directory.u_bank2``            (130.896, 2.160)    MY           east, 20 um channel
+bank 3     ``u_directory.u_bank3``            (167.616, 2.160)    R0           west, same channel
+way 0      ``u_state_cache.g_way[0].u_ram``   (90.180, 125.280)   MY           east, 20 um channel
+way 1      ``u_state_cache.g_way[1].u_ram``   (118.530, 125.280)  R0           west, same channel
+way 2      ``u_state_cache.g_way[2].u_ram``   (130.896, 125.280)  MY           east, 20 um channel
+way 3      ``u_state_cache.g_way[3].u_ram``   (159.246, 125.280)  R0           west, same channel
+payload 0  ``u_dispatch.u_payload_low``       (188.352, 118.800)  MY           east band
+payload 1  ``u_dispatch.u_payload_high``      (188.352, 79.920)   MY           east band
 =========  =================================  ==================  ===========  ==================
 
 The banks stand on the south edge of the core in two facing pairs, and the two
@@ -551,26 +555,25 @@ completion queue in the east, beside the payload macros and the east pins.
 
 Pins on the west and east edges use M4 and M6, and pins on the south edge M5
 and M7, at least two tracks apart. The north edge has no pins in the base
-revision. The placed pins of p1 are as follows.
+revision. The pins of the final layout of f5 are as follows (``make
+pin-table``, which also prints the macro places above).
 
-=====  ==================================  =====  ==============  =========================================
-Edge   Pins                                Count  Layers          Place (um)
-=====  ==================================  =====  ==============  =========================================
-West   ``req_*`` and ``rsp_*``             292    M4 148, M6 144  y 50.5 to 141.2, the two channels mixed
-East   ``cpl_valid``, ``cpl_data``,        82     M4              y 111.8 to 119.6
-       ``cpl_credit``
-East   ``dsp_valid``, ``dsp_data``,        226    M4 141, M6 85   y 2.6 to 111.7
-       ``dsp_ready``
-South  ``clk``, ``rst_n``                  2      M5              x 83.3 and 97.1, in the channel of
-                                                                  banks 0 and 1
-South  ``scan_en``, ``scan_in``,           17     M5 11, M7 6     x 5.1 to 24.1
-       ``scan_out``
-=====  ==================================  =====  ==============  =========================================
+=====  ===========================================  =====  ==============  ================
+Edge   Pins                                         Count  Layers          Place (um)
+=====  ===========================================  =====  ==============  ================
+West   ``req_*`` and ``rsp_*``                      292    M4 149, M6 143  y 98.9 to 150.3
+East   ``cpl_valid``, ``cpl_data``, ``cpl_credit``  82     M4 82           y 116.7 to 124.5
+East   ``dsp_valid``, ``dsp_data``, ``dsp_ready``   226    M4 121, M6 105  y 4.2 to 116.6
+South  ``clk``, ``rst_n``                           2      M5 1, M7 1      x 93.2 to 107.1
+South  ``scan_en``, ``scan_in``, ``scan_out``       17     M5 14, M7 3     x 5.1 to 30.4
+=====  ===========================================  =====  ==============  ================
 
 The completion pins are confined to the upper quarter of the east edge
-(y 111.8 to 149.0), and the pin placer packs them at its foot, next to the
-dispatch pins. The ingress queue entries are the capture flops of their pins,
-and each output is driven by a flop next to its pin.
+(y 116.6 to 155.5), and the pin placer packs them at its foot, next to the
+dispatch pins. The ingress pins gather in the upper third of the west edge,
+beside the request and response queues. The ingress queue entries are the
+capture flops of their pins, and each output is driven by a flop next to its
+pin.
 
 Clocking
 --------
@@ -687,7 +690,8 @@ M7     0.544       4.32        two pairs over a macro, down from M8
 This grid has no halo, so the core's straps run up to each macro's edge, as
 they do around the banks. On the placed and routed design of f3, with the
 same power per instance, it gave 5.96 mV on VDD and 7.67 mV on VSS (estimate,
-scratch analysis by the sign-off method, before run f4). Straps on M7 every
+scratch analysis by the sign-off method), and sign-off read 6.0 mV (0.86%)
+and 7.7 mV (1.10%) on run f5, at a clock buffer and at way 1. Straps on M7 every
 8.64 um instead gave 9.1 mV, and M5 straps every 1.08 um with M6 every 2.7 um
 gained 1 to 2 mV more at the ways only. Over a register file the grid takes
 about 14% of the M5 tracks and 31% of the M7 tracks. The floorplan check finds
@@ -789,7 +793,7 @@ ECO revision
 
 The ECO revision starts from the routed base database and is a script on it.
 It moves the completion pins (``cpl_valid``, ``cpl_data``, ``cpl_credit``) to
-the eastern third of the north edge (x 138.0 to 206.9 um) and
+the eastern third of the north edge (x 145.2 to 217.7 um) and
 tightens the ingress input delay to 580 ps and the dispatch output delay to
 610 ps. The other port delays are unchanged.
 

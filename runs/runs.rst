@@ -130,6 +130,25 @@ each run is the file named in the first column.
      - none (21.1% usage)
      - 0
      - 10,102 (and 7,116 of macros)
+   * - ``f4`` (``f5-signoff.rst``)
+     - 5a24856
+     - detailed route (stopped when the bench found fault V3)
+     - -2.5 at global route (estimate)
+     - -13.0
+     - +26.3 / +7.7 at global route
+     - none (19.5% usage)
+     - not finished
+     - not taken
+   * - ``f5`` (``f5-signoff.rst``)
+     - 0e12548 to a6eb981 (routed repair stage only)
+     - GDS, views, whole sign-off (FAIL; the routed repair had taken the
+       wires off 339 nets)
+     - -13.1 (sign-off at the route stage)
+     - -810.4
+     - met / -3.2 (sign-off at the route stage)
+     - none
+     - 20,652 rule errors beyond stock blocks, 15 shapes missing from the GDS
+     - not taken
 
 Bench and unit runs that decided something:
 
