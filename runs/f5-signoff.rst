@@ -172,11 +172,44 @@ mutants       pass    2 of 2
 equiv, rtl    pass    layout and RTL agree
 ============  ======  =====================================================
 
+The whole run ended::
+
+   SIGNOFF FAIL hsc (not signed off): 19 passed; failed: routing, drc, lvs, parasitics, slack, clocks, sdc, constrained, exceptions; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 Lock, placement, size, structure, grid, design, crossings, electrical,
-corners and macros passed as well. Antenna, frozen and rebuilt had nothing to
-judge. The clocks check was among the processes that the memory guard
-stopped, and the project's own checks (``make checks clock-report
-check_floorplan``) were not run on f5.
+corners, macros, gatesim (24 of 24), power (78.2 mW) and goals (4 of 4, the
+die at 33,861 um2 among them) passed. Antenna, frozen, rebuilt, levels and
+faults had nothing to judge, and record wrote its figures to the run's own
+checkout only. Clocks, sdc, constrained and exceptions failed because a
+memory guard of this session, meant to protect the detailed route, stopped
+their timing sessions at 20:57; sdc, constrained and exceptions passed in
+CI's early run on the placed database of the same RTL and flow, and clocks
+was not judged again. Synthesis gave 55,965 cells (f3: 55,689), and the
+routed wire was 515,110 um.
+
+Own checks
+----------
+
+Run on the route-stage database with ``make -k xcheck eco-budgets
+slvt-share scan-shift clock-report check_floorplan``:
+
+- ``xcheck``: no unknown control output from cycle 4 to 1,079 on the
+  synthesized and on the final netlist.
+- ``eco-budgets``: fails. Under the ECO revision's budgets the ingress
+  inputs miss by 6.2 ps at the enable of a response-queue clock gate (f3:
+  +29.9 ps); the dispatch outputs keep 280.5 ps.
+- ``slvt-share``: 10.5% of the synthesized and 6.5% of the final standard
+  cells are SLVT.
+- ``scan-shift``: a pattern shifts through all 8 chains of 13,304 flops.
+- ``clock-report`` fails: port registers stand up to
+  +45.0 ps from the mean arrival at SS (144 of 2,805 pins over 30 ps; f3:
+  +26.8 ps), the worst in the response queue, and the clock slew at TT
+  reaches 59.0 ps against 60. ``check_floorplan`` passes (51.7% placed)::
+
+     corner      pins     mean  worst off     over  worst pin
+     slow        2805    262.5      +45.0      144  u_ingress.u_response_queue.entry[310]$_DFF_P_/CLK
+     typical     2805    199.6      +39.5      117  u_ingress.u_response_queue.entry[310]$_DFF_P_/CLK
+     fast        2805    165.2      +36.9       82  u_ingress.u_response_queue.entry[451]$_DFF_P_/CLK
 
 Layout
 ------
@@ -195,6 +228,9 @@ What is open
 - Hold at FF from ``scan_in[4]`` to one scan input, -3.2 ps on the routed
   wires in both modes.
 - DRC and LVS on M2, M3 and V1 shapes that f3 did not have.
+- Port registers up to +45.0 ps from the mean clock arrival (own
+  clock-report, limit 30 ps), and the ingress inputs 6.2 ps short of the
+  ECO budget (own eco-budgets).
 - A routed repair that routes its changed nets again, which the flow does
   not have.
 - The whole sign-off on a layout whose wires are intact: f5's figures for

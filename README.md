@@ -25,20 +25,23 @@ describes.
 | Clock, func mode | 1.111 ns at SS, setup uncertainty 33 ps, hold 8 ps | not met: setup WNS -13.1 ps at SS on 129 endpoints (TNS -810 ps), all clock-gate enables fed by the busy stage | f5, route stage |
 | Hold, both modes | 8 ps uncertainty, every corner | not met: -3.2 ps at FF from `scan_in[4]` to one scan input; every other path met | f5, route stage |
 | Scan shift mode | 10 ns | setup met; hold as above | f5, route stage |
-| Clock slew | at most 60 ps at TT | 42.7 ps in f3; not judged in f5 (its check was stopped) | f3 |
-| Port registers against the mean clock arrival | within 30 ps (sign-off's bar: 55.6 ps) | 26.8 ps at SS in f3; not run on f5 | f3, `make clock-report` |
-| Ingress input budget, base (ECO) | 450 ps (580 ps) | ECO budget met with 29.9 ps to spare in f3; not run on f5 | f3, `make eco-budgets` |
-| Dispatch output budget, base (ECO) | 500 ps (610 ps) | ECO budget met with 250.2 ps to spare in f3 | f3, `make eco-budgets` |
+| Clock slew | at most 60 ps at TT | 59.0 ps at the register clock pins (own report; sign-off's clocks check was stopped in f5) | f5, route stage, `make clock-report` |
+| Port registers against the mean clock arrival | within 30 ps (sign-off's bar: 55.6 ps) | not met: +45.0 ps at SS, 144 of 2,805 pins over 30 ps (f3: 26.8) | f5, route stage, `make clock-report` |
+| Ingress input budget, base (ECO) | 450 ps (580 ps) | base met; ECO budget missed by 6.2 ps at a clock-gate enable (f3: +29.9) | f5, route stage, `make eco-budgets` |
+| Dispatch output budget, base (ECO) | 500 ps (610 ps) | ECO budget met with 280.5 ps to spare | f5, route stage, `make eco-budgets` |
 | Message to dispatch latency | at most 7 cycles | 7, with the exceptions that the interface lists and measures | f5 (sign-off's bench) |
 | Completion to woken dispatch | at most 6 cycles | 6, a victim in flight included | f5 (sign-off's bench) |
 | Sustained throughput | at least 980 messages per 1,000 cycles | 999.6 | f5 (sign-off's bench) |
 | Messages to busy lines | no bubble | 1,000 per 1,000 cycles with an append and a wake on one way every cycle | f5 (sign-off's bench) |
+| Cells | about 48,000 (96,000 at most) | 55,965 after synthesis (sign-off's count), 64,207 standard cells in the final layout | f5 |
 | Table entries | 96 to 128 | 128 | s2 |
 | Outline, frozen with the RTL | rectangle, east-west 1.4 times north-south; die at most 33,862 um2 | die 217.728 x 155.520 um (33,860 um2, 1.400); core 211.680 x 151.200 um | f5 |
 | Utilization | 52% at RTL freeze, on the placed design | 51.7% placed | CI at d7f61e9 (same RTL and floorplan as f5) |
 | Routing layers | signals M1 to M7, supply M8 and M9 | met in f3 (510,854 um of wire); f5's routing check failed on the 339 opens | f3 |
 | DRC and LVS | no class of error beyond a stock block's | not met: 15 M2 wires or vias of the database missing from the GDS, and M2.S.6 (283), M3.S.6 (1,917), V1.M2.EN.2 (18,434) and V1.S.3 (18), which f3 did not have; cause not yet found | f5 |
 | Static IR drop | at most 2% per rail | met: 0.86% VDD, 1.10% VSS (f3: 2.28% and 2.19%) | f5 |
+| SLVT share | at most 32% of cells | 6.5% final, 10.5% synthesized | f5, route stage, `make slvt-share` |
+| Power | (no bar) | 78.2 mW, most of it in the macros (their Liberty views plus the assumed macro power) | f5 |
 
 Figures that involve the memory macros rest on their typical-only timing
 views and are estimates, and so are power and IR drop, which take the
@@ -52,8 +55,9 @@ The design is not signed off. f5 closed the static drop with a supply grid
 over the register files and froze the outline, and its RTL no longer holds
 completions beside a victim, so the wake latency of 6 cycles covers that
 case. It misses setup by 13.1 ps at SS on the enables of clock gates written
-by the busy stage, hold by 3.2 ps at FF on one scan input, and DRC and LVS
-on shapes that f3 did not have. These items stand in `signoff/pending` with
+by the busy stage, hold by 3.2 ps at FF on one scan input, the port
+registers' 30 ps window and the ECO ingress budget, and DRC and LVS on
+shapes that f3 did not have. These items stand in `signoff/pending` with
 their figures. Two ways of repairing timing on the routed wires broke the
 wires in this flow, so the routed repair stage only reports timing for now.
 
