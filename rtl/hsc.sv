@@ -274,6 +274,7 @@ module hsc #(
         .append_valid        (append_valid),
         .append_tail         (append_tail),
         .append_index        (append_index),
+        .completion_valid    (release_valid),
         .free_valid          (free_valid),
         .wake_valid          (wake_valid),
         .target_set          (target_set),

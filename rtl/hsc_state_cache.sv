@@ -24,6 +24,7 @@ module hsc_state_cache (
     output logic         append_valid,
     output logic [6:0]   append_tail,
     output logic [6:0]   append_index,
+    input  logic         completion_valid,
     input  logic         free_valid,
     input  logic         wake_valid,
     input  logic [5:0]   target_set,
@@ -448,9 +449,12 @@ module hsc_state_cache (
                 end
             end
 
+            // Clock the head on every completion to the line, woken or not. The
+            // wake itself waits on this cycle's append, which leaves the gate's
+            // enable too late (run f5), and a head is read only once woken.
             hsc_clock_gate u_head_gate (
                 .clk         (clk),
-                .enable      (reset | (wake_valid & done_here)),
+                .enable      (reset | (completion_valid & done_here)),
                 .test_enable (scan_en),
                 .gated_clk   (head_clk)
             );
