@@ -116,11 +116,12 @@ detailed_placement
 save tree
 
 # Time on the built tree. Sourced again, the SDC propagates the clock and
-# counts port budgets from the registers' mean arrival.
+# counts port budgets from the registers' mean arrival, on the estimates
+# read first.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $root/constraints/func.sdc
 set_false_path -setup -from [get_ports scan_en]
-estimate_parasitics -placement
 
 # Tell whether a clock buffer drives clock gates, through other buffers
 proc leads_to_gates {inst} {

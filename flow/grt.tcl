@@ -14,12 +14,6 @@ file mkdir $stage_dir $reports
 set phase $::env(GRT_PHASE)
 read_views
 read_db [expr {$phase eq "clock" ? "$build/cts/$design.odb" : "$build/grt/clock.odb"}]
-set scan_enable_free 1
-set ::clock_tree_built 1
-read_constraints $root/constraints/func.sdc
-
-# Leave the setup of scan enable to the shift mode, as placement does
-set_false_path -setup -from [get_ports scan_en]
 set_wire_models
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
@@ -27,13 +21,25 @@ set_dont_use $resize_dont_use
 
 # Route; global_route stops on any overflow
 global_route -verbose -congestion_report_file $reports/congestion_$phase.rpt
+estimate_parasitics -global_routing
+
+# Read the constraints on the routed tree, as sign-off reads them on the
+# extracted one, since the port budgets count from the register nearest the
+# mean arrival. Read ahead of the parasitics, they take that register on
+# unloaded wires; on f3's routed layout the ingress slack then read 28 ps
+# apart from sign-off's.
+set scan_enable_free 1
+set ::clock_tree_built 1
+read_constraints $root/constraints/func.sdc
+
+# Leave the setup of scan enable to the shift mode, as placement does
+set_false_path -setup -from [get_ports scan_en]
 
 # Repair clock slew on the routed wires, routing again after each pass. The
 # router takes the gates' outputs mostly on M2 and M3, whose slew the
 # placement estimate misses (run f1: 71 ps at typical, limit 60). A whole
 # global route takes under a minute here.
 if {$phase eq "clock"} {
-    estimate_parasitics -global_routing
     for {set pass 0} {$pass < 3} {incr pass} {
         set drivers [slow_clock_drivers $clock_slew_target_ps]
         puts "Routed clock drivers over $clock_slew_target_ps ps at the slow corner: [llength $drivers]"

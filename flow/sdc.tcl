@@ -6,11 +6,11 @@ read_views
 read_db $build/final/$design.odb
 
 # Resolve the budgets against the final tree, on extracted parasitics
-set ::clock_tree_built 1
-read_constraints $root/constraints/$mode.sdc
 foreach corner {slow fast} {
     read_spef -corner $corner $build/final/${design}_$corner.spef
 }
+set ::clock_tree_built 1
+read_constraints $root/constraints/$mode.sdc
 set path $build/final/[expr {$mode eq "func" ? "$design.sdc" : "${design}_$mode.sdc"}]
 write_sdc -digits 4 $path
 puts "Wrote $path"

@@ -6,8 +6,6 @@ source [file join [file dirname [info script]] common.tcl]
 set corner $::env(CORNER)
 read_views [list $corner]
 read_db $build/final/$design.odb
-set ::clock_tree_built 1
-read_constraints $root/constraints/func.sdc
 
 # Extract and annotate
 set spef $build/final/${design}_$corner.spef
@@ -16,6 +14,11 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef
 read_spef $spef
 puts "Wrote $spef"
+
+# Read the constraints on the extracted tree, whose mean arrival the port
+# budgets count from
+set ::clock_tree_built 1
+read_constraints $root/constraints/func.sdc
 
 # Leave the outside driver and the source latency out of the model, since
 # the top adds its own; with them every arc grows by the driver's delay

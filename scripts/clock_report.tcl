@@ -11,12 +11,8 @@ read_views {slow typical fast}
 read_db $build/$stage/$design.odb
 puts "Read $build/$stage/$design.odb"
 
-# Time the functional mode as sign-off does, with scan enable low
-set ::clock_tree_built 1
-read_constraints $root/constraints/func.sdc
-set_wire_models
-
 # Take the extracted parasitics of the final views, else estimate from placement
+set_wire_models
 set parasitics "placement estimates"
 if {$stage eq "final"} {
     foreach corner {slow typical fast} {
@@ -26,6 +22,12 @@ if {$stage eq "final"} {
 } else {
     estimate_parasitics -placement
 }
+
+# Time the functional mode as sign-off does, with scan enable low. The
+# constraints come after the parasitics, as in sign-off, since the port
+# budgets count from the register nearest the mean arrival on them.
+set ::clock_tree_built 1
+read_constraints $root/constraints/func.sdc
 
 set report [open $reports/clock.txt w]
 proc line {text} {

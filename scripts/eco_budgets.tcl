@@ -31,10 +31,6 @@ proc run {} {
         puts "eco-budgets: budgets from $::env(ECO_BUDGETS)"
         uplevel #0 [list source $::env(ECO_BUDGETS)]
     }
-    if {$stage ne "place"} { set ::clock_tree_built 1 }
-    read_constraints $root/constraints/func.sdc
-    puts "eco-budgets: ingress input $::ingress_input ps, dispatch output $::dispatch_output ps"
-
     # Extract routed wires, estimate placed ones
     set_wire_models
     if {$stage in {route final}} {
@@ -53,6 +49,12 @@ proc run {} {
         estimate_parasitics -placement
         puts "eco-budgets: parasitics estimated from placement"
     }
+
+    # Read the constraints on those parasitics, as sign-off does, since the
+    # port budgets count from the register nearest the mean arrival on them
+    if {$stage ne "place"} { set ::clock_tree_built 1 }
+    read_constraints $root/constraints/func.sdc
+    puts "eco-budgets: ingress input $::ingress_input ps, dispatch output $::dispatch_output ps"
 
     # Find the worst setup slack at SS of each group of port paths. A group
     # marked 1 must have a path, and the scan ports have none until stitched.
