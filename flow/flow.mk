@@ -116,8 +116,11 @@ $(BUILD)/grt/$(DESIGN).odb: $(BUILD)/grt/clock.odb
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/grt/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/route.tcl)
 	$(call run_stage,route,$(OPENROAD) -no_init -exit flow/route.tcl)
 
-# Timing of the extracted routed wires; the stage passes the database on unchanged
-$(BUILD)/repair/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/repair.tcl) $(FUNC_SDC)
+# Extract the routed wires, then swap cells on the paths that miss setup
+$(BUILD)/repair/routed.spef: $(BUILD)/route/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/extract.tcl)
+	$(call run_stage,extract,$(OPENROAD) -no_init -exit flow/extract.tcl)
+
+$(BUILD)/repair/$(DESIGN).odb: $(BUILD)/repair/routed.spef $(FLOW_COMMON) $(call stamped,flow/repair.tcl) $(FUNC_SDC)
 	$(call run_stage,repair,$(OPENROAD) -no_init -exit flow/repair.tcl)
 
 # The final database, DEF, netlist and abstract
