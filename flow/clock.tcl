@@ -156,8 +156,8 @@ proc split_clock_net {buffer} {
     $copy setPlacementStatus PLACED
 }
 
-# Put a new clock buffer between a net and some of its loads, beside the
-# first load. The buffer is named with the prefix and the first free number.
+# Put a new clock buffer between a net and some of its loads, at their
+# centre. The buffer is named with the prefix and the first free number.
 proc insert_clock_buffer {master prefix feed loads} {
     set block [ord::get_db_block]
     set index 0
@@ -171,7 +171,16 @@ proc insert_clock_buffer {master prefix feed loads} {
     }
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
-    $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+    # Placed beside the first load, a clock gate's buffer in f5 stood 21 um
+    # from some of its registers, which came 41 ps after the mean arrival
+    set x 0
+    set y 0
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+    }
+    $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
     $buffer setPlacementStatus PLACED
     return $buffer
 }
