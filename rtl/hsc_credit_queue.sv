@@ -24,14 +24,21 @@ module hsc_credit_queue #(
     logic                    granted;
     logic [WIDTH-1:0]        entry [DEPTH];
 
-    // Capture each message straight from the pins
+    // Capture each message straight from the pins. The entry at the write
+    // pointer is free unless the queue is full, so its gate opens whether or
+    // not a message comes. With in_valid in the enable, the input reached
+    // the early clock of the gate 6.2 ps late at the ECO's 580 ps (run f5).
+    logic full;
+
+    assign full = (count == (POINTER_BITS+1)'(DEPTH));
+
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
         logic             entry_clk;
         logic [WIDTH-1:0] data;
 
         hsc_clock_gate u_gate (
             .clk         (clk),
-            .enable      (reset | (in_valid & (write_pointer == POINTER_BITS'(i)))),
+            .enable      (reset | (~full & (write_pointer == POINTER_BITS'(i)))),
             .test_enable (scan_en),
             .gated_clk   (entry_clk)
         );
