@@ -580,9 +580,9 @@ Clocking
 
 One clock tree is built from ``clk`` on the south edge. The clock pins of the
 macros are balanced against the registers that they talk to. Port budgets
-count from the mean clock arrival at the registers, and sign-off holds the
-registers on port paths within 30 ps of that mean, so port registers get no
-useful skew and the insertion delay does not enter a port budget. Setup
+count from the mean clock arrival at the registers, and the registers on
+port paths are held within 30 ps of that mean (sign-off allows 5% of the
+period, 55.6 ps), so port registers get no useful skew and the insertion delay does not enter a port budget. Setup
 uncertainty is 33 ps and hold uncertainty 8 ps.
 
 The flow builds the tree on ``clk`` with clusters of at most 12 sinks
@@ -600,12 +600,16 @@ Clock gates (ICGx1 behind a wrapper, test enable from ``scan_en``) gate the
 queue entries, table rows, parking lists, dispatch slots and wide pipeline
 registers and the woken heads of the ways, 832 gates in all (s3). A gate sits
 above its flops in the tree, so an enable path loses the delay of the gated
-branch against a path to a flop. The valid inputs and ``dsp_ready`` do reach
-gate enables. Each ingress and completion queue entry is gated by its valid
-input and the write pointer, and the output and skid registers by
-``dsp_ready``. These port paths must keep within their budgets with that loss
-once the tree is built. At placement, with ideal clocks, the ingress inputs
-meet the ECO budget with 191.1 ps to spare (p1).
+branch against a path to a flop. An enable is therefore taken from registers
+where a wider one does no harm. Each ingress and completion queue entry's gate
+opens whenever the write pointer is on it and the queue is not full, since
+that entry is free, so the valid inputs reach no gate. With the valid input
+in the enable, f5's ingress inputs missed the ECO budget by 6.2 ps at these
+gates. A way's head register is clocked on every completion to its line,
+woken or not, since a head is read only once its line is woken. Its enable
+waited on the busy stage's append decision before and missed setup by
+13.1 ps in f5. ``dsp_ready`` still reaches the output and skid registers'
+gates, whose port path must keep within its budget with that loss.
 
 The busy-stage registers of issue are not gated. They load in every cycle
 from the read-stage registers, which change only at issue, so they hold what a
