@@ -21,3 +21,5 @@ model:
 
 clean:
 	rm -rf build/*
+
+include eco/eco.mk

@@ -539,3 +539,58 @@ cycle by cycle. Each case was then written at the ports and run on the RTL.
      - ``+test=directory`` (release and update, with and without a waiter,
        at steps -2 to +9; an RTL copy without the kept record fails at step
        0), ``+test=latency`` (victim sweep, 6 cycles at most)
+
+Review of the ECO revision
+--------------------------
+
+Before the first ECO run on the closed base, a further review was given only
+the requirements, the plan's ECO section and the ECO scripts (``eco/``,
+``scripts/eco_count.tcl``, the ECO mode of ``scripts/check_floorplan.tcl``
+and ``signoff/hsc_eco*.toml``). It worked pin order and span, the completion
+path's timing at the new pins, the 3% count, the frozen tree and hold at FF
+through the scripts, with read-only queries of the routed base of run f5.
+It found no fault in the pin placement (all 82 completion pins fit on M5 and
+M7 tracks between x 198.7 and 214.6 um, clear of the straps, in file order),
+in the count and its bad case, in the ECO constraints and limits, or in the
+copy of the held wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - Nothing was kept from repair. Swapping register
+       ``u_dispatch.read_pointer[1]`` to an SLVT size put its leaf clock net
+       on the reroute list, and swapping clock gate
+       ``u_directory.gen_record[0].u_gate.u_cell`` put its leaf net and the
+       gated clock there too. The frozen tree would then be routed again,
+       and a resized register passes sign-off's frozen clock tree check.
+     - high
+     - Fixed. The repair marks every net from the clock port through
+       buffers, inverters and clock gates, and every cell with a pin on one,
+       as do-not-touch, and stops if a changed cell or a rerouted net is on
+       the tree.
+     - ``make eco`` (the repair stage's log prints the tree's nets and cells
+       and stops on a change), sign-off's frozen ``clock_tree`` on the ECO
+   * - E2
+     - Detailed routing that ends with violations, or with a load of a
+       rerouted net unreached, passed the route stage, which stopped only on
+       a net with no wire.
+     - low
+     - Fixed for violations: the stage stops on any violation in the
+       router's report. Open loads are left to sign-off's routing and LVS
+       checks on the ECO.
+     - ``make eco`` (route log), sign-off ``routing`` and ``lvs`` on the ECO
+   * - E3
+     - Setup repair kept 20 ps on port paths for the routing, and hold
+       repair then ran against the real budgets, so a hold buffer could use
+       the 20 ps (an ingress path at +22 ps and -4 ps of hold).
+     - low
+     - Fixed. Hold is repaired with the tighter budgets still set.
+     - ``report_ports "after repair"`` in the repair log, ``eco-port-budgets``
+       and sign-off ``slack`` on the ECO

@@ -2,11 +2,16 @@
 
 source [file join [file dirname [info script]] .. flow config.tcl]
 
-# Check the flow's placed database, or the one that CHECKED_ODB names
-set odb [expr {[info exists ::env(CHECKED_ODB)] ? $::env(CHECKED_ODB) : "$build/place/$design.odb"}]
+# Check the flow's placed database, or the one that CHECKED_ODB names. With
+# REVISION=eco, check the ECO's routed database, whose completion pins are on
+# the north edge.
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
+if {$revision ni {base eco}} { error "unknown revision $revision" }
+set default_odb [expr {$revision eq "eco" ? "[file dirname $build]/${design}_eco/final/$design.odb" : "$build/place/$design.odb"}]
+set odb [expr {[info exists ::env(CHECKED_ODB)] ? $::env(CHECKED_ODB) : $default_odb}]
 if {![file exists $odb]} { error "no database at $odb" }
 read_db $odb
-puts "Checking $odb"
+puts "Checking $odb, $revision revision"
 
 set failures 0
 proc result {ok what} {
@@ -51,13 +56,21 @@ set area 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {![$inst isPlaced]} { incr unplaced }
+    if {[$master getType] eq "CORE_SPACER"} continue
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {$area / ($core_width * $core_height)}]
 result [expr {$unplaced == 0}] "every instance is placed ($unplaced unplaced)"
-result [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-    [format "utilization %.1f%%, target %.0f%% within %.0f points" [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+
+# The target holds for the placed design. The routed ECO database also
+# carries the tree, hold buffers and repair, so its figure is only shown.
+if {$revision eq "base"} {
+    result [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+        [format "utilization %.1f%%, target %.0f%% within %.0f points" [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+} else {
+    puts [format "     utilization %.1f%% routed, fill left out (the target of %.0f%% is checked on the placed base)" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+}
 
 # Check macro places and orientations
 puts "Macros"
@@ -168,12 +181,12 @@ proc pin_side {bterm} {
     }
     return {none none 0}
 }
-set rules {
-    {req_* west} {rsp_* west} {dsp_* east} {cpl_* east} {clk south} {rst_n south} {scan_* south}
-}
+set completion_side [expr {$revision eq "eco" ? "north" : "east"}]
+set rules [list {req_* west} {rsp_* west} {dsp_* east} [list cpl_* $completion_side] {clk south} {rst_n south} {scan_* south}]
 set misplaced 0
 set wrong_layer 0
 set low_completions 0
+set completion_pins {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -191,11 +204,37 @@ foreach bterm [$block getBTerms] {
         if {$wrong_layer < 5} { puts "     $name is on $layer, not [join $layers /]" }
         incr wrong_layer
     }
+    if {[string match cpl_* $name]} { lappend completion_pins [list $name [um $position] $side] }
     if {[string match cpl_* $name] && [um $position] < [um [$die yMax]] / 2} { incr low_completions }
 }
 result [expr {$misplaced == 0}] "every pin on its edge ($misplaced misplaced)"
 result [expr {$wrong_layer == 0}] "pins on [join $pin_layers_vertical_edges /] east and west, [join $pin_layers_horizontal_edges /] north and south ($wrong_layer on other layers)"
-result [expr {$low_completions == 0}] "completion pins in the upper half of the east edge ($low_completions below)"
+if {$revision eq "base"} {
+    result [expr {$low_completions == 0}] "completion pins in the upper half of the east edge ($low_completions below)"
+} else {
+    # Check the ECO's completion pins against the eastern third and the pin file
+    set third_west [expr {[um [$die xMin]] + [um [$die dx]] * 2 / 3}]
+    set outside 0
+    foreach pin $completion_pins {
+        lassign $pin - position side
+        if {$side ne "north" || $position < $third_west} { incr outside }
+    }
+    result [expr {$outside == 0}] [format "completion pins east of x %.3f um, in the eastern third of the north edge (%d outside)" $third_west $outside]
+    set handle [open $root/eco/completion_pins.txt]
+    set order {}
+    foreach line [split [read $handle] \n] {
+        set line [string trim $line]
+        if {$line ne "" && [string index $line 0] ne "#"} { lappend order $line }
+    }
+    close $handle
+    set placed [lmap pin [lsort -real -index 1 $completion_pins] { lindex $pin 0 }]
+    set first_wrong none
+    foreach found $placed listed $order {
+        if {$found ne $listed} { set first_wrong "$found where $listed is listed"; break }
+    }
+    result [expr {$first_wrong eq "none"}] \
+        "[llength $placed] completion pins west to east in the order of eco/completion_pins.txt, [llength $order] listed (first out of order: $first_wrong)"
+}
 
 # Check scan flops and chains
 puts "Scan"
@@ -269,12 +308,14 @@ if {!$stitched} {
 puts "Layers"
 result [expr {$min_routing_layer eq "M2" && $max_routing_layer eq "M7"}] "signals are routed on $min_routing_layer to $max_routing_layer"
 set high_signal 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} { incr high_signal }
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        if {[[$decoder getLayer] getRoutingLevel] > 7} { incr high_signal }
     }
 }
 result [expr {$high_signal == 0}] "no signal wire above M7 ($high_signal found)"
