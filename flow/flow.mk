@@ -157,7 +157,13 @@ $(BUILD)/final/$(DESIGN).sdc: $(SDC_INPUTS) $(FUNC_SDC)
 $(BUILD)/final/$(DESIGN)_shift.sdc: $(SDC_INPUTS) $(SHIFT_SDC)
 	$(call run_stage,sdc_shift,MODE=shift $(OPENROAD) -no_init -exit flow/sdc.tcl)
 
-views: $(VIEWS) $(FINAL_FILES) $(HANDOFF_SDC)
+# Pin order file: edge, order, layer and place of every signal pin
+PIN_ORDER := $(BUILD)/final/$(DESIGN)_pins.txt
+
+$(PIN_ORDER): $(BUILD)/final/$(DESIGN).odb $(call stamped,scripts/pin_order.tcl)
+	$(call run_stage,pins,PIN_ODB=$< PIN_FILE=$@ $(OPENROAD) -no_init -exit scripts/pin_order.tcl)
+
+views: $(VIEWS) $(FINAL_FILES) $(HANDOFF_SDC) $(PIN_ORDER)
 flow: gds views
 
 # Constraints and taps after global placement, judged by sign-off
