@@ -209,8 +209,9 @@ grid-image: $(BUILD)/final/$(DESIGN).odb
 	IMAGE=$(GRID_IMAGE) GRID_MACRO='u_state_cache.g_way\[0\].u_ram.u_macro' $(OPENROAD) -no_init -exit scripts/layout_image.tcl
 	convert $(GRID_IMAGE) -resize 300x -colors 32 PNG8:runs/way0-grid.png
 
-# Whole sign-off of the final layout, then the project's own checks. Each of
-# those scripts adds its target to PROJECT_CHECKS.
+# Whole sign-off of the final layout, then the project's own checks, then
+# the ECO revision's build, sign-off and checks. Each own check adds its
+# target to PROJECT_CHECKS.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_FLAGS ?= --record
 PROJECT_CHECKS += clock-report check_floorplan
@@ -218,10 +219,11 @@ PROJECT_CHECKS += clock-report check_floorplan
 # Keep sign-off off the line that calls make, since make -n runs such lines.
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 
-signoff: $(BUILD)/final/$(DESIGN).gds $(VIEWS) $(FINAL_FILES) $(HANDOFF_SDC)
+signoff: $(BUILD)/final/$(DESIGN).gds $(VIEWS) $(FINAL_FILES) $(HANDOFF_SDC) $(PIN_ORDER)
 	@rm -f $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || echo signoff >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) || echo "project checks" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-signoff || echo "ECO revision" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed: $$(paste -sd, $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "sign-off and project checks passed"
 
