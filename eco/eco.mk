@@ -6,7 +6,8 @@ ECO_FINAL := $(ECO_BUILD)/final/$(DESIGN)
 ECO_SIGNOFF_OUT ?= build/signoff/eco
 
 # Run each ECO stage in the ECO's folder, from the base database
-ECO_ENV = BUILD_DIR=$(abspath $(ECO_BUILD)) BASE_ODB=$(abspath $(ECO_BASE_ODB)) THREADS=$(THREADS)
+ECO_ENV = BUILD_DIR=$(abspath $(ECO_BUILD)) BASE_ODB=$(abspath $(ECO_BASE_ODB)) THREADS=$(THREADS) \
+	FUNC_CONSTRAINTS=$(abspath eco/func.sdc)
 ECO_SDC := $(call stamped,eco/func.sdc) $(FUNC_SDC)
 
 # Keep the ECO's logs beside its database, not the base's
@@ -30,8 +31,8 @@ $(ECO_BUILD)/route/$(DESIGN).odb: $(ECO_BUILD)/grt/$(DESIGN).odb $(FLOW_COMMON) 
 # The final database, DEF, netlist, abstract and chain order
 ECO_FINAL_FILES := $(addprefix $(ECO_FINAL),.def .v .lef)
 
-$(ECO_FINAL).odb: $(ECO_BUILD)/route/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,eco/final.tcl flow/scan.tcl flow/chains.tcl)
-	$(call run_stage,final,$(ECO_ENV) $(OPENROAD) -no_init -exit eco/final.tcl)
+$(ECO_FINAL).odb: $(ECO_BUILD)/route/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/final.tcl flow/scan.tcl flow/chains.tcl)
+	$(call run_stage,final,FINAL_SOURCE=route $(ECO_ENV) $(OPENROAD) -no_init -exit flow/final.tcl)
 
 $(ECO_FINAL_FILES) $(ECO_BUILD)/final/scan_chains.txt: $(ECO_FINAL).odb ;
 
@@ -41,19 +42,19 @@ $(ECO_FINAL).gds: $(ECO_FINAL).odb $(ECO_FINAL).def $(call stamped,flow/stream.p
 # Parasitics, timing views and constraints, as the base writes them
 ECO_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(ECO_FINAL)_$(corner).spef $(ECO_FINAL)_$(corner).lib)
 
-$(ECO_FINAL)_%.lib: $(ECO_FINAL).odb $(FLOW_COMMON) $(call stamped,eco/views.tcl) $(ECO_SDC)
-	$(call run_stage,views_$*,CORNER=$* $(ECO_ENV) $(OPENROAD) -no_init -exit eco/views.tcl)
+$(ECO_FINAL)_%.lib: $(ECO_FINAL).odb $(FLOW_COMMON) $(call stamped,flow/views.tcl) $(ECO_SDC)
+	$(call run_stage,views_$*,CORNER=$* $(ECO_ENV) $(OPENROAD) -no_init -exit flow/views.tcl)
 
 $(ECO_FINAL)_%.spef: $(ECO_FINAL)_%.lib ;
 
-ECO_SDC_INPUTS := $(ECO_FINAL).odb $(ECO_FINAL)_slow.spef $(ECO_FINAL)_fast.spef $(FLOW_COMMON) $(call stamped,eco/sdc.tcl)
+ECO_SDC_INPUTS := $(ECO_FINAL).odb $(ECO_FINAL)_slow.spef $(ECO_FINAL)_fast.spef $(FLOW_COMMON) $(call stamped,flow/sdc.tcl)
 ECO_HANDOFF_SDC := $(ECO_FINAL).sdc $(ECO_FINAL)_shift.sdc
 
 $(ECO_FINAL).sdc: $(ECO_SDC_INPUTS) $(ECO_SDC)
-	$(call run_stage,sdc_func,MODE=func $(ECO_ENV) $(OPENROAD) -no_init -exit eco/sdc.tcl)
+	$(call run_stage,sdc_func,MODE=func $(ECO_ENV) $(OPENROAD) -no_init -exit flow/sdc.tcl)
 
 $(ECO_FINAL)_shift.sdc: $(ECO_SDC_INPUTS) $(SHIFT_SDC)
-	$(call run_stage,sdc_shift,MODE=shift $(ECO_ENV) $(OPENROAD) -no_init -exit eco/sdc.tcl)
+	$(call run_stage,sdc_shift,MODE=shift $(ECO_ENV) $(OPENROAD) -no_init -exit flow/sdc.tcl)
 
 ECO_PIN_ORDER := $(ECO_FINAL)_pins.txt
 

@@ -6,9 +6,10 @@ set stage_dir $build/final
 set reports $build/reports/final
 file mkdir $stage_dir $reports
 
-# Read the routed and repaired design
+# Read the routed and repaired design, or the ECO's routed design
+set source_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "repair"}]
 read_views
-read_db $build/repair/$design.odb
+read_db $build/$source_stage/$design.odb
 global_connect
 check_supplies
 save final

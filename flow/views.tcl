@@ -18,7 +18,7 @@ puts "Wrote $spef"
 # Read the constraints on the extracted tree, whose mean arrival the port
 # budgets count from
 set ::clock_tree_built 1
-read_constraints $root/constraints/func.sdc
+read_constraints [expr {[info exists ::env(FUNC_CONSTRAINTS)] ? $::env(FUNC_CONSTRAINTS) : "$root/constraints/func.sdc"}]
 
 # Leave the outside driver and the source latency out of the model, since
 # the top adds its own; with them every arc grows by the driver's delay
