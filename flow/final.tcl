@@ -7,7 +7,7 @@ set reports $build/reports/final
 file mkdir $stage_dir $reports
 
 # Read the routed and repaired design, or the ECO's routed design
-set source_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "repair"}]
+set source_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "reroute"}]
 read_views
 read_db $build/$source_stage/$design.odb
 global_connect

@@ -44,7 +44,7 @@ define run_stage
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan global scan place cts grt route repair final gds views flow \
+.PHONY: synth floorplan global scan place cts grt route repair reroute final gds views flow \
 	early check_floorplan test_check_floorplan clock-report test-clock-report layout-image grid-image signoff clean_flow
 
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -56,6 +56,7 @@ cts: $(BUILD)/cts/$(DESIGN).odb $(BUILD)/reports/cts/clock.txt
 grt: $(BUILD)/grt/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
 repair: $(BUILD)/repair/$(DESIGN).odb
+reroute: $(BUILD)/reroute/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
 
@@ -123,10 +124,14 @@ $(BUILD)/repair/routed.spef: $(BUILD)/route/$(DESIGN).odb $(FLOW_COMMON) $(call 
 $(BUILD)/repair/$(DESIGN).odb: $(BUILD)/repair/routed.spef $(FLOW_COMMON) $(call stamped,flow/repair.tcl) $(FUNC_SDC)
 	$(call run_stage,repair,$(OPENROAD) -no_init -exit flow/repair.tcl)
 
+# Route the nets that the hold buffers changed, holding every other wire
+$(BUILD)/reroute/$(DESIGN).odb: $(BUILD)/repair/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/reroute.tcl)
+	$(call run_stage,reroute,REROUTE_FROM=repair REROUTE_TO=reroute $(OPENROAD) -no_init -exit flow/reroute.tcl)
+
 # The final database, DEF, netlist and abstract
 FINAL_FILES := $(addprefix $(BUILD)/final/$(DESIGN),.def .v .lef)
 
-$(BUILD)/final/$(DESIGN).odb: $(BUILD)/repair/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/final.tcl flow/scan.tcl flow/chains.tcl)
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/reroute/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/final.tcl flow/scan.tcl flow/chains.tcl)
 	$(call run_stage,final,$(OPENROAD) -no_init -exit flow/final.tcl)
 
 # The final stage writes these beside the database. The empty recipe makes
@@ -228,4 +233,4 @@ signoff: $(BUILD)/final/$(DESIGN).gds $(VIEWS) $(FINAL_FILES) $(HANDOFF_SDC) $(P
 	@echo "sign-off and project checks passed"
 
 clean_flow:
-	rm -rf $(addprefix $(BUILD)/,synth floorplan place scan cts grt route repair final reports logs lib stamps cases .exists)
+	rm -rf $(addprefix $(BUILD)/,synth floorplan place scan cts grt route repair reroute final reports logs lib stamps cases .exists)

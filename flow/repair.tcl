@@ -12,7 +12,10 @@ set_wire_models
 set block [ord::get_db_block]
 
 # Annotate both corners with the routed wires' parasitics, extracted in a
-# session of their own so that this database keeps its wires as routed
+# session of their own so that this database keeps its wires as routed. The
+# placement estimate comes first only to set up the estimator for the nets
+# that a hold buffer makes.
+estimate_parasitics -placement
 foreach corner {slow fast} { read_spef -corner $corner $stage_dir/routed.spef }
 
 # Read the constraints on the extracted tree, since the port budgets count
@@ -89,11 +92,83 @@ foreach end $ends {
 }
 puts "Swaps undone on hold paths: $restored"
 
-# Record the swaps and the slack after them
-set list [open $reports/swaps.txt w]
-dict for {name master} $swapped { puts $list "$name $master [[[$block findInst $name] getMaster] getName]" }
+# Note each cell and each net's pins, to find what the hold repair changes
+proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
+}
+set routed_cells {}
+foreach inst [$block getInsts] { dict set routed_cells [$inst getName] 1 }
+set routed_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set routed_nets [$net getName] [net_pins $net] }
+}
+
+# Mend the hold misses left on the routed wires with buffers. Only the nets
+# that they change lose their wires, and the reroute stage routes those
+# alone. Run f6 left the first flops of two chains 3.9 and 2.7 ps short at
+# FF, whose branches the routed tree had made 22 ps later than the mean.
+# A buffer goes in front of each endpoint under the margin, pass by pass.
+# The resizer's hold repair and insert_buffer both stopped here on the
+# parasitics read from the SPEF (EST-0104), so the buffers are made in the
+# database and their nets are estimated one by one.
+set hold_margin_ps 4
+set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+remove_fillers
+global_route -start_incremental
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set ends [sta::find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_margin_ps -corner fast]
+    if {![llength $ends]} break
+    foreach end $ends {
+        set pin [$end pin]
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set iterm [$inst findITerm [sta::get_name [$pin port]]]
+        set feed [$iterm getNet]
+        set index 0
+        while {[$block findInst hold_routed_$index] ne "NULL"} { incr index }
+        set buffer [odb::dbInst_create $block $hold_master hold_routed_$index]
+        set net [odb::dbNet_create $block hold_routed_${index}_net]
+        $iterm disconnect
+        $iterm connect $net
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        foreach name [list [$feed getName] [$net getName]] { est::estimate_parasitic_net [sta::find_net $name] }
+        puts [format "  %s: %.1f ps, buffered by hold_routed_%d" [get_full_name $pin] [sta::time_sta_ui [$end slack]] $index]
+    }
+    puts [format "Hold pass %d: %d endpoints under %d ps, hold WNS now %.1f ps" $pass [llength $ends] $hold_margin_ps [sta::worst_slack -min -scene fast]]
+}
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $routed_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement -verbose
+set added [lmap inst [$block getInsts] { if {[dict exists $routed_cells [$inst getName]]} continue; $inst getName }]
+set changed {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $routed_nets $name] && [dict get $routed_nets $name] eq [net_pins $net]} continue
+    lappend changed $name
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+global_connect
+check_supplies
+puts "Hold buffers added: [llength $added], nets to route again: [llength $changed]"
+
+# Record the swaps and buffers, and the slack after them
+set list [open $reports/changes.txt w]
+dict for {name master} $swapped { puts $list "swapped $name $master [[[$block findInst $name] getMaster] getName]" }
+foreach name $added { puts $list "added $name [[[$block findInst $name] getMaster] getName]" }
+foreach name $changed { puts $list "rerouted $name" }
 close $list
-puts "Cells swapped to SLVT: [dict size $swapped], listed in $reports/swaps.txt"
+puts "Cells swapped to SLVT: [dict size $swapped], listed in $reports/changes.txt"
 lassign [slack_summary repaired] setup_after hold_after
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded -corner slow > $reports/setup.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded -corner fast > $reports/hold.rpt

@@ -1,14 +1,13 @@
-# ECO detailed routing of hsc
-source [file join [file dirname [info script]] .. flow common.tcl]
+# Detailed routing of the nets that a repair on the routed database changed
+source [file join [file dirname [info script]] common.tcl]
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $threads}]
 
-set stage_dir $build/route
-set reports $build/reports/route
+# Read the repaired design from REROUTE_FROM, and save it in REROUTE_TO
+set stage_dir $build/$::env(REROUTE_TO)
+set reports $build/reports/$::env(REROUTE_TO)
 file mkdir $stage_dir $reports
-
-# Read the repaired design
 read_views
-read_db $build/grt/$design.odb
+read_db $build/$::env(REROUTE_FROM)/$design.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
