@@ -291,6 +291,11 @@ foreach name [dict keys $rerouted] {
 if {[llength $touched]} { error "the ECO changed [llength $touched] clock cells or nets, first [lindex $touched 0]" }
 puts "Clock tree unchanged: no clock cell changed and no clock net rerouted"
 
+# Clear the marks, which the database keeps and which would stop the
+# reroute stage from detaching the held nets' pins (ODB-0370)
+foreach name [dict keys $clock_nets] { [$block findNet $name] setDoNotTouch 0 }
+foreach name [dict keys $clock_cells] { [$block findInst $name] setDoNotTouch 0 }
+
 foreach name [dict keys $rerouted] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
