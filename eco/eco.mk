@@ -13,7 +13,7 @@ ECO_SDC := $(call stamped,eco/func.sdc) $(FUNC_SDC)
 # Keep the ECO's logs beside its database, not the base's
 $(ECO_BUILD)/%: private LOGS := $(ECO_BUILD)/logs
 
-.PHONY: eco eco-gds eco-views eco-flow eco-checks eco-signoff pin-doc \
+.PHONY: eco eco-gds eco-views eco-flow eco-checks eco-signoff pin-doc eco-layout-image \
 	eco-count test-eco-count eco-floorplan test-eco-floorplan eco-port-budgets eco-slvt-share eco-scan-shift eco-xcheck eco-clock-report
 
 eco: $(ECO_FINAL).odb
@@ -125,3 +125,10 @@ eco-signoff: $(ECO_FINAL).gds $(ECO_VIEWS) $(ECO_FINAL_FILES) $(ECO_HANDOFF_SDC)
 	$(MAKE) --no-print-directory -k $(ECO_PROJECT_CHECKS) || echo "project checks" >> $(ECO_SIGNOFF_FAILED)
 	@if [ -s $(ECO_SIGNOFF_FAILED) ]; then echo "failed: $$(paste -sd, $(ECO_SIGNOFF_FAILED))"; exit 1; fi
 	@echo "ECO sign-off and project checks passed"
+
+# Picture of the ECO revision's routed layout, reduced for runs/
+ECO_LAYOUT_IMAGE := $(abspath $(ECO_BUILD))/reports/final/$(DESIGN).png
+eco-layout-image: $(ECO_FINAL).odb
+	@mkdir -p $(dir $(ECO_LAYOUT_IMAGE))
+	BUILD_DIR=$(abspath $(ECO_BUILD)) IMAGE=$(ECO_LAYOUT_IMAGE) $(OPENROAD) -no_init -exit scripts/layout_image.tcl
+	convert $(ECO_LAYOUT_IMAGE) -resize 800x -colors 32 PNG8:runs/layout-eco.png
