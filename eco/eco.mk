@@ -67,7 +67,7 @@ eco-views: $(ECO_VIEWS) $(ECO_FINAL_FILES) $(ECO_HANDOFF_SDC) $(ECO_PIN_ORDER)
 # PIN_RUN names the run that they come from.
 PIN_RUN ?= local
 pin-doc: $(PIN_ORDER) $(ECO_PIN_ORDER)
-	tclsh scripts/pin_order_table.tcl $(PIN_RUN) base $(PIN_ORDER) ECO $(ECO_PIN_ORDER) > doc/pins.rst
+	tclsh scripts/pin_order_table.tcl "$(PIN_RUN)" base $(PIN_ORDER) ECO $(ECO_PIN_ORDER) > doc/pins.rst
 eco-flow: eco-gds eco-views
 
 # Cells added, resized, moved and removed against the base, at most 3%
