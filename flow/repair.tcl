@@ -107,11 +107,14 @@ foreach net [$block getNets] {
 # that they change lose their wires, and the reroute stage routes those
 # alone. Run f6 left the first flops of two chains 3.9 and 2.7 ps short at
 # FF, whose branches the routed tree had made 22 ps later than the mean.
-# A buffer goes in front of each endpoint under the margin, pass by pass.
-# The resizer's hold repair and insert_buffer both stopped here on the
+# A buffer goes in front of each endpoint that misses, pass by pass. The
+# resizer's hold repair and insert_buffer both stopped here on the
 # parasitics read from the SPEF (EST-0104), so the buffers are made in the
-# database and their nets are estimated one by one.
-set hold_margin_ps 4
+# database and their nets are estimated one by one. No margin is kept: on
+# f6 sign-off read 1.6 ps more hold than this extraction on both misses,
+# and a third buffer, for an endpoint at +0.1 ps, drew the one routing
+# error of that run (M2 corner spacing to a held wire).
+set hold_margin_ps 0
 set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 remove_fillers
 global_route -start_incremental
