@@ -555,17 +555,17 @@ completion queue in the east, beside the payload macros and the east pins.
 
 Pins on the west and east edges use M4 and M6, and pins on the south edge M5
 and M7, at least two tracks apart. The north edge has no pins in the base
-revision. The pins of the final layout of f5 are as follows (``make
+revision. The pins of the final layout of f6 are as follows (``make
 pin-table``, which also prints the macro places above).
 
 =====  ===========================================  =====  ==============  ================
 Edge   Pins                                         Count  Layers          Place (um)
 =====  ===========================================  =====  ==============  ================
-West   ``req_*`` and ``rsp_*``                      292    M4 149, M6 143  y 98.9 to 150.3
+West   ``req_*`` and ``rsp_*``                      292    M4 162, M6 130  y 94.8 to 150.2
 East   ``cpl_valid``, ``cpl_data``, ``cpl_credit``  82     M4 82           y 116.7 to 124.5
-East   ``dsp_valid``, ``dsp_data``, ``dsp_ready``   226    M4 121, M6 105  y 4.2 to 116.6
-South  ``clk``, ``rst_n``                           2      M5 1, M7 1      x 93.2 to 107.1
-South  ``scan_en``, ``scan_in``, ``scan_out``       17     M5 14, M7 3     x 5.1 to 30.4
+East   ``dsp_valid``, ``dsp_data``, ``dsp_ready``   226    M4 100, M6 126  y 2.6 to 116.6
+South  ``clk``, ``rst_n``                           2      M5 1, M7 1      x 93.2 to 106.3
+South  ``scan_en``, ``scan_in``, ``scan_out``       17     M5 14, M7 3     x 5.1 to 36.8
 =====  ===========================================  =====  ==============  ================
 
 The completion pins are confined to the upper quarter of the east edge
