@@ -149,6 +149,24 @@ each run is the file named in the first column.
      - none
      - 20,652 rule errors beyond stock blocks, 15 shapes missing from the GDS
      - not taken
+   * - ``f6`` (``f6-signoff.rst``)
+     - 495ed26 to 3f8ba7e (routed repair and reroute stages only)
+     - GDS, views, whole sign-off (PASS, third pass)
+     - +17.2
+     - 0
+     - +2.7 / +1.7
+     - none
+     - 0 beyond stock blocks, 0 router violations
+     - 10,072 (sign-off's cell area)
+   * - ``e1`` (``e1-eco.rst``)
+     - 3f8ba7e, on f6's routed database
+     - ECO revision: GDS, views, whole sign-off (FAIL on routing rules)
+     - +17.2
+     - 0
+     - +1.8 / +0.3
+     - not run (82 nets routed again)
+     - 0 beyond stock blocks; 8 corner-spacing errors in sign-off's routing check
+     - 10,072 (no cell changed)
 
 Bench and unit runs that decided something:
 

@@ -2,21 +2,56 @@ name,figure,value
 hsc,bench_burst_max_latency,10
 hsc,bench_busy_way_msgs_per_kcycle,1000
 hsc,bench_cycles,13958
+hsc,bench_exception_bank_reserve_latency,8
+hsc,bench_exception_config_issue_latency,10
+hsc,bench_exception_replay_issue_latency,8
+hsc,bench_exception_update_queue_wake_latency,16
+hsc,bench_exception_victim_issue_latency,8
 hsc,bench_max_msg_latency,7
 hsc,bench_max_wake_latency,6
 hsc,bench_msgs_per_kcycle,999.6
+hsc,bench_replay_read_msg_latency,7
+hsc,bench_replay_read_wake_latency,6
 hsc,bench_table_requests,120
-hsc,bench_victim_wake_latency,7
-hsc,cell_area_um2,10101.6
+hsc,bench_victim_wake_latency,6
+hsc,cell_area_um2,10071.8
 hsc,core_area_um2,32006
-hsc,die_area_um2,33592.3
+hsc,die_area_um2,33861.1
 hsc,excepted_endpoints,4
 hsc,exceptions,5
-hsc,hold_slack_ns,0.003742
+hsc,hold_slack_ns,0.001691
 hsc,max_delays_ns,1.111
 hsc,period_ns,1.111
-hsc,power_mw,77.901
-hsc,setup_slack_ns,0.012761
-hsc,synth_cells,55689
-hsc,timed_endpoints,58742
-hsc,wire_length_um,510854
+hsc,power_mw,78.4892
+hsc,setup_slack_ns,0.017193
+hsc,synth_cells,55565
+hsc,timed_endpoints,58750
+hsc,wire_length_um,483646
+hsc_eco,bench_burst_max_latency,10
+hsc_eco,bench_busy_way_msgs_per_kcycle,1000
+hsc_eco,bench_cycles,13958
+hsc_eco,bench_exception_bank_reserve_latency,8
+hsc_eco,bench_exception_config_issue_latency,10
+hsc_eco,bench_exception_replay_issue_latency,8
+hsc_eco,bench_exception_update_queue_wake_latency,16
+hsc_eco,bench_exception_victim_issue_latency,8
+hsc_eco,bench_max_msg_latency,7
+hsc_eco,bench_max_wake_latency,6
+hsc_eco,bench_msgs_per_kcycle,999.6
+hsc_eco,bench_replay_read_msg_latency,7
+hsc_eco,bench_replay_read_wake_latency,6
+hsc_eco,bench_table_requests,120
+hsc_eco,bench_victim_wake_latency,6
+hsc_eco,cell_area_um2,10071.8
+hsc_eco,core_area_um2,32006
+hsc_eco,die_area_um2,33861.1
+hsc_eco,excepted_endpoints,4
+hsc_eco,exceptions,5
+hsc_eco,hold_slack_ns,0.000321
+hsc_eco,max_delays_ns,1.111
+hsc_eco,period_ns,1.111
+hsc_eco,power_mw,78.4887
+hsc_eco,setup_slack_ns,0.017193
+hsc_eco,synth_cells,55565
+hsc_eco,timed_endpoints,58750
+hsc_eco,wire_length_um,485665

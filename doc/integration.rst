@@ -1,0 +1,148 @@
+Sargasso-HSC integration notes
+==============================
+
+``hsc`` is one slice of the directory: a hard block of 217.728 x 155.520 um
+with ten SRAM macros, one clock and one supply, delivered in two revisions.
+The base revision has the completion port on the east edge. The ECO revision
+moves it to the eastern third of the north edge and tightens the ingress and
+dispatch budgets. Both are built from one checkout, and the ECO is a script on
+the routed base database. These notes give what you need to place the block
+at the top level. The ports and their behaviour are specified in
+*Sargasso-HSC interface*, and the design in *Sargasso-HSC specification*.
+
+Pins
+----
+
+Every signal pin is on M4 or M6 on the west and east edges and on M5 or M7 on
+the north and south edges, at least two tracks apart. The table below is
+generated from the two revisions' pin order files (``build/hsc/final/hsc_pins.txt``
+and ``build/hsc_eco/final/hsc_pins.txt``, which give the edge, order, layer
+and place of every pin). Order counts south to north on the west and east
+edges, and west to east on the north and south edges.
+
+.. include:: pins.rst
+
+You regenerate the table with ``make pin-doc PIN_RUN=<run>`` once both
+revisions are built. Only the completion pins differ between the revisions.
+The ingress pins face the mesh stop in the west, and the dispatch pins face
+the handler engines in the east.
+
+Clock and reset
+---------------
+
+``clk`` enters on the south edge and drives one tree, built in the block, with
+the registers, clock gates and the macros' clock pins balanced against each
+other. The block has no other clock. Scan shift uses the same pin at
+100 MHz with ``scan_en`` high. ``rst_n`` is asynchronous and active low, and
+it is released inside the block through a two-flop synchronizer. ``clk`` must
+run while ``rst_n`` is low.
+
+Port budgets count from the mean clock arrival at the block's registers, not
+from the clock pin, and the registers on port paths are held within 30 ps of
+that mean. The top level therefore treats the block's ports as launched and
+captured at the mean arrival, which the timing views include as the clock
+pin's insertion delay. The views give it per corner.
+
+Port budgets
+------------
+
+Each delay is taken from the mean clock arrival, at the slow corner, at
+900 MHz. Minimum delays are 0 ps on every port.
+
+=========================================  ===========  ==========
+Ports                                      Base (ps)    ECO (ps)
+=========================================  ===========  ==========
+``req_*``, ``rsp_*`` inputs                450          580
+``req_credit``, ``rsp_credit`` outputs     500          500
+``dsp_ready`` input                        450          450
+``dsp_valid``, ``dsp_data`` outputs        500          610
+``cpl_valid``, ``cpl_data`` inputs         450          450
+``cpl_credit`` output                      500          500
+``scan_*``, ``rst_n``                      450 / 500    450 / 500
+=========================================  ===========  ==========
+
+The outside driver is a ``BUFx4_ASAP7_75t_L`` on every input, and the load
+5 fF on every output. The timing views are written without the driver, so the
+top adds its own.
+
+Supply
+------
+
+The block's ``VDD`` and ``VSS`` pins are its M9 straps, 1.6 um wide and
+running the full height of the core (y 2.151 to 153.369 um). They alternate
+at a pitch of 10.8 um for each rail: ``VSS`` at x 7.224 + 10.8 k um
+(20 straps) and ``VDD`` at x 9.624 + 10.8 k um (19 straps), lower edges
+given. Connect the top-level supply to every strap, either with M9 straps of
+the top on the same places or with vias from the pad layer along the straps.
+M8 and M9 are kept for power inside the block. The block routes no signal
+above M7.
+
+The specification limits the static IR drop to 2% of each rail, and the drops
+of the block and of the top add. Sign-off measures the block's own drop with
+ideal supplies at its M9 pins, with the macros taken as 2.0 mW for each bank
+and 1.0 mW for each register file.
+
+==========  =============  =============  ============================
+Revision    VDD            VSS            Run
+==========  =============  =============  ============================
+Base        1.10%          1.10%          f6
+ECO         1.10%          1.10%          e1
+==========  =============  =============  ============================
+
+The top's grid may thus add at most the rest of the 2% at the block's pins:
+0.90% on each rail in both revisions. These figures rest on the assumed macro
+power and are estimates.
+
+Views
+-----
+
+``make views`` builds the views of the base revision in ``build/hsc/final``,
+and ``make eco-views`` those of the ECO revision in ``build/hsc_eco/final``.
+They are built, not kept in the repository.
+
+==================================  ====================================================
+File                                Content
+==================================  ====================================================
+``hsc.gds``                         layout, with the macros as empty cells
+``hsc.odb``, ``hsc.def``            routed database and DEF
+``hsc.lef``                         abstract, with pins and obstructions by layer
+``hsc_slow.lib``                    timing view at SS, 0.63 V, 100 C
+``hsc_typical.lib``                 timing view at TT
+``hsc_fast.lib``                    timing view at FF
+``hsc.v``                           netlist without fill, taps and decaps
+``hsc_slow.spef`` and the others    parasitics at each corner
+``hsc.sdc``, ``hsc_shift.sdc``      constraints of the functional and shift modes
+``hsc_pins.txt``                    pin order file
+``scan_chains.txt``                 scan chains as stitched
+==================================  ====================================================
+
+Each timing view is written in a session of its own with only its corner
+loaded. The kit has one set of extraction rules, so the three SPEF files hold
+the same parasitics. The macros have typical timing views only, so every
+figure of a path through a macro, at any corner, is an estimate. So are the
+power and IR figures, which rest on assumed macro power. The GDS holds the
+SRAMs as empty cells, which the top must fill with their layouts.
+
+Handler engines and mesh stop
+-----------------------------
+
+The mesh stop sends requests and responses, and the handler engines send
+completions, each against credits. A sender starts with no credit after
+reset and may send one message for each credit pulse. The block returns 8
+credits on each ingress channel and 4 on the completion channel once it has
+cleared its state after reset, which takes 260 cycles or less, and one more
+each time an entry leaves its queue. No ingress or completion channel has a
+ready signal.
+
+The handler engines take dispatches with ``dsp_ready``. They must never make
+``dsp_ready`` wait for a completion credit, and must take dispatches within a
+bounded time while they hold completions that they cannot send, since a
+completion with a waiter needs room for its woken dispatch before it leaves
+its queue.
+
+A reset of the block loses every message, completion and dispatch in flight.
+When it resets the block, the mesh stop must set its credit counts to zero,
+and the handler engines must drop every transaction that they hold and set
+their completion credit count to zero. The block drives every valid and
+credit output low from the first edge after ``rst_n`` falls until it has
+cleared its state, and takes no input in that time.
