@@ -89,9 +89,11 @@ floorplan check in its ECO mode passed (the 82 completion pins east of
 x 145.152 um on the north edge, in the file's order), ``eco-port-budgets``
 read the ingress inputs at +127.9 ps against 580 ps, the dispatch outputs
 at +303.3 ps against 610 ps and the completion inputs at +276.7 ps on the
-extracted ECO layout, and ``eco-slvt-share`` 6.2%. The scan shift,
-four-state and clock checks were still running when this record was
-written; their results are in the run's log only.
+extracted ECO layout, ``eco-slvt-share`` 6.2%, ``eco-scan-shift`` shifted
+a pattern through all 8 chains, ``eco-xcheck`` found no unknown control
+output, and ``eco-clock-report`` held the 2,805 port registers within
+30 ps of the mean arrival. ``make signoff`` therefore ended with the base
+signed off and the ECO revision failed on sign-off's routing check alone.
 
 ``runs/layout-eco.png`` is the ECO revision's routed layout.
 
