@@ -2,24 +2,32 @@
 source [file join [file dirname [info script]] common.tcl]
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $threads}]
 
-# Read the repaired design from REROUTE_FROM, and save it in REROUTE_TO
+# Read the repaired design from REROUTE_FROM, and save it in REROUTE_TO. A
+# later pass starts from the database that the pass before it left.
 set stage_dir $build/$::env(REROUTE_TO)
 set reports $build/reports/$::env(REROUTE_TO)
+set pass [expr {[info exists ::env(REROUTE_PASS)] ? $::env(REROUTE_PASS) : 1}]
 file mkdir $stage_dir $reports
 read_views
-read_db $build/$::env(REROUTE_FROM)/$design.odb
+if {$pass == 1} {
+    read_db $build/$::env(REROUTE_FROM)/$design.odb
+} else {
+    read_db $stage_dir/pass_[expr {$pass - 1}].odb
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Fill the empty sites again before routing, as the base does, so that the
 # router sees the decap cells' M1 obstructions
-set fill_cells {}
-foreach flavor $flavors {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$flavor }
+if {$pass == 1} {
+    set fill_cells {}
+    foreach flavor $flavors {
+        foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$flavor }
+    }
+    filler_placement [lsort -unique $fill_cells]
+    global_connect
 }
-filler_placement [lsort -unique $fill_cells]
-global_connect
 check_placement -verbose
 
 # Copy a net's wire into special wiring: each segment with its width and
@@ -69,6 +77,25 @@ proc copy_to_special {net} {
     }
 }
 
+# Note the nets that this stage routes, in the first pass
+set routed_file $stage_dir/routed_nets.txt
+if {$pass == 1} {
+    set routed_here {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { lappend routed_here [$net getName] }
+    }
+    set handle [open $routed_file w]
+    puts $handle [join $routed_here \n]
+    close $handle
+    file delete $stage_dir/blockages.txt
+} else {
+    set handle [open $routed_file]
+    set routed_here [split [string trim [read $handle]] \n]
+    close $handle
+}
+puts "Pass $pass: [llength $routed_here] nets are routed by this stage"
+
 # Hold every routed net as special wiring, its own wire detached and its
 # pins free, so that the router routes around it and neither loads nor
 # rewrites it. Held as regular nets with the base's guides, every net was
@@ -92,12 +119,12 @@ foreach net [$block getNets] {
 puts "Nets held as special wiring: [llength $held]"
 
 # Route the nets without wires, and stop on any violation left
-detailed_route -output_drc $reports/drc.rpt -droute_end_iter 40 -verbose 1
-set handle [open $reports/drc.rpt]
+detailed_route -output_drc $reports/drc_$pass.rpt -droute_end_iter 40 -verbose 1
+set handle [open $reports/drc_$pass.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
-if {$violations} { error "detailed routing left $violations violations, listed in $reports/drc.rpt" }
-puts "Detailed routing left no violation"
+if {$violations} { error "detailed routing left $violations violations, listed in $reports/drc_$pass.rpt" }
+puts "Pass $pass: detailed routing left no violation"
 
 # Give the held nets their own wires and pins back
 foreach entry $held {
@@ -107,6 +134,91 @@ foreach entry $held {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     $wire attach $net
     foreach iterm $iterms { $iterm connect $net }
+}
+
+# Check the new wires against all others in a session of its own. The
+# router keeps no corner spacing to special wiring and does not report it
+# (run e1: 8 M2 and M3 corner-spacing errors between completion nets and
+# held wires, none in the router's count), and its checker in this session
+# still sees the held nets as special.
+set window {}
+foreach name $routed_here {
+    set box [[$block findNet $name] getTermBBox]
+    if {![llength $window]} { set window [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    lassign $window x1 y1 x2 y2
+    set window [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+}
+set margin [expr {5 * $dbu}]
+lassign $window x1 y1 x2 y2
+set check $reports/check_$pass.rpt
+file delete $check
+write_db $stage_dir/routed.odb
+exec env CHECK_DB=$stage_dir/routed.odb CHECK_REPORT=$check \
+    CHECK_BOX=[list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] \
+    [info nameofexecutable] -no_init -threads [thread_count] -exit [file join [file dirname [info script]] route_check.tcl] >@ stdout 2>@ stderr
+file delete $stage_dir/routed.odb
+
+# Read every error, and keep those on a net routed here
+set handle [open $check]
+set text [read $handle]
+close $handle
+set pattern {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+set errors [regexp -all -inline $pattern $text]
+set count [regexp -all -line {^violation type:} $text]
+if {[llength $errors] != 8 * $count} { error "read [expr {[llength $errors] / 8}] of $count errors in $check" }
+set reroute {}
+set blockages {}
+foreach {all type sources ex1 ey1 ex2 ey2 layer_name} $errors {
+    set mine {}
+    foreach {source name} [regexp -all -inline {net:(\S+)} $sources] {
+        if {$name in $routed_here} { lappend mine $name }
+    }
+    if {![llength $mine]} continue
+    puts "Pass $pass: $type on $layer_name at $ex1 $ey1 between $sources"
+    lappend reroute {*}$mine
+    set pitch [[[ord::get_db_tech] findLayer $layer_name] getPitch]
+    lappend blockages [list $layer_name \
+        [expr {round($ex1 * $dbu) - $pitch}] [expr {round($ey1 * $dbu) - $pitch}] \
+        [expr {round($ex2 * $dbu) + $pitch}] [expr {round($ey2 * $dbu) + $pitch}]]
+}
+
+# Route each net in such an error again, around a blockage over the error
+# one track wider on every side, in a new session. The other net keeps its
+# wire, since it may belong to the frozen clock tree.
+if {[llength $reroute]} {
+    if {$pass == 3} { error "[llength $reroute] errors on nets routed here are left after $pass passes, listed in $check" }
+    foreach name [lsort -unique $reroute] {
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    set handle [open $stage_dir/blockages.txt a]
+    foreach blockage $blockages {
+        lassign $blockage layer_name bx1 by1 bx2 by2
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] $bx1 $by1 $bx2 $by2
+        puts $handle $blockage
+    }
+    close $handle
+    write_db $stage_dir/pass_$pass.odb
+    exec env REROUTE_PASS=[expr {$pass + 1}] [info nameofexecutable] -no_init -threads [thread_count] -exit [info script] >@ stdout 2>@ stderr
+    exit
+}
+puts "Pass $pass: no error on the nets routed here"
+
+# Remove the blockages of earlier passes
+if {[file exists $stage_dir/blockages.txt]} {
+    set handle [open $stage_dir/blockages.txt]
+    set listed [split [string trim [read $handle]] \n]
+    close $handle
+    set removed 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        set key [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {$key in $listed} {
+            odb::dbObstruction_destroy $obstruction
+            incr removed
+        }
+    }
+    if {$removed != [llength $listed]} { error "removed $removed of [llength $listed] blockages" }
+    file delete {*}[glob -nocomplain $stage_dir/pass_*.odb]
 }
 
 # Stop on any net of two or more pins that has no wire
