@@ -25,7 +25,7 @@ ECO_BASE_SPEF := $(foreach corner,slow fast,$(basename $(ECO_BASE_ODB))_$(corner
 $(ECO_BUILD)/grt/$(DESIGN).odb: $(ECO_BASE_ODB) $(ECO_BASE_SPEF) $(FLOW_COMMON) $(call stamped,eco/repair.tcl eco/completion_pins.txt) $(ECO_SDC)
 	$(call run_stage,repair,$(ECO_ENV) $(OPENROAD) -no_init -exit eco/repair.tcl)
 
-$(ECO_BUILD)/route/$(DESIGN).odb: $(ECO_BUILD)/grt/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/reroute.tcl)
+$(ECO_BUILD)/route/$(DESIGN).odb: $(ECO_BUILD)/grt/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/reroute.tcl flow/route_check.tcl)
 	$(call run_stage,route,REROUTE_FROM=grt REROUTE_TO=route $(ECO_ENV) $(OPENROAD) -no_init -exit flow/reroute.tcl)
 
 # The final database, DEF, netlist, abstract and chain order

@@ -125,7 +125,7 @@ $(BUILD)/repair/$(DESIGN).odb: $(BUILD)/repair/routed.spef $(FLOW_COMMON) $(call
 	$(call run_stage,repair,$(OPENROAD) -no_init -exit flow/repair.tcl)
 
 # Route the nets that the hold buffers changed, holding every other wire
-$(BUILD)/reroute/$(DESIGN).odb: $(BUILD)/repair/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/reroute.tcl)
+$(BUILD)/reroute/$(DESIGN).odb: $(BUILD)/repair/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/reroute.tcl flow/route_check.tcl)
 	$(call run_stage,reroute,REROUTE_FROM=repair REROUTE_TO=reroute $(OPENROAD) -no_init -exit flow/reroute.tcl)
 
 # The final database, DEF, netlist and abstract
