@@ -2250,6 +2250,23 @@ module hsc_tb;
         fail($sformatf("bench: every set, %0d victims expected instead of 8", model.victims_pending));
       if (model.dispatched_victims != victims_before) fail("every set: victim dispatched while its set was full");
 
+      // Stream requests to the next eight sets while the lists wait. No transaction of a waiting set ends, so no
+      // replay takes an issue cycle or the payload read port, and every request keeps the latency bound.
+      begin
+        logic [39:0] others[24];
+        int          stream[$];
+        for (int i = 0; i < 24; i++) begin
+          others[i] = line_at(26000 + batch * 32 + i, (15 << 6) | ((batch * 8 + 8 + i % 8) % 64));
+          hold(others[i]);
+          stream.push_back(send_req(others[i], KIND_NEW, 7));
+        end
+        await_dispatch("every set, stream beside the lists", stream, 100);
+        $display("progress cycle %0d: sets %0d to %0d, 24 requests beside the lists, worst latency %0d", cycle,
+                 batch * 8, batch * 8 + 7, worst_latency("every set, stream beside the lists", stream));
+        foreach (others[i]) finish(others[i], 1'b1, entry_of(0, 0, 0), 0);
+        wait_cycles(40);
+      end
+
       // Free one way of each set, which the victim takes ahead of both requests
       for (int k = 0; k < 8; k++) finish(busy[k][0], 1'b1, entry_of(1, 16'h0001, 0), 0);
       wait_cycles(80);
@@ -2354,13 +2371,15 @@ module hsc_tb;
 
     victims_at_limit();
 
-    // Every entry in use: requests up to their limit, then responses held by dsp_ready low. A completion then
-    // frees exactly one entry, so of two more responses only one fits before a dispatch, and every response
-    // must keep its own message.
+    // Every entry in use: requests up to their limit, then responses held by dsp_ready low. With three dispatches
+    // waiting in the output, skid and gather registers, 11 of 12 responses leave their queue. A completion then
+    // frees exactly one entry, which the last response takes, so two more find none before a dispatch. Every
+    // response must keep its own message.
     begin
       logic [39:0] lines[$];
       logic [39:0] extra = line_at(6803, 12'((14 << 6) | 61));
       int          extra_request;
+      int          responses_before;
       for (int i = 0; i < 120; i++) begin
         lines.push_back(line_at(6900 + i, 12'(((3 + (i >> 6)) << 7) | (i & 63))));
         hold(lines[i]);
@@ -2380,12 +2399,24 @@ module hsc_tb;
 
       // Take the rest with responses, free the extra request's entry, and offer two more
       ready_mode = 3;
+      responses_before = rsp_returned;
       for (int i = 0; i < 12; i++) void'(send_rsp(line_at(7000 + i, 12'((15 << 6) | i))));
       wait_cycles(60);
+      $display("progress cycle %0d: whole table, %0d responses left their queue with dsp_ready low", cycle,
+               rsp_returned - responses_before);
+      if (rsp_returned - responses_before != 11)
+        fail($sformatf("whole table: %0d responses left their queue with dsp_ready low, expected 11",
+                       rsp_returned - responses_before));
       finish(extra, 1'b1, entry_of(1, 16'h0002, 0), 0);
       wait_cycles(20);
+      if (rsp_returned - responses_before != 12)
+        fail($sformatf("whole table: %0d responses left their queue after a completion, expected 12",
+                       rsp_returned - responses_before));
       for (int i = 0; i < 2; i++) void'(send_rsp(line_at(7020 + i, 12'((15 << 6) | (12 + i)))));
       wait_cycles(60);
+      if (rsp_returned - responses_before != 12)
+        fail($sformatf("whole table: %0d responses left their queue with no entry free, expected 12",
+                       rsp_returned - responses_before));
       ready_mode = 0;
       drain();
     end
