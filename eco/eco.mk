@@ -118,7 +118,7 @@ test-checks: test-eco-count test-eco-floorplan
 # Sign-off of the ECO level, then the project's own checks on it
 ECO_SIGNOFF_FAILED := $(ECO_BUILD)/signoff.failed
 
-eco-signoff: $(ECO_FINAL).gds $(ECO_VIEWS) $(ECO_FINAL_FILES) $(ECO_HANDOFF_SDC)
+eco-signoff: $(ECO_FINAL).gds $(ECO_VIEWS) $(ECO_FINAL_FILES) $(ECO_HANDOFF_SDC) $(ECO_PIN_ORDER)
 	@rm -f $(ECO_SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -D eco_build=$(ECO_BUILD) -D eco_start=$(ECO_BASE_ODB) -j $(THREADS) \
 	    --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || echo signoff >> $(ECO_SIGNOFF_FAILED)

@@ -168,7 +168,8 @@ PIN_ORDER := $(BUILD)/final/$(DESIGN)_pins.txt
 $(PIN_ORDER): $(BUILD)/final/$(DESIGN).odb $(call stamped,scripts/pin_order.tcl)
 	$(call run_stage,pins,PIN_ODB=$< PIN_FILE=$@ $(OPENROAD) -no_init -exit scripts/pin_order.tcl)
 
-views: $(VIEWS) $(FINAL_FILES) $(HANDOFF_SDC) $(PIN_ORDER)
+# Views of both revisions for hand-off
+views: $(VIEWS) $(FINAL_FILES) $(HANDOFF_SDC) $(PIN_ORDER) eco-views
 flow: gds views
 
 # Constraints and taps after global placement, judged by sign-off
