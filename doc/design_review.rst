@@ -594,3 +594,12 @@ copy of the held wires.
      - Fixed. Hold is repaired with the tighter budgets still set.
      - ``report_ports "after repair"`` in the repair log, ``eco-port-budgets``
        and sign-off ``slack`` on the ECO
+
+The review did not find one fault that sign-off then showed on run e1: the
+router keeps no corner spacing to the wires that the reroute stage holds as
+special wiring, and does not count such errors, so 8 corner-spacing errors
+between the moved completion nets and held wires passed the route stage.
+The reroute stage now checks the routed nets with the router's checker in a
+session of its own and routes each net in an error again around a blockage
+(runs r1 and r2: 8 errors found in the first pass, none after the second, and
+sign-off's routing check passed).

@@ -85,8 +85,8 @@ and 1.0 mW for each register file.
 ==========  =============  =============  ============================
 Revision    VDD            VSS            Run
 ==========  =============  =============  ============================
-Base        1.10%          1.10%          f6
-ECO         1.10%          1.10%          e1
+Base        1.10%          1.10%          r1
+ECO         1.10%          1.10%          r1
 ==========  =============  =============  ============================
 
 The top's grid may thus add at most the rest of the 2% at the block's pins:
@@ -96,8 +96,9 @@ power and are estimates.
 Views
 -----
 
-``make views`` builds the views of the base revision in ``build/hsc/final``,
-and ``make eco-views`` those of the ECO revision in ``build/hsc_eco/final``.
+``make views`` builds the views of both revisions, the base revision's in
+``build/hsc/final`` and the ECO revision's in ``build/hsc_eco/final``.
+``make eco-views`` builds the ECO revision's alone.
 They are built, not kept in the repository.
 
 ==================================  ====================================================

@@ -167,6 +167,33 @@ each run is the file named in the first column.
      - not run (82 nets routed again)
      - 0 beyond stock blocks; 8 corner-spacing errors in sign-off's routing check
      - 10,072 (no cell changed)
+   * - ``r1`` (``r2-release.rst``)
+     - 20fb6df to 4087bf6
+     - whole flow, both levels signed off (PASS), base release (PASS); ECO release cut off by a machine stop, logs lost
+     - +17.2
+     - 0
+     - +2.7 / +1.7
+     - none
+     - 0 beyond stock blocks, 0 router violations
+     - 10,072 (sign-off's cell area)
+   * - ``r2`` base (``r2-release.rst``)
+     - 4087bf6
+     - whole flow from a clean checkout and an empty folder, GDS, views, whole sign-off (PASS) and release (PASS)
+     - +17.2
+     - 0
+     - +2.7 / +1.7
+     - none
+     - 0 beyond stock blocks, 0 router violations
+     - 10,072 (sign-off's cell area)
+   * - ``r2`` ECO (``r2-release.rst``)
+     - 4087bf6, on r2's base database
+     - ECO revision: GDS, views, whole sign-off (PASS) and release (PASS)
+     - +17.2
+     - 0
+     - +1.8 / +0.3
+     - not run (72 nets routed, 8 of them twice)
+     - 0 beyond stock blocks, 0 router violations
+     - 10,072 (no cell changed)
 
 Bench and unit runs that decided something:
 

@@ -54,4 +54,4 @@ hsc_eco,power_mw,78.4887
 hsc_eco,setup_slack_ns,0.017193
 hsc_eco,synth_cells,55565
 hsc_eco,timed_endpoints,58750
-hsc_eco,wire_length_um,485665
+hsc_eco,wire_length_um,485667

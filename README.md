@@ -13,32 +13,34 @@ with about 48,000 cells and ten memory macros.
 
 ## Targets and results
 
-Both revisions come from run f6 (base) and e1 (ECO revision), one `make
-THREADS=12 signoff` started from an empty build folder at commit 495ed26
-and moved on to 3f8ba7e before its routed repair stage, as
-`runs/f6-signoff.rst` and `runs/e1-eco.rst` describe. The ECO revision
-(`runs/layout-eco.png`) moves the completion pins to the north edge.
+Release 1.0 stands at commit 4087bf6. Both revisions come from run r2, one
+`make THREADS=12 signoff` in a clean checkout of that commit with an empty
+build folder (base and ECO revision, `runs/r2-release.rst`), followed by
+`signoff run ... --release` at both levels. Later commits change the run
+records, the documents and two make targets' lists of views, and no input
+of a stage. The ECO revision (`runs/layout-eco.png`) moves the
+completion pins to the north edge.
 
-| Target | Specification | Base (f6) | ECO revision (e1) |
+| Target | Specification | Base | ECO revision |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS, 28 checks, and every own check | SIGNOFF FAIL on routing alone: 8 corner-spacing errors between rerouted completion nets and held wires; 28 checks passed |
+| Sign-off | SIGNOFF PASS at every level, and at release | SIGNOFF PASS, 27 checks, every own check; release PASS | SIGNOFF PASS, 29 checks (lock and frozen included), every own check; release PASS |
 | Clock, func mode | 1.111 ns at SS, setup uncertainty 33 ps | setup WNS +17.2 ps at SS | +17.2 ps at SS |
 | Hold, func and shift | 8 ps uncertainty, every corner | +1.7 ps at FF | +0.3 ps at FF |
 | Scan shift mode | 10 ns | met (setup +6.6 ns) | met |
 | Clock slew | at most 60 ps at TT | 44.7 ps | 44.7 ps |
 | Port registers against the mean clock arrival | within 30 ps (sign-off's bar 55.6 ps) | +23.3 ps at SS | +23.3 ps at SS |
-| Ingress input budget | 450 ps base, 580 ps ECO | met; +128.4 ps at 580 ps | +128.4 ps at 580 ps |
-| Dispatch output budget | 500 ps base, 610 ps ECO | met; +302.8 ps at 610 ps | +302.8 ps at 610 ps |
-| Completion input budget | 450 ps | +289.6 ps | +270.4 ps from the north pins |
-| ECO changes | at most 3% of instances, no clock cell, no flop | | 0 of 64,173 cells changed; frozen ports, logic, clock tree, outline and pins (sign-off, 7 of 7) |
+| Ingress input budget | 450 ps base, 580 ps ECO | met; +127.9 ps at 580 ps | +127.9 ps at 580 ps |
+| Dispatch output budget | 500 ps base, 610 ps ECO | met; +303.3 ps at 610 ps | +303.3 ps at 610 ps |
+| Completion input budget | 450 ps | +289.2 ps | +276.8 ps from the north pins |
+| ECO changes | at most 3% of instances, no clock cell, no flop | | 0 of 64,173 cells changed; frozen ports, logic, clock tree, outline, pins and pin order (sign-off, 7 of 7) |
 | Message to dispatch latency | at most 7 cycles | 7, with the exceptions that the interface lists and measures | unchanged (same RTL) |
 | Completion to woken dispatch | at most 6 cycles | 6, a victim in flight included | unchanged |
 | Sustained throughput | at least 980 messages per 1,000 cycles | 999.6; 1,000 on one busy way | unchanged |
 | Cells | about 48,000 (96,000 at most) | 55,565 after synthesis | same netlist |
 | Outline, frozen with the RTL | east-west 1.4 times north-south, die at most 33,862 um2 | die 217.728 x 155.520 um (33,861 um2), core 211.680 x 151.200 um | same |
 | Utilization | 52% at RTL freeze, placed | 51.9% placed | same cells |
-| Routing layers | signals M1 to M7, supply M8 and M9 | met, 483,646 um of signal wire | met |
-| DRC and LVS | no class of error beyond a stock block's | met (no rule beyond the stock blocks', LVS 7 of 7) | DRC and LVS met; routing rules not met (above) |
+| Routing layers | signals M1 to M7, supply M8 and M9 | met, 483,646 um of signal wire | met, 485,667 um of signal wire |
+| DRC and LVS | no class of error beyond a stock block's | met (no rule beyond the stock blocks', LVS 7 of 7) | met (no rule beyond the stock blocks', LVS 7 of 7, 0 router violations) |
 | Static IR drop | at most 2% per rail | 1.10% VDD, 1.10% VSS | 1.10% VDD, 1.10% VSS |
 | SLVT share | at most 32% of cells | 6.2% final, 10.6% synthesized | 6.2% final |
 | Power | (no bar) | 78.5 mW | 78.5 mW |
@@ -51,22 +53,25 @@ that sign-off recorded.
 
 ## Status
 
-The base revision is signed off: run f6 gave SIGNOFF PASS with every
-project check passing. Its closure took the enables of the way head
-registers' and the input queues' clock gates from registers alone, kept the
-router's patches out of extraction's reach, read the constraints after the
-parasitics everywhere, centred new clock buffers on their loads, and added a
-routed repair that routes only the nets it changes. The thinnest margin is
-hold at FF, +1.7 ps at the first flop of a scan chain.
+Both revisions are signed off, and release 1.0 is cut. Run r2 rebuilt the
+base and the ECO revision from an empty build folder, gave SIGNOFF PASS at
+both levels with every project check passing, and `signoff run ...
+--release` then passed at both levels. The base revision's closure took
+the enables of the way head registers' and the input queues' clock gates
+from registers alone, kept the router's patches out of extraction's
+reach, read the constraints after the parasitics everywhere, centred new
+clock buffers on their loads, and added a routed repair that routes only
+the nets it changes. The ECO revision moved the 82 completion pins to the
+eastern third of the north edge and met the 580 ps and 610 ps budgets
+with no cell changed. Its routing is checked by the router's checker in a
+session of its own, since the router keeps no corner spacing to the wires
+that it holds, and the nets in an error are routed again.
 
-The ECO revision (run e1) is not signed off. It moved the 82 completion
-pins to the eastern third of the north edge and met the 580 ps and 610 ps
-budgets with no cell changed, but the routing of the moved pins' nets left
-8 corner-spacing errors against the wires that it held, which the router
-does not check. They stand in `signoff/pending`.
-
-Release 1.0 has not been cut: it needs `signoff run ... --release` at both
-levels, which has not been run.
+What is still open: the thinnest margin is hold at FF (+1.7 ps in the
+base, +0.3 ps in the ECO revision, at the first flop of a scan chain), the
+routed repair keeps no hold margin, four mutants of sign-off's draw
+survive where the specification leaves the behaviour free
+(`runs/r2-release.rst`), and CI takes longer than its 20-minute aim.
 
 From RTL freeze on, an RTL change needs a reason from a report, a review or
 a failing test. The latency cases that the design does not bound are listed
@@ -91,9 +96,10 @@ The project needs these tools on `PATH`:
 | `make test` | the test command: sign-off's lock, design, bench, coverage and mutants checks |
 | `make synth`, `make floorplan`, `make global`, `make place` | the flow through placement, one checkpointed stage each, into `build/hsc/` |
 | `make cts`, `make grt`, `make route`, `make repair`, `make reroute`, `make final` | the clock tree, global and detailed routing, the routed repair (threshold swaps for setup, buffers for hold, on the extracted wires), the routing of the nets that the repair changed, and the final database |
-| `make gds`, `make views` | the GDS, and the parasitics, timing views, constraints and pin order file for hand-off |
-| `make eco`, `make eco-views` | the ECO revision from the routed base database, in `build/hsc_eco/`, and its views |
+| `make gds`, `make views` | the GDS, and the parasitics, timing views, constraints and pin order file of both revisions for hand-off |
+| `make eco`, `make eco-views` | the ECO revision alone from the routed base database, in `build/hsc_eco/`, and its views |
 | `make signoff` | rebuilds what is stale up to the GDS and views, runs `signoff run signoff/hsc.toml --record` (both modes, every check) and the project's own checks, then builds the ECO revision and does the same for it with `signoff/hsc_eco.toml` (`make eco-signoff` alone) |
+| `signoff run signoff/hsc.toml --release`, `signoff run signoff/hsc_eco.toml --release` | the release bars at each level, after `make signoff`: nothing may be open, and the figures must lie within 2% of the recorded ones |
 | `make checks` | the project's own checks: four-state simulation, ECO budgets, SLVT share, scan shift |
 | `make clock-report` | insertion delay and skew of the routed tree at every corner, with the port registers held within 30 ps of the mean arrival |
 | `make eco-count`, `make eco-floorplan` | the ECO's cells added, resized, moved and removed against 3% of the base's instances, and its completion pins' edge, span and order |
