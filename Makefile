@@ -23,3 +23,4 @@ clean:
 	rm -rf build/*
 
 include eco/eco.mk
+include flow/hsc_1g/grade.mk

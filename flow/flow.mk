@@ -44,7 +44,7 @@ define run_stage
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan global scan place cts grt route repair reroute final gds views flow \
+.PHONY: synth floorplan global scan place cts grt route repair reroute final gds views base-views flow \
 	early check_floorplan test_check_floorplan clock-report test-clock-report layout-image grid-image signoff clean_flow
 
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -168,8 +168,9 @@ PIN_ORDER := $(BUILD)/final/$(DESIGN)_pins.txt
 $(PIN_ORDER): $(BUILD)/final/$(DESIGN).odb $(call stamped,scripts/pin_order.tcl)
 	$(call run_stage,pins,PIN_ODB=$< PIN_FILE=$@ $(OPENROAD) -no_init -exit scripts/pin_order.tcl)
 
-# Views of both revisions for hand-off
-views: $(VIEWS) $(FINAL_FILES) $(HANDOFF_SDC) $(PIN_ORDER) eco-views
+# Views of both revisions for hand-off (the speed grade adds its own)
+base-views: $(VIEWS) $(FINAL_FILES) $(HANDOFF_SDC) $(PIN_ORDER)
+views: base-views eco-views
 flow: gds views
 
 # Constraints and taps after global placement, judged by sign-off
