@@ -80,3 +80,15 @@ pin-table: $(BUILD)/final/$(DESIGN).odb
 	@mkdir -p $(BUILD)/reports/final
 	$(OPENROAD) -no_init -exit scripts/pin_table.tcl > $(BUILD)/reports/final/pin_table.rst
 	@cat $(BUILD)/reports/final/pin_table.rst
+
+# Worst setup paths at SS by class, at a stage's database (a report for the
+# run records, not a check): CLASS_STAGE=place, cts, grt or final; the final
+# database is timed on its extracted wires
+CLASS_STAGE ?= place
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(BUILD)/reports/$(CLASS_STAGE)
+	CLASS_ODB=$(BUILD)/$(CLASS_STAGE)/$(DESIGN).odb CLASS_REPORT=$(BUILD)/reports/$(CLASS_STAGE)/classes.txt \
+	    CLASS_PROPAGATED=$(if $(filter place,$(CLASS_STAGE)),0,1) \
+	    $(if $(filter final,$(CLASS_STAGE)),CLASS_SPEF=$(BUILD)/final/$(DESIGN)_slow.spef) \
+	    THREADS=$(THREADS) $(OPENROAD) -no_init -exit scripts/path_classes.tcl
