@@ -603,3 +603,78 @@ The reroute stage now checks the routed nets with the router's checker in a
 session of its own and routes each net in an error again around a blockage
 (runs r1 and r2: 8 errors found in the first pass, none after the second, and
 sign-off's routing check passed).
+
+Review of the 1.0 GHz speed grade
+---------------------------------
+
+The plan's section on the 1.0 GHz speed grade and its draft limits were
+reviewed once before the grade's work began, against the budgets, and the
+plan and limits were fixed before they were locked (*Sargasso-HSC design
+review*, section "Speed grade 1.0 GHz"). Each finding is answered here with
+the part of the project that carries the fix and the check or run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - Port budgets scaled with the period (405 ps in, 450 ps out) would
+       let sign-off pass a block that fails in the chip: the mesh stop
+       still drives ``req_data`` 450 ps after the mean arrival, and
+       450 + 562 + 33 = 1,045 ps overruns the 1,000 ps period.
+     - high
+     - The grade keeps 450 ps and 500 ps on every port.
+       ``constraints/hsc_1g/func.sdc`` is written by
+       ``flow/hsc_1g/derive.sh`` from the base's constraints, changing only
+       the period and the reset pin's bound, and ``make grade-derived``
+       (in CI, with its bad case) fails on any other difference.
+     - Sign-off of ``hsc_1g`` in mode ``func``, with the budgets that it
+       applied quoted from its report in the grade's run record.
+   * - S2
+     - The bench takes its clock from the design description's first
+       clock, so with ``design.json`` at 1.111 ns the grade's workload,
+       power and IR drop would rest on 900 MHz; setting ``design.json`` to
+       1.0 ns breaks the released levels.
+     - high
+     - The grade has its own description, ``designs/hsc_1g.json`` (clock
+       1.000 ns, the grade's flow settings and constraints), named in
+       ``signoff/hsc_1g.toml`` and written by ``flow/hsc_1g/derive.sh``;
+       ``design.json`` is unchanged.
+     - Sign-off's ``bench`` check of ``hsc_1g``: each of the 12 runs was
+       given ``+period_ns=1`` (run g1, 15 of 15 items, 999.6 messages a
+       kilocycle); its ``power`` and ``ir`` checks at the grade's
+       sign-off.
+   * - S3
+     - The released levels could not stay as released: ``flow/config.tcl``
+       sets the synthesis period, ``constraints/func.sdc`` creates ``clk``
+       at 1,111 ps and bounds ``rst_n`` at 1,111 ps, and the own checks
+       default to ``build/hsc``.
+     - high
+     - No input of the released levels' stages changes. The grade runs the
+       base flow from a copy laid in ``build/hsc_1g/tree`` by
+       ``flow/hsc_1g/tree.sh``: its ``flow/config.tcl`` is the base's
+       followed by ``flow/hsc_1g/settings.tcl``, its functional
+       constraints are the grade's, and its changes to base scripts are
+       patches (``flow/hsc_1g/*.patch``) applied without fuzz, so that a
+       change of a base script stops the grade's build. The own checks run
+       in that copy on ``build/hsc_1g``. The locked limits bound
+       ``set_max_delay`` at 1.0 ns, and the grade's constraints bound
+       ``rst_n`` at 1,000 ps.
+     - The release run of the grade: the diff of the released stages'
+       inputs against release 1.0, ``make`` redoing no released stage,
+       and ``signoff run ... --release`` at each level.
+   * - S4
+     - The locked pending row ``*`` matches every level, so a regression of
+       a released level from a shared change could end as SIGNOFF OPEN,
+       exit 0.
+     - medium
+     - Kept as one row, so that the pending list stays the project's. The
+       release asks for SIGNOFF PASS and ``--release`` at every level that
+       it builds.
+     - ``signoff run ... --release`` at every level of the release run.

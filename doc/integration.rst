@@ -124,6 +124,32 @@ figure of a path through a macro, at any corner, is an estimate. So are the
 power and IR figures, which rest on assumed macro power. The GDS holds the
 SRAMs as empty cells, which the top must fill with their layouts.
 
+The 1.0 GHz speed grade
+-----------------------
+
+The grade ``hsc_1g`` is the same block at 1.0 GHz: the base revision's RTL,
+ports and behaviour, outline (217.728 x 155.520 um), pin edges, order and
+layers, supply straps, macros and scan. Its pin order file therefore equals
+the base revision's, and it drops into the base revision's place.
+
+- Clock: ``clk`` at 1.000 ns at SS, 0.63 V, 100 C, with 33 ps of setup and
+  8 ps of hold uncertainty, 5% derates and 10% on the macros; scan shift at
+  10 ns, as in the base. ``rst_n`` is bounded by one period, 1.000 ns.
+- Port budgets: those of the base revision, 450 ps on inputs and 500 ps on
+  outputs from the mean clock arrival, on every port. They are the mesh
+  stop's, the handler engines' and the top-level wires' delays, which do
+  not shrink with the block's period, so the top keeps them as at 900 MHz.
+- Inside the block, a few registers that launch the busy stage and the
+  queue reads are clocked up to about 100 ps before the mean arrival, on
+  clock buffers of their own; none of them is on a port path, and the
+  registers on port paths stay within 30 ps of the mean, as in the base.
+  The top sees only the ports, so this changes nothing at the top.
+- Cells: up to 32% SLVT (the base revision has 6.2%), so the grade's
+  leakage and power are higher than the base's.
+- Views: ``make 1g-views`` (and ``make views``) builds the same set as for
+  the base revision in ``build/hsc_1g/final``, with the timing views at
+  1.0 GHz.
+
 Handler engines and mesh stop
 -----------------------------
 

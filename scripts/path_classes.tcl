@@ -125,7 +125,7 @@ puts $handle "Database: $odb"
 puts $handle "Wires: $wires; clocks [expr {$propagated ? "propagated" : "ideal"}]"
 puts $handle [format "Design: WNS %.1f ps, TNS %.1f ps, %d endpoints counted" [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow] [llength $ends]]
 puts $handle ""
-puts $handle [format "%-66s %9s %6s %11s %6s  %s" class "worst ps" ends "TNS ps" "LVT %" "worst path"]
+puts $handle [format "%-66s %9s %6s %11s %6s  %s" class "worst ps" ends "sum ps" "LVT %" "worst path"]
 dict for {name data} $stats {
     dict with data {
         if {!$count} {

@@ -73,6 +73,14 @@ routed repair keeps no hold margin, four mutants of sign-off's draw
 survive where the specification leaves the behaviour free
 (`runs/r2-release.rst`), and CI takes longer than its 20-minute aim.
 
+The 1.0 GHz speed grade, level `hsc_1g`, is in work and not signed off. It
+has the base revision's RTL, floorplan, pins, scan and port budgets at a
+1.000 ns clock (`signoff/hsc_1g.toml`, limits `signoff/hsc_1g.limits.toml`),
+and is built from a copy of the base flow with its own settings,
+constraints and patches, so that no input of the released levels changes
+(`flow/hsc_1g/`). Its runs so far reach the clock tree
+([runs/g1-grade.rst](runs/g1-grade.rst)).
+
 From RTL freeze on, an RTL change needs a reason from a report, a review or
 a failing test. The latency cases that the design does not bound are listed
 in the interface specification with their measured worst latencies, and the
@@ -96,7 +104,7 @@ The project needs these tools on `PATH`:
 | `make test` | the test command: sign-off's lock, design, bench, coverage and mutants checks |
 | `make synth`, `make floorplan`, `make global`, `make place` | the flow through placement, one checkpointed stage each, into `build/hsc/` |
 | `make cts`, `make grt`, `make route`, `make repair`, `make reroute`, `make final` | the clock tree, global and detailed routing, the routed repair (threshold swaps for setup, buffers for hold, on the extracted wires), the routing of the nets that the repair changed, and the final database |
-| `make gds`, `make views` | the GDS, and the parasitics, timing views, constraints and pin order file of both revisions for hand-off |
+| `make gds`, `make views` | the GDS, and the parasitics, timing views, constraints and pin order file of both revisions and of the 1.0 GHz grade for hand-off |
 | `make eco`, `make eco-views` | the ECO revision alone from the routed base database, in `build/hsc_eco/`, and its views |
 | `make signoff` | rebuilds what is stale up to the GDS and views, runs `signoff run signoff/hsc.toml --record` (both modes, every check) and the project's own checks, then builds the ECO revision and does the same for it with `signoff/hsc_eco.toml` (`make eco-signoff` alone) |
 | `signoff run signoff/hsc.toml --release`, `signoff run signoff/hsc_eco.toml --release` | the release bars at each level, after `make signoff`: nothing may be open, and the figures must lie within 2% of the recorded ones |
@@ -110,7 +118,10 @@ The project needs these tools on `PATH`:
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | sign-off's early checks on the placed database |
 | `make model` | the Murphi models of the protocol and the pipeline (outside CI) |
-| `.ci/run` | what CI runs: `make test` beside the flow through placement, then the early checks on the placed database, and the floorplan check with its two bad cases |
+| `make 1g-STAGE` | a stage or target of the base flow for the 1.0 GHz grade, in `build/hsc_1g/` from the copy of the flow in `build/hsc_1g/tree/`: `1g-synth` to `1g-final`, `1g-gds`, `1g-views`, `1g-checks`, `1g-clock-report`, `1g-path-classes CLASS_STAGE=<stage>` (worst paths at SS by class) |
+| `make 1g-signoff` | the grade's GDS and views, `signoff run signoff/hsc_1g.toml --record`, and the project's own checks on the grade |
+| `make grade-derived`, `make test-grade-derived` | the grade's design description and constraints against what `flow/hsc_1g/derive.sh` writes from the base's, and the check on its bad case |
+| `.ci/run` | what CI runs: `make test` beside the flow through placement, then the 1.0 GHz grade's configuration with the lock and design checks and its derived files, the early checks on the placed database, and the floorplan check with its two bad cases |
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from
 the committed files.
