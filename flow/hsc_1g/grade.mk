@@ -21,7 +21,7 @@ GRADE_CHECKS := clock-report check_floorplan xcheck eco-budgets slvt-share scan-
 GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_TREE) -f flow/flow.mk -f scripts/checks.mk \
 	BUILD=$(abspath $(GRADE_BUILD)) THREADS=$(THREADS)
 
-.PHONY: grade-tree grade-derived test-grade-derived 1g-signoff 1g-views
+.PHONY: grade-tree grade-derived test-grade-derived 1g-signoff 1g-views 1g-layout-image
 
 # Lay the grade's copy of the flow, where its content changed
 grade-tree:
@@ -53,6 +53,13 @@ test-grade-derived:
 
 1g-views: grade-tree
 	$(GRADE_MAKE) gds base-views
+
+# The grade's routed layout picture, reduced for runs/ (the base flow's
+# target writes it to the copy's runs/)
+1g-layout-image: grade-tree
+	@mkdir -p $(GRADE_TREE)/runs
+	$(GRADE_MAKE) layout-image
+	cp $(GRADE_TREE)/runs/layout.png runs/layout-1g.png
 
 1g-%: grade-tree
 	$(GRADE_MAKE) $*
