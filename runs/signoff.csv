@@ -27,6 +27,34 @@ hsc,setup_slack_ns,0.017193
 hsc,synth_cells,55565
 hsc,timed_endpoints,58750
 hsc,wire_length_um,483646
+hsc_1g,bench_burst_max_latency,10
+hsc_1g,bench_busy_way_msgs_per_kcycle,1000
+hsc_1g,bench_cycles,13958
+hsc_1g,bench_exception_bank_reserve_latency,8
+hsc_1g,bench_exception_config_issue_latency,10
+hsc_1g,bench_exception_replay_issue_latency,8
+hsc_1g,bench_exception_update_queue_wake_latency,16
+hsc_1g,bench_exception_victim_issue_latency,8
+hsc_1g,bench_max_msg_latency,7
+hsc_1g,bench_max_wake_latency,6
+hsc_1g,bench_msgs_per_kcycle,999.6
+hsc_1g,bench_replay_read_msg_latency,7
+hsc_1g,bench_replay_read_wake_latency,6
+hsc_1g,bench_table_requests,120
+hsc_1g,bench_victim_wake_latency,6
+hsc_1g,cell_area_um2,10168.1
+hsc_1g,core_area_um2,32006
+hsc_1g,die_area_um2,33861.1
+hsc_1g,excepted_endpoints,4
+hsc_1g,exceptions,5
+hsc_1g,hold_slack_ns,0.001561
+hsc_1g,max_delays_ns,1
+hsc_1g,period_ns,1
+hsc_1g,power_mw,88.3458
+hsc_1g,setup_slack_ns,0.00975
+hsc_1g,synth_cells,55565
+hsc_1g,timed_endpoints,58750
+hsc_1g,wire_length_um,487636
 hsc_eco,bench_burst_max_latency,10
 hsc_eco,bench_busy_way_msgs_per_kcycle,1000
 hsc_eco,bench_cycles,13958

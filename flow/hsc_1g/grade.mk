@@ -9,14 +9,19 @@
 #   make 1g-STAGE       a stage or target of the base flow for the grade:
 #                       1g-synth ... 1g-final, 1g-gds, 1g-views, 1g-checks
 #   make 1g-signoff     the grade's GDS and views, sign-off with --record,
-#                       and the project's own checks on the grade
+#                       the project's own checks on the grade, and the
+#                       ECO budgets on the grade as information
 
 GRADE := hsc_1g
 GRADE_BUILD := build/$(GRADE)
 GRADE_TREE := $(GRADE_BUILD)/tree
 GRADE_SIGNOFF_OUT ?= build/signoff/$(GRADE)
 GRADE_FAILED := $(GRADE_BUILD)/signoff.failed
-GRADE_CHECKS := clock-report check_floorplan xcheck eco-budgets slvt-share scan-shift
+GRADE_CHECKS := clock-report check_floorplan xcheck slvt-share scan-shift
+# The ECO revision's budgets (580 ps ingress inputs, 610 ps dispatch
+# outputs) are reported on the grade as information, by the ECO budget
+# check: the grade's ECO revision is not built, so they are no bar here
+GRADE_ECO_BUDGETS := $(GRADE_BUILD)/reports/final/eco_budgets.txt
 
 GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_TREE) -f flow/flow.mk -f scripts/checks.mk \
 	BUILD=$(abspath $(GRADE_BUILD)) THREADS=$(THREADS)
@@ -70,6 +75,10 @@ test-grade-derived:
 	$(GRADE_MAKE) gds base-views
 	$(SIGNOFF) run signoff/$(GRADE).toml -j $(THREADS) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || echo signoff >> $(GRADE_FAILED)
 	$(GRADE_MAKE) -k $(GRADE_CHECKS) || echo "project checks" >> $(GRADE_FAILED)
+	@$(GRADE_MAKE) eco-budgets > $(GRADE_ECO_BUDGETS) 2>&1; \
+	if grep -q '^\(PASS\|FAIL\): eco-budgets' $(GRADE_ECO_BUDGETS); then \
+	    grep '^eco-budgets: .*slack\|^\(PASS\|FAIL\): eco-budgets' $(GRADE_ECO_BUDGETS) | sed 's/^/information, ECO budgets: /'; \
+	else echo "ECO budget report (no verdict in $(GRADE_ECO_BUDGETS))" >> $(GRADE_FAILED); fi
 	@if [ -s $(GRADE_FAILED) ]; then echo "failed: $$(paste -sd, $(GRADE_FAILED))"; exit 1; fi
 	@echo "sign-off and project checks of $(GRADE) passed"
 
