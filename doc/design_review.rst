@@ -634,8 +634,10 @@ covers it.
        ``flow/hsc_1g/derive.sh`` from the base's constraints, changing only
        the period and the reset pin's bound, and ``make grade-derived``
        (in CI, with its bad case) fails on any other difference.
-     - Sign-off of ``hsc_1g`` in mode ``func``, with the budgets that it
-       applied quoted from its report in the grade's run record.
+     - Sign-off of ``hsc_1g`` in mode ``func``: in run g6 it applied
+       ``set_input_delay -max 0.450`` to all 382 inputs and
+       ``set_output_delay -max 0.500`` to all 236 outputs, from the mean
+       arrival's register (quoted in the grade's run record), and passed.
    * - S2
      - The bench takes its clock from the design description's first
        clock, so with ``design.json`` at 1.111 ns the grade's workload,
@@ -648,8 +650,10 @@ covers it.
        ``design.json`` is unchanged.
      - Sign-off's ``bench`` check of ``hsc_1g``: each of the 12 runs was
        given ``+period_ns=1`` (run g1, 15 of 15 items, 999.6 messages a
-       kilocycle); its ``power`` and ``ir`` checks at the grade's
-       sign-off.
+       kilocycle, again in g6); its ``power`` check in g6, whose item
+       ``period/clk`` found the workload run at 1 ns, as mode ``func``
+       signs off (88.3 mW), and its ``ir`` check on that power (0.93% on
+       VDD, 1.22% on VSS).
    * - S3
      - The released levels could not stay as released: ``flow/config.tcl``
        sets the synthesis period, ``constraints/func.sdc`` creates ``clk``
@@ -666,9 +670,13 @@ covers it.
        in that copy on ``build/hsc_1g``. The locked limits bound
        ``set_max_delay`` at 1.0 ns, and the grade's constraints bound
        ``rst_n`` at 1,000 ps.
-     - The release run of the grade: the diff of the released stages'
-       inputs against release 1.0, ``make`` redoing no released stage,
-       and ``signoff run ... --release`` at each level.
+     - The diff of the released stages' inputs against release 1.0, in
+       the grade's run record (two make rule lists and a report script
+       that no stage reads); ``make gds eco-gds base-views eco-views`` on
+       run r2's build folder, which had nothing to do with these inputs
+       (at commit 24d3971; that folder did not survive a later change of
+       machine); and the grade's release run g7 with ``signoff run ...
+       --release``.
    * - S4
      - The locked pending row ``*`` matches every level, so a regression of
        a released level from a shared change could end as SIGNOFF OPEN,

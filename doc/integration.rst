@@ -129,8 +129,8 @@ The 1.0 GHz speed grade
 
 The grade ``hsc_1g`` is the same block at 1.0 GHz: the base revision's RTL,
 ports and behaviour, outline (217.728 x 155.520 um), pin edges, order and
-layers, supply straps, macros and scan. Its pin order file therefore equals
-the base revision's, and it drops into the base revision's place.
+layers, supply straps, macros and scan, from the same floorplan and pin
+scripts, so it drops into the base revision's place.
 
 - Clock: ``clk`` at 1.000 ns at SS, 0.63 V, 100 C, with 33 ps of setup and
   8 ps of hold uncertainty, 5% derates and 10% on the macros; scan shift at
@@ -144,11 +144,30 @@ the base revision's, and it drops into the base revision's place.
   clock buffers of their own; none of them is on a port path, and the
   registers on port paths stay within 30 ps of the mean, as in the base.
   The top sees only the ports, so this changes nothing at the top.
-- Cells: up to 32% SLVT (the base revision has 6.2%), so the grade's
-  leakage and power are higher than the base's.
+- Cells: up to 32% SLVT (24.9% in run g6, against the base revision's
+  6.2%), so the grade's leakage and power are higher than the base's.
+- Clock arrival at the registers' mean, run g6 on sign-off's extraction:
+  278.9 ps at SS, 209.7 at TT, 170.9 at FF (sign-off's clock figures); the
+  macros' clock pins come 27 to 45 ps after the mean at SS (the grade's
+  clock report). The port registers lie within 26.5 ps of the mean at SS.
+- Power, run g6: 88.3 mW on the bench's workload at TT and 1.0 GHz (base:
+  78.5 mW at 900 MHz), of which 60.1 mW is the macros' assumed power,
+  8.2 mW the clock and 1.6 mW leakage. Static IR drop 0.93% on VDD and
+  1.22% on VSS, fed from the M9 pins. Both rest on the macros' assumed
+  power and are estimates.
+- The ECO revision's budgets are not met by the grade: at 580 ps the
+  ingress inputs have -1.8 ps (run g6, one endpoint), while the dispatch
+  outputs have +144.1 ps at 610 ps. A top that needs 580 ps on the ingress
+  inputs at 1.0 GHz needs an ECO revision of the grade, which is not built.
 - Views: ``make 1g-views`` (and ``make views``) builds the same set as for
-  the base revision in ``build/hsc_1g/final``, with the timing views at
-  1.0 GHz.
+  the base revision in ``build/hsc_1g/final``: GDS, database and DEF, LEF,
+  Liberty at SS, TT and FF (``hsc_slow.lib``, ``hsc_typical.lib``,
+  ``hsc_fast.lib``, one session a corner), netlist, SPEF for each corner,
+  the hand-off constraints of each mode and the pin order file. Run g6's
+  pin order file, summed up by edge with ``scripts/pin_order_table.tcl``
+  (pins, count, order, layers and span), gives the base rows of the pin
+  table above unchanged; the files were not compared
+  pin by pin, since run r2's was not kept.
 
 Handler engines and mesh stop
 -----------------------------

@@ -1,12 +1,15 @@
-g1 to g5: the 1.0 GHz grade's first runs
-=========================================
+g1 to g7: the 1.0 GHz grade's runs
+==================================
 
-These runs start the 1.0 GHz speed grade, level ``hsc_1g``: the base
+These runs build the 1.0 GHz speed grade, level ``hsc_1g``: the base
 revision's RTL, floorplan, pins and scan at a 1.000 ns clock at SS, with
 the base's port budgets (450 ps in, 500 ps out). They read release 1.0's
-layout at the new period, class by class, then take the grade through
+layout at the new period, class by class, take the grade through
 synthesis, placement and the clock tree with the changes that the classes
-called for. Every figure is at the slow corner (SS, 0.63 V, 100 C) with 5%
+called for, then route it and sign it off (g6) and rebuild it in a clean
+checkout for release 1.1 (g7). The grade's runs are numbered apart from
+the base revision's: g1 here is not the base's global-route run g1 of
+``g1-global-route.rst``. Every figure is at the slow corner (SS, 0.63 V, 100 C) with 5%
 derates and 33 ps of setup uncertainty, unless marked. Figures that involve
 a memory macro rest on its typical-only view and are estimates.
 
@@ -29,8 +32,9 @@ release 1.0 (commit 4087bf6). ``make 1g-STAGE`` lays a copy of the flow in
   bad case, a description left at 1.111 ns, fails as it must);
 - the grade's changes to base scripts are patches, applied without fuzz:
   ``place.patch`` (SLVT first, early clocks at placement),
-  ``cts.patch`` (early clocks on the built tree) and ``repair.patch`` (a
-  2 ps hold margin in the routed repair).
+  ``cts.patch`` (early clocks on the built tree), ``repair.patch`` (a
+  2 ps hold margin in the routed repair) and ``reroute.patch`` (a held
+  net that a new pin lies under is released and routed again, from g6 on).
 
 Release 1.0's layout at 1.0 ns
 ------------------------------
@@ -193,3 +197,150 @@ g5: the write valid bits, the replay index and the last write gates early
 
   ("-": no endpoint of the class under 60 ps.) g5 went on to detailed
   routing.
+
+g6: routed and signed off
+  The first run of the grade on a new machine, from an empty build folder,
+  at the content of commit f259281 (``make THREADS=12 1g-signoff``). Every
+  stage through global routing repeated g5 to the figure (placement
+  +20.4 ps, tree -1.8 ps, global routing +2.1 ps, hold +22.2 ps at SS and
+  +11.6 at FF), as the flow repeats exactly at a fixed thread count.
+  Detailed routing took 39 minutes and left no violation. The routed
+  repair swapped no cell for setup (+9.7 ps at SS on the flow's own
+  extraction) and added two hold buffers for scan-in endpoints under its
+  2 ps margin at FF (-0.6 and -0.2 ps), leaving hold +3.9 ps at FF.
+
+  The reroute stage then stopped: one buffer's pin lay under the M2 wire
+  of a gated clock leaf (``u_ingress.u_request_queue.g_entry[5].entry_clk``),
+  which the stage holds as special wiring, and the router left the one
+  short after 40 iterations. The base revision's reroute has the same
+  weakness (its repair comment records a routing error to a held wire in
+  run f6); it is left there, since a change of the base script would
+  rebuild the released levels. The grade's ``reroute.patch`` releases each
+  held net in a violation with a net of the stage, gives it and the
+  stage's nets their guides from the first pass, and routes and checks
+  them in the next pass; any other violation still stops the stage. In g6
+  pass 2 routed the five nets clean, the checker then found four M4
+  end-of-line errors on one of them, and pass 3 routed it clean around a
+  blockage: its checker found 65 errors in its window, all between held
+  nets, which it sees as special wiring, and none on the nets routed here;
+  sign-off's routing and DRC checks passed. The final, GDS, views and sign-off stages followed, from
+  commit 18831ef's flow.
+
+  Sign-off (``signoff run signoff/hsc_1g.toml --record``): SIGNOFF PASS,
+  28 checks passed; not applicable: frozen, antenna, rebuilt, levels,
+  faults, record. The project's checks passed (clock report, floorplan,
+  X checks on the synthesized and final netlists, SLVT share, scan shift
+  through the 8 chains of 13,304 flops); the ECO budget check, then still
+  in the grade's list of checks, failed at 580 ps, and the 1.0 GHz grade
+  now reports it as information (below, and ``make 1g-signoff`` from
+  commit e74af5b).
+
+Before and after
+----------------
+
+Run r2 is release 1.0 at 1.111 ns (its sign-off report); g6 is the grade
+at 1.000 ns (``build/signoff/hsc_1g/report.json`` of g6). Slack in ps.
+
+::
+
+   figure                                  r2 at 1.111 ns            g6 at 1.000 ns
+   setup func SS / TT / FF                 +17.2 / +284.5 / +401.0    +9.8 / +222.5 / +269.3
+   setup shift SS / TT / FF                +6598 / +6706 / +6762      +6578 / +6696 / +6762
+   hold func SS / TT / FF                  +2.7 / +3.0 / +1.7         +1.6 / +5.0 / +3.7
+   hold shift SS / TT / FF                 +2.7 / +3.0 / +1.7         +1.6 / +5.0 / +3.7
+   SLVT share, final                       6.2%                       24.9% (16,154 of 64,877)
+   SLVT share, synthesized                 10.6%                      10.6% (5,905 of 55,563)
+   cells after synthesis                   55,565                     55,565
+   placed cells (sign-off)                 64,163                     65,195
+   utilization (sign-off)                  54.2%                      54.5%
+   signal wire                             483,646 um                 487,636 um
+   clock slew at TT                        44.7 ps                    33.8 ps
+   port registers against the mean, SS     +23.3 ps                   +26.5 ps (sign-off), +24.5 (clock report)
+   mean clock arrival at SS                (not kept)                 278.9 ps
+   power on the workload at TT             78.5 mW                    88.3 mW (leakage 1.55 mW)
+   static IR drop VDD / VSS                1.10% / 1.10%              0.93% / 1.22%
+   bench                                   999.6 msgs/kcycle, 7 and 6 999.6 msgs/kcycle, 7 and 6
+   mutants, all / control                  29 of 30 / 17 of 20        29 of 30 / 17 of 20
+
+The grade's figures that involve a memory macro (every setup path into or
+out of one, power and IR drop, which take the macros' power as assumed)
+rest on the typical-only macro views and are estimates. The power is
+higher by the clock (1.0 against 0.9 GHz) and the SLVT cells' leakage.
+
+The thinnest margins:
+
+- Setup, +9.8 ps at SS: ``u_state_cache.g_way[3].last_set_q[3]`` to the
+  clock-gate enable ``u_dispatch.g_slot[9].u_gate.u_cell_clone_3/ENA``, the
+  busy stage to the dispatch slots' gate enables, the class that the plan
+  names as the base revision's worst at global routing. The gate's clock pin arrives ahead of its
+  registers, and the enable's launching register sits behind the ways'
+  last-write clock gates, which the grade clocks only 30 ps early.
+- Hold, +1.6 ps at SS (both modes): ``scan_in[1]`` to the first flop of a
+  scan chain, ``u_ingress.u_response_queue.entry[816]/SI``. An input with
+  no external hold delay meets the register's clock at its full insertion
+  (278.9 ps mean at SS against 170.9 at FF), so SS, not FF, is the hold
+  corner of the scan inputs. The routed repair keeps its 2 ps margin at FF
+  only (+3.7 ps there at sign-off); at SS the margin is 1.6 ps. This is
+  listed as a weakness: the repair does not look at SS hold.
+
+Port budgets that sign-off applied (its effective constraints of mode
+func at SS, ``timing/func/SS/effective.sdc``): ``set_input_delay -max
+0.450`` and ``-min 0`` on all 382 inputs, ``set_output_delay -max 0.500``
+and ``-min 0`` on all 236 outputs, each with ``-reference_pin`` at the
+clock pin of ``u_ingress.u_request_queue.entry[234]``, the register whose
+arrival is the mean.
+
+The ECO revision's budgets on the grade, as information (the ECO budget
+check on g6's final database, on its own extraction at SS)::
+
+   eco-budgets: ingress input 580 ps, dispatch output 610 ps
+   eco-budgets: ingress inputs     worst setup slack     -1.8 ps at u_ingress.u_request_queue.count[3]$_SDFF_PN0_/D, 1 failing endpoints
+   eco-budgets: completion inputs  worst setup slack    220.0 ps at u_completion.u_queue.count[2]$_SDFF_PN0_/D, 0 failing endpoints
+   eco-budgets: dispatch ready     worst setup slack    153.9 ps at u_dispatch.u_skid_gate.u_cell_clone_1/ENA, 0 failing endpoints
+   eco-budgets: dispatch outputs   worst setup slack    144.1 ps at dsp_valid, 0 failing endpoints
+   eco-budgets: credit outputs     worst setup slack    276.6 ps at cpl_credit, 0 failing endpoints
+
+So the grade would miss the ECO revision's ingress budget by 1.8 ps on one
+endpoint (the request queue's count), and meets the dispatch output budget
+with 144 ps. The ECO revision of the grade is not built.
+
+By class at the final database (``make 1g-path-classes CLASS_STAGE=final``
+with ``CLASS_SLACK_PS=60``, on the flow's extraction at SS; endpoints under
+60 ps, none under 0)::
+
+   Design: WNS 9.7 ps, TNS 0.0 ps, 1875 endpoints counted
+   class                                                               worst ps   ends  LVT %
+   busy stage to the dispatch slots' gate enables                           9.7     64   19.4
+   busy stage to other clock-gate enables                                  15.9    304   24.0
+   busy stage to registers                                                 19.3   1162   21.8
+   dispatch read pointer to the gather registers                           43.2      3   46.9
+   macro outputs                                                              -      0      -
+   macro inputs                                                            21.1     26   34.2
+   completion and parking lists to the state cache and next pointers       17.5      6   74.7
+   directory ECC and compare                                               21.6     22   67.6
+   queue reads and replays to issue, table and payload                     20.6    241   26.3
+   input ports                                                                -      0      -
+   output ports                                                               -      0      -
+   other                                                                   10.8     47   89.8
+
+Against r2 timed at 1.0 ns (above), each class gained 80 to 137 ps: the
+busy stage's three classes from -92.3, -85.3 and -90.1 to +9.7, +15.9 and
++19.3, the dispatch read pointer from -93.8 to +43.2, the completion
+lists from -87.0 to +17.5, directory ECC and compare from -77.1 to +21.6,
+queue reads from -68.5 to +20.6. How each was fixed:
+
+- Busy stage (all three classes): SLVT first at placement (the failing
+  paths were 44% LVT in r2; 19 to 24% LVT here), and early clocks on its
+  launching registers: ``busy_line`` 100 ps, the ways' write valid bits
+  60 ps, the ways' last-write clock gates 30 ps.
+- Dispatch read pointer to the gather registers: a 90 ps early clock on
+  ``u_dispatch.read_pointer`` (+388 ps at its inputs in r2).
+- Macro inputs and queue reads: early clocks on the two ingress queues'
+  read pointers (90 and 70 ps) and on the replay index (30 ps), with SLVT.
+- Completion lists, directory ECC and compare: SLVT alone (no clock
+  change); these paths were 89 to 93% LVT in r2 and are 68 to 75% LVT
+  here.
+- Port paths were never in a class; the port registers stay within
+  26.5 ps of the mean arrival at every corner (sign-off's clock check).
+- Synthesis at 1.0 ns gave nothing (g1), and no macro moved: the classes
+  closed without a placement change, so the floorplan is the base's.

@@ -195,6 +195,85 @@ each run is the file named in the first column.
      - 0 beyond stock blocks, 0 router violations
      - 10,072 (no cell changed)
 
+Runs of the 1.0 GHz speed grade, level ``hsc_1g``, at a 1.000 ns clock
+(record ``g1-grade.rst``; numbered apart from the base revision's runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold (SS / FF)
+     - Overflow
+     - DRC
+     - SLVT share
+   * - ``r2`` at 1.0 ns
+     - 4087bf6 (r2's routed base database, timed with the grade's constraints)
+     - path classes at 1.0 ns
+     - -93.8
+     - -191,438
+     - not timed
+     - none
+     - 0 beyond stock blocks
+     - 6.2%
+   * - ``g1``
+     - 15b2bbb
+     - placement; grade's bench
+     - -45.6 (repair), -69.4 by class
+     - not kept
+     - not timed
+     - not run
+     - not routed
+     - 6.8%
+   * - ``g2``
+     - 15b2bbb with place.patch in work (SLVT swap without new estimates)
+     - placement (stale estimates)
+     - -126.6
+     - not kept
+     - not timed
+     - not run
+     - not routed
+     - 28.0%
+   * - ``g3``
+     - 15b2bbb with place.patch and cts.patch in work (taps at the groups)
+     - placement, tree (stopped)
+     - -6.5 (report), +20.5 (repair)
+     - -124
+     - not timed
+     - not run
+     - not routed
+     - 28.0%
+   * - ``g4``
+     - 15b2bbb with cts.patch in work (buffers beside the tree's drivers)
+     - global routing
+     - -38.5
+     - -9,500
+     - tree: +19.3 / +11.6; global routing not kept
+     - none
+     - not routed
+     - not kept
+   * - ``g5``
+     - 24d3971
+     - global routing; detailed route cut off by a machine stop
+     - +2.1
+     - 0
+     - +22.2 / +11.6
+     - none
+     - not routed
+     - 24.9%
+   * - ``g6``
+     - f259281, reroute and later from 18831ef
+     - whole flow, GDS, views, whole sign-off (PASS, 28 checks)
+     - +9.8
+     - 0
+     - +1.6 / +3.7
+     - none
+     - 0 beyond stock blocks, 0 router violations
+     - 24.9%
+
 Bench and unit runs that decided something:
 
 .. list-table::

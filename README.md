@@ -21,29 +21,29 @@ records, the documents and two make targets' lists of views, and no input
 of a stage. The ECO revision (`runs/layout-eco.png`) moves the
 completion pins to the north edge.
 
-| Target | Specification | Base | ECO revision |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level, and at release | SIGNOFF PASS, 27 checks, every own check; release PASS | SIGNOFF PASS, 29 checks (lock and frozen included), every own check; release PASS |
-| Clock, func mode | 1.111 ns at SS, setup uncertainty 33 ps | setup WNS +17.2 ps at SS | +17.2 ps at SS |
-| Hold, func and shift | 8 ps uncertainty, every corner | +1.7 ps at FF | +0.3 ps at FF |
-| Scan shift mode | 10 ns | met (setup +6.6 ns) | met |
-| Clock slew | at most 60 ps at TT | 44.7 ps | 44.7 ps |
-| Port registers against the mean clock arrival | within 30 ps (sign-off's bar 55.6 ps) | +23.3 ps at SS | +23.3 ps at SS |
-| Ingress input budget | 450 ps base, 580 ps ECO | met; +127.9 ps at 580 ps | +127.9 ps at 580 ps |
-| Dispatch output budget | 500 ps base, 610 ps ECO | met; +303.3 ps at 610 ps | +303.3 ps at 610 ps |
-| Completion input budget | 450 ps | +289.2 ps | +276.8 ps from the north pins |
-| ECO changes | at most 3% of instances, no clock cell, no flop | | 0 of 64,173 cells changed; frozen ports, logic, clock tree, outline, pins and pin order (sign-off, 7 of 7) |
-| Message to dispatch latency | at most 7 cycles | 7, with the exceptions that the interface lists and measures | unchanged (same RTL) |
-| Completion to woken dispatch | at most 6 cycles | 6, a victim in flight included | unchanged |
-| Sustained throughput | at least 980 messages per 1,000 cycles | 999.6; 1,000 on one busy way | unchanged |
-| Cells | about 48,000 (96,000 at most) | 55,565 after synthesis | same netlist |
-| Outline, frozen with the RTL | east-west 1.4 times north-south, die at most 33,862 um2 | die 217.728 x 155.520 um (33,861 um2), core 211.680 x 151.200 um | same |
-| Utilization | 52% at RTL freeze, placed | 51.9% placed | same cells |
-| Routing layers | signals M1 to M7, supply M8 and M9 | met, 483,646 um of signal wire | met, 485,667 um of signal wire |
-| DRC and LVS | no class of error beyond a stock block's | met (no rule beyond the stock blocks', LVS 7 of 7) | met (no rule beyond the stock blocks', LVS 7 of 7, 0 router violations) |
-| Static IR drop | at most 2% per rail | 1.10% VDD, 1.10% VSS | 1.10% VDD, 1.10% VSS |
-| SLVT share | at most 32% of cells | 6.2% final, 10.6% synthesized | 6.2% final |
-| Power | (no bar) | 78.5 mW | 78.5 mW |
+| Target | Specification | Base | ECO revision | 1.0 GHz grade (`hsc_1g`) |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS at every level, and at release | SIGNOFF PASS, 27 checks, every own check; release PASS | SIGNOFF PASS, 29 checks (lock and frozen included), every own check; release PASS | SIGNOFF PASS, 28 checks, every own check (run g6); release 1.1: see Status |
+| Clock, func mode | 1.111 ns at SS, setup uncertainty 33 ps | setup WNS +17.2 ps at SS | +17.2 ps at SS | 1.000 ns: setup WNS +9.8 ps at SS, +222.5 at TT, +269.3 at FF |
+| Hold, func and shift | 8 ps uncertainty, every corner | +1.7 ps at FF | +0.3 ps at FF | +1.6 ps at SS, +5.0 at TT, +3.7 at FF |
+| Scan shift mode | 10 ns | met (setup +6.6 ns) | met | met (setup +6.6 ns) |
+| Clock slew | at most 60 ps at TT | 44.7 ps | 44.7 ps | 33.8 ps |
+| Port registers against the mean clock arrival | within 30 ps (sign-off's bar 55.6 ps) | +23.3 ps at SS | +23.3 ps at SS | +26.5 ps at SS |
+| Ingress input budget | 450 ps base, 580 ps ECO | met; +127.9 ps at 580 ps | +127.9 ps at 580 ps | 450 ps met; -1.8 ps at 580 ps (information) |
+| Dispatch output budget | 500 ps base, 610 ps ECO | met; +303.3 ps at 610 ps | +303.3 ps at 610 ps | 500 ps met; +144.1 ps at 610 ps (information) |
+| Completion input budget | 450 ps | +289.2 ps | +276.8 ps from the north pins | +220.0 ps |
+| ECO changes | at most 3% of instances, no clock cell, no flop | | 0 of 64,173 cells changed; frozen ports, logic, clock tree, outline, pins and pin order (sign-off, 7 of 7) | (no ECO revision of the grade) |
+| Message to dispatch latency | at most 7 cycles | 7, with the exceptions that the interface lists and measures | unchanged (same RTL) | 7 (same RTL, bench at 1.0 ns) |
+| Completion to woken dispatch | at most 6 cycles | 6, a victim in flight included | unchanged | 6 |
+| Sustained throughput | at least 980 messages per 1,000 cycles | 999.6; 1,000 on one busy way | unchanged | 999.6; 1,000 on one busy way |
+| Cells | about 48,000 (96,000 at most) | 55,565 after synthesis | same netlist | 55,565 after synthesis (same netlist), 65,195 placed |
+| Outline, frozen with the RTL | east-west 1.4 times north-south, die at most 33,862 um2 | die 217.728 x 155.520 um (33,861 um2), core 211.680 x 151.200 um | same | same |
+| Utilization | 52% at RTL freeze, placed | 51.9% placed | same cells | 54.5% (sign-off, after routing) |
+| Routing layers | signals M1 to M7, supply M8 and M9 | met, 483,646 um of signal wire | met, 485,667 um of signal wire | met, 487,636 um of signal wire |
+| DRC and LVS | no class of error beyond a stock block's | met (no rule beyond the stock blocks', LVS 7 of 7) | met (no rule beyond the stock blocks', LVS 7 of 7, 0 router violations) | met (no rule beyond the stock blocks', LVS 7 of 7, 0 router violations) |
+| Static IR drop | at most 2% per rail | 1.10% VDD, 1.10% VSS | 1.10% VDD, 1.10% VSS | 0.93% VDD, 1.22% VSS |
+| SLVT share | at most 32% of cells | 6.2% final, 10.6% synthesized | 6.2% final | 24.9% final, 10.6% synthesized |
+| Power | (no bar) | 78.5 mW | 78.5 mW | 88.3 mW at 1.0 GHz |
 
 Figures that involve the memory macros rest on their typical-only timing
 views and are estimates, and so are power and IR drop, which take the
