@@ -62,8 +62,19 @@ Ports                                      Base (ps)    ECO (ps)
 =========================================  ===========  ==========
 
 The outside driver is a ``BUFx4_ASAP7_75t_L`` on every input, and the load
-5 fF on every output. The timing views are written without the driver, so the
-top adds its own.
+5 fF on every output. The timing views are meant to leave the driver out, so
+that the top adds its own. Release 1.0's views of both revisions do not:
+they were written after ``set_drive 0``, which does not take the driving
+cell out of ``write_timing_model``'s arcs. Measured on the 1.0 GHz grade's
+layout at SS (its slow view written both ways), the driver makes the clock
+to output arcs 24.7 to 26.8 ps longer, the clock tree paths 23.3 to 25.4 ps
+longer, the inputs' setup constraints 12.2 to 20.8 ps shorter and their
+hold constraints 13.8 to 22.4 ps longer. The top would then read the
+outputs' hold about 25 ps better and the inputs' setup up to 21 ps better
+than they are. Release 1.0's views were not measured again, since their
+build was not kept. A top that uses them should time the block flat, or
+correct those arcs, until the base flow's views are rewritten at the next
+release of all levels. The grade's views are written without the driver.
 
 Supply
 ------
@@ -162,7 +173,8 @@ scripts, so it drops into the base revision's place.
 - Views: ``make 1g-views`` (and ``make views``) builds the same set as for
   the base revision in ``build/hsc_1g/final``: GDS, database and DEF, LEF,
   Liberty at SS, TT and FF (``hsc_slow.lib``, ``hsc_typical.lib``,
-  ``hsc_fast.lib``, one session a corner), netlist, SPEF for each corner,
+  ``hsc_fast.lib``, one session a corner, without the outside driver),
+  netlist, SPEF for each corner,
   the hand-off constraints of each mode and the pin order file. Run g6's
   pin order file, summed up by edge with ``scripts/pin_order_table.tcl``
   (pins, count, order, layers and span), gives the base rows of the pin

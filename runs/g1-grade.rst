@@ -344,3 +344,63 @@ queue reads from -68.5 to +20.6. How each was fixed:
   26.5 ps of the mean arrival at every corner (sign-off's clock check).
 - Synthesis at 1.0 ns gave nothing (g1), and no macro moved: the classes
   closed without a placement change, so the floorplan is the base's.
+
+g7: release 1.1
+---------------
+
+The released levels' stage inputs against release 1.0 (``git diff --stat
+4087bf6 c06aec3`` over the RTL, ``design.json``, the memory models,
+the base's constraints, ``eco/``, the flow's scripts and make file, the
+checks' scripts, ``tests/`` and ``tb/``)::
+
+   eco/eco.mk               |   2 +-
+   flow/flow.mk             |   6 +-
+   scripts/path_classes.tcl | 150 +++++++++++++++++++++++++++++++++++++++
+   3 files changed, 155 insertions(+), 3 deletions(-)
+
+``eco/eco.mk`` adds the ECO pin order file to ``eco-signoff``'s
+prerequisites, ``flow/flow.mk`` splits ``views`` into ``base-views`` and
+``eco-views``, and ``scripts/path_classes.tcl`` is a new report that no
+stage reads; no stamped input of a stage changed. So the release run
+builds ``hsc_1g`` alone, and release 1.0's run r2 stands for ``hsc`` and
+``hsc_eco``.
+
+The release run, g7, was one ``make THREADS=12 1g-signoff`` in a new clone
+of the repository with an empty build folder and the lock beside it. It
+started at commit e74af5b. During its global routing, the grade's views
+were found to carry the outside driver (below), and commit c06aec3 added
+``flow/hsc_1g/views.patch``; the clone was moved to c06aec3 and its copy
+of the flow patched before the views stage, so that the copy equals what
+``flow/hsc_1g/tree.sh`` lays from c06aec3 (compared with ``diff -r``). No
+input of a stage before the views differs between the two commits.
+
+- Every stage repeated g6: the same figures at each stage, the same
+  reroute passes, and a final DEF equal to g6's byte for byte.
+- Sign-off with ``--record``: SIGNOFF PASS, 28 checks passed (not
+  applicable: frozen, antenna, rebuilt, levels, faults, record). Of its
+  126 figures, all but the RTL simulation's run time equal g6's, and
+  ``runs/signoff.csv`` was written unchanged.
+- The project's checks passed: clock report (2,805 port registers within
+  24.5 ps of the mean at SS, 19.5 at TT, 18.0 at FF), floorplan, X checks
+  on the synthesized and final netlists, SLVT share (24.9% final, 10.6%
+  synthesized) and scan shift. The ECO budgets, as information: ingress inputs -1.8 ps at
+  580 ps (one endpoint), dispatch outputs +144.1 ps at 610 ps, as in g6.
+- ``signoff run signoff/hsc_1g.toml --release`` on g7's build, started
+  beside the scan shift check: SIGNOFF PASS, 29 checks passed, the record
+  check 30 of 30 against ``runs/signoff.csv`` (not applicable: frozen,
+  antenna, rebuilt, levels, faults). Release 1.1 stands at c06aec3.
+
+The timing views. ``flow/views.tcl`` reads the constraints, whose inputs
+have a ``BUFx4_ASAP7_75t_L`` driving cell, and then sets ``set_drive 0``
+to leave the driver out. Written both ways on g6's layout at SS, the slow
+view with the driving cell read, against one from the same constraints
+without it: clock to output arcs 24.7 to 26.8 ps longer, clock tree paths
+23.3 to 25.4 ps longer, input setup constraints 12.2 to 20.8 ps shorter
+and input hold constraints 13.8 to 22.4 ps longer (1,463 output arcs, 371
+input constraints). ``set_drive 0`` does not take the driving cell out of
+``write_timing_model``. The grade's ``views.patch`` reads a copy of the
+constraints without their ``set_driving_cell`` lines; g7's slow view
+equals the reference without the driver to the value. Release 1.0's views
+of ``hsc`` and ``hsc_eco`` come from the same script and carry the same
+fault; they are not rewritten here, since that changes an input of the
+released levels' stages and rebuilds both.

@@ -273,6 +273,15 @@ Runs of the 1.0 GHz speed grade, level ``hsc_1g``, at a 1.000 ns clock
      - none
      - 0 beyond stock blocks, 0 router violations
      - 24.9%
+   * - ``g7``
+     - e74af5b, views from c06aec3
+     - release 1.1: whole flow from a clean clone and an empty folder, GDS, views, whole sign-off (PASS, 28 checks) and release (PASS, 29 checks)
+     - +9.8
+     - 0
+     - +1.6 / +3.7
+     - none
+     - 0 beyond stock blocks, 0 router violations
+     - 24.9%
 
 Bench and unit runs that decided something:
 

@@ -7,7 +7,8 @@ handled, keeps messages to busy lines in per-line wait chains, looks up a
 SEC-DED protected directory cache, and dispatches work to the microcoded
 handler engines, whose completions wake the next message of a line. The
 block is one flat level, `hsc`, in ASAP7 at 900 MHz (SS, 0.63 V, 100 C),
-with about 48,000 cells and ten memory macros.
+with about 48,000 cells and ten memory macros. A speed grade of the same
+block, level `hsc_1g`, runs at 1.0 GHz.
 
 ![Routed layout](runs/layout.png)
 
@@ -17,13 +18,15 @@ Release 1.0 stands at commit 4087bf6. Both revisions come from run r2, one
 `make THREADS=12 signoff` in a clean checkout of that commit with an empty
 build folder (base and ECO revision, `runs/r2-release.rst`), followed by
 `signoff run ... --release` at both levels. Later commits change the run
-records, the documents and two make targets' lists of views, and no input
-of a stage. The ECO revision (`runs/layout-eco.png`) moves the
-completion pins to the north edge.
+records, the documents and two make targets' lists of views, and add the
+1.0 GHz grade, and change no input of the released levels' stages.
+Release 1.1 adds the grade, level `hsc_1g`, from run g7 (see Status).
+The ECO revision (`runs/layout-eco.png`) moves the completion pins to the
+north edge.
 
 | Target | Specification | Base | ECO revision | 1.0 GHz grade (`hsc_1g`) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level, and at release | SIGNOFF PASS, 27 checks, every own check; release PASS | SIGNOFF PASS, 29 checks (lock and frozen included), every own check; release PASS | SIGNOFF PASS, 28 checks, every own check (run g6); release 1.1: see Status |
+| Sign-off | SIGNOFF PASS at every level, and at release | SIGNOFF PASS, 27 checks, every own check; release PASS | SIGNOFF PASS, 29 checks (lock and frozen included), every own check; release PASS | SIGNOFF PASS, 28 checks, every own check (runs g6 and g7); release PASS (29 checks, record included) |
 | Clock, func mode | 1.111 ns at SS, setup uncertainty 33 ps | setup WNS +17.2 ps at SS | +17.2 ps at SS | 1.000 ns: setup WNS +9.8 ps at SS, +222.5 at TT, +269.3 at FF |
 | Hold, func and shift | 8 ps uncertainty, every corner | +1.7 ps at FF | +0.3 ps at FF | +1.6 ps at SS, +5.0 at TT, +3.7 at FF |
 | Scan shift mode | 10 ns | met (setup +6.6 ns) | met | met (setup +6.6 ns) |
@@ -73,13 +76,39 @@ routed repair keeps no hold margin, four mutants of sign-off's draw
 survive where the specification leaves the behaviour free
 (`runs/r2-release.rst`), and CI takes longer than its 20-minute aim.
 
-The 1.0 GHz speed grade, level `hsc_1g`, is in work and not signed off. It
-has the base revision's RTL, floorplan, pins, scan and port budgets at a
-1.000 ns clock (`signoff/hsc_1g.toml`, limits `signoff/hsc_1g.limits.toml`),
-and is built from a copy of the base flow with its own settings,
-constraints and patches, so that no input of the released levels changes
-(`flow/hsc_1g/`). Its runs so far reach the clock tree
-([runs/g1-grade.rst](runs/g1-grade.rst)).
+The 1.0 GHz speed grade, level `hsc_1g`, is signed off, and release 1.1
+is cut at commit c06aec3. Run g7, one `make THREADS=12 1g-signoff` in a
+clean checkout with an empty build folder, gave SIGNOFF PASS (28 checks)
+with every project check passing, and `signoff run signoff/hsc_1g.toml
+--release` then passed. g7 started at commit e74af5b; the grade's views
+patch (c06aec3) came in during its global routing, before its views
+stage, and no input of an earlier stage differs between the two commits.
+Its layout is run g6's to the byte (the same DEF), and so are its figures
+(`runs/g1-grade.rst`). No input of the released levels'
+stages changed since release 1.0 (the diff is in the record), so release
+1.0's run r2 stands for `hsc` and `hsc_eco`. The grade has the base
+revision's RTL, floorplan, pins, scan and port budgets at a 1.000 ns clock
+(`signoff/hsc_1g.toml`, limits `signoff/hsc_1g.limits.toml`), and is built
+from a copy of the base flow with its own settings, constraints and
+patches (`flow/hsc_1g/`): SLVT first at placement (24.9% final), and early
+clocks on the registers that launch the busy stage and the queue reads.
+Its layout is `runs/layout-1g.png`.
+
+What is still open in the grade: the thinnest margins are setup +9.8 ps
+at SS (the busy stage to a dispatch slot's clock-gate enable) and hold
++1.6 ps at SS on a scan input, where the routed repair, which keeps its
+2 ps hold margin at FF only, does not look; the ECO revision's ingress
+budget of 580 ps would be missed by 1.8 ps (information, no ECO revision
+of the grade is built); and the base revision's reroute stage keeps the
+weakness that the grade's patch mends (a new pin under a held wire stops
+it). Release 1.0's Liberty views of both revisions count the outside
+driver into their clock arcs (about 25 ps at SS, measured on the grade;
+`doc/integration.rst`, section "Port budgets"): the grade's views leave
+it out, and the base flow's views need the same change, which rebuilds
+and signs off both released levels again. The four mutants that survive
+at release 1.0 (13, 92, 98 and 104, where the specification leaves the
+behaviour free) survive in the grade's sign-off too, and stay open while
+the testbench is locked.
 
 From RTL freeze on, an RTL change needs a reason from a report, a review or
 a failing test. The latency cases that the design does not bound are listed
@@ -119,7 +148,9 @@ The project needs these tools on `PATH`:
 | `make early` | sign-off's early checks on the placed database |
 | `make model` | the Murphi models of the protocol and the pipeline (outside CI) |
 | `make 1g-STAGE` | a stage or target of the base flow for the 1.0 GHz grade, in `build/hsc_1g/` from the copy of the flow in `build/hsc_1g/tree/`: `1g-synth` to `1g-final`, `1g-gds`, `1g-views`, `1g-checks`, `1g-clock-report`, `1g-path-classes CLASS_STAGE=<stage>` (worst paths at SS by class) |
-| `make 1g-signoff` | the grade's GDS and views, `signoff run signoff/hsc_1g.toml --record`, and the project's own checks on the grade |
+| `make 1g-signoff` | the grade's GDS and views, `signoff run signoff/hsc_1g.toml --record`, the project's own checks on the grade, and the ECO revision's budgets on the grade as information |
+| `signoff run signoff/hsc_1g.toml --release` | the grade's release bars, after `make 1g-signoff` |
+| `make 1g-layout-image` | the grade's routed layout picture, `runs/layout-1g.png` |
 | `make grade-derived`, `make test-grade-derived` | the grade's design description and constraints against what `flow/hsc_1g/derive.sh` writes from the base's, and the check on its bad case |
 | `.ci/run` | what CI runs: `make test` beside the flow through placement, then the 1.0 GHz grade's configuration with the lock and design checks and its derived files, the early checks on the placed database, and the floorplan check with its two bad cases |
 
