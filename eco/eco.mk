@@ -22,7 +22,7 @@ eco-gds: $(ECO_FINAL).gds
 # Move the completion pins and repair, then route what changed
 ECO_BASE_SPEF := $(foreach corner,slow fast,$(basename $(ECO_BASE_ODB))_$(corner).spef)
 
-$(ECO_BUILD)/grt/$(DESIGN).odb: $(ECO_BASE_ODB) $(ECO_BASE_SPEF) $(FLOW_COMMON) $(call stamped,eco/repair.tcl eco/completion_pins.txt) $(ECO_SDC)
+$(ECO_BUILD)/grt/$(DESIGN).odb: $(ECO_BASE_ODB) $(ECO_BASE_SPEF) $(FLOW_COMMON) $(call stamped,eco/repair.tcl eco/completion_pins.txt flow/spares.tcl) $(ECO_SDC)
 	$(call run_stage,repair,$(ECO_ENV) $(OPENROAD) -no_init -exit eco/repair.tcl)
 
 $(ECO_BUILD)/route/$(DESIGN).odb: $(ECO_BUILD)/grt/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/reroute.tcl flow/route_check.tcl)

@@ -16,6 +16,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 set_dont_use $resize_dont_use
 
+# Hold the spares for the resizer, locked in place
+source $root/flow/spares.tcl
+hold_spares 1
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [format %.3f [expr {double($value) / $::dbu}]] }
@@ -219,11 +223,13 @@ repair_design
 
 # Repair the port paths against budgets 20 ps tighter than the ECO's, to
 # cover the placement estimate of the moved and changed nets. Inner paths
-# keep the base's closure, so they get no margin. No buffer of the base is
-# removed, so that every port keeps its buffer.
+# keep the base's closure, so they get no setup margin. No buffer of the
+# base is removed, so that every port keeps its buffer. Hold keeps the base
+# repair's 2 ps at both corners loaded here: with none, release 1.0 kept
+# +0.3 ps at FF.
 set_port_budgets 20
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin 2
 set_port_budgets 0
 
 # Legalize the new and resized cells alone, holding every other cell

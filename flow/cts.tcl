@@ -18,6 +18,10 @@ set_wire_models
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_dont_use $resize_dont_use
 
+# Hold the spares for the resizer, locked in place
+source $root/flow/spares.tcl
+hold_spares 1
+
 # Take the macros' clock pins off the clock net. The tree builder would give
 # them a tree of their own, clocked well before their registers; they are hung
 # on the register tree below instead.

@@ -78,13 +78,13 @@ $(BUILD)/place/global.odb: $(BUILD)/floorplan/$(DESIGN).odb $(FLOW_COMMON) $(cal
 	$(call run_stage,global,$(OPENROAD) -no_init -exit flow/global_place.tcl)
 
 # Scan chains by location, with their order for the shift simulation
-$(BUILD)/scan/$(DESIGN).odb: $(BUILD)/place/global.odb $(FLOW_COMMON) $(call stamped,flow/stitch.tcl flow/scan.tcl flow/chains.tcl) $(FUNC_SDC)
+$(BUILD)/scan/$(DESIGN).odb: $(BUILD)/place/global.odb $(FLOW_COMMON) $(call stamped,flow/stitch.tcl flow/scan.tcl flow/chains.tcl flow/spares.tcl) $(FUNC_SDC)
 	$(call run_stage,scan,$(OPENROAD) -no_init -exit flow/stitch.tcl)
 
 $(BUILD)/reports/scan/chains.txt: $(BUILD)/scan/$(DESIGN).odb
 
 # Repair and legalization
-$(BUILD)/place/$(DESIGN).odb: $(BUILD)/scan/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/place.tcl) $(FUNC_SDC)
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/scan/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/place.tcl flow/spares.tcl) $(FUNC_SDC)
 	$(call run_stage,place,$(OPENROAD) -no_init -exit flow/place.tcl)
 
 # Report with the base budgets, then with the ECO revision's
@@ -97,7 +97,7 @@ $(BUILD)/reports/place/summary_eco.txt: $(BUILD)/place/$(DESIGN).odb $(REPORT_IN
 	$(call run_stage,place_report_eco,STAGE=place BUDGETS=eco $(OPENROAD) -no_init -exit flow/report.tcl)
 
 # Clock tree, then hold and setup repair on propagated clocks
-$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/cts.tcl flow/clock.tcl) $(FUNC_SDC)
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/cts.tcl flow/clock.tcl flow/spares.tcl) $(FUNC_SDC)
 	$(call run_stage,cts,$(OPENROAD) -no_init -exit flow/cts.tcl)
 
 CLOCK_REPORT_INPUTS := $(FLOW_COMMON) $(call stamped,scripts/clock_report.tcl flow/clock.tcl) $(FUNC_SDC)
@@ -107,7 +107,7 @@ $(BUILD)/reports/cts/clock.txt: $(BUILD)/cts/$(DESIGN).odb $(CLOCK_REPORT_INPUTS
 
 # Global routing with repair; read its paths and congestion before going on
 # Global routing with clock slew repair, then again with repair of the design
-$(BUILD)/grt/clock.odb: $(BUILD)/cts/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/grt.tcl flow/clock.tcl) $(FUNC_SDC)
+$(BUILD)/grt/clock.odb: $(BUILD)/cts/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/grt.tcl flow/clock.tcl flow/spares.tcl) $(FUNC_SDC)
 	$(call run_stage,grt_clock,GRT_PHASE=clock $(OPENROAD) -no_init -exit flow/grt.tcl)
 
 $(BUILD)/grt/$(DESIGN).odb: $(BUILD)/grt/clock.odb
@@ -121,7 +121,7 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/grt/$(DESIGN).odb $(FLOW_COMMON) $(call s
 $(BUILD)/repair/routed.spef: $(BUILD)/route/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/extract.tcl)
 	$(call run_stage,extract,$(OPENROAD) -no_init -exit flow/extract.tcl)
 
-$(BUILD)/repair/$(DESIGN).odb: $(BUILD)/repair/routed.spef $(FLOW_COMMON) $(call stamped,flow/repair.tcl) $(FUNC_SDC)
+$(BUILD)/repair/$(DESIGN).odb: $(BUILD)/repair/routed.spef $(FLOW_COMMON) $(call stamped,flow/repair.tcl flow/spares.tcl) $(FUNC_SDC)
 	$(call run_stage,repair,$(OPENROAD) -no_init -exit flow/repair.tcl)
 
 # Route the nets that the hold buffers changed, holding every other wire
@@ -185,7 +185,7 @@ check_floorplan: $(BUILD)/place/$(DESIGN).odb
 # The check must fail on a copy with a mirrored bank and the payload macros
 # turned west, and on one with run f3's die, 1.389 times as wide as it is tall
 test_check_floorplan: $(BUILD)/place/$(DESIGN).odb
-	@for case in bad narrow_die; do \
+	@for case in bad narrow_die spares; do \
 	    $(OPENROAD) -no_init -exit tests/cases/check_floorplan_$$case.tcl || exit 1; \
 	    if CHECKED_ODB=$(BUILD_DIR)/cases/check_floorplan_$$case.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl; then \
 	        echo "FAIL: check_floorplan passed the $$case case"; exit 1; \

@@ -19,6 +19,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 set_dont_use $resize_dont_use
 
+# Hold the spares for the resizer, locked in place
+source $root/flow/spares.tcl
+hold_spares 1
+
 # Route; global_route stops on any overflow
 global_route -verbose -congestion_report_file $reports/congestion_$phase.rpt
 estimate_parasitics -global_routing

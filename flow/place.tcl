@@ -16,6 +16,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 set_dont_use $resize_dont_use
 
+# Hold the spares for the resizer, unlocked until legalized
+source $root/flow/spares.tcl
+hold_spares 0
+
 # Leave the setup of scan enable to the shift mode, whose 10 ns period it
 # switches in; timed at the functional period it would only draw buffers
 set_false_path -setup -from [get_ports scan_en]

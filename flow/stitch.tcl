@@ -10,6 +10,10 @@ file mkdir $stage_dir $reports
 read_views
 read_db $build/place/global.odb
 
+# Add the spare clusters, whose flops the chains take by location
+source $root/flow/spares.tcl
+insert_spares
+
 # Stitch the chains by location, now that every flop has a place
 stitch_scan_chains $scan_chains scan_in scan_out
 write_scan_chains $reports/chains.txt $scan_chains scan_in scan_out

@@ -339,6 +339,97 @@ foreach name {VDD VSS} {
     result [expr {[dict keys $pin_layers] eq $supply_pin_layer}] "$name block pins on [join [dict keys $pin_layers] {, }]"
 }
 
+# Check the spare clusters against the grid of flow/spares.tcl
+puts "Spare cells"
+
+source $root/flow/spares.tcl
+set spare_contents [spare_contents]
+set spare_cells {}
+set spare_types {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    dict set spare_cells [$inst getName] $inst
+    dict incr spare_types [regsub {_ASAP7_75t_.*$} [[$inst getMaster] getName] {}]
+}
+if {[catch { spare_clusters } spare_grid]} {
+    result 0 "spare grid laid out ($spare_grid)"
+    set spare_grid {}
+}
+
+# Match each cluster's cells and masters, and measure its centre from its place
+set spare_limit 5.0
+set missing_clusters {}
+set changed_clusters {}
+set distant_clusters {}
+set spare_offsets {}
+set spare_spread {0.0 -}
+set listed_spares {}
+foreach cluster $spare_grid {
+    lassign $cluster name grid_x grid_y x y
+    set found {}
+    set problems {}
+    foreach {suffix master} $spare_contents {
+        dict set listed_spares ${name}_$suffix 1
+        if {![dict exists $spare_cells ${name}_$suffix]} {
+            lappend problems "no $suffix"
+            continue
+        }
+        set inst [dict get $spare_cells ${name}_$suffix]
+        if {![spare_master_ok $suffix $master [[$inst getMaster] getName]]} { lappend problems "$suffix is [[$inst getMaster] getName], not $master" }
+        lappend found $inst
+    }
+    if {![llength $found]} {
+        lappend missing_clusters $name
+        continue
+    }
+    if {[llength $problems]} { lappend changed_clusters "$name: [join $problems {, }]" }
+    set centres [lmap inst $found {
+        set box [$inst getBBox]
+        list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }]
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap centre $centres { lindex $centre 0 }]] / [llength $centres]}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap centre $centres { lindex $centre 1 }]] / [llength $centres]}]
+    set offset [expr {hypot($centre_x - $x, $centre_y - $y)}]
+    lappend spare_offsets $offset
+    if {$offset > $spare_limit} { lappend distant_clusters [format "%s %.2f um from (%.2f, %.2f)" $name $offset $x $y] }
+    foreach centre $centres {
+        set distance [expr {hypot([lindex $centre 0] - $centre_x, [lindex $centre 1] - $centre_y)}]
+        if {$distance > [lindex $spare_spread 0]} { set spare_spread [list $distance $name] }
+    }
+}
+set extra_spares [lmap name [dict keys $spare_cells] { expr {[dict exists $listed_spares $name] ? [continue] : $name} }]
+
+foreach name [lrange $missing_clusters 0 4] { puts "     cluster $name is missing" }
+result [expr {![llength $missing_clusters]}] "every one of the [llength $spare_grid] clusters of the spare grid present ([llength $missing_clusters] missing)"
+foreach entry [lrange $changed_clusters 0 4] { puts "     cluster $entry" }
+result [expr {![llength $changed_clusters]}] "each cluster holds exactly its [expr {[llength $spare_contents] / 2}] cells and masters ([llength $changed_clusters] changed)"
+foreach name [lrange $extra_spares 0 4] { puts "     $name belongs to no cluster of the grid" }
+result [expr {![llength $extra_spares]}] "no spare cell outside the grid's clusters ([llength $extra_spares] found)"
+foreach entry [lrange $distant_clusters 0 4] { puts "     cluster $entry" }
+result [expr {[llength $spare_offsets] && ![llength $distant_clusters]}] \
+    "every cluster centred within $spare_limit um of its place ([llength $distant_clusters] farther)"
+
+# Check the spare cells against the macro halos
+set spare_intruders 0
+foreach inst [dict values $spare_cells] {
+    set box [$inst getBBox]
+    foreach halo $halos {
+        lassign $halo name left bottom right top
+        if {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom} {
+            if {$spare_intruders < 5} { puts "     [$inst getName] lies in the halo of $name" }
+            incr spare_intruders
+        }
+    }
+}
+result [expr {$spare_intruders == 0}] "no spare cell in a macro halo ($spare_intruders found)"
+
+# Show the count, types and spread
+puts "     [dict size $spare_cells] spare cells in [expr {[llength $spare_grid] - [llength $missing_clusters]}] clusters: [join [lmap type [lsort [dict keys $spare_types]] { string cat $type " " [dict get $spare_types $type] }] {, }]"
+if {[llength $spare_offsets]} {
+    puts [format "     cluster centres %.2f um from their places on average, at most %.2f; cells at most %.2f um from their cluster's centre (%s)" \
+        [expr {[tcl::mathop::+ {*}$spare_offsets] / [llength $spare_offsets]}] [tcl::mathfunc::max {*}$spare_offsets] {*}$spare_spread]
+}
+
 if {$failures} {
     puts "check_floorplan: $failures failures"
     exit 1

@@ -3,9 +3,19 @@
 # GRID_MACRO set, it draws only the supply grid around that macro.
 source [file join [file dirname [info script]] .. flow common.tcl]
 
+# Read the routed database, or the one that LAYOUT_ODB names
 read_views {slow}
-read_db $build/final/$design.odb
+read_db [expr {[info exists ::env(LAYOUT_ODB)] ? $::env(LAYOUT_ODB) : "$build/final/$design.odb"}]
 set image $::env(IMAGE)
+
+# Count the spares for SPARE_IMAGE=1, a picture of the cells alone with the
+# spare clusters highlighted
+set spare_image [expr {[info exists ::env(SPARE_IMAGE)] && $::env(SPARE_IMAGE) eq "1"}]
+if {$spare_image} {
+    set spares [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] spare_*]]
+    if {!$spares} { error "no spare cells to show" }
+    puts "Highlighting $spares spare cells"
+}
 
 # Frame the named macro with 6 um around it
 set area {}
@@ -19,7 +29,7 @@ if {[info exists ::env(GRID_MACRO)]} {
         [expr {[$box xMax] / double($dbu) + 6}] [expr {[$box yMax] / double($dbu) + 6}]]
 }
 
-gui::show [string map [list IMAGE $image AREA $area] {
+gui::show [string map [list IMAGE $image AREA $area SPARES $spare_image] {
     gui::fit
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
@@ -31,6 +41,11 @@ gui::show [string map [list IMAGE $image AREA $area] {
         gui::set_display_controls "Layers/*" visible false
         foreach layer {M4 V4 M5 V5 M6 V6 M7 V7 M8} { gui::set_display_controls "Layers/$layer" visible true }
         save_image -area {AREA} -width 700 IMAGE
+    } elseif {SPARES} {
+        gui::set_display_controls "Nets/*" visible false
+        gui::set_display_controls "Layers/*" visible false
+        select -type Inst -name spare_* -highlight 2
+        save_image -width 1200 IMAGE
     } else {
         gui::set_display_controls "Nets/Power" visible false
         gui::set_display_controls "Nets/Ground" visible false
