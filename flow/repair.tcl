@@ -5,18 +5,23 @@ set stage_dir $build/repair
 set reports $build/reports/repair
 file mkdir $stage_dir $reports
 
-# Read the routed design at both corners
-read_views
+# Read the routed design at every corner
+set repair_corners {slow typical fast}
+read_views $repair_corners
 read_db $build/route/$design.odb
 set_wire_models
 set block [ord::get_db_block]
 
-# Annotate both corners with the routed wires' parasitics, extracted in a
+# Hold the spares for the swaps and buffers, locked in place
+source $root/flow/spares.tcl
+hold_spares 1
+
+# Annotate every corner with the routed wires' parasitics, extracted in a
 # session of their own so that this database keeps its wires as routed. The
 # placement estimate comes first only to set up the estimator for the nets
 # that a hold buffer makes.
 estimate_parasitics -placement
-foreach corner {slow fast} { read_spef -corner $corner $stage_dir/routed.spef }
+foreach corner $repair_corners { read_spef -corner $corner $stage_dir/routed.spef }
 
 # Read the constraints on the extracted tree, since the port budgets count
 # from its mean arrival
@@ -25,14 +30,16 @@ read_constraints $root/constraints/func.sdc
 
 proc slack_summary {label} {
     set setup [sta::worst_slack -max -scene slow]
-    set hold [sta::worst_slack -min -scene fast]
     set failing [llength [sta::find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
-    puts [format "%-8s setup WNS %7.1f ps at SS on %d endpoints, hold WNS %6.1f ps at FF" $label $setup $failing $hold]
-    return [list $setup $hold]
+    set holds [lmap corner $::repair_corners { format "%.1f" [sta::worst_slack -min -scene $corner] }]
+    puts [format "%-8s setup WNS %7.1f ps at SS on %d endpoints, hold WNS %s ps at SS, TT and FF" $label $setup $failing [join $holds ", "]]
+    return [list $setup [tcl::mathfunc::min {*}$holds]]
 }
 lassign [slack_summary routed] setup_before hold_before
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -corner slow > $reports/setup_routed.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -corner fast > $reports/hold_routed.rpt
+foreach corner $repair_corners {
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -corner $corner > $reports/hold_routed_$corner.rpt
+}
 
 # Return the LVT logic cell of a data path pin that has an SLVT twin of the
 # same footprint, or nothing. Registers, clock gates and clock buffers keep
@@ -77,8 +84,8 @@ for {set pass 1} {$pass <= 20} {incr pass} {
     if {!$count} break
 }
 
-# Undo any swap that a hold miss at the fast corner runs through
-set ends [sta::find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0 -corner fast]
+# Undo any swap that a hold miss at any corner runs through
+set ends [sta::find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
 set restored 0
 foreach end $ends {
     foreach pin [[$end path] pins] {
@@ -107,19 +114,19 @@ foreach net [$block getNets] {
 # that they change lose their wires, and the reroute stage routes those
 # alone. Run f6 left the first flops of two chains 3.9 and 2.7 ps short at
 # FF, whose branches the routed tree had made 22 ps later than the mean.
-# A buffer goes in front of each endpoint that misses, pass by pass. The
-# resizer's hold repair and insert_buffer both stopped here on the
-# parasitics read from the SPEF (EST-0104), so the buffers are made in the
-# database and their nets are estimated one by one. No margin is kept: on
-# f6 sign-off read 1.6 ps more hold than this extraction on both misses,
-# and a third buffer, for an endpoint at +0.1 ps, drew the one routing
-# error of that run (M2 corner spacing to a held wire).
-set hold_margin_ps 0
+# A buffer goes in front of each endpoint under the margin at any corner,
+# pass by pass. The resizer's hold repair and insert_buffer both stopped
+# here on the parasitics read from the SPEF (EST-0104), so the buffers are
+# made in the database and their nets are estimated one by one. The margin
+# of 2 ps covers the difference between this extraction and sign-off's,
+# which read up to 1.6 ps apart on f6; run g6, with the margin at FF only,
+# kept +1.6 ps at SS on a scan input.
+set hold_margin_ps 2
 set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 remove_fillers
 global_route -start_incremental
 for {set pass 1} {$pass <= 4} {incr pass} {
-    set ends [sta::find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_margin_ps -corner fast]
+    set ends [sta::find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_margin_ps]
     if {![llength $ends]} break
     foreach end $ends {
         set pin [$end pin]
@@ -139,7 +146,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         foreach name [list [$feed getName] [$net getName]] { est::estimate_parasitic_net [sta::find_net $name] }
         puts [format "  %s: %.1f ps, buffered by hold_routed_%d" [get_full_name $pin] [sta::time_sta_ui [$end slack]] $index]
     }
-    puts [format "Hold pass %d: %d endpoints under %d ps, hold WNS now %.1f ps" $pass [llength $ends] $hold_margin_ps [sta::worst_slack -min -scene fast]]
+    puts [format "Hold pass %d: %d endpoints under %d ps, hold WNS now %s ps at SS, TT and FF" $pass [llength $ends] $hold_margin_ps \
+        [join [lmap corner $repair_corners { format "%.1f" [sta::worst_slack -min -scene $corner] }] ", "]]
 }
 set held {}
 foreach inst [$block getInsts] {
@@ -174,5 +182,7 @@ close $list
 puts "Cells swapped to SLVT: [dict size $swapped], listed in $reports/changes.txt"
 lassign [slack_summary repaired] setup_after hold_after
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded -corner slow > $reports/setup.rpt
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded -corner fast > $reports/hold.rpt
+foreach corner $repair_corners {
+    report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded -corner $corner > $reports/hold_$corner.rpt
+}
 save final

@@ -14,6 +14,12 @@ if {$pass == 1} {
 } else {
     read_db $stage_dir/pass_[expr {$pass - 1}].odb
 }
+
+# Guides of the held nets that the pass before released, and of this
+# stage's nets, from the guides that the first pass found (read_guides
+# replaces every net's guides; held nets lose theirs below in any case)
+set guides_file $stage_dir/guides_[expr {$pass - 1}].txt
+if {$pass > 1 && [file exists $guides_file]} { read_guides $guides_file }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -88,7 +94,8 @@ if {$pass == 1} {
     set handle [open $routed_file w]
     puts $handle [join $routed_here \n]
     close $handle
-    file delete $stage_dir/blockages.txt
+    file delete $stage_dir/blockages.txt {*}[glob -nocomplain $stage_dir/guides_*.txt]
+    write_guides $stage_dir/guides.txt
 } else {
     set handle [open $routed_file]
     set routed_here [split [string trim [read $handle]] \n]
@@ -118,13 +125,12 @@ foreach net [$block getNets] {
 }
 puts "Nets held as special wiring: [llength $held]"
 
-# Route the nets without wires, and stop on any violation left
+# Route the nets without wires
 detailed_route -output_drc $reports/drc_$pass.rpt -droute_end_iter 40 -verbose 1
 set handle [open $reports/drc_$pass.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+set drc_text [read $handle]
 close $handle
-if {$violations} { error "detailed routing left $violations violations, listed in $reports/drc_$pass.rpt" }
-puts "Pass $pass: detailed routing left no violation"
+set violations [regexp -all -line {^\s*violation type:} $drc_text]
 
 # Give the held nets their own wires and pins back
 foreach entry $held {
@@ -135,6 +141,62 @@ foreach entry $held {
     $wire attach $net
     foreach iterm $iterms { $iterm connect $net }
 }
+
+# A new cell's pin can lie under a held wire, which the router cannot move
+# (run g6: a hold buffer's pin under a gated clock leaf's M2 wire, one short
+# left after 40 iterations). Release each held net in a violation with a net
+# routed here: its wire is taken off, and the next pass routes it with the
+# nets of this stage and checks it with them. Stop on any other violation.
+if {$violations} {
+    set found [regexp -all -inline -line {^\s*srcs: (.*)$} $drc_text]
+    if {[llength $found] != 2 * $violations} { error "read [expr {[llength $found] / 2}] of $violations violations in $reports/drc_$pass.rpt" }
+    set released {}
+    set unreleased 0
+    foreach {all sources} $found {
+        set names [lmap {match name} [regexp -all -inline {net:(\S+)} $sources] { set name }]
+        set mine [lmap name $names { expr {$name in $routed_here ? $name : [continue]} }]
+        set others [lmap name $names { expr {$name in $routed_here ? [continue] : $name} }]
+        if {![llength $mine] || ![llength $others]} { incr unreleased; continue }
+        lappend released {*}$others
+        puts "Pass $pass: violation between [join $mine {, }] and the held [join $others {, }]"
+    }
+    set released [lsort -unique $released]
+    if {$unreleased || $pass == 3} {
+        error "detailed routing left $violations violations, listed in $reports/drc_$pass.rpt"
+    }
+    set rerouted [lsort -unique [concat $released $routed_here]]
+    foreach name $rerouted {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "no net $name, from $reports/drc_$pass.rpt" }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    # Their guides, from the first pass's, for the next pass
+    set handle [open $stage_dir/guides.txt]
+    set out [open $stage_dir/guides_$pass.txt w]
+    set copied {}
+    set copying 0
+    while {[gets $handle line] >= 0} {
+        if {!$copying && $line ni {( )} && [string index $line 0] ne " " && [llength $line] == 1 && $line in $rerouted} {
+            set copying 1
+            lappend copied $line
+        }
+        if {$copying} {
+            puts $out $line
+            if {$line eq ")"} { set copying 0 }
+        }
+    }
+    close $handle
+    close $out
+    if {[llength $copied] != [llength $rerouted]} { error "found the guides of [llength $copied] of [llength $rerouted] nets in $stage_dir/guides.txt" }
+    puts "Pass $pass: [llength $released] held nets released and routed again in the next pass"
+    set handle [open $routed_file a]
+    puts $handle [join $released \n]
+    close $handle
+    write_db $stage_dir/pass_$pass.odb
+    exec env REROUTE_PASS=[expr {$pass + 1}] [info nameofexecutable] -no_init -threads [thread_count] -exit [info script] >@ stdout 2>@ stderr
+    exit
+}
+puts "Pass $pass: detailed routing left no violation"
 
 # Check the new wires against all others in a session of its own. The
 # router keeps no corner spacing to special wiring and does not report it

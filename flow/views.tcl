@@ -16,8 +16,9 @@ read_spef $spef
 puts "Wrote $spef"
 
 # Read the constraints on the extracted tree, whose mean arrival the port
-# budgets count from
+# budgets count from, without their outside driver
 set ::clock_tree_built 1
+set ::views_without_driver 1
 read_constraints [expr {[info exists ::env(FUNC_CONSTRAINTS)] ? $::env(FUNC_CONSTRAINTS) : "$root/constraints/func.sdc"}]
 
 # Leave the outside driver and the source latency out of the model, since

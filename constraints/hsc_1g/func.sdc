@@ -33,8 +33,12 @@ if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
-# Outside drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Outside drivers and loads. The timing views are written without the
+# driver, since write_timing_model counts it into every arc, even after
+# set_drive 0 (run g6's slow view: 25 ps on the clock tree's arcs).
+if {![info exists ::views_without_driver] || !$::views_without_driver} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers
