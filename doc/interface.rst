@@ -242,6 +242,13 @@ earlier completion of its own line. Its way and ECC status fields may show
 the word before or after updates of other lines of the same word that are
 still waiting in the write buffer.
 
+Updates of different banks pass each other. When lookups take one bank in
+every cycle, an update of that bank waits for a free cycle of its bank twice,
+once to read its word and once to write it, and the block reserves the bank
+when the update has waited 8 cycles. Updates of the other banks are held
+only while the write waits, so each update of the busy bank delays their
+completions by 10 cycles at most.
+
 Each entry is stored with 7 SEC-DED check bits. A single-bit error is
 corrected before use, and the ECC status of the result reads 1. A
 double-bit error makes that entry count as absent (it neither matches nor
@@ -285,7 +292,10 @@ Dispatch handshake
 
 ``dsp_valid`` and ``dsp_data`` come from the output register. A dispatch is
 taken on an edge where both ``dsp_valid`` and ``dsp_ready`` are high. While
-``dsp_valid`` is high and ``dsp_ready`` low, ``dsp_data`` holds. The block
+``dsp_valid`` is high and ``dsp_ready`` low, ``dsp_data`` holds. While
+``dsp_valid`` is low, ``dsp_data`` keeps the dispatch that was taken last, so
+the bus does not toggle between dispatches. After a reset its value is not
+defined until the first dispatch, and you must not use it then. The block
 keeps accepting messages and completions while ``dsp_ready`` is low until
 its credits run out. A completion whose entry has a waiter needs room for
 the woken dispatch before it leaves its queue, and later completions wait
@@ -347,3 +357,8 @@ message, completion and dispatch in flight when ``rst_n`` fell is lost, and
 the directory is empty. The sender must set its credit counts to zero when
 it resets the block, and the handler engines must drop every transaction
 that they hold.
+
+The sweep always takes the same time. Counting the cycle in which ``rst_n``
+rises as cycle 0, the first credit pulse of each channel is high in cycle
+259, so blocks that leave reset together return their credits in the same
+cycle.

@@ -15,6 +15,9 @@ module hsc_tb;
   // active and go ahead of its woken message
   localparam int WAKE_AGE = -3;
 
+  // Cycle of the first credit pulse after reset, counting the cycle in which rst_n rises as cycle 0
+  localparam int CREDIT_CYCLE = 259;
+
   // Block ports
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -161,6 +164,8 @@ module hsc_tb;
   int           held_first = 0;
   int           last_dispatch = 0;
   int           refused_holding = 0;
+  logic [223:0] idle_data = '0;
+  bit           idle_known = 1'b0;
 
   // Statistics
   int           accepted_messages = 0;
@@ -294,6 +299,7 @@ module hsc_tb;
 
     if (!rst_n) begin
       reset_cycles++;
+      idle_known = 1'b0;
       drive_idle();
       if (reset_cycles > 2 && (dsp_valid !== 1'b0 || req_credit !== 1'b0 || rsp_credit !== 1'b0 ||
                                cpl_credit !== 1'b0))
@@ -312,6 +318,11 @@ module hsc_tb;
     if (held && (dsp_valid !== 1'b1 || dsp_data !== held_data))
       fail("dispatch changed or withdrawn while dsp_ready was low");
     first = held ? held_first : cycle;
+
+    // Check that dsp_data holds the last dispatch while dsp_valid is low
+    if (dsp_valid === 1'b0 && idle_known && dsp_data !== idle_data) fail("dsp_data changed while dsp_valid was low");
+    idle_data = dsp_data;
+    if (dsp_valid === 1'b1) idle_known = 1'b1;
 
     // Take the dispatch
     if (stall_armed && stall_first < 0 && dsp_valid === 1'b1) stall_first = cycle;
@@ -347,6 +358,14 @@ module hsc_tb;
     send_request();
     send_response();
     send_completion();
+
+    // Check the cycle of the first credit of each channel after reset. since_reset is 1 in the cycle in which
+    // rst_n rises.
+    if ((req_credit === 1'b1 && req_returned == 0) || (rsp_credit === 1'b1 && rsp_returned == 0) ||
+        (cpl_credit === 1'b1 && cpl_returned == 0))
+      if (since_reset - 1 != CREDIT_CYCLE)
+        fail($sformatf("first credit after reset in cycle %0d, expected cycle %0d (request %0d, response %0d, %s %0d)",
+                       since_reset - 1, CREDIT_CYCLE, req_credit, rsp_credit, "completion", cpl_credit));
 
     // Collect credits for the next cycle
     if (req_credit === 1'b1) begin
@@ -2988,6 +3007,79 @@ module hsc_tb;
     release_percent = 50;
   endtask
 
+  // A response to a bank 0 line in every cycle, so that a lookup takes bank 0 in every cycle, while the handler
+  // returns an update of another bank in every cycle, in the second pass with one of bank 0 every 20 cycles among
+  // them. Every line is alone in its word and has no waiter, so the updates dispatch nothing. An update of bank 0
+  // waits for a reservation of its bank for its merge read, while the other bank's reads go on, and again for its
+  // write. Only the write holds the other bank back, for the cycle of its merge read and at most 9 cycles in the
+  // write register, so each update of bank 0 may cost the other bank 10 cycles at most.
+  task automatic other_bank_updates();
+    int free_cycles;
+    for (int other = 1; other < 4; other++)
+      for (int pass = 0; pass < 2; pass++) begin
+        logic [39:0] near[48];
+        logic [39:0] own[12];
+        int          near_sent = 0;
+        int          own_sent = 0;
+        int          next_near = 0;
+        int          next_own = 0;
+        int          lookups = 0;
+        int          start;
+        int          cycles;
+        for (int k = 0; k < 48; k++)
+          near[k] = line_at(46000 + pass * 256 + other * 64 + k, 12'(((8 + k / 16) << 6) | (4 * (k % 16) + other)));
+        for (int j = 0; j < 12; j++)
+          own[j] = line_at(46600 + other * 16 + j, 12'(((11 + other) << 6) | (4 * j)));
+
+        // Make every line busy
+        foreach (near[k]) begin
+          hold(near[k]);
+          void'(send_req(near[k], KIND_NEW));
+        end
+        if (pass == 1)
+          foreach (own[j]) begin
+            hold(own[j]);
+            void'(send_req(own[j], KIND_NEW));
+          end
+        settle();
+
+        // Offer the lookups and updates until every line of the other bank has completed
+        start = cycle;
+        while (near_sent < 48 && cycle - start < 1000) begin
+          if (rsp_queue.size() == 0) begin
+            void'(send_rsp(own[lookups % 12]));
+            lookups++;
+          end
+          if (!completion_waiting()) begin
+            if (pass == 1 && cycle - start >= 20 * next_own + 10 && next_own < 12) begin
+              if (complete_now(own[next_own], 1'b0, entry_of(2, 16'h0100 << (next_own % 8), next_own))) own_sent++;
+              next_own++;
+            end else if (next_near < 48) begin
+              if (complete_now(near[next_near], 1'b0, entry_of(1 + next_near % 3, 16'(next_near + 1), next_near % 16)))
+                near_sent++;
+              next_near++;
+            end
+          end
+          wait_cycles(1);
+        end
+        while (completion_waiting()) wait_cycles(1);
+        cycles = cycle - start;
+        $display("progress cycle %0d: bank %0d, %0d updates in %0d cycles beside %0d of bank 0 and %0d lookups of it",
+                 cycle, other, near_sent, cycles, own_sent, lookups);
+        if (near_sent < 48) fail($sformatf("updates of bank %0d beside bank 0: %0d of 48 sent", other, near_sent));
+        if (pass == 0) begin
+          free_cycles = cycles;
+        end else begin
+          $display("progress cycle %0d: bank %0d, %0d cycles more than alone, %0.1f for each update of bank 0", cycle,
+                   other, cycles - free_cycles, real'(cycles - free_cycles) / own_sent);
+          if (cycles - free_cycles > 10 * own_sent)
+            fail($sformatf("updates of bank %0d beside bank 0: %0d cycles, %0d alone, with %0d updates of bank 0",
+                           other, cycles, free_cycles, own_sent));
+        end
+        drain();
+      end
+  endtask
+
   // Entry whose release was marked for an update, taken again by an idle line whose release writes nothing
   task automatic marked_entry_reuse();
     for (int variant = 0; variant < 2; variant++) begin
@@ -3450,6 +3542,7 @@ module hsc_tb;
 
     slot_order();
     bank_pressure_updates();
+    other_bank_updates();
 
     // Random traffic on crowded words
     pool_crowded(3, 2, 4, 8);
