@@ -25,3 +25,4 @@ clean:
 include eco/eco.mk
 include flow/hsc_1g/grade.mk
 include scripts/spares.mk
+include scripts/views.mk

@@ -40,10 +40,14 @@ $(ECO_FINAL).gds: $(ECO_FINAL).odb $(ECO_FINAL).def $(call stamped,flow/stream.p
 	$(call run_stage,gds,$(PYTHON_EXE) flow/stream.py $(ECO_FINAL).def $@)
 
 # Parasitics, timing views and constraints, as the base writes them
-ECO_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(ECO_FINAL)_$(corner).spef $(ECO_FINAL)_$(corner).lib)
+ECO_EARLY_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(ECO_FINAL)_$(corner)_early.lib)
+ECO_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(addprefix $(ECO_FINAL)_$(corner),.spef .lib)) $(ECO_EARLY_VIEWS)
 
 $(ECO_FINAL)_%.lib: $(ECO_FINAL).odb $(FLOW_COMMON) $(call stamped,flow/views.tcl) $(ECO_SDC)
 	$(call run_stage,views_$*,CORNER=$* $(ECO_ENV) $(OPENROAD) -no_init -exit flow/views.tcl)
+
+$(ECO_EARLY_VIEWS): $(ECO_FINAL)_%_early.lib: $(ECO_FINAL)_%.lib $(FLOW_COMMON) $(call stamped,flow/views.tcl flow/early_view.py) $(ECO_SDC)
+	$(call run_stage,views_$*_early,CORNER=$* VIEW_SIDE=early PYTHON_EXE=$(PYTHON_EXE) $(ECO_ENV) $(OPENROAD) -no_init -exit flow/views.tcl)
 
 $(ECO_FINAL)_%.spef: $(ECO_FINAL)_%.lib ;
 

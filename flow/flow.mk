@@ -145,10 +145,16 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESI
 
 # Parasitics and timing views, one session a corner
 VIEW_CORNERS := slow typical fast
-VIEWS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(DESIGN)_$(corner).spef $(BUILD)/final/$(DESIGN)_$(corner).lib)
+EARLY_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(DESIGN)_$(corner)_early.lib)
+VIEWS := $(foreach corner,$(VIEW_CORNERS),$(addprefix $(BUILD)/final/$(DESIGN)_$(corner),.spef .lib)) $(EARLY_VIEWS)
 
 $(BUILD)/final/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/views.tcl) $(FUNC_SDC)
 	$(call run_stage,views_$*,CORNER=$* $(OPENROAD) -no_init -exit flow/views.tcl)
+
+# Early view for hold beside each late view. List its targets, since the
+# pattern above also matches them and make would take it instead.
+$(EARLY_VIEWS): $(BUILD)/final/$(DESIGN)_%_early.lib: $(BUILD)/final/$(DESIGN)_%.lib $(FLOW_COMMON) $(call stamped,flow/views.tcl flow/early_view.py) $(FUNC_SDC)
+	$(call run_stage,views_$*_early,CORNER=$* VIEW_SIDE=early PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) -no_init -exit flow/views.tcl)
 
 $(BUILD)/final/$(DESIGN)_%.spef: $(BUILD)/final/$(DESIGN)_%.lib ;
 

@@ -17,13 +17,13 @@ GRADE_BUILD := build/$(GRADE)
 GRADE_TREE := $(GRADE_BUILD)/tree
 GRADE_SIGNOFF_OUT ?= build/signoff/$(GRADE)
 GRADE_FAILED := $(GRADE_BUILD)/signoff.failed
-GRADE_CHECKS := clock-report check_floorplan xcheck slvt-share scan-shift spare-report
+GRADE_CHECKS := clock-report check_floorplan xcheck slvt-share scan-shift spare-report view-check
 # The ECO revision's budgets (580 ps ingress inputs, 610 ps dispatch
 # outputs) are reported on the grade as information, by the ECO budget
 # check: the grade's ECO revision is not built, so they are no bar here
 GRADE_ECO_BUDGETS := $(GRADE_BUILD)/reports/final/eco_budgets.txt
 
-GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_TREE) -f flow/flow.mk -f scripts/checks.mk -f scripts/spares.mk \
+GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_TREE) -f flow/flow.mk -f scripts/checks.mk -f scripts/spares.mk -f scripts/views.mk \
 	BUILD=$(abspath $(GRADE_BUILD)) THREADS=$(THREADS)
 
 .PHONY: grade-tree grade-derived test-grade-derived 1g-signoff 1g-views 1g-layout-image
