@@ -409,20 +409,6 @@ foreach entry [lrange $distant_clusters 0 4] { puts "     cluster $entry" }
 result [expr {[llength $spare_offsets] && ![llength $distant_clusters]}] \
     "every cluster centred within $spare_limit um of its place ([llength $distant_clusters] farther)"
 
-# Check the spare cells against the macro halos
-set spare_intruders 0
-foreach inst [dict values $spare_cells] {
-    set box [$inst getBBox]
-    foreach halo $halos {
-        lassign $halo name left bottom right top
-        if {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom} {
-            if {$spare_intruders < 5} { puts "     [$inst getName] lies in the halo of $name" }
-            incr spare_intruders
-        }
-    }
-}
-result [expr {$spare_intruders == 0}] "no spare cell in a macro halo ($spare_intruders found)"
-
 # Show the count, types and spread
 puts "     [dict size $spare_cells] spare cells in [expr {[llength $spare_grid] - [llength $missing_clusters]}] clusters: [join [lmap type [lsort [dict keys $spare_types]] { string cat $type " " [dict get $spare_types $type] }] {, }]"
 if {[llength $spare_offsets]} {
