@@ -125,6 +125,109 @@ set hold_margin_ps 2
 set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 remove_fillers
 global_route -start_incremental
+
+# Put a buffer between a net and some of its loads, at x y, and estimate
+# the two nets it leaves
+proc add_buffer {net loads master prefix x y} {
+    global block
+    set index 0
+    while {[$block findInst ${prefix}_$index] ne "NULL"} { incr index }
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    set output [odb::dbNet_create $block ${prefix}_${index}_net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    foreach name [list [$net getName] [$output getName]] { est::estimate_parasitic_net [sta::find_net $name] }
+    return ${prefix}_$index
+}
+
+# Buffer a long net of few loads on each path that still misses setup, at
+# its driver. Swaps cannot mend a weak driver on a long wire: run q1's grade had a
+# NAND2x1 driving 47 um, 132 ps at SS, on a path that was SLVT already.
+set setup_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set dbu [$block getDbUnitsPerMicron]
+set setup_tried {}
+set clock_ports [lmap clock [all_clocks] { get_full_name [lindex [get_property $clock sources] 0] }]
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set ends [sta::find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0]
+    if {![llength $ends]} break
+    set count 0
+    foreach end $ends {
+        set longest {}
+        set launched 0
+        foreach pin [lreverse [[$end path] pins]] {
+            if {[$pin is_top_level_port]} {
+                set launched [expr {[get_full_name $pin] ni $clock_ports}]
+                continue
+            }
+            if {![$pin is_driver]} continue
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            set master [$inst getMaster]
+            if {!$launched} {
+                set launched [expr {[$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]]}]
+                continue
+            }
+            set iterm [$inst findITerm [sta::get_name [$pin port]]]
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [dict exists $setup_tried [$net getName]] || [llength [$net getITerms]] > 5} continue
+            set box [$net getTermBBox]
+            set length [expr {double([$box dx] + [$box dy]) / $dbu}]
+            if {$length > 20 && (![llength $longest] || $length > [lindex $longest 1])} { set longest [list $iterm $length] }
+        }
+        if {![llength $longest]} continue
+        lassign $longest iterm length
+        set net [$iterm getNet]
+        dict set setup_tried [$net getName] 1
+        set loads [lmap load [$net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+        set name [add_buffer $net $loads $setup_master setup_routed {*}[[$iterm getInst] getLocation]]
+        incr count
+        puts [format "  %s: %.1f ps, %s of %.1f um buffered at its driver by %s" [get_full_name [$end pin]] \
+            [sta::time_sta_ui [$end slack]] [$net getName] $length $name]
+    }
+    puts [format "Setup pass %d: %d endpoints under 0 ps, %d nets buffered, setup WNS now %.1f ps" $pass [llength $ends] $count \
+        [sta::worst_slack -max -scene slow]]
+    if {!$count} break
+}
+
+# Buffer the loads over their slew limit halfway from the driver, since
+# the wire's resistance sets their slew. Run q1's base had 12 head
+# registers 29 um from a BUFx24, at 336 ps at FF against a limit of 320.
+set slew_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set report [sta::with_output_to_variable text { report_check_types -max_slew -violators }]
+set over {}
+foreach {all pin_name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || [$pin is_top_level_port]} { error "slew repair: cannot take $pin_name" }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set iterm [$inst findITerm [sta::get_name [$pin port]]]
+    if {![$iterm isInputSignal]} { error "slew repair: $pin_name over its limit is no load" }
+    dict lappend over [[$iterm getNet] getName] $iterm
+}
+dict for {net_name loads} $over {
+    set net [$block findNet $net_name]
+    set driver {}
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {![llength $driver]} { error "slew repair: $net_name has no driver" }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set x 0
+    set y 0
+    foreach iterm [lsort -unique $loads] {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+    }
+    set n [llength [lsort -unique $loads]]
+    set name [add_buffer $net [lsort -unique $loads] $slew_master slew_routed [expr {($driver_x + $x / $n) / 2.0}] [expr {($driver_y + $y / $n) / 2.0}]]
+    puts "  $net_name: $n loads over their slew limit, buffered halfway by $name"
+}
+puts "Slew repair: [dict size $over] nets buffered, [sta::max_slew_violation_count] pins over their limit now"
+
+# Mend the hold misses, pass by pass
 for {set pass 1} {$pass <= 4} {incr pass} {
     set ends [sta::find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_margin_ps]
     if {![llength $ends]} break
@@ -132,19 +235,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         set pin [$end pin]
         set inst [sta::sta_to_db_inst [$pin instance]]
         set iterm [$inst findITerm [sta::get_name [$pin port]]]
-        set feed [$iterm getNet]
-        set index 0
-        while {[$block findInst hold_routed_$index] ne "NULL"} { incr index }
-        set buffer [odb::dbInst_create $block $hold_master hold_routed_$index]
-        set net [odb::dbNet_create $block hold_routed_${index}_net]
-        $iterm disconnect
-        $iterm connect $net
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm Y] connect $net
-        $buffer setLocation {*}[$inst getLocation]
-        $buffer setPlacementStatus PLACED
-        foreach name [list [$feed getName] [$net getName]] { est::estimate_parasitic_net [sta::find_net $name] }
-        puts [format "  %s: %.1f ps, buffered by hold_routed_%d" [get_full_name $pin] [sta::time_sta_ui [$end slack]] $index]
+        set name [add_buffer [$iterm getNet] [list $iterm] $hold_master hold_routed {*}[$inst getLocation]]
+        puts [format "  %s: %.1f ps, buffered by %s" [get_full_name $pin] [sta::time_sta_ui [$end slack]] $name]
     }
     puts [format "Hold pass %d: %d endpoints under %d ps, hold WNS now %s ps at SS, TT and FF" $pass [llength $ends] $hold_margin_ps \
         [join [lmap corner $repair_corners { format "%.1f" [sta::worst_slack -min -scene $corner] }] ", "]]

@@ -103,6 +103,14 @@ if {$pass == 1} {
 }
 puts "Pass $pass: [llength $routed_here] nets are routed by this stage"
 
+# Save at once when the repair changed no net, since the router stops on
+# an empty set of guides (DRT-0626); every net then has its wire
+if {![llength $routed_here]} {
+    check_antennas -report_file $reports/antennas.rpt
+    save final
+    exit
+}
+
 # Hold every routed net as special wiring, its own wire detached and its
 # pins free, so that the router routes around it and neither loads nor
 # rewrites it. Held as regular nets with the base's guides, every net was
