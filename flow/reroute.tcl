@@ -211,20 +211,41 @@ puts "Pass $pass: detailed routing left no violation"
 # (run e1: 8 M2 and M3 corner-spacing errors between completion nets and
 # held wires, none in the router's count), and its checker in this session
 # still sees the held nets as special.
-set window {}
+#
+# Each net is checked in its own window, grown by 5 um and merged with those
+# that it overlaps: one window over all of them spanned most of the die in
+# run q1 (hold buffers far apart) and took the checker past 37 GB.
+set margin [expr {5 * $dbu}]
+set windows {}
 foreach name $routed_here {
     set box [[$block findNet $name] getTermBBox]
-    if {![llength $window]} { set window [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
-    lassign $window x1 y1 x2 y2
-    set window [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+    lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
 }
-set margin [expr {5 * $dbu}]
-lassign $window x1 y1 x2 y2
+set merged 1
+while {$merged} {
+    set merged 0
+    set joined {}
+    foreach window $windows {
+        lassign $window x1 y1 x2 y2
+        set index 0
+        foreach other $joined {
+            lassign $other a1 b1 a2 b2
+            if {$x1 <= $a2 && $a1 <= $x2 && $y1 <= $b2 && $b1 <= $y2} {
+                lset joined $index [list [expr {min($x1, $a1)}] [expr {min($y1, $b1)}] [expr {max($x2, $a2)}] [expr {max($y2, $b2)}]]
+                set merged 1
+                break
+            }
+            incr index
+        }
+        if {$index == [llength $joined]} { lappend joined $window }
+    }
+    set windows $joined
+}
+puts "Pass $pass: checking [llength $routed_here] nets in [llength $windows] windows"
 set check $reports/check_$pass.rpt
 file delete $check
 write_db $stage_dir/routed.odb
-exec env CHECK_DB=$stage_dir/routed.odb CHECK_REPORT=$check \
-    CHECK_BOX=[list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] \
+exec env CHECK_DB=$stage_dir/routed.odb CHECK_REPORT=$check CHECK_BOXES=$windows \
     [info nameofexecutable] -no_init -threads [thread_count] -exit [file join [file dirname [info script]] route_check.tcl] >@ stdout 2>@ stderr
 file delete $stage_dir/routed.odb
 
