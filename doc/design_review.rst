@@ -686,3 +686,92 @@ covers it.
        release asks for SIGNOFF PASS and ``--release`` at every level that
        it builds.
      - ``signoff run ... --release`` at every level of the release run.
+
+Review of release 1.2
+---------------------
+
+The plan's section on spare cells and corrected views was reviewed once
+before the work began, against the budgets and sign-off's checks (*Sargasso-HSC
+design review*, section "Release 1.2"). The review did not read the routing
+scripts, the grade's constraints, the RTL or the testbench, and left open
+whether the timing model keeps the derates in its arcs. The view check
+settled it: ``write_timing_model`` keeps none, so the views carry nominal
+arcs and the top applies its own derates. Each finding is
+answered here with the part of the project that carries the fix and the
+check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Spare gates kept dont_touch stop the flow: the reroute stage
+       disconnects each held net's pins (ODB-0370), the grade's SLVT swap
+       stops on a dont_touch cell (ODB-0368), and a later metal change
+       could not reconnect one.
+     - high
+     - ``flow/spares.tcl`` holds the spare gates and their tie nets
+       dont_touch, and every spare locked in place, only inside the
+       sessions that resize (placement, clock tree, global routing, the
+       routed repair, the ECO revision's repair); the stage's ``save``
+       releases them before the database is written. The flops are never
+       dont_touch, since the tree builder connects them. The grade's SLVT
+       swap skips ``spare_*``.
+     - Run q1 at the base revision and the grade: every stage with a
+       resizer held and released the spares, the reroute stage detached
+       the held nets' pins with the spares in place, and the spare report
+       (``make spare-report``) found no spare resized, moved, removed or
+       connected after placement.
+   * - R2
+     - Moving the grade's views change into the base breaks the ECO
+       revision's views, whose constraints source the base's and hold no
+       ``set_driving_cell``.
+     - high
+     - ``constraints/func.sdc`` skips ``set_driving_cell`` when
+       ``views_without_driver`` is set, which ``flow/views.tcl`` does;
+       every SDC is read unchanged.
+     - ``make view-check`` at every level, which times the views at the
+       port budgets against flat timing within 2 ps, and its bad case
+       ``make test-view-check`` with views written with the driver, which
+       fails at the clock insertion (+22.7 ps early and +24.9 ps late at
+       SS on run q1's base layout).
+   * - R3
+     - The grade applies its patches without fuzz, so once the base
+       carries the views, reroute and hold-margin changes, its
+       ``views.patch``, ``reroute.patch`` and ``repair.patch`` no longer
+       apply and every ``make 1g-*`` target stops.
+     - medium
+     - The three patches were removed in the change that moved them into
+       the base. The spare insertion is in ``flow/stitch.tcl`` and
+       ``flow/spares.tcl``; the lines that hold the spares in
+       ``flow/place.tcl`` and ``flow/cts.tcl`` lie outside the context
+       lines of ``place.patch`` and ``cts.patch``.
+     - ``.ci/run`` lays the grade's copy of the flow (``make grade-tree``),
+       which stops on a patch that does not apply; run q1's grade, built
+       from that copy.
+   * - R4
+     - The busy stage to the dispatch slots' gate enables had +0.5 ps (r2)
+       and +2.1 ps (g6) at global routing, and a 17 um grid puts clusters
+       into the rows of the busy channel between the way macros.
+     - medium
+     - The busy channels between facing way macros and the east band
+       beside the payload macros, where the dispatch gather sits, take no
+       cluster; their grid points move to the nearest free place at least
+       8 um from every other cluster (7 of 81 clusters, 6.0 to 23.3 um).
+     - Path classes at placement and global routing at both periods,
+       before and after the spares, against r2 and g6, in run q1's record.
+   * - R5
+     - The ECO revision keeps no hold margin: its repair used 0 ps, and
+       release 1.0 kept +0.3 ps at FF, so a difference of extraction on a
+       new base can make it negative.
+     - medium
+     - ``eco/repair.tcl`` repairs hold with a 2 ps margin at both corners
+       that it loads, and the base's routed repair keeps 2 ps at SS, TT and
+       FF.
+     - The ECO revision's sign-off in run q1, with its thinnest hold and
+       its cause in the record.

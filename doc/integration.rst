@@ -62,19 +62,47 @@ Ports                                      Base (ps)    ECO (ps)
 =========================================  ===========  ==========
 
 The outside driver is a ``BUFx4_ASAP7_75t_L`` on every input, and the load
-5 fF on every output. The timing views are meant to leave the driver out, so
-that the top adds its own. Release 1.0's views of both revisions do not:
-they were written after ``set_drive 0``, which does not take the driving
-cell out of ``write_timing_model``'s arcs. Measured on the 1.0 GHz grade's
-layout at SS (its slow view written both ways), the driver makes the clock
-to output arcs 24.7 to 26.8 ps longer, the clock tree paths 23.3 to 25.4 ps
-longer, the inputs' setup constraints 12.2 to 20.8 ps shorter and their
-hold constraints 13.8 to 22.4 ps longer. The top would then read the
-outputs' hold about 25 ps better and the inputs' setup up to 21 ps better
-than they are. Release 1.0's views were not measured again, since their
-build was not kept. A top that uses them should time the block flat, or
-correct those arcs, until the base flow's views are rewritten at the next
-release of all levels. The grade's views are written without the driver.
+5 fF on every output. The timing views leave both out, so that the top adds
+its own, and they carry no derates, so the top applies its own 5% (10% on
+paths through a macro). Release 1.2's views replace release 1.0's, which
+counted the driver into every arc, since ``set_drive 0`` does not take the
+driving cell out of ``write_timing_model``'s arcs, and counted the 5 fF
+load twice into every clock-to-output arc. Measured on the base revision's
+layout of run q1 at SS, a view written with the driver has a clock
+insertion 22.7 to 24.9 ps longer, and one written with the load
+clock-to-output arcs 14.2 ps longer. A top that used release 1.0's views
+read the outputs' hold about 25 ps better and the inputs' setup up to
+21 ps better than they are.
+
+``write_timing_model`` writes one clock-to-output arc for each output, from
+the latest path, and early analysis takes the low end of the kit's pin
+capacitance ranges, which makes the same path 7 to 21 ps shorter. Each
+corner therefore has two views, and you read them as a pair: the late view
+(``hsc_slow.lib``) as the maximum and the early view (``hsc_slow_early.lib``)
+as the minimum, for example with ``read_liberty -corner slow -max`` and
+``-min``. The early view is the late view with its clock-to-output arcs
+timed at the low end of the ranges. ``make view-check`` times both views of
+the slow and fast corners at the port budgets and compares every port's
+setup and hold slack with the block's flat timing on the same parasitics,
+without derates, within 2 ps.
+
+Spare cells
+-----------
+
+Every level holds 81 clusters of spare cells for a later change in the
+metal layers alone, on a grid of 16.3 by 15.1 um over the standard-cell
+rows outside the macro halos, so that any cell of the logic lies within
+about 11 um of one (about 23 um beside the way macros' busy channels and
+the dispatch gather, which take no cluster). Each cluster holds two
+``NAND2x1``, two ``NOR2x1``, two ``INVx1``, a ``BUFx2``, an ``AOI22x1``, an
+``OAI22x1``, an ``XOR2x1``, a scan flop (``SDFHx1``, or a larger size where
+its scan output needed one) and a ``TIELOx1``, all LVT. The tie cell holds
+every gate input and the flop's D low, and gate outputs are open. The flop
+is clocked from the tree like any ungated register and is part of a scan
+chain, so using it changes no clock net and no chain. Every instance is
+named ``spare_COLUMN_ROW_KIND`` (for example ``spare_6_3_nand2_0``), and its
+tie net ``spare_COLUMN_ROW_tie_net``, so that a change can name the cells it
+uses. ``make spare-report`` lists them at every stage.
 
 Supply
 ------
@@ -121,6 +149,7 @@ File                                Content
 ``hsc_slow.lib``                    timing view at SS, 0.63 V, 100 C
 ``hsc_typical.lib``                 timing view at TT
 ``hsc_fast.lib``                    timing view at FF
+``hsc_*_early.lib``                 early view of each corner, for hold
 ``hsc.v``                           netlist without fill, taps and decaps
 ``hsc_slow.spef`` and the others    parasitics at each corner
 ``hsc.sdc``, ``hsc_shift.sdc``      constraints of the functional and shift modes

@@ -283,6 +283,57 @@ Runs of the 1.0 GHz speed grade, level ``hsc_1g``, at a 1.000 ns clock
      - 0 beyond stock blocks, 0 router violations
      - 24.9%
 
+Runs of release 1.2 (record ``q1-spares.rst``; hold at SS / FF, sign-off's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold (SS / FF)
+     - Overflow
+     - DRC
+     - SLVT share
+   * - ``q1`` base
+     - 3c89aec to 4e41932
+     - whole flow with spares, sign-off (PASS, 28 checks), every project check
+     - +9.0
+     - 0
+     - +14.6 / +1.7
+     - none
+     - 0 beyond stock blocks, 0 router violations
+     - 5.7%
+   * - ``q1`` ECO
+     - 4e41932, on q1's base database
+     - ECO revision, sign-off (PASS, 29 checks), every project check but the view check (2.03 ps against 2.0)
+     - +9.0
+     - 0
+     - +11.7 / +14.2 / +7.2ROW
+     - not run (84 nets rerouted)
+     - 0 beyond stock blocks, 0 router violations
+     - 5.7% (3,726 of 64,921)ROW
+   * - ``q1`` grade
+     - 3c89aec to 4e41932
+     - whole flow with spares, sign-off (PASS, 28 checks); clock report fails (+42.8 ps against 30)
+     - +8.7
+     - 0
+     - +19.5 / +2.2
+     - none
+     - 0 beyond stock blocks, 0 router violations
+     - 25.0%
+   * - ``m2`` (``m2-mutants.rst``)
+     - 2a5f562
+     - signoff mutants, bench and coverage
+     - 30 of 30 and 18 of 20 caught; 98 and 104 argued equivalent
+     -
+     -
+     -
+     -
+     -
+
 Bench and unit runs that decided something:
 
 .. list-table::

@@ -69,3 +69,11 @@ test-spare-report: $(BUILD)/place/$(DESIGN).odb
 	fi
 	$(call expect_failure,spare-report,SPARE_ODB=$(CHECK_CASES)/spare_report_bad.odb SPARE_LABEL=bad_case \
 	    SPARE_REFERENCE=$(CHECK_CASES)/spare_reference.txt $(SPARE_REPORT),$(SPARE_BAD_REASON))
+
+# Picture of the cells with the spare clusters marked, reduced for runs/
+SPARE_IMAGE_FILE := $(BUILD)/reports/final/$(DESIGN)_spares.png
+.PHONY: spare-image
+spare-image: $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(dir $(SPARE_IMAGE_FILE))
+	SPARE_IMAGE=1 IMAGE=$(SPARE_IMAGE_FILE) $(OPENROAD) -no_init -exit scripts/layout_image.tcl
+	convert $(SPARE_IMAGE_FILE) -resize 800x -colors 32 PNG8:runs/spares.png

@@ -56,6 +56,64 @@ that sign-off recorded.
 
 ## Status
 
+| Release | Commit | Levels | Run | What it holds |
+|---|---|---|---|---|
+| 1.0 | 4087bf6 | `hsc`, `hsc_eco` | r2 (`runs/r2-release.rst`) | the base revision and its ECO revision |
+| 1.1 | c06aec3 | `hsc_1g` | g7 (`runs/g1-grade.rst`) | the 1.0 GHz grade |
+| 1.2 | not cut | `hsc`, `hsc_eco`, `hsc_1g` | q1, development (`runs/q1-spares.rst`) | spare cells, early and late views without the outside driver and load, 2 ps of hold at every corner |
+
+Release 1.2 is prepared and not yet cut. Every level now holds 81 clusters
+of spare cells (972 cells, 1.5% of the placed instances) for a later
+change in the metal layers alone, and its Liberty views leave the outside
+driver and load out, with an early view beside each late one for hold.
+The base flow carries the grade's reroute fix, and the routed repair keeps
+2 ps of hold at SS, TT and FF. Mutants 13 and 92 now have tests and 98
+and 104 are argued equivalent (`runs/m2-mutants.rst`). Run q1, the
+development run of all three levels from an empty build folder, is
+recorded in `runs/q1-spares.rst` with its figures against r2 and g7.
+Release 1.2 needs one clean-checkout build of a single commit with an
+empty build folder that rebuilds all three levels, gives SIGNOFF PASS with
+every project check at each, and passes `signoff run ... --release` at
+each (about seven and a half hours). That run has not been made; until
+it is, releases 1.0 and 1.1 stand, and the figures in the table above are
+theirs.
+
+Run q1's figures, each level from its own sign-off report (the layout
+pictures in `runs/`, `runs/spares.png` among them, are q1's as well) (setup and hold
+in ps at SS / TT / FF; hold is the same in both modes). Figures that
+involve a macro rest on its typical-only view and are estimates.
+
+| Figure | `hsc` (q1) | `hsc_eco` (q1) | `hsc_1g` (q1) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS, 28 checks; every project check passes | SIGNOFF PASS, 29 checks (lock and frozen included); project checks pass but the view check (cpl_credit setup at SS off by 2.03 ps against 2.0, listed in `signoff/pending`); ECO count 1 cell, spares unchanged between start and end, clock report, floorplan, scan shift and X checks pass | SIGNOFF PASS, 28 checks; clock report fails (2 port registers at +42.8 ps against 30, listed in `signoff/pending`), the other project checks pass (floorplan, X checks, SLVT share, scan shift, spare report, view check); the ECO budgets read +5.7 ps at 580 ps (information; g6: -1.8) |
+| Setup, func | +9.0 / +275.2 / +400.4 | +9.0 / +246.7 / +305.1 | +8.7 / +220.2 / +290.0 |
+| Setup, shift | +6605 / +6705 / +6760 | +6592 at SS | +6563 at SS |
+| Hold | +14.6 / +8.0 / +1.7 | +11.7 / +14.2 / +7.2 | +19.5 / +9.3 / +2.2 |
+| Spares | 81 clusters, 972 cells, none changed after placement | unchanged between start and end (81 clusters, 972 cells) | 81 clusters, 972 cells |
+| View check (views against flat timing) | within 1.04 ps on 2,476 port checks | 2,475 of 2,476 port checks within 2 ps; `cpl_credit` setup at SS 2.03 ps off (a listed miss) | within 2 ps on 2,476 port checks |
+| SLVT share, final | 5.7% (3,726 of 64,920) | 5.7% (3,726 of 64,921) | 25.0% (16,475 of 65,786) |
+| Placed cells, utilization | 65,319, 54.6% | 65,320, 54.6%; 1 cell added (a hold buffer), 0.00% of 65,329 | 66,185, 54.9% |
+| Port registers against the mean, SS | +28.3 ps | +28.3 ps | +42.8 ps |
+| Clock slew at TT | 33.9 ps | 33.9 ps | 29.3 ps |
+| Static IR drop VDD / VSS | 1.12% / 1.10% | 1.12% / 1.10% | 0.93% / 1.22% |
+| Power on the workload at TT | 78.9 mW | 78.9 mW | 88.9 mW at 1.0 GHz |
+| Mutants caught, all / control | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 |
+
+Closed by this work, at the figures of run q1: the views' outside driver
+and load (release 1.0's views of `hsc` and `hsc_eco` counted both), the
+base reroute stage's stop on a new pin under a held wire, hold at SS,
+which the routed repair now keeps 2 ps over at every corner (the grade
+had +1.6 ps), and the four surviving mutants. Still open: release 1.2's
+clean run; the grade's port registers against the mean (+42.8 ps at SS
+against 30, on the `dsp_valid` register's branch) and the ECO revision's
+view check (`cpl_credit` 2.03 ps off against 2.0), both in
+`signoff/pending`;
+setup at SS shrank against r2 (+17.2 to +9.0 ps, the same dispatch read
+pointer to gather header path, after a new placement and route) and
+against g7 (+9.8 to +8.7 ps, now a replay index to payload macro input),
+with no cause found beyond the new placement; the grade's ECO revision is
+not built; and CI takes longer than its 20-minute aim.
+
 Both revisions are signed off, and release 1.0 is cut. Run r2 rebuilt the
 base and the ECO revision from an empty build folder, gave SIGNOFF PASS at
 both levels with every project check passing, and `signoff run ...
@@ -132,19 +190,21 @@ The project needs these tools on `PATH`:
 |---|---|
 | `make test` | the test command: sign-off's lock, design, bench, coverage and mutants checks |
 | `make synth`, `make floorplan`, `make global`, `make place` | the flow through placement, one checkpointed stage each, into `build/hsc/` |
-| `make cts`, `make grt`, `make route`, `make repair`, `make reroute`, `make final` | the clock tree, global and detailed routing, the routed repair (threshold swaps for setup, buffers for hold, on the extracted wires), the routing of the nets that the repair changed, and the final database |
-| `make gds`, `make views` | the GDS, and the parasitics, timing views, constraints and pin order file of both revisions and of the 1.0 GHz grade for hand-off |
+| `make cts`, `make grt`, `make route`, `make repair`, `make reroute`, `make final` | the clock tree, global and detailed routing, the routed repair (threshold swaps and buffers on long nets for setup, buffers for slew and for 2 ps of hold at SS, TT and FF, on the extracted wires), the routing of the nets that the repair changed, and the final database |
+| `make gds`, `make views` | the GDS, and the parasitics, late and early timing views, constraints and pin order file of both revisions and of the 1.0 GHz grade for hand-off |
 | `make eco`, `make eco-views` | the ECO revision alone from the routed base database, in `build/hsc_eco/`, and its views |
 | `make signoff` | rebuilds what is stale up to the GDS and views, runs `signoff run signoff/hsc.toml --record` (both modes, every check) and the project's own checks, then builds the ECO revision and does the same for it with `signoff/hsc_eco.toml` (`make eco-signoff` alone) |
 | `signoff run signoff/hsc.toml --release`, `signoff run signoff/hsc_eco.toml --release` | the release bars at each level, after `make signoff`: nothing may be open, and the figures must lie within 2% of the recorded ones |
 | `make checks` | the project's own checks: four-state simulation, ECO budgets, SLVT share, scan shift |
+| `make spare-report`, `make eco-spare-report` | the spare cells at every stage from placement on (count by type, clusters, distance from the grid, any resized, moved, removed or connected), and between the ECO revision's start and end |
+| `make view-check`, `make eco-view-check` | times the slow and fast views (late and early) at the port budgets against the level's flat timing on the same parasitics, within 2 ps |
 | `make clock-report` | insertion delay and skew of the routed tree at every corner, with the port registers held within 30 ps of the mean arrival |
 | `make eco-count`, `make eco-floorplan` | the ECO's cells added, resized, moved and removed against 3% of the base's instances, and its completion pins' edge, span and order |
-| `make test-checks`, `make test-clock-report` | runs each own check on its bad case, where it must fail |
-| `make layout-image`, `make grid-image` | draws the routed layout, or the supply grid over state-cache way 0, and writes the reduced picture to `runs/` |
+| `make test-checks`, `make test-clock-report` | runs each own check on its bad case, where it must fail (views written with the outside driver, a layout with a spare moved, resized, removed and connected, among others) |
+| `make layout-image`, `make grid-image`, `make spare-image` | draws the routed layout, the supply grid over state-cache way 0, or the cells with the spare clusters marked, and writes the reduced picture to `runs/` |
 | `make pin-table` | prints the plan's pin and macro tables from the final database |
 | `make pin-doc PIN_RUN=<run>` | writes the integration notes' pin table (`doc/pins.rst`) from both revisions' pin order files |
-| `make check_floorplan` | holds the placed design to the floorplan and scan targets |
+| `make check_floorplan` | holds the placed design to the floorplan and scan targets, and to the spare grid (a missing or changed cluster fails) |
 | `make early` | sign-off's early checks on the placed database |
 | `make model` | the Murphi models of the protocol and the pipeline (outside CI) |
 | `make 1g-STAGE` | a stage or target of the base flow for the 1.0 GHz grade, in `build/hsc_1g/` from the copy of the flow in `build/hsc_1g/tree/`: `1g-synth` to `1g-final`, `1g-gds`, `1g-views`, `1g-checks`, `1g-clock-report`, `1g-path-classes CLASS_STAGE=<stage>` (worst paths at SS by class) |
@@ -152,7 +212,7 @@ The project needs these tools on `PATH`:
 | `signoff run signoff/hsc_1g.toml --release` | the grade's release bars, after `make 1g-signoff` |
 | `make 1g-layout-image` | the grade's routed layout picture, `runs/layout-1g.png` |
 | `make grade-derived`, `make test-grade-derived` | the grade's design description and constraints against what `flow/hsc_1g/derive.sh` writes from the base's, and the check on its bad case |
-| `.ci/run` | what CI runs: `make test` beside the flow through placement, then the 1.0 GHz grade's configuration with the lock and design checks and its derived files, the early checks on the placed database, and the floorplan check with its two bad cases |
+| `.ci/run` | what CI runs: `make test` beside the flow through placement, then the 1.0 GHz grade's configuration with the lock and design checks and its derived files and its copy of the flow with its patches, the early checks on the placed database, and the floorplan check with its three bad cases |
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from
 the committed files.
