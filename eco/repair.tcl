@@ -178,6 +178,37 @@ foreach pin $order {
 }
 report_ports "completion pins moved"
 
+# Move the buffer that drives each moved output pin to the core's edge below
+# its new place. Left at the old pin, cpl_credit's buffer drove 41 um of wire
+# to the new one, and the Liberty views, which put the outside load at the
+# buffer's output, left out that wire's resistance times the load: the slow
+# view read cpl_credit's setup 2.03 ps better than flat timing (run q1).
+set moved_buffers {}
+foreach pin $order {
+    set bterm [$block findBTerm $pin]
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    set driver [[lindex $iterms 0] getInst]
+    if {[llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal] || ![string match BUF* [[$driver getMaster] getName]]} {
+        error "$pin is not driven by a port buffer alone"
+    }
+    set pin_box [$bterm getBBox]
+    set master [$driver getMaster]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax] - [$master getWidth]) / 2}]
+    set y [expr {[$core yMax] - [$master getHeight]}]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    lappend moved_buffers [$driver getName]
+    foreach iterm [$driver getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            est::estimate_parasitic_net [sta::find_net [[$iterm getNet] getName]]
+        }
+    }
+    puts "Moved $pin's buffer [$driver getName] to [um $x] [um $y] um"
+}
+report_ports "port buffers moved"
+
 # Set the port budgets, tightened by a margin for repair
 proc set_port_budgets {margin} {
     foreach {ports budget} [list $::ingress_inputs $::ingress_input $::dispatch_inputs $::dispatch_input $::completion_inputs $::completion_input] {
@@ -237,7 +268,8 @@ set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $base_cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[[$inst getMaster] getName] eq [lindex [dict get $base_cells $name] 0]} {
+    lassign [dict get $base_cells $name] master location
+    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
