@@ -103,6 +103,33 @@ if {$pass == 1} {
 }
 puts "Pass $pass: [llength $routed_here] nets are routed by this stage"
 
+# Passes of this stage, the first included
+set last_pass 4
+
+# The blockages that earlier passes put over errors, as {layer x1 y1 x2 y2}
+proc read_blockages {} {
+    set path $::stage_dir/blockages.txt
+    if {![file exists $path]} { return {} }
+    set handle [open $path]
+    set listed [split [string trim [read $handle]] \n]
+    close $handle
+    return [lmap line $listed { expr {$line eq "" ? [continue] : $line} }]
+}
+
+# Take listed blockages off the block, and stop unless each was found
+proc remove_blockages {listed} {
+    set removed 0
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+        set box [$obstruction getBBox]
+        set key [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {$key in $listed} {
+            odb::dbObstruction_destroy $obstruction
+            incr removed
+        }
+    }
+    if {$removed != [llength $listed]} { error "removed $removed of [llength $listed] blockages" }
+}
+
 # Save at once when the repair changed no net, since the router stops on
 # an empty set of guides (DRT-0626); every net then has its wire
 if {![llength $routed_here]} {
@@ -154,24 +181,55 @@ foreach entry $held {
 # (run g6: a hold buffer's pin under a gated clock leaf's M2 wire, one short
 # left after 40 iterations). Release each held net in a violation with a net
 # routed here: its wire is taken off, and the next pass routes it with the
-# nets of this stage and checks it with them. Stop on any other violation.
+# nets of this stage and checks it with them. A wire of this stage can also
+# touch a blockage that an earlier pass put over an error, since blockages
+# are off the wires' grid (release run of 1.2: a 2 nm short on M2 between a
+# completion net and its own blockage): such a blockage is taken off, and
+# the net is routed and checked again without it. Stop on any other
+# violation.
+set pattern {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
 if {$violations} {
-    set found [regexp -all -inline -line {^\s*srcs: (.*)$} $drc_text]
-    if {[llength $found] != 2 * $violations} { error "read [expr {[llength $found] / 2}] of $violations violations in $reports/drc_$pass.rpt" }
+    set found [regexp -all -inline $pattern $drc_text]
+    if {[llength $found] != 8 * $violations} { error "read [expr {[llength $found] / 8}] of $violations violations in $reports/drc_$pass.rpt" }
+    set listed [read_blockages]
     set released {}
+    set dropped {}
     set unreleased 0
-    foreach {all sources} $found {
+    foreach {all type sources ex1 ey1 ex2 ey2 layer_name} $found {
         set names [lmap {match name} [regexp -all -inline {net:(\S+)} $sources] { set name }]
         set mine [lmap name $names { expr {$name in $routed_here ? $name : [continue]} }]
         set others [lmap name $names { expr {$name in $routed_here ? [continue] : $name} }]
+        if {[llength $mine] && ![llength $others] && [string match *obstruction* $sources]} {
+            set hit {}
+            foreach blockage $listed {
+                lassign $blockage name bx1 by1 bx2 by2
+                if {$name eq $layer_name && $bx1 <= round($ex2 * $dbu) && round($ex1 * $dbu) <= $bx2 && $by1 <= round($ey2 * $dbu) && round($ey1 * $dbu) <= $by2} {
+                    lappend hit $blockage
+                }
+            }
+            if {[llength $hit]} {
+                lappend dropped {*}$hit
+                puts "Pass $pass: $type on $layer_name at $ex1 $ey1 between [join $mine {, }] and [llength $hit] blockages of an earlier pass, taken off"
+                continue
+            }
+        }
         if {![llength $mine] || ![llength $others]} { incr unreleased; continue }
         lappend released {*}$others
         puts "Pass $pass: violation between [join $mine {, }] and the held [join $others {, }]"
     }
-    set released [lsort -unique $released]
-    if {$unreleased || $pass == 3} {
+    if {$unreleased || $pass == $last_pass} {
         error "detailed routing left $violations violations, listed in $reports/drc_$pass.rpt"
     }
+    set dropped [lsort -unique $dropped]
+    if {[llength $dropped]} {
+        remove_blockages $dropped
+        set handle [open $stage_dir/blockages.txt w]
+        foreach blockage $listed {
+            if {$blockage ni $dropped} { puts $handle $blockage }
+        }
+        close $handle
+    }
+    set released [lsort -unique $released]
     set rerouted [lsort -unique [concat $released $routed_here]]
     foreach name $rerouted {
         set net [$block findNet $name]
@@ -253,7 +311,6 @@ file delete $stage_dir/routed.odb
 set handle [open $check]
 set text [read $handle]
 close $handle
-set pattern {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
 set errors [regexp -all -inline $pattern $text]
 set count [regexp -all -line {^violation type:} $text]
 if {[llength $errors] != 8 * $count} { error "read [expr {[llength $errors] / 8}] of $count errors in $check" }
@@ -277,7 +334,7 @@ foreach {all type sources ex1 ey1 ex2 ey2 layer_name} $errors {
 # one track wider on every side, in a new session. The other net keeps its
 # wire, since it may belong to the frozen clock tree.
 if {[llength $reroute]} {
-    if {$pass == 3} { error "[llength $reroute] errors on nets routed here are left after $pass passes, listed in $check" }
+    if {$pass == $last_pass} { error "[llength $reroute] errors on nets routed here are left after $pass passes, listed in $check" }
     foreach name [lsort -unique $reroute] {
         odb::dbWire_destroy [[$block findNet $name] getWire]
     }
@@ -295,22 +352,9 @@ if {[llength $reroute]} {
 puts "Pass $pass: no error on the nets routed here"
 
 # Remove the blockages of earlier passes
-if {[file exists $stage_dir/blockages.txt]} {
-    set handle [open $stage_dir/blockages.txt]
-    set listed [split [string trim [read $handle]] \n]
-    close $handle
-    set removed 0
-    foreach obstruction [$block getObstructions] {
-        set box [$obstruction getBBox]
-        set key [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        if {$key in $listed} {
-            odb::dbObstruction_destroy $obstruction
-            incr removed
-        }
-    }
-    if {$removed != [llength $listed]} { error "removed $removed of [llength $listed] blockages" }
-    file delete {*}[glob -nocomplain $stage_dir/pass_*.odb]
-}
+set listed [read_blockages]
+if {[llength $listed]} { remove_blockages $listed }
+file delete {*}[glob -nocomplain $stage_dir/pass_*.odb]
 
 # Stop on any net of two or more pins that has no wire
 set open {}
