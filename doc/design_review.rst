@@ -722,8 +722,9 @@ check or run that covers it.
        releases them before the database is written. The flops are never
        dont_touch, since the tree builder connects them. The grade's SLVT
        swap skips ``spare_*``.
-     - Run q1 at the base revision and the grade: every stage with a
-       resizer held and released the spares, the reroute stage detached
+     - Runs q1 and r3 (release 1.2) at the base revision and the grade:
+       every stage with a resizer held and released the spares, the
+       reroute stage detached
        the held nets' pins with the spares in place, and the spare report
        (``make spare-report``) found no spare resized, moved, removed or
        connected after placement.
@@ -752,8 +753,8 @@ check or run that covers it.
        ``flow/place.tcl`` and ``flow/cts.tcl`` lie outside the context
        lines of ``place.patch`` and ``cts.patch``.
      - ``.ci/run`` lays the grade's copy of the flow (``make grade-tree``),
-       which stops on a patch that does not apply; run q1's grade, built
-       from that copy.
+       which stops on a patch that does not apply; the grade of runs q1 and
+       r3, built from that copy.
    * - R4
      - The busy stage to the dispatch slots' gate enables had +0.5 ps (r2)
        and +2.1 ps (g6) at global routing, and a 17 um grid puts clusters
@@ -773,5 +774,5 @@ check or run that covers it.
      - ``eco/repair.tcl`` repairs hold with a 2 ps margin at both corners
        that it loads, and the base's routed repair keeps 2 ps at SS, TT and
        FF.
-     - The ECO revision's sign-off in run q1, with its thinnest hold and
-       its cause in the record.
+     - The ECO revision's sign-off in runs q1 and r3, with its thinnest
+       hold and its cause in the records.

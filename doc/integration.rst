@@ -23,7 +23,10 @@ edges, and west to east on the north and south edges.
 .. include:: pins.rst
 
 You regenerate the table with ``make pin-doc PIN_RUN=<run>`` once both
-revisions are built. Only the completion pins differ between the revisions.
+revisions are built. Only the completion pins differ between the revisions,
+and with them the place of ``cpl_credit``'s output buffer, which the ECO
+revision moves to the core edge under its new pin (since release 1.2), so
+that no long wire lies between the buffer and the pin.
 The ingress pins face the mesh stop in the west, and the dispatch pins face
 the handler engines in the east.
 
@@ -124,12 +127,12 @@ and 1.0 mW for each register file.
 ==========  =============  =============  ============================
 Revision    VDD            VSS            Run
 ==========  =============  =============  ============================
-Base        1.10%          1.10%          r1
-ECO         1.10%          1.10%          r1
+Base        1.12%          1.10%          r3
+ECO         1.12%          1.10%          r3
 ==========  =============  =============  ============================
 
 The top's grid may thus add at most the rest of the 2% at the block's pins:
-0.90% on each rail in both revisions. These figures rest on the assumed macro
+0.88% on VDD and 0.90% on VSS in both revisions. These figures rest on the assumed macro
 power and are estimates.
 
 Views
@@ -181,24 +184,27 @@ scripts, so it drops into the base revision's place.
   not shrink with the block's period, so the top keeps them as at 900 MHz.
 - Inside the block, a few registers that launch the busy stage and the
   queue reads are clocked up to about 100 ps before the mean arrival, on
-  clock buffers of their own; none of them is on a port path, and the
-  registers on port paths stay within 30 ps of the mean, as in the base.
-  The top sees only the ports, so this changes nothing at the top.
-- Cells: up to 32% SLVT (24.9% in run g6, against the base revision's
-  6.2%), so the grade's leakage and power are higher than the base's.
-- Clock arrival at the registers' mean, run g6 on sign-off's extraction:
-  278.9 ps at SS, 209.7 at TT, 170.9 at FF (sign-off's clock figures); the
-  macros' clock pins come 27 to 45 ps after the mean at SS (the grade's
-  clock report). The port registers lie within 26.5 ps of the mean at SS.
-- Power, run g6: 88.3 mW on the bench's workload at TT and 1.0 GHz (base:
-  78.5 mW at 900 MHz), of which 60.1 mW is the macros' assumed power,
-  8.2 mW the clock and 1.6 mW leakage. Static IR drop 0.93% on VDD and
+  clock buffers of their own; none of them is on a port path. The tree
+  stage gives port registers that it clocks more than 25 ps late a branch
+  of their own to the mean (in run r3 the dispatch valid register and its
+  skid register), so the registers on port paths stay within 30 ps of the
+  mean, as in the base. The top sees only the ports, so this changes
+  nothing at the top.
+- Cells: up to 32% SLVT (25.0% in run r3, against the base revision's
+  5.8%), so the grade's leakage and power are higher than the base's.
+- Clock arrival at the registers' mean, run r3 on sign-off's extraction:
+  278.5 ps at SS, 209.5 at TT, 170.9 at FF (sign-off's clock figures); the
+  macros' clock pins come 34 to 48 ps after the mean at SS (the grade's
+  clock report). The port registers lie within 23.9 ps of the mean at SS.
+- Power, run r3: 88.9 mW on the bench's workload at TT and 1.0 GHz (base:
+  78.9 mW at 900 MHz), of which 60.1 mW is the macros' assumed power,
+  8.6 mW the clock and 1.6 mW leakage. Static IR drop 0.93% on VDD and
   1.22% on VSS, fed from the M9 pins. Both rest on the macros' assumed
   power and are estimates.
-- The ECO revision's budgets are not met by the grade: at 580 ps the
-  ingress inputs have -1.8 ps (run g6, one endpoint), while the dispatch
-  outputs have +144.1 ps at 610 ps. A top that needs 580 ps on the ingress
-  inputs at 1.0 GHz needs an ECO revision of the grade, which is not built.
+- The ECO revision's budgets on the grade, as information: at 580 ps the
+  ingress inputs have +9.9 ps (run r3; run g6 had -1.8 ps), and the
+  dispatch outputs +163.1 ps at 610 ps. No ECO revision of the grade is
+  built, so a top that needs them at 1.0 GHz has no signed-off layout.
 - Views: ``make 1g-views`` (and ``make views``) builds the same set as for
   the base revision in ``build/hsc_1g/final``: GDS, database and DEF, LEF,
   Liberty at SS, TT and FF (``hsc_slow.lib``, ``hsc_typical.lib``,

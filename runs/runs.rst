@@ -283,7 +283,7 @@ Runs of the 1.0 GHz speed grade, level ``hsc_1g``, at a 1.000 ns clock
      - 0 beyond stock blocks, 0 router violations
      - 24.9%
 
-Runs of release 1.2 (record ``q1-spares.rst``; hold at SS / FF, sign-off's):
+Runs of release 1.2 (records ``q1-spares.rst`` and ``r3-release.rst``; hold at SS / FF, sign-off's):
 
 .. list-table::
    :header-rows: 1
@@ -311,16 +311,43 @@ Runs of release 1.2 (record ``q1-spares.rst``; hold at SS / FF, sign-off's):
      - ECO revision, sign-off (PASS, 29 checks), every project check but the view check (2.03 ps against 2.0)
      - +9.0
      - 0
-     - +11.7 / +14.2 / +7.2ROW
+     - +11.7 / +7.2
      - not run (84 nets rerouted)
      - 0 beyond stock blocks, 0 router violations
-     - 5.7% (3,726 of 64,921)ROW
+     - 5.7% (3,726 of 64,921)
    * - ``q1`` grade
      - 3c89aec to 4e41932
      - whole flow with spares, sign-off (PASS, 28 checks); clock report fails (+42.8 ps against 30)
      - +8.7
      - 0
      - +19.5 / +2.2
+     - none
+     - 0 beyond stock blocks, 0 router violations
+     - 25.0%
+   * - ``r3`` base
+     - 7d6b4d2, reroute and later from 74849ac
+     - release 1.2: whole flow from a clean clone and an empty folder, sign-off (PASS, 28 checks), every project check, release PASS, 29 checks
+     - +8.6
+     - 0
+     - +11.6 / +6.5
+     - none
+     - 0 beyond stock blocks, 0 router violations
+     - 5.8%
+   * - ``r3`` ECO
+     - 74849ac, on r3's base database
+     - release 1.2: ECO revision, sign-off (PASS, 29 checks), every project check, release PASS, 30 checks
+     - +8.6
+     - 0
+     - +11.6 / +6.5
+     - not run (73 nets rerouted)
+     - 0 beyond stock blocks, 0 router violations
+     - 5.8%
+   * - ``r3`` grade
+     - 7d6b4d2, reroute and later from 74849ac
+     - release 1.2: whole flow from a clean clone and an empty folder, sign-off (PASS, 28 checks), every project check, release PASS, 29 checks
+     - +13.0
+     - 0
+     - +17.5 / +2.5
      - none
      - 0 beyond stock blocks, 0 router violations
      - 25.0%

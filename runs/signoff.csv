@@ -14,19 +14,19 @@ hsc,bench_replay_read_msg_latency,7
 hsc,bench_replay_read_wake_latency,6
 hsc,bench_table_requests,120
 hsc,bench_victim_wake_latency,6
-hsc,cell_area_um2,10201.2
+hsc,cell_area_um2,10201.4
 hsc,core_area_um2,32006
 hsc,die_area_um2,33861.1
 hsc,excepted_endpoints,4
 hsc,exceptions,5
-hsc,hold_slack_ns,0.001674
+hsc,hold_slack_ns,0.006546
 hsc,max_delays_ns,1.111
 hsc,period_ns,1.111
-hsc,power_mw,78.9395
-hsc,setup_slack_ns,0.009005
+hsc,power_mw,78.9409
+hsc,setup_slack_ns,0.008558
 hsc,synth_cells,55565
 hsc,timed_endpoints,58912
-hsc,wire_length_um,487643
+hsc,wire_length_um,487605
 hsc_1g,bench_burst_max_latency,10
 hsc_1g,bench_busy_way_msgs_per_kcycle,1000
 hsc_1g,bench_cycles,13958
@@ -42,19 +42,19 @@ hsc_1g,bench_replay_read_msg_latency,7
 hsc_1g,bench_replay_read_wake_latency,6
 hsc_1g,bench_table_requests,120
 hsc_1g,bench_victim_wake_latency,6
-hsc_1g,cell_area_um2,10297
+hsc_1g,cell_area_um2,10296.3
 hsc_1g,core_area_um2,32006
 hsc_1g,die_area_um2,33861.1
 hsc_1g,excepted_endpoints,4
 hsc_1g,exceptions,5
-hsc_1g,hold_slack_ns,0.002203
+hsc_1g,hold_slack_ns,0.002455
 hsc_1g,max_delays_ns,1
 hsc_1g,period_ns,1
-hsc_1g,power_mw,88.8519
-hsc_1g,setup_slack_ns,0.008737
+hsc_1g,power_mw,88.8772
+hsc_1g,setup_slack_ns,0.012978
 hsc_1g,synth_cells,55565
 hsc_1g,timed_endpoints,58912
-hsc_1g,wire_length_um,491476
+hsc_1g,wire_length_um,491603
 hsc_eco,bench_burst_max_latency,10
 hsc_eco,bench_busy_way_msgs_per_kcycle,1000
 hsc_eco,bench_cycles,13958
@@ -70,16 +70,16 @@ hsc_eco,bench_replay_read_msg_latency,7
 hsc_eco,bench_replay_read_wake_latency,6
 hsc_eco,bench_table_requests,120
 hsc_eco,bench_victim_wake_latency,6
-hsc_eco,cell_area_um2,10201.3
+hsc_eco,cell_area_um2,10201.4
 hsc_eco,core_area_um2,32006
 hsc_eco,die_area_um2,33861.1
 hsc_eco,excepted_endpoints,4
 hsc_eco,exceptions,5
-hsc_eco,hold_slack_ns,0.007202
+hsc_eco,hold_slack_ns,0.006546
 hsc_eco,max_delays_ns,1.111
 hsc_eco,period_ns,1.111
-hsc_eco,power_mw,78.9389
-hsc_eco,setup_slack_ns,0.009005
+hsc_eco,power_mw,78.9404
+hsc_eco,setup_slack_ns,0.008553
 hsc_eco,synth_cells,55565
 hsc_eco,timed_endpoints,58912
-hsc_eco,wire_length_um,489644
+hsc_eco,wire_length_um,489575
