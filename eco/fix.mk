@@ -17,3 +17,115 @@ $(FIX_SRC)/.applied: $(call stamped,$(FIX_RELEASED) $(FIX_PATCH)) | $(BUILD)/.ex
 	cp -r rtl tb $(FIX_SRC)/
 	patch -d $(FIX_SRC) -p1 -F0 --no-backup-if-mismatch < $(FIX_PATCH)
 	@touch $@
+
+# The smallest case: the flag and the output bit alone, from its own patch
+FIX_TRIAL_SRC := build/fix_trial/src
+FIX_TRIAL_PATCH := eco/overflow_trial.patch
+
+$(FIX_TRIAL_SRC)/.applied: $(call stamped,$(FIX_RELEASED) $(FIX_TRIAL_PATCH)) | $(BUILD)/.exists
+	@rm -rf $(FIX_TRIAL_SRC)
+	@mkdir -p $(FIX_TRIAL_SRC)
+	cp -r rtl tb $(FIX_TRIAL_SRC)/
+	patch -d $(FIX_TRIAL_SRC) -p1 -F0 --no-backup-if-mismatch < $(FIX_TRIAL_PATCH)
+	@touch $@
+
+# Synthesis of the patched RTL at the base's settings, and at the grade's
+# in its copy of the flow
+fix_files = $(addprefix $(abspath $(1))/,$(shell jq -r '.files[]' design.json))
+
+build/fix/synth/$(DESIGN).v: $(FIX_SRC)/.applied $(call stamped,flow/synth.tcl flow/config.tcl)
+	$(call run_stage,synth,BUILD_DIR=$(abspath build/fix) RTL_FILES="$(call fix_files,$(FIX_SRC))" $(YOSYS) -c flow/synth.tcl)
+
+build/fix_trial/synth/$(DESIGN).v: $(FIX_TRIAL_SRC)/.applied $(call stamped,flow/synth.tcl flow/config.tcl)
+	$(call run_stage,synth,BUILD_DIR=$(abspath build/fix_trial) RTL_FILES="$(call fix_files,$(FIX_TRIAL_SRC))" $(YOSYS) -c flow/synth.tcl)
+
+build/hsc_1g_fix/synth/$(DESIGN).v: $(FIX_SRC)/.applied $(call stamped,flow/synth.tcl flow/config.tcl flow/hsc_1g/settings.tcl) | grade-tree
+	$(call run_stage,synth,cd $(GRADE_TREE) && BUILD_DIR=$(abspath build/hsc_1g_fix) RTL_FILES="$(call fix_files,$(FIX_SRC))" $(YOSYS) -c flow/synth.tcl)
+
+build/fix/%: private LOGS := build/fix/logs
+build/fix_trial/%: private LOGS := build/fix_trial/logs
+
+# A level made by the change. Its stages run the scripts from ROOT (the
+# grade's copy of the flow for the grade), with the level's constraints:
+#   1 level, 2 start build, 3 functional constraints, 4 root, 5 synthesized
+#   netlist of the patched RTL, 6 environment of the change
+define fix_level
+$(1)_BUILD := build/$(1)
+$(1)_FINAL := build/$(1)/final/$(DESIGN)
+$(1)_START := $(2)/final/$(DESIGN).odb
+$(1)_ENV := BUILD_DIR=$(abspath build/$(1)) FUNC_CONSTRAINTS=$(3) THREADS=$(THREADS)
+$(1)_RUN := cd $(4) &&
+$(1)_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(addprefix build/$(1)/final/$(DESIGN)_$(corner),.spef .lib) build/$(1)/final/$(DESIGN)_$(corner)_early.lib)
+$(1)_HANDOFF := $(addprefix build/$(1)/final/$(DESIGN),.def .v .lef .gds .sdc _shift.sdc _pins.txt) build/$(1)/final/scan_chains.txt
+
+build/$(1)/%: private LOGS := $(abspath build/$(1))/logs
+
+# Connect the spares, then judge the change's paths before routing
+build/$(1)/change/$(DESIGN).odb: $(2)/final/$(DESIGN).odb $(foreach corner,slow typical fast,$(2)/final/$(DESIGN)_$(corner).spef) \
+	    $(FLOW_COMMON) $(FUNC_SDC) $(call stamped,eco/fix.tcl eco/fix_logic.tcl flow/spares.tcl flow/clock.tcl eco/func.sdc constraints/hsc_1g/func.sdc)
+	$$(call run_stage,change,$$($(1)_RUN) $(6) FIX_START=$(abspath $(2))/final/$(DESIGN).odb $$($(1)_ENV) $(OPENROAD) -no_init -exit $(abspath eco/fix.tcl))
+
+build/$(1)/reports/change/timing.rpt: build/$(1)/change/$(DESIGN).odb $(call stamped,eco/fix_timing.tcl)
+	$$(call run_stage,change_timing,$$($(1)_RUN) FIX_STAGE=change FIX_START=$(abspath $(2))/final/$(DESIGN).odb $$($(1)_ENV) \
+	    $(OPENROAD) -no_init -exit $(abspath eco/fix_timing.tcl))
+
+# Route the changed nets, holding every other wire
+build/$(1)/route/$(DESIGN).odb: build/$(1)/change/$(DESIGN).odb build/$(1)/reports/change/timing.rpt $(FLOW_COMMON) $(call stamped,flow/reroute.tcl flow/route_check.tcl)
+	$$(call run_stage,route,$$($(1)_RUN) REROUTE_FROM=change REROUTE_TO=route $$($(1)_ENV) $(OPENROAD) -no_init -exit flow/reroute.tcl)
+
+# The final database, DEF, netlist, abstract and chain order
+build/$(1)/final/$(DESIGN).odb: build/$(1)/route/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/final.tcl flow/scan.tcl flow/chains.tcl)
+	$$(call run_stage,final,$$($(1)_RUN) FINAL_SOURCE=route $$($(1)_ENV) $(OPENROAD) -no_init -exit flow/final.tcl)
+
+$(addprefix build/$(1)/final/$(DESIGN),.def .v .lef) build/$(1)/final/scan_chains.txt: build/$(1)/final/$(DESIGN).odb ;
+
+build/$(1)/final/$(DESIGN).gds: build/$(1)/final/$(DESIGN).odb build/$(1)/final/$(DESIGN).def $(call stamped,flow/stream.py flow/config.tcl)
+	$$(call run_stage,gds,$(PYTHON_EXE) flow/stream.py build/$(1)/final/$(DESIGN).def $$@)
+
+# Parasitics, timing views, constraints and pin order, as the base writes them
+build/$(1)/final/$(DESIGN)_%.lib: build/$(1)/final/$(DESIGN).odb $(FLOW_COMMON) $(call stamped,flow/views.tcl)
+	$$(call run_stage,views_$$*,$$($(1)_RUN) CORNER=$$* $$($(1)_ENV) $(OPENROAD) -no_init -exit flow/views.tcl)
+
+$(foreach corner,$(VIEW_CORNERS),build/$(1)/final/$(DESIGN)_$(corner)_early.lib): build/$(1)/final/$(DESIGN)_%_early.lib: build/$(1)/final/$(DESIGN)_%.lib $(call stamped,flow/early_view.py)
+	$$(call run_stage,views_$$*_early,$$($(1)_RUN) CORNER=$$* VIEW_SIDE=early PYTHON_EXE=$(PYTHON_EXE) $$($(1)_ENV) $(OPENROAD) -no_init -exit flow/views.tcl)
+
+build/$(1)/final/$(DESIGN)_%.spef: build/$(1)/final/$(DESIGN)_%.lib ;
+
+build/$(1)/final/$(DESIGN).sdc: build/$(1)/final/$(DESIGN)_slow.spef build/$(1)/final/$(DESIGN)_fast.spef $(call stamped,flow/sdc.tcl)
+	$$(call run_stage,sdc_func,$$($(1)_RUN) MODE=func $$($(1)_ENV) $(OPENROAD) -no_init -exit flow/sdc.tcl)
+
+build/$(1)/final/$(DESIGN)_shift.sdc: build/$(1)/final/$(DESIGN)_slow.spef build/$(1)/final/$(DESIGN)_fast.spef $(call stamped,flow/sdc.tcl) $(SHIFT_SDC)
+	$$(call run_stage,sdc_shift,$$($(1)_RUN) MODE=shift $$($(1)_ENV) $(OPENROAD) -no_init -exit flow/sdc.tcl)
+
+build/$(1)/final/$(DESIGN)_pins.txt: build/$(1)/final/$(DESIGN).odb $(call stamped,scripts/pin_order.tcl)
+	$$(call run_stage,pins,PIN_ODB=build/$(1)/final/$(DESIGN).odb PIN_FILE=$$@ $(OPENROAD) -no_init -exit scripts/pin_order.tcl)
+
+.PHONY: $(1) $(1)-views $(1)-checks $(1)-signoff
+$(1): build/$(1)/final/$(DESIGN).odb
+$(1)-views: $$($(1)_VIEWS) $$($(1)_HANDOFF)
+
+# The project's checks on the level, as at the level that it starts from
+$(1)-checks: $$($(1)_VIEWS) $$($(1)_HANDOFF) $(5)
+	@status=0; \
+	echo "== $(1): clock report"; \
+	($$($(1)_RUN) STAGE=final $$($(1)_ENV) $(OPENROAD) -no_init -exit scripts/clock_report.tcl) || status=1; \
+	echo "== $(1): floorplan"; \
+	($$($(1)_RUN) CHECKED_ODB=$(abspath build/$(1))/final/$(DESIGN).odb $(7) $$($(1)_ENV) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl) || status=1; \
+	echo "== $(1): X checks"; \
+	($$($(1)_RUN) $$($(1)_ENV) scripts/xcheck.sh synth $(abspath $(5)) && $$($(1)_RUN) $$($(1)_ENV) scripts/xcheck.sh final $(abspath build/$(1))/final/$(DESIGN).v) || status=1; \
+	echo "== $(1): SLVT share"; \
+	($$($(1)_RUN) SLVT_SOURCE=$(abspath build/$(1))/final/$(DESIGN).odb $$($(1)_ENV) $(OPENROAD) -no_init -exit scripts/slvt_share.tcl) || status=1; \
+	echo "== $(1): scan shift"; \
+	($$($(1)_RUN) $$($(1)_ENV) scripts/scan_shift.sh $(abspath build/$(1))/final/$(DESIGN).v $(abspath build/$(1))/final/scan_chains.txt) || status=1; \
+	echo "== $(1): view check"; \
+	($$($(1)_RUN) $$(call view_check,$(abspath build/$(1))/final/$(DESIGN).odb,$(abspath build/$(1))/final,$(3),$(abspath build/$(1))/checks/view-check)) || status=1; \
+	echo "== $(1): spare report"; \
+	$(MAKE) --no-print-directory fix-spare-report FIX_LEVEL=$(1) FIX_START_ODB=$(2)/final/$(DESIGN).odb || status=1; \
+	exit $$$$status
+endef
+
+FIX_BASE_ENV :=
+$(eval $(call fix_level,hsc_fix,build/hsc,$(abspath constraints/func.sdc),.,build/fix/synth/$(DESIGN).v,,))
+$(eval $(call fix_level,hsc_eco_fix,build/hsc_eco,$(abspath eco/func.sdc),.,build/fix/synth/$(DESIGN).v,,REVISION=eco))
+$(eval $(call fix_level,hsc_1g_fix,build/hsc_1g,$(abspath constraints/hsc_1g/func.sdc),$(GRADE_TREE),build/hsc_1g_fix/synth/$(DESIGN).v,,))
+$(eval $(call fix_level,hsc_fix_trial,build/hsc,$(abspath constraints/func.sdc),.,build/fix_trial/synth/$(DESIGN).v,FIX_TRIAL=1,))

@@ -16,7 +16,7 @@ gds = "$fix_build/final/hsc.gds"
 [frozen]
 start = "$fix_start"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "V1", "V2", "V3"]
+layers = ["M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4"]
 reason = "the change connects spare cells that stand in the released layout, so every cell, the clock tree, the ports, pins, pin order and outline stay as released; only the wires and vias of the nets that it touches change, on the layers listed"
 
 [[macro]]

@@ -1,0 +1,399 @@
+# Error overflow flag on the spare cells of a routed final database
+source [file join [file dirname [info script]] .. flow common.tcl]
+source $root/flow/spares.tcl
+source $root/flow/clock.tcl
+source $root/eco/fix_logic.tcl
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $threads}]
+
+# The trial connects the flag and the output bit alone, with no skid bit
+set trial [expr {[info exists ::env(FIX_TRIAL)] && $::env(FIX_TRIAL) eq "1"}]
+set stage_dir $build/change
+set reports $build/reports/change
+file mkdir $stage_dir $reports
+
+# Keep the output and skid flops this far inside the port register bound
+set port_arrival_margin_ps 10
+set flop_bound_ps [expr {$port_skew_ps - $port_arrival_margin_ps}]
+
+# Route the changed nets on these layers only
+set fix_top_layer M5
+
+# Read the released final database and its extracted parasitics
+set start $::env(FIX_START)
+read_views {slow typical fast}
+read_db $start
+puts "Read $start"
+set_wire_models
+estimate_parasitics -placement
+foreach corner {slow typical fast} { read_spef -corner $corner [file rootname $start]_$corner.spef }
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_CONSTRAINTS)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} { return [expr {double($value) / $::dbu}] }
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+proc distance {a b} { return [expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}] }
+
+# Return the register whose name matches, stopping unless there is one
+proc register {pattern} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[regexp $pattern [$inst getName]] && [$inst findITerm QN] ne "NULL"} { lappend found $inst }
+    }
+    if {[llength $found] != 1} { error "[llength $found] registers match $pattern" }
+    return [lindex $found 0]
+}
+proc output_net {inst} { return [[$inst findITerm QN] getNet] }
+
+# Find the registers that the flag reads. Each register holds its RTL
+# value and drives QN, so a leaf variable below is the inverted value;
+# reset is the synchronizer's QN itself.
+puts "Finding the registers"
+set leaves {}
+set counters {}
+for {set bit 0} {$bit < 8} {incr bit} {
+    set inst [register "^error_count\\\\\\\[$bit\\\\\\\]\\\$"]
+    lappend counters $inst
+    dict set leaves count$bit [output_net $inst]
+}
+dict set leaves result_valid [output_net [register {^result_valid\$}]]
+dict set leaves ecc_high [output_net [register {^result\\\[3\\\]\$}]]
+dict set leaves ecc_low [output_net [register {^result\\\[2\\\]\$}]]
+dict set leaves reset [output_net [register {^u_reset_sync\.second_stage\$}]]
+dict set leaves busy_valid [output_net [register {^busy_valid\$}]]
+dict set leaves kind_low [output_net [register {^busy_kind\\\[0\\\]\$}]]
+dict set leaves kind_high [output_net [register {^busy_kind\\\[1\\\]\$}]]
+dict set leaves busy_clear [output_net [register {^u_issue\.busy_clear\$}]]
+dict for {name net} $leaves { puts [format "  %-13s %s" $name [$net getName]] }
+
+# Find the error count's own terms among the nets that feed its registers:
+# the count at 255, a lookup with a double error, and the count's keep
+# term (neither reset nor ERROR_CLEAR, whose kind is 3)
+set candidates {}
+foreach inst $counters {
+    foreach gate [lindex [net_cone [[$inst findITerm D] getNet] 400] 1] { dict set candidates [lindex $gate 0] 1 }
+}
+set candidates [lmap name [dict keys $candidates] { $block findNet $name }]
+puts "Searching [llength $candidates] nets that feed the error count"
+set terms {
+    count_full {count0 count1 count2 count3 count4 count5 count6 count7}
+        {!$count0 && !$count1 && !$count2 && !$count3 && !$count4 && !$count5 && !$count6 && !$count7}
+    lookup_double {result_valid ecc_high ecc_low} {!$result_valid && !$ecc_high && $ecc_low}
+    count_keep {reset busy_valid kind_low kind_high busy_clear}
+        {!($reset || (!$busy_valid && !$kind_low && !$kind_high && !$busy_clear))}
+}
+set found {}
+foreach {term variables expression} $terms {
+    set matches [nets_computing $candidates [lmap variable $variables { [dict get $leaves $variable] getName }] $variables $expression]
+    if {![llength $matches]} { error "no net computes $term" }
+    lassign [lindex $matches 0] net polarity
+    dict set found $term [list $net $polarity]
+    puts [format "  %-13s %s (%s), of %d matches" $term [$net getName] $polarity [llength $matches]]
+}
+
+# The gates below take the count's terms in these polarities
+foreach {term polarity} {count_full positive lookup_double negative count_keep positive} {
+    if {[lindex [dict get $found $term] 1] ne $polarity} { error "$term is [lindex [dict get $found $term] 1], the gates take it $polarity" }
+}
+
+# Find the dispatch output's signals: the clock-gate enables of the output
+# and skid registers, skid_valid's output, and the port's buffer, whose
+# input a tie cell holds low
+proc gate_enable {pattern} {
+    set nets {}
+    foreach inst [$::block getInsts] {
+        if {[string match $pattern [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+            dict set nets [[[$inst findITerm ENA] getNet] getName] 1
+        }
+    }
+    if {[dict size $nets] != 1} { error "the clock gates $pattern have [dict size $nets] enable nets" }
+    return [$::block findNet [lindex [dict keys $nets] 0]]
+}
+set output_enable [gate_enable u_dispatch.u_output_gate.u_cell*]
+set skid_enable [gate_enable u_dispatch.u_skid_gate.u_cell*]
+set skid_valid [output_net [register {^u_dispatch\.skid_valid\$}]]
+set port [$block findBTerm {dsp_data[26]}]
+set port_buffer [[[$port getNet] getFirstOutput] getInst]
+if {![string match BUF* [[$port_buffer getMaster] getName]]} { error "dsp_data\[26\] is driven by [$port_buffer getName], no buffer" }
+set port_input [[$port_buffer findITerm A] getNet]
+set port_tie [[$port_input getFirstOutput] getInst]
+if {![string match TIELO* [[$port_tie getMaster] getName]]} { error "the buffer of dsp_data\[26\] is driven by [$port_tie getName], no tie cell" }
+puts "Output gate enable [$output_enable getName], skid gate enable [$skid_enable getName], skid_valid [$skid_valid getName]"
+puts "dsp_data\[26\]: buffer [$port_buffer getName] at [centre $port_buffer], tie [$port_tie getName]"
+
+# Note each spare's clock arrival against the registers' mean, in ps
+lassign [clock_arrivals clk] arrivals means
+lassign [spare_instances] spare_gates spare_flops
+proc offsets {inst} {
+    set pin [$inst getName]/CLK
+    if {![dict exists $::arrivals $pin]} { error "no clock arrival at $pin" }
+    return [lmap corner {slow typical fast} { expr {[dict get $::arrivals $pin $corner] - [dict get $::means $corner]} }]
+}
+
+# Layers of a net's wire, vias by their metal and cut layers
+set decoder [odb::dbWireDecoder]
+proc wire_layers {net} {
+    set layers {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    $::decoder begin $wire
+    while {[set opcode [$::decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+            set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$::decoder getVia] : [$::decoder getTechVia]}]
+            foreach box [$via getBoxes] { dict set layers [[$box getTechLayer] getName] 1 }
+        } else {
+            dict set layers [[$::decoder getLayer] getName] 1
+        }
+    }
+    return [dict keys $layers]
+}
+
+# Return the highest routing layer of a net's wire, by level
+proc top_level {net} {
+    set level 0
+    foreach name [wire_layers $net] {
+        set level [expr {max($level, [[[ord::get_db_tech] findLayer $name] getRoutingLevel])}]
+    }
+    return $level
+}
+set top_level [[[ord::get_db_tech] findLayer $fix_top_layer] getRoutingLevel]
+
+# Choose the output and skid flops nearest the port among those that lie
+# within the bound at every corner, since a frozen tree cannot move a port
+# register. Each flop's QN net is routed again, so a flop whose scan hop
+# climbs above the change's layers is passed over.
+set count_centre [list 0 0]
+foreach inst $counters {
+    lassign [centre $inst] x y
+    set count_centre [list [expr {[lindex $count_centre 0] + $x / 8}] [expr {[lindex $count_centre 1] + $y / 8}]]
+}
+proc nearest {instances point {exclude {}}} {
+    set best {}
+    foreach inst $instances {
+        if {$inst in $exclude} continue
+        set gap [distance [centre $inst] $point]
+        if {![llength $best] || $gap < [lindex $best 1]} { set best [list $inst $gap] }
+    }
+    if {![llength $best]} { error "no spare left near $point" }
+    return [lindex $best 0]
+}
+set low_flops [lmap inst $spare_flops { expr {[top_level [output_net $inst]] <= $top_level ? $inst : [continue]} }]
+set bounded [lmap inst $low_flops {
+    expr {[tcl::mathfunc::max {*}[lmap offset [offsets $inst] { expr {abs($offset)} }]] <= $flop_bound_ps ? $inst : [continue]}
+}]
+puts "Spare flops with scan hops up to $fix_top_layer: [llength $low_flops] of [llength $spare_flops], of them within $flop_bound_ps ps of the mean at every corner: [llength $bounded]"
+set flops [dict create]
+dict set flops output_bit [nearest $bounded [centre $port_buffer]]
+if {!$trial} {
+    dict set flops skid_bit [nearest $bounded [centre [dict get $flops output_bit]] [dict values $flops]]
+}
+
+# The flag's flop goes within 30 um of the error count, on its side
+# nearest the output bit
+set near_count [lmap inst $low_flops { expr {[distance [centre $inst] $count_centre] <= 30.0 ? $inst : [continue]} }]
+if {![llength $near_count]} { error "no spare flop within 30 um of the error count" }
+dict set flops overflow [nearest $near_count [centre [dict get $flops output_bit]] [dict values $flops]]
+set used [dict values $flops]
+set arrival_rows {}
+dict for {role inst} $flops {
+    lassign [offsets $inst] slow typical fast
+    lappend arrival_rows [format "%-10s %-18s %+7.1f %+7.1f %+7.1f" $role [$inst getName] $slow $typical $fast]
+}
+
+# The point of a net's pins nearest a place, where a tap on it goes
+proc nearest_pin {net point} {
+    set best {}
+    foreach iterm [$net getITerms] {
+        set place [centre [$iterm getInst]]
+        set gap [distance $place $point]
+        if {![llength $best] || $gap < [lindex $best 1]} { set best [list $place $gap] }
+    }
+    return [lindex $best 0]
+}
+
+# Return skid_valid's buffer tree as {net polarity}, its QN net negative
+proc tree_nets {net polarity} {
+    set nets [list [list $net $polarity]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![regexp {^(INV|BUF|HB)} $master]} continue
+        set output [[$iterm getInst] findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set next [expr {[string match INV* $master] ? ($polarity eq "positive" ? "negative" : "positive") : $polarity}]
+        lappend nets {*}[tree_nets [$output getNet] $next]
+    }
+    return $nets
+}
+
+# Tap the tree where a pin of it lies nearest the output bit: an inverter
+# on a negative net, a buffer on a positive one
+set best {}
+foreach item [tree_nets $skid_valid negative] {
+    lassign $item net polarity
+    foreach iterm [$net getITerms] {
+        set gap [distance [centre [$iterm getInst]] [centre [dict get $flops output_bit]]]
+        if {![llength $best] || $gap < [lindex $best 2]} { set best [list $net $polarity $gap [centre [$iterm getInst]]] }
+    }
+}
+lassign $best skid_valid_net skid_valid_polarity - skid_valid_place
+puts "skid_valid tapped on [$skid_valid_net getName] ($skid_valid_polarity) at $skid_valid_place"
+
+# The new logic: name, spare type, inputs as {pin signal}, output signal,
+# and the place that it goes near. A signal is a net found above, a flop's
+# QN (role_n) or a new net. The output bit loads the skid bit while the skid
+# register holds a dispatch, as the RTL's output register does.
+set overflow_place [centre [dict get $flops overflow]]
+set output_place [centre [dict get $flops output_bit]]
+set signals [dict create \
+    count_full [lindex [dict get $found count_full] 0] \
+    lookup_double_n [lindex [dict get $found lookup_double] 0] \
+    count_keep [lindex [dict get $found count_keep] 0] \
+    output_enable $output_enable \
+    skid_enable $skid_enable \
+    skid_valid_tree $skid_valid_net \
+    port_input $port_input]
+dict for {role inst} $flops { dict set signals ${role}_n [output_net $inst] }
+set logic [list \
+    lookup_double inv {A lookup_double_n} lookup_double $overflow_place \
+    overflow_set_n nand2 {A lookup_double B count_full} overflow_set_n $overflow_place \
+    count_clear inv {A count_keep} count_clear $overflow_place \
+    overflow_next aoi22 {A1 overflow_n A2 overflow_set_n B1 count_clear B2 count_clear} overflow:D $overflow_place \
+    output_enable_tap buf {A output_enable} output_enable_tap [nearest_pin $output_enable $output_place] \
+    output_enable_n inv {A output_enable_tap} output_enable_n $output_place \
+    skid_valid_tap [expr {$skid_valid_polarity eq "negative" ? "inv" : "buf"}] {A skid_valid_tree} skid_valid_tap $skid_valid_place \
+    skid_valid_local_n inv {A skid_valid_tap} skid_valid_local_n $output_place]
+if {$trial} {
+    lappend logic output_select nor2 {A skid_valid_tap B overflow_n} output_select $output_place
+} else {
+    set skid_place [centre [dict get $flops skid_bit]]
+    lappend logic \
+        skid_enable_tap buf {A skid_enable} skid_enable_tap [nearest_pin $skid_enable $skid_place] \
+        skid_enable_n inv {A skid_enable_tap} skid_enable_n $skid_place \
+        skid_next aoi22 {A1 skid_enable_tap A2 overflow_n B1 skid_enable_n B2 skid_bit_n} skid_bit:D $skid_place \
+        output_select aoi22 {A1 skid_valid_tap A2 skid_bit_n B1 skid_valid_local_n B2 overflow_n} output_select $output_place
+}
+lappend logic \
+    output_select_n inv {A output_select} output_select_n $output_place \
+    output_next aoi22 {A1 output_enable_tap A2 output_select_n B1 output_enable_n B2 output_bit_n} output_bit:D $output_place \
+    port_driver inv {A output_bit_n} port_input [centre $port_buffer]
+
+# Choose each gate's spare, nearest its place
+set chosen {}
+foreach {name type inputs output place} $logic {
+    set pool [lmap inst $spare_gates { expr {[string match *_$type [regsub {_[0-9]$} [$inst getName] ""]] ? $inst : [continue]} }]
+    set inst [nearest $pool $place $used]
+    lappend used $inst
+    dict set chosen $name $inst
+}
+
+# Watch the changes from here on, for the global router
+set_routing_layers -signal $min_routing_layer-$fix_top_layer -clock $min_clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$fix_top_layer $routing_adjustment
+global_route -start_incremental
+
+# Take each used spare's pins off its cluster's tie net, and the port
+# buffer's input off its tie cell, noting the nets whose pins change
+set touched {}
+foreach inst $used {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [string match spare_*_tie_net [$net getName]]} {
+            dict set touched [$net getName] 1
+            $iterm disconnect
+        }
+    }
+}
+[$port_tie findITerm L] disconnect
+dict set touched [$port_input getName] 1
+
+# Connect the logic, making its new nets
+proc signal_net {signal} {
+    if {[dict exists $::signals $signal]} { return [dict get $::signals $signal] }
+    set net [odb::dbNet_create $::block error_overflow_$signal]
+    dict set ::signals $signal $net
+    return $net
+}
+foreach {name type inputs output place} $logic {
+    set inst [dict get $chosen $name]
+    foreach {pin signal} $inputs {
+        set net [signal_net $signal]
+        [$inst findITerm $pin] connect $net
+        dict set touched [$net getName] 1
+    }
+    set output_pin [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    if {[string match *:D $output]} {
+        set net [signal_net [lindex [split $output :] 0]_d]
+        [[dict get $flops [lindex [split $output :] 0]] findITerm D] connect $net
+    } else {
+        set net [signal_net $output]
+    }
+    $output_pin connect $net
+    dict set touched [$net getName] 1
+}
+
+# Note the layers of the old wires, then take up the wires of every net
+# whose pins changed, for the reroute stage
+set old_layers {}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    dict set touched $name [wire_layers $net]
+    foreach layer [dict get $touched $name] { dict set old_layers $layer 1 }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+# Write the spares used, and the changed nets with the layers of their old wires
+set listing [open $stage_dir/spares_used.txt w]
+puts $listing "# Spares that the error overflow change uses: instance role"
+dict for {role inst} $flops { puts $listing "[$inst getName] $role" }
+dict for {name inst} $chosen { puts $listing "[$inst getName] $name" }
+close $listing
+set listing [open $stage_dir/nets_changed.txt w]
+puts $listing "# Nets whose pins the change altered, rerouted, with the layers of their old wires"
+foreach name [lsort [dict keys $touched]] { puts $listing "$name [lsort -dictionary [dict get $touched $name]]" }
+puts $listing "# Layers of their wires in the start database: [lsort -dictionary [dict keys $old_layers]]"
+close $listing
+
+# Report the spares, their places and the distance to their loads
+set report [open $reports/change.rpt w]
+proc line {text} {
+    puts $text
+    puts $::report $text
+}
+line "Error overflow change[expr {$trial ? ", trial (flag and output bit)" : ""}] on $start"
+line ""
+line "Terms of the error count"
+dict for {term item} $found { line [format "  %-13s %s (%s)" $term [[lindex $item 0] getName] [lindex $item 1]] }
+line ""
+line "Flops and their clock arrival against the registers' mean, ps (bound $port_skew_ps, chosen within $flop_bound_ps)"
+line [format "  %-10s %-18s %7s %7s %7s" role spare SS TT FF]
+foreach row $arrival_rows { line "  $row" }
+line ""
+line "Spares used, with the farthest load of each output"
+line [format "  %-20s %-18s %-12s %16s %10s" role spare cell place "load um"]
+foreach {role inst} [concat $flops $chosen] {
+    set output_pin [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    set far 0
+    foreach iterm [[$output_pin getNet] getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        set far [expr {max($far, [distance [centre $inst] [centre [$iterm getInst]]])}]
+    }
+    foreach bterm [[$output_pin getNet] getBTerms] { set far [expr {max($far, [distance [centre $inst] [list [um [[$bterm getBBox] xMin]] [um [[$bterm getBBox] yMin]]]])}] }
+    lassign [centre $inst] x y
+    line [format "  %-20s %-18s %-12s %16s %10.1f" $role [$inst getName] [regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] ""] [format "(%.1f, %.1f)" $x $y] $far]
+}
+line ""
+line "Nets changed: [dict size $touched], their old wires on [lsort -dictionary [dict keys $old_layers]]"
+
+close $report
+
+# Connect the supplies and save
+global_connect
+check_supplies
+save final
