@@ -776,3 +776,81 @@ check or run that covers it.
        FF.
      - The ECO revision's sign-off in runs q1 and r3, with its thinnest
        hold and its cause in the records.
+
+Review of release 1.3
+---------------------
+
+The plan's section on the metal-only functional change (the error overflow
+flag) was reviewed once before the work began, against the released RTL of
+the directory, dispatch and issue units, the interface specification, the
+spare scripts, the routing ECO's scripts, the sign-off configurations and
+run r3's record. The review did not know where the ``dsp_data[26]`` pin
+lies (it is the east edge's southern end, at y 2.9 um on every level),
+and did not settle hold at FF on the new short paths or whether a rebuilt
+start database matches the released masks. Release 1.3 starts from run
+r3's own final databases, whose input stamps equal the release commit's
+files, so the second question does not arise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - The output bit never reads the skid bit. With the flag set and
+       dispatch A held by ``dsp_ready`` low, B enters the skid with count
+       255 and bit 26 high, and an ERROR_CLEAR then clears both. When B
+       leaves the skid, the RTL sends 255 with bit 26 high and gates
+       without a select send bit 26 low, so equiv fails at
+       ``dsp_data[26]``.
+     - medium
+     - The output bit loads the skid bit while the skid register holds a
+       dispatch and the live flag otherwise (an AOI22 with the skid valid
+       select and its inverse, ``output_select`` in ``eco/fix.tcl``).
+     - The patched testbench's case of a clear while a flagged dispatch
+       waits in the skid; equiv at each new level.
+   * - M2
+     - Joining ``dsp_data[26]`` to the spare flop's inverted output stops
+       the final stage: the scan flop has only QN, whose net also feeds the
+       next scan input, and the chain tracing finds a scan input and the
+       port on one net.
+     - medium
+     - The port buffer's input is driven from QN through a spare inverter
+       (``port_driver``), as the released output registers are, and its
+       tie cell is taken off.
+     - Each new level's final stage and the scan shift check.
+   * - M3
+     - The new port registers' clock arrival is left to chance: r3's
+       registers span 35.9 ps early to 45.8 ps late, the grade's east leaf
+       was 37.8 ps late at the tree stage, and the frozen tree allows no
+       repair.
+     - medium
+     - ``eco/fix.tcl`` chooses the output and skid flops among the spare
+       flops within 20 ps of the mean arrival at SS, TT and FF on the
+       level's final database (30 ps bound, 10 ps margin), nearest the
+       port, and writes their arrivals.
+     - The clock report at each new level; the table of chosen flops and
+       arrivals in the run record.
+   * - M4
+     - The smallest-case trial proves nothing if only ``error_overflow`` is
+       connected: its output feeds only a scan input that ``scan_en`` low
+       makes dead, and a patch of that register alone synthesizes it away,
+       so equiv and rtl pass on nothing.
+     - medium
+     - The trial connects the flag and the output bit's flop to
+       ``dsp_data[26]``, with ``eco/overflow_trial.patch`` holding exactly
+       those two registers, and reads the points that the checks list.
+     - The trial's record, with what frozen, equiv and rtl said.
+   * - M5
+     - A configuration copied from its level still allows
+       ``dsp_data[26]`` as a constant output, and a listed name that no
+       longer matches fails the structure check at all three levels.
+     - low
+     - The new levels' configurations list ``dsp_data[25:0]``; the
+       released configurations keep bit 26, since release 1.2 must rebuild
+       unchanged.
+     - Each new level's sign-off.

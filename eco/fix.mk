@@ -33,13 +33,21 @@ $(FIX_TRIAL_SRC)/.applied: $(call stamped,$(FIX_RELEASED) $(FIX_TRIAL_PATCH)) | 
 # in its copy of the flow
 fix_files = $(addprefix $(abspath $(1))/,$(shell jq -r '.files[]' design.json))
 
-build/fix/synth/$(DESIGN).v: $(FIX_SRC)/.applied $(call stamped,flow/synth.tcl flow/config.tcl)
+# A patched file follows the patch's laying, and synthesis the content of
+# the patched RTL, so that a change of the testbench alone synthesizes
+# nothing again
+FIX_RTL := $(addprefix $(FIX_SRC)/,$(RTL_FILES))
+FIX_TRIAL_RTL := $(addprefix $(FIX_TRIAL_SRC)/,$(RTL_FILES))
+$(FIX_RTL) $(FIX_SRC)/tb/hsc_ref.sv $(FIX_SRC)/tb/hsc_tb.sv: $(FIX_SRC)/.applied ;
+$(FIX_TRIAL_RTL): $(FIX_TRIAL_SRC)/.applied ;
+
+build/fix/synth/$(DESIGN).v: $(call stamped,$(FIX_RTL) flow/synth.tcl flow/config.tcl)
 	$(call run_stage,synth,BUILD_DIR=$(abspath build/fix) RTL_FILES="$(call fix_files,$(FIX_SRC))" $(YOSYS) -c flow/synth.tcl)
 
-build/fix_trial/synth/$(DESIGN).v: $(FIX_TRIAL_SRC)/.applied $(call stamped,flow/synth.tcl flow/config.tcl)
+build/fix_trial/synth/$(DESIGN).v: $(call stamped,$(FIX_TRIAL_RTL) flow/synth.tcl flow/config.tcl)
 	$(call run_stage,synth,BUILD_DIR=$(abspath build/fix_trial) RTL_FILES="$(call fix_files,$(FIX_TRIAL_SRC))" $(YOSYS) -c flow/synth.tcl)
 
-build/hsc_1g_fix/synth/$(DESIGN).v: $(FIX_SRC)/.applied $(call stamped,flow/synth.tcl flow/config.tcl flow/hsc_1g/settings.tcl) | grade-tree
+build/hsc_1g_fix/synth/$(DESIGN).v: $(call stamped,$(FIX_RTL) flow/synth.tcl flow/config.tcl flow/hsc_1g/settings.tcl) | grade-tree
 	$(call run_stage,synth,cd $(GRADE_TREE) && BUILD_DIR=$(abspath build/hsc_1g_fix) RTL_FILES="$(call fix_files,$(FIX_SRC))" $(YOSYS) -c flow/synth.tcl)
 
 build/fix/%: private LOGS := build/fix/logs
@@ -129,3 +137,46 @@ $(eval $(call fix_level,hsc_fix,build/hsc,$(abspath constraints/func.sdc),.,buil
 $(eval $(call fix_level,hsc_eco_fix,build/hsc_eco,$(abspath eco/func.sdc),.,build/fix/synth/$(DESIGN).v,,REVISION=eco))
 $(eval $(call fix_level,hsc_1g_fix,build/hsc_1g,$(abspath constraints/hsc_1g/func.sdc),$(GRADE_TREE),build/hsc_1g_fix/synth/$(DESIGN).v,,))
 $(eval $(call fix_level,hsc_fix_trial,build/hsc,$(abspath constraints/func.sdc),.,build/fix_trial/synth/$(DESIGN).v,FIX_TRIAL=1,))
+
+# Spare report of a level made by the change: every spare in place and of
+# its size against the start, the listed spares used, every other one tied
+.PHONY: fix-spare-report test-fix-spare-report
+fix-spare-report:
+	@test -n "$(FIX_LEVEL)" -a -n "$(FIX_START_ODB)" || { echo "FAIL: spare-report names no level"; exit 1; }
+	@mkdir -p build/$(FIX_LEVEL)/reports/spares
+	@rm -f build/$(FIX_LEVEL)/reports/spares.txt build/$(FIX_LEVEL)/reports/spares/reference.txt
+	@status=0; \
+	SPARE_ODB=$(FIX_START_ODB) SPARE_LABEL=fix_start SPARE_REFERENCE=build/$(FIX_LEVEL)/reports/spares/reference.txt \
+	    SPARE_WRITE_REFERENCE=1 SPARE_SUMMARY=build/$(FIX_LEVEL)/reports/spares.txt \
+	    $(SPARE_REPORT) 2>&1 | tee build/$(FIX_LEVEL)/reports/spares/fix_start.log || status=1; \
+	SPARE_ODB=build/$(FIX_LEVEL)/final/$(DESIGN).odb SPARE_LABEL=fix_end SPARE_REFERENCE=build/$(FIX_LEVEL)/reports/spares/reference.txt \
+	    SPARE_USED=$(or $(FIX_SPARE_LIST),build/$(FIX_LEVEL)/change/spares_used.txt) SPARE_SUMMARY=build/$(FIX_LEVEL)/reports/spares.txt \
+	    $(SPARE_REPORT) 2>&1 | tee build/$(FIX_LEVEL)/reports/spares/fix_end.log || status=1; \
+	for label in fix_start fix_end; do \
+	    if ! grep -q "^$$label " build/$(FIX_LEVEL)/reports/spares.txt 2>/dev/null; then \
+	        echo "FAIL: spare-report $$label: no line in build/$(FIX_LEVEL)/reports/spares.txt"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# The report must fail on hsc_fix's list with its first spare left out
+test-fix-spare-report: build/hsc_fix/final/$(DESIGN).odb
+	@mkdir -p build/hsc_fix/cases
+	grep -v '^#' build/hsc_fix/change/spares_used.txt | tail -n +2 > build/hsc_fix/cases/spares_used_short.txt
+	$(call expect_failure,spare-report,SPARE_ODB=build/hsc_fix/final/$(DESIGN).odb SPARE_LABEL=bad_list \
+	    SPARE_REFERENCE=build/hsc_fix/reports/spares/reference.txt SPARE_USED=build/hsc_fix/cases/spares_used_short.txt \
+	    $(SPARE_REPORT),spare pins connected beyond their tie nets: [0-9]+)
+
+# Laying the patch must fail on copies whose context changed: here a space
+# in a line of the dispatch's gather
+.PHONY: test-fix-src
+test-fix-src:
+	@rm -rf build/fix/cases/src
+	@mkdir -p build/fix/cases/src
+	cp -r rtl tb build/fix/cases/src/
+	sed -i 's/^\( *\)gather_active_valid,$$/\1gather_active_valid ,/' build/fix/cases/src/rtl/hsc_dispatch.sv
+	@if patch -d build/fix/cases/src -p1 -F0 --no-backup-if-mismatch --dry-run < $(FIX_PATCH) > build/fix/cases/patch.log 2>&1; then \
+	    echo "FAIL: fix-src laid the patch onto a copy whose context changed"; exit 1; \
+	fi
+	@grep -q 'FAILED' build/fix/cases/patch.log || { echo "FAIL: fix-src failed on the changed copy without a failed hunk"; cat build/fix/cases/patch.log; exit 1; }
+	@echo "PASS: fix-src refused the patch on a copy whose context changed (failed hunks: $$(grep -c FAILED build/fix/cases/patch.log))"

@@ -251,9 +251,34 @@ proc run {} {
     }
 
     # Check that each cluster's tie net holds its inputs and nothing else
+    # Read the list of spares that a metal-only change uses, if one is named
+    set used {}
+    if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+        if {![file exists $::env(SPARE_USED)]} {
+            fail "no list of used spares at $::env(SPARE_USED)"
+            finish
+        }
+        set handle [open $::env(SPARE_USED)]
+        set number 0
+        foreach line [split [string trim [read $handle]] \n] {
+            incr number
+            if {[string index $line 0] eq "#"} continue
+            if {[llength $line] != 2 || ![string match spare_* [lindex $line 0]]} {
+                close $handle
+                fail "used spare list line $number unparsed: $line"
+                finish
+            }
+            dict set used [lindex $line 0] [lindex $line 1]
+        }
+        close $handle
+        puts "Used spares listed: [dict size $used]"
+    }
+
     puts "Checking connections"
     set wrong {}
     set open {}
+    set unused_listed {}
+    set used_types {}
     foreach name [dict keys $clusters] {
         set tie_net [$block findNet ${name}_tie_net]
         if {$tie_net eq "NULL"} {
@@ -261,6 +286,25 @@ proc run {} {
             continue
         }
         dict for {suffix inst} [dict get $clusters $name] {
+            # A used spare has every pin on a design net, none on its tie
+            if {[dict exists $used [$inst getName]]} {
+                set changed 0
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getSigType] in {POWER GROUND}} continue
+                    set pin [$inst getName]/[[$iterm getMTerm] getName]
+                    set net [$iterm getNet]
+                    if {$net eq "NULL"} {
+                        lappend open $pin
+                    } elseif {$net eq $tie_net} {
+                        lappend wrong "$pin of a used spare still on ${name}_tie_net"
+                    } elseif {[$iterm isInputSignal] || $suffix ne "flop"} {
+                        set changed 1
+                    }
+                }
+                if {!$changed} { lappend unused_listed [$inst getName] }
+                dict incr used_types [regsub {_[0-9]$} $suffix ""]
+                continue
+            }
             foreach iterm [$inst getITerms] {
                 if {[$iterm getSigType] in {POWER GROUND}} continue
                 set pin [$inst getName]/[[$iterm getMTerm] getName]
@@ -282,12 +326,29 @@ proc run {} {
         }
         foreach bterm [$tie_net getBTerms] { lappend wrong "${name}_tie_net reaches port [$bterm getName]" }
     }
+    foreach name [dict keys $used] {
+        if {![regexp {^(spare_[0-9]+_[0-9]+)_([a-z0-9_]+)$} $name - cluster suffix] || ![dict exists $clusters $cluster $suffix]} {
+            lappend unused_listed $name
+        }
+    }
+    if {[dict size $used]} {
+        set left {}
+        dict for {name cells} $clusters {
+            dict for {suffix inst} $cells {
+                if {![dict exists $used [$inst getName]] && $suffix ne "tie"} { dict incr left [regsub {_[0-9]$} $suffix ""] }
+            }
+        }
+        puts "Used spares by type: [lsort -stride 2 $used_types]"
+        puts "Spares left by type: [lsort -stride 2 $left]"
+        set ::reference_note "$::reference_note, [dict size $used] used as listed"
+    }
     dict set summary connected [llength $wrong]
     puts "Connections: [llength $wrong] spare pins connected beyond their tie nets, [llength $open] flop pins open"
     foreach entry [lrange $wrong 0 9] { puts "  $entry" }
     foreach pin [lrange $open 0 9] { puts "  $pin open" }
     if {[llength $wrong]} { fail "spare pins connected beyond their tie nets: [llength $wrong], first [lindex $wrong 0]" }
     if {[llength $open]} { fail "spare flop pins open: [llength $open], first [lindex $open 0]" }
+    if {[llength $unused_listed]} { fail "listed spares not used: [llength $unused_listed], first [lindex $unused_listed 0]" }
     finish
 }
 
