@@ -108,9 +108,13 @@ build/$(1)/final/$(DESIGN)_shift.sdc: build/$(1)/final/$(DESIGN)_slow.spef build
 build/$(1)/final/$(DESIGN)_pins.txt: build/$(1)/final/$(DESIGN).odb $(call stamped,scripts/pin_order.tcl)
 	$$(call run_stage,pins,PIN_ODB=build/$(1)/final/$(DESIGN).odb PIN_FILE=$$@ $(OPENROAD) -no_init -exit scripts/pin_order.tcl)
 
+# The layers whose wires and vias differ from the start, the masks to make again
+build/$(1)/reports/final/layers.rpt: build/$(1)/final/$(DESIGN).odb $(call stamped,eco/fix_layers.tcl)
+	$$(call run_stage,layers,$$($(1)_ENV) $(OPENROAD) -no_init -exit eco/fix_layers.tcl)
+
 .PHONY: $(1) $(1)-views $(1)-checks $(1)-signoff
 $(1): build/$(1)/final/$(DESIGN).odb
-$(1)-views: $$($(1)_VIEWS) $$($(1)_HANDOFF)
+$(1)-views: $$($(1)_VIEWS) $$($(1)_HANDOFF) build/$(1)/reports/final/layers.rpt
 
 # The project's checks on the level, as at the level that it starts from
 $(1)-checks: $$($(1)_VIEWS) $$($(1)_HANDOFF) $(5)
@@ -129,7 +133,18 @@ $(1)-checks: $$($(1)_VIEWS) $$($(1)_HANDOFF) $(5)
 	($$($(1)_RUN) $$(call view_check,$(abspath build/$(1))/final/$(DESIGN).odb,$(abspath build/$(1))/final,$(3),$(abspath build/$(1))/checks/view-check)) || status=1; \
 	echo "== $(1): spare report"; \
 	$(MAKE) --no-print-directory fix-spare-report FIX_LEVEL=$(1) FIX_START_ODB=$(2)/final/$(DESIGN).odb || status=1; \
+	$(if $(7),echo "== $(1): ECO budgets"; \
+	(BUILD_DIR=$(abspath build/$(1)) ECO_ODB=$(abspath build/$(1))/final/$(DESIGN).odb FUNC_CONSTRAINTS=$(3) THREADS=$(THREADS) \
+	    $(OPENROAD) -no_init -exit scripts/eco_budgets.tcl) || status=1;) \
 	exit $$$$status
+
+# Sign-off of the level, then the project's checks on it
+$(1)-signoff: $$($(1)_VIEWS) $$($(1)_HANDOFF) $(5) build/$(1)/reports/final/layers.rpt
+	@rm -f build/$(1)/signoff.failed
+	$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --out build/signoff/$(1) $(SIGNOFF_FLAGS) || echo signoff >> build/$(1)/signoff.failed
+	$(MAKE) --no-print-directory $(1)-checks || echo "project checks" >> build/$(1)/signoff.failed
+	@if [ -s build/$(1)/signoff.failed ]; then echo "$(1) failed: $$$$(paste -sd, build/$(1)/signoff.failed)"; exit 1; fi
+	@echo "$(1): sign-off and project checks passed"
 endef
 
 FIX_BASE_ENV :=

@@ -17,6 +17,21 @@ if {$spare_image} {
     puts "Highlighting $spares spare cells"
 }
 
+# Read the spares and nets that a metal-only change used, for FIX_USED
+# naming its list of spares: they are highlighted over the cells
+set fix_cells {}
+set fix_nets {}
+if {[info exists ::env(FIX_USED)] && $::env(FIX_USED) ne ""} {
+    foreach path [list $::env(FIX_USED) [file join [file dirname $::env(FIX_USED)] nets_changed.txt]] {
+        set handle [open $path]
+        set names [lmap line [split [string trim [read $handle]] \n] { expr {[string index $line 0] eq "#" ? [continue] : [lindex $line 0]} }]
+        close $handle
+        if {![llength $names]} { error "nothing listed in $path" }
+        if {[string match *nets_changed* $path]} { set fix_nets $names } else { set fix_cells $names }
+    }
+    puts "Highlighting [llength $fix_cells] used spares and [llength $fix_nets] changed nets"
+}
+
 # Frame the named macro with 6 um around it
 set area {}
 if {[info exists ::env(GRID_MACRO)]} {
@@ -29,7 +44,7 @@ if {[info exists ::env(GRID_MACRO)]} {
         [expr {[$box xMax] / double($dbu) + 6}] [expr {[$box yMax] / double($dbu) + 6}]]
 }
 
-gui::show [string map [list IMAGE $image AREA $area SPARES $spare_image] {
+gui::show [string map [list IMAGE $image AREA $area SPARES $spare_image FIXCELLS $fix_cells FIXNETS $fix_nets] {
     gui::fit
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
@@ -41,6 +56,13 @@ gui::show [string map [list IMAGE $image AREA $area SPARES $spare_image] {
         gui::set_display_controls "Layers/*" visible false
         foreach layer {M4 V4 M5 V5 M6 V6 M7 V7 M8} { gui::set_display_controls "Layers/$layer" visible true }
         save_image -area {AREA} -width 700 IMAGE
+    } elseif {[llength {FIXCELLS}]} {
+        gui::set_display_controls "Nets/*" visible false
+        gui::set_display_controls "Layers/*" visible false
+        select -type Inst -name spare_* -highlight 1
+        foreach name {FIXCELLS} { select -type Inst -name $name -highlight 2 }
+        foreach name {FIXNETS} { select -type Net -name $name -highlight 3 }
+        save_image -width 1200 IMAGE
     } elseif {SPARES} {
         gui::set_display_controls "Nets/*" visible false
         gui::set_display_controls "Layers/*" visible false
