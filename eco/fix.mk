@@ -61,7 +61,7 @@ define fix_level
 $(1)_BUILD := build/$(1)
 $(1)_FINAL := build/$(1)/final/$(DESIGN)
 $(1)_START := $(2)/final/$(DESIGN).odb
-$(1)_ENV := BUILD_DIR=$(abspath build/$(1)) FUNC_CONSTRAINTS=$(3) THREADS=$(THREADS)
+$(1)_ENV := BUILD_DIR=$(abspath build/$(1)) FIX_LEVEL=$(1) FUNC_CONSTRAINTS=$(3) THREADS=$(THREADS)
 $(1)_RUN := cd $(4) &&
 $(1)_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(addprefix build/$(1)/final/$(DESIGN)_$(corner),.spef .lib) build/$(1)/final/$(DESIGN)_$(corner)_early.lib)
 $(1)_HANDOFF := $(addprefix build/$(1)/final/$(DESIGN),.def .v .lef .gds .sdc _shift.sdc _pins.txt) build/$(1)/final/scan_chains.txt
@@ -70,7 +70,7 @@ build/$(1)/%: private LOGS := $(abspath build/$(1))/logs
 
 # Connect the spares, then judge the change's paths before routing
 build/$(1)/change/$(DESIGN).odb: $(2)/final/$(DESIGN).odb $(foreach corner,slow typical fast,$(2)/final/$(DESIGN)_$(corner).spef) \
-	    $(FLOW_COMMON) $(FUNC_SDC) $(call stamped,eco/fix.tcl eco/fix_logic.tcl flow/spares.tcl flow/clock.tcl eco/func.sdc constraints/hsc_1g/func.sdc)
+	    $(FLOW_COMMON) $(FUNC_SDC) $(call stamped,eco/fix.tcl eco/fix_logic.tcl eco/fix_release.txt flow/spares.tcl flow/clock.tcl eco/func.sdc constraints/hsc_1g/func.sdc)
 	$$(call run_stage,change,$$($(1)_RUN) $(6) FIX_START=$(abspath $(2))/final/$(DESIGN).odb $$($(1)_ENV) $(OPENROAD) -no_init -exit $(abspath eco/fix.tcl))
 
 build/$(1)/reports/change/timing.rpt: build/$(1)/change/$(DESIGN).odb $(call stamped,eco/fix_timing.tcl)

@@ -340,6 +340,24 @@ foreach {name type inputs output place} $logic {
 # Note the layers of the old wires, then take up the wires of every net
 # whose pins changed, for the reroute stage
 set old_layers {}
+# Route again with them the held nets that eco/fix_release.txt names for
+# this level. The reroute stage holds every other wire as special wiring,
+# to which the router keeps no corner spacing, and its blockage over such an
+# error can close the only access to a tie pin (trial: spare_12_5_tie_net
+# against _26352_ on M2 in every pass), so such a neighbour is routed with
+# the changed nets. A clock net is never released.
+set handle [open $root/eco/fix_release.txt]
+foreach line [split [read $handle] \n] {
+    if {[string index $line 0] eq "#" || [string trim $line] eq ""} continue
+    lassign $line level name
+    if {$level ne $::env(FIX_LEVEL)} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco/fix_release.txt names $name, no net of $::env(FIX_LEVEL)" }
+    if {[$net getSigType] eq "CLOCK" || [string match clknet* $name]} { error "eco/fix_release.txt names the clock net $name" }
+    puts "Routing the held net $name again with the change"
+    dict set touched $name 1
+}
+close $handle
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     dict set touched $name [wire_layers $net]

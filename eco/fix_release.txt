@@ -1,0 +1,6 @@
+# Held nets that the reroute stage of a level made by the error overflow
+# change routes again with the changed nets: level, net, and the reason.
+# Each was found where the stage's check reported a corner-spacing error
+# between a changed net and this held wire in every pass, the blockage over
+# it closing the changed net's only access.
+hsc_fix_trial _26352_ M2 corner spacing against spare_12_5_tie_net at (210.44, 76.54) um in passes 1 and 3, the tie's access to spare_12_5_oai22
