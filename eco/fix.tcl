@@ -356,6 +356,13 @@ foreach line [split [read $handle] \n] {
     if {[$net getSigType] eq "CLOCK" || [string match clknet* $name]} { error "eco/fix_release.txt names the clock net $name" }
     puts "Routing the held net $name again with the change"
     dict set touched $name 1
+
+    # Join a pin to the net again, since the global router gives guides
+    # only to a net whose pins changed (trial: the released net had none,
+    # and detailed routing left it without a wire)
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
 }
 close $handle
 foreach name [dict keys $touched] {
