@@ -346,6 +346,57 @@ set old_layers {}
 # error can close the only access to a tie pin (trial: spare_12_5_tie_net
 # against _26352_ on M2 in every pass), so such a neighbour is routed with
 # the changed nets. A clock net is never released.
+# Return a wire's shapes as guides {layer x1 y1 x2 y2}, on whole gcells.
+# The global router's incremental mode gives guides only to a net whose pins
+# changed (trial: none for the released net, which detailed routing then
+# left without a wire), so a released net is guided along its old wire.
+set gcell_grid [$block getGCellGrid]
+set grid_x [$gcell_grid getGridX]
+set grid_y [$gcell_grid getGridY]
+proc gcell_span {lines low high} {
+    set step [expr {[lindex $lines 1] - [lindex $lines 0]}]
+    set first [lindex $lines 0]
+    set last $first
+    foreach line $lines {
+        if {$line <= $low} { set first $line }
+        if {$line <= max($low, $high - 1)} { set last $line }
+    }
+    return [list $first [expr {$last + $step}]]
+}
+proc guide_box {layer x1 y1 x2 y2} {
+    lassign [gcell_span $::grid_x [expr {min($x1, $x2)}] [expr {max($x1, $x2)}]] gx1 gx2
+    lassign [gcell_span $::grid_y [expr {min($y1, $y2)}] [expr {max($y1, $y2)}]] gy1 gy2
+    return [list $layer $gx1 $gy1 $gx2 $gy2]
+}
+proc wire_guides {net} {
+    set guides {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    $::decoder begin $wire
+    set previous {}
+    set layer {}
+    while {[set opcode [$::decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        switch -- $opcode \
+            $odb::dbWireDecoder_PATH - $odb::dbWireDecoder_JUNCTION - $odb::dbWireDecoder_SHORT - $odb::dbWireDecoder_VWIRE {
+                set previous {}
+                set layer [[$::decoder getLayer] getName]
+            } $odb::dbWireDecoder_POINT - $odb::dbWireDecoder_POINT_EXT {
+                set point [lrange [expr {$opcode == $odb::dbWireDecoder_POINT ? [$::decoder getPoint] : [$::decoder getPoint_ext]}] 0 1]
+                if {[llength $previous]} { lappend guides [guide_box $layer {*}$previous {*}$point] }
+                lappend guides [guide_box $layer {*}$point {*}$point]
+                set previous $point
+            } $odb::dbWireDecoder_TECH_VIA - $odb::dbWireDecoder_VIA {
+                set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$::decoder getVia] : [$::decoder getTechVia]}]
+                foreach side [list [$via getBottomLayer] [$via getTopLayer]] {
+                    lappend guides [guide_box [$side getName] {*}$previous {*}$previous]
+                }
+                set layer [[$via getTopLayer] getName]
+            }
+    }
+    return [lsort -unique $guides]
+}
+
+set released {}
 set handle [open $root/eco/fix_release.txt]
 foreach line [split [read $handle] \n] {
     if {[string index $line 0] eq "#" || [string trim $line] eq ""} continue
@@ -356,13 +407,7 @@ foreach line [split [read $handle] \n] {
     if {[$net getSigType] eq "CLOCK" || [string match clknet* $name]} { error "eco/fix_release.txt names the clock net $name" }
     puts "Routing the held net $name again with the change"
     dict set touched $name 1
-
-    # Join a pin to the net again, since the global router gives guides
-    # only to a net whose pins changed (trial: the released net had none,
-    # and detailed routing left it without a wire)
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
+    dict set released $name [wire_guides $net]
 }
 close $handle
 foreach name [dict keys $touched] {
@@ -372,6 +417,53 @@ foreach name [dict keys $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+# Guide the released nets along their old wires
+set tech [ord::get_db_tech]
+dict for {name guides} $released {
+    set net [$block findNet $name]
+    foreach guide $guides {
+        lassign $guide layer x1 y1 x2 y2
+        odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $layer] [odb::new_Rect $x1 $y1 $x2 $y2] 0
+    }
+}
+
+# The incremental global router keeps the block's layers, not those set
+# above (trial: a changed net's guides on M6), so fold each guide above the
+# change's top layer down by two levels at a time, onto the layer of the
+# same direction
+proc folded {layer} {
+    set level [$layer getRoutingLevel]
+    if {$level <= $::top_level} { return $layer }
+    set level [expr {$level - 2 * int(ceil(($level - $::top_level) / 2.0))}]
+    foreach candidate [$::tech getLayers] {
+        if {[$candidate getRoutingLevel] == $level && [$candidate getType] eq "ROUTING"} { return $candidate }
+    }
+    error "no routing layer at level $level"
+}
+set folds 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    set moves {}
+    foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getRoutingLevel] <= $top_level} continue
+        set via [$guide getViaLayer]
+        lappend moves [list [folded [$guide getLayer]] [folded [expr {$via eq "NULL" ? [$guide getLayer] : $via}]] [$guide getBox]]
+        odb::dbGuide_destroy $guide
+    }
+    foreach move $moves {
+        lassign $move layer via box
+        odb::dbGuide_create $net $layer $via [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0
+        incr folds
+    }
+}
+puts "Guides folded below $fix_top_layer: $folds"
+
+# Every released net must have guides
+foreach name [dict keys $released] {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && ![llength [$net getGuides]]} { error "net $name has no guides" }
+}
 
 # Write the spares used, and the changed nets with the layers of their old wires
 set listing [open $stage_dir/spares_used.txt w]

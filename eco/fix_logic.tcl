@@ -120,7 +120,8 @@ proc expected_table {variables expression} {
 
 # Return {net polarity} for each net among the candidates whose cone has
 # exactly the given leaves and computes the expression (positive) or its
-# inverse (negative), fewest loads first
+# inverse (negative), the one whose pins span least first, since its wire
+# is routed again
 proc nets_computing {candidates leaves variables expression} {
     set want [expected_table $variables $expression]
     set inverse [string map {0 1 1 0} $want]
@@ -130,10 +131,18 @@ proc nets_computing {candidates leaves variables expression} {
         if {![llength $cone] || ![llength [lindex $cone 1]]} continue
         if {[lindex $cone 0] ne [lsort $leaves]} continue
         set table [truth_table $cone $leaves]
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            lappend xs [$box xMin]
+            lappend ys [$box yMin]
+        }
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
         if {$table eq $want} {
-            lappend found [list $net positive [llength [$net getITerms]]]
+            lappend found [list $net positive $span]
         } elseif {$table eq $inverse} {
-            lappend found [list $net negative [llength [$net getITerms]]]
+            lappend found [list $net negative $span]
         }
     }
     return [lmap item [lsort -integer -index 2 $found] { lrange $item 0 1 }]

@@ -4,3 +4,5 @@
 # between a changed net and this held wire in every pass, the blockage over
 # it closing the changed net's only access.
 hsc_fix_trial _26352_ M2 corner spacing against spare_12_5_tie_net at (210.44, 76.54) um in passes 1 and 3, the tie's access to spare_12_5_oai22
+hsc_fix _26352_ the trial's conflict: the change uses spare cluster 12_5 as the trial does, on the same layout
+hsc_eco_fix _26352_ the trial's conflict: the change uses spare cluster 12_5 as the trial does, on the base's layout there
