@@ -70,6 +70,13 @@ dict set leaves kind_high [output_net [register {^busy_kind\\\[1\\\]\$}]]
 dict set leaves busy_clear [output_net [register {^u_issue\.busy_clear\$}]]
 dict for {name net} $leaves { puts [format "  %-13s %s" $name [$net getName]] }
 
+# The error count's centre, in um
+set count_centre [list 0 0]
+foreach inst $counters {
+    lassign [centre $inst] x y
+    set count_centre [list [expr {[lindex $count_centre 0] + $x / 8}] [expr {[lindex $count_centre 1] + $y / 8}]]
+}
+
 # Find the error count's own terms among the nets that feed its registers:
 # the count at 255, a lookup with a double error, and the count's keep
 # term (neither reset nor ERROR_CLEAR, whose kind is 3)
@@ -88,7 +95,8 @@ set terms {
 }
 set found {}
 foreach {term variables expression} $terms {
-    set matches [nets_computing $candidates [lmap variable $variables { [dict get $leaves $variable] getName }] $variables $expression]
+    set matches [nets_computing $candidates [lmap variable $variables { [dict get $leaves $variable] getName }] $variables $expression \
+        [lmap value $count_centre { expr {round($value * $dbu)} }]]
     if {![llength $matches]} { error "no net computes $term" }
     lassign [lindex $matches 0] net polarity
     dict set found $term [list $net $polarity]
@@ -166,11 +174,6 @@ set top_level [[[ord::get_db_tech] findLayer $fix_top_layer] getRoutingLevel]
 # within the bound at every corner, since a frozen tree cannot move a port
 # register. Each flop's QN net is routed again, so a flop whose scan hop
 # climbs above the change's layers is passed over.
-set count_centre [list 0 0]
-foreach inst $counters {
-    lassign [centre $inst] x y
-    set count_centre [list [expr {[lindex $count_centre 0] + $x / 8}] [expr {[lindex $count_centre 1] + $y / 8}]]
-}
 proc nearest {instances point {exclude {}}} {
     set best {}
     foreach inst $instances {

@@ -120,9 +120,9 @@ proc expected_table {variables expression} {
 
 # Return {net polarity} for each net among the candidates whose cone has
 # exactly the given leaves and computes the expression (positive) or its
-# inverse (negative), the one whose pins span least first, since its wire
-# is routed again
-proc nets_computing {candidates leaves variables expression} {
+# inverse (negative), the one with a pin nearest the point {x y} in DBU
+# first, where the change taps it
+proc nets_computing {candidates leaves variables expression point} {
     set want [expected_table $variables $expression]
     set inverse [string map {0 1 1 0} $want]
     set found {}
@@ -131,14 +131,12 @@ proc nets_computing {candidates leaves variables expression} {
         if {![llength $cone] || ![llength [lindex $cone 1]]} continue
         if {[lindex $cone 0] ne [lsort $leaves]} continue
         set table [truth_table $cone $leaves]
-        set xs {}
-        set ys {}
+        set span {}
         foreach iterm [$net getITerms] {
             set box [[$iterm getInst] getBBox]
-            lappend xs [$box xMin]
-            lappend ys [$box yMin]
+            lappend span [expr {abs([$box xMin] - [lindex $point 0]) + abs([$box yMin] - [lindex $point 1])}]
         }
-        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set span [tcl::mathfunc::min {*}$span]
         if {$table eq $want} {
             lappend found [list $net positive $span]
         } elseif {$table eq $inverse} {
