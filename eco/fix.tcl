@@ -15,8 +15,11 @@ file mkdir $stage_dir $reports
 set port_arrival_margin_ps 10
 set flop_bound_ps [expr {$port_skew_ps - $port_arrival_margin_ps}]
 
-# Route the changed nets on these layers only
+# Route the changed nets on these layers only. Their guides stop one
+# layer lower, since the detailed router strays one layer above its guides
+# (trial: M6 wires on three nets whose guides ended on M5).
 set fix_top_layer M5
+set guide_top_layer M4
 
 # Read the released final database and its extracted parasitics
 set start $::env(FIX_START)
@@ -169,6 +172,7 @@ proc top_level {net} {
     return $level
 }
 set top_level [[[ord::get_db_tech] findLayer $fix_top_layer] getRoutingLevel]
+set guide_level [[[ord::get_db_tech] findLayer $guide_top_layer] getRoutingLevel]
 
 # Choose the output and skid flops nearest the port among those that lie
 # within the bound at every corner, since a frozen tree cannot move a port
@@ -268,13 +272,13 @@ set logic [list \
     overflow_next aoi22 {A1 overflow_n A2 overflow_set_n B1 count_clear B2 count_clear} overflow:D $overflow_place \
     output_enable_tap buf {A output_enable} output_enable_tap [nearest_pin $output_enable $output_place] \
     output_enable_n inv {A output_enable_tap} output_enable_n $output_place \
-    skid_valid_tap [expr {$skid_valid_polarity eq "negative" ? "inv" : "buf"}] {A skid_valid_tree} skid_valid_tap $skid_valid_place \
-    skid_valid_local_n inv {A skid_valid_tap} skid_valid_local_n $output_place]
+    skid_valid_tap [expr {$skid_valid_polarity eq "negative" ? "inv" : "buf"}] {A skid_valid_tree} skid_valid_tap $skid_valid_place]
 if {$trial} {
     lappend logic output_select nor2 {A skid_valid_tap B overflow_n} output_select $output_place
 } else {
     set skid_place [centre [dict get $flops skid_bit]]
     lappend logic \
+        skid_valid_local_n inv {A skid_valid_tap} skid_valid_local_n $output_place \
         skid_enable_tap buf {A skid_enable} skid_enable_tap [nearest_pin $skid_enable $skid_place] \
         skid_enable_n inv {A skid_enable_tap} skid_enable_n $skid_place \
         skid_next aoi22 {A1 skid_enable_tap A2 overflow_n B1 skid_enable_n B2 skid_bit_n} skid_bit:D $skid_place \
@@ -433,12 +437,12 @@ dict for {name guides} $released {
 
 # The incremental global router keeps the block's layers, not those set
 # above (trial: a changed net's guides on M6), so fold each guide above the
-# change's top layer down by two levels at a time, onto the layer of the
+# guides' top layer down by two levels at a time, onto the layer of the
 # same direction
 proc folded {layer} {
     set level [$layer getRoutingLevel]
-    if {$level <= $::top_level} { return $layer }
-    set level [expr {$level - 2 * int(ceil(($level - $::top_level) / 2.0))}]
+    if {$level <= $::guide_level} { return $layer }
+    set level [expr {$level - 2 * int(ceil(($level - $::guide_level) / 2.0))}]
     foreach candidate [$::tech getLayers] {
         if {[$candidate getRoutingLevel] == $level && [$candidate getType] eq "ROUTING"} { return $candidate }
     }
@@ -449,7 +453,7 @@ foreach name [dict keys $touched] {
     set net [$block findNet $name]
     set moves {}
     foreach guide [$net getGuides] {
-        if {[[$guide getLayer] getRoutingLevel] <= $top_level} continue
+        if {[[$guide getLayer] getRoutingLevel] <= $guide_level} continue
         set via [$guide getViaLayer]
         lappend moves [list [folded [$guide getLayer]] [folded [expr {$via eq "NULL" ? [$guide getLayer] : $via}]] [$guide getBox]]
         odb::dbGuide_destroy $guide
@@ -460,7 +464,7 @@ foreach name [dict keys $touched] {
         incr folds
     }
 }
-puts "Guides folded below $fix_top_layer: $folds"
+puts "Guides folded to $guide_top_layer and below: $folds"
 
 # Every released net must have guides
 foreach name [dict keys $released] {

@@ -41,7 +41,7 @@ foreach name [lsort [dict keys $changed]] {
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "no net $name in the final database" }
     set after [lsort -dictionary [wire_layers $net]]
-    if {![llength $after]} { error "net $name has no wire" }
+    if {![llength $after] && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { error "net $name has no wire" }
     foreach layer [concat [dict get $changed $name] $after] { dict set all $layer 1 }
     puts $report [format "%-40s %-28s %s" $name [join [dict get $changed $name] " "] [join $after " "]]
 }
