@@ -16,8 +16,8 @@ gds = "$fix_build/final/hsc.gds"
 [frozen]
 start = "$fix_start"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4"]
-reason = "the change connects spare cells that stand in the released layout, so every cell, the clock tree, the ports, pins, pin order and outline stay as released; only the wires and vias of the nets that it touches change, on the layers listed"
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+reason = "the change connects spare cells that stand in the released layout, so every cell, the fill, the clock tree, the ports, pins, pin order and outline stay as released; it routes only the nets that it touches, on M1 to M5 and V1 to V4, so the layers above (M6 to M9, V5 to V8) stay as released"
 
 [[macro]]
 name = "fakeregfile_64x64"
