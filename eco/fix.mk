@@ -115,7 +115,7 @@ build/$(1)/reports/final/layers.rpt: build/$(1)/final/$(DESIGN).odb $(call stamp
 # Worst setup paths at SS by class on the extracted wires, for the record
 build/$(1)/reports/final/classes.txt: build/$(1)/final/$(DESIGN)_slow.spef $(call stamped,scripts/path_classes.tcl)
 	$$(call run_stage,classes,$$($(1)_RUN) CLASS_ODB=$(abspath build/$(1))/final/$(DESIGN).odb CLASS_REPORT=$(abspath $$@) \
-	    CLASS_PROPAGATED=1 CLASS_SPEF=$(abspath build/$(1))/final/$(DESIGN)_slow.spef $$($(1)_ENV) $(OPENROAD) -no_init -exit scripts/path_classes.tcl)
+	    CLASS_PROPAGATED=1 CLASS_SLACK_PS=5000 CLASS_SPEF=$(abspath build/$(1))/final/$(DESIGN)_slow.spef $$($(1)_ENV) $(OPENROAD) -no_init -exit scripts/path_classes.tcl)
 
 .PHONY: $(1) $(1)-views $(1)-checks $(1)-signoff $(1)-classes
 $(1)-classes: build/$(1)/reports/final/classes.txt

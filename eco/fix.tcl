@@ -114,6 +114,26 @@ foreach {term polarity} {count_full positive lookup_double negative count_keep p
 # Find the dispatch output's signals: the clock-gate enables of the output
 # and skid registers, skid_valid's output, and the port's buffer, whose
 # input a tie cell holds low
+# Return the buffer tree below a net as {net polarity}, the net itself
+# taking the polarity given
+proc tree_nets {net polarity} {
+    set nets [list [list $net $polarity]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![regexp {^(INV|BUF|HB)} $master]} continue
+        set output [[$iterm getInst] findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set next [expr {[string match INV* $master] ? ($polarity eq "positive" ? "negative" : "positive") : $polarity}]
+        lappend nets {*}[tree_nets [$output getNet] $next]
+    }
+    return $nets
+}
+
+# Return the buffer tree of a clock gate's enable as {net polarity}, from
+# the net whose driver is no buffer, stopping unless every clock gate of the
+# pattern sits on a positive net of it (the grade's repair buffered the
+# output gate's enable into two nets)
 proc gate_enable {pattern} {
     set nets {}
     foreach inst [$::block getInsts] {
@@ -121,8 +141,18 @@ proc gate_enable {pattern} {
             dict set nets [[[$inst findITerm ENA] getNet] getName] 1
         }
     }
-    if {[dict size $nets] != 1} { error "the clock gates $pattern have [dict size $nets] enable nets" }
-    return [$::block findNet [lindex [dict keys $nets] 0]]
+    if {![dict size $nets]} { error "no clock gate matches $pattern" }
+    set root [$::block findNet [lindex [dict keys $nets] 0]]
+    set polarity positive
+    while {[set driver [$root getFirstOutput]] ne "NULL" && [regexp {^(INV|BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+        if {[string match INV* [[[$driver getInst] getMaster] getName]]} { set polarity [expr {$polarity eq "positive" ? "negative" : "positive"}] }
+        set root [[[$driver getInst] findITerm A] getNet]
+    }
+    set tree [tree_nets $root $polarity]
+    foreach name [dict keys $nets] {
+        if {[list [$::block findNet $name] positive] ni $tree} { error "the enable net $name of $pattern is no positive net of [$root getName]'s tree" }
+    }
+    return $tree
 }
 set output_enable [gate_enable u_dispatch.u_output_gate.u_cell*]
 set skid_enable [gate_enable u_dispatch.u_skid_gate.u_cell*]
@@ -133,7 +163,7 @@ if {![string match BUF* [[$port_buffer getMaster] getName]]} { error "dsp_data\[
 set port_input [[$port_buffer findITerm A] getNet]
 set port_tie [[$port_input getFirstOutput] getInst]
 if {![string match TIELO* [[$port_tie getMaster] getName]]} { error "the buffer of dsp_data\[26\] is driven by [$port_tie getName], no tie cell" }
-puts "Output gate enable [$output_enable getName], skid gate enable [$skid_enable getName], skid_valid [$skid_valid getName]"
+puts "Output gate enable [[lindex $output_enable 0 0] getName] ([llength $output_enable] nets), skid gate enable [[lindex $skid_enable 0 0] getName] ([llength $skid_enable] nets), skid_valid [$skid_valid getName]"
 puts "dsp_data\[26\]: buffer [$port_buffer getName] at [centre $port_buffer], tie [$port_tie getName]"
 
 # Note each spare's clock arrival against the registers' mean, in ps
@@ -211,57 +241,38 @@ dict for {role inst} $flops {
     lappend arrival_rows [format "%-10s %-18s %+7.1f %+7.1f %+7.1f" $role [$inst getName] $slow $typical $fast]
 }
 
-# The point of a net's pins nearest a place, where a tap on it goes
-proc nearest_pin {net point} {
+# Tap a tree where a pin of it lies nearest a place: an inverter on a
+# negative net, a buffer on a positive one, so that the tap is positive
+proc tree_tap {tree place} {
     set best {}
-    foreach iterm [$net getITerms] {
-        set place [centre [$iterm getInst]]
-        set gap [distance $place $point]
-        if {![llength $best] || $gap < [lindex $best 1]} { set best [list $place $gap] }
+    foreach item $tree {
+        lassign $item net polarity
+        foreach iterm [$net getITerms] {
+            set gap [distance [centre [$iterm getInst]] $place]
+            if {![llength $best] || $gap < [lindex $best 2]} { set best [list $net [expr {$polarity eq "negative" ? "inv" : "buf"}] $gap [centre [$iterm getInst]]] }
+        }
     }
-    return [lindex $best 0]
+    puts "Tapping [[lindex $best 0] getName] with a[expr {[lindex $best 1] eq "inv" ? "n inverter" : " buffer"}] at [lindex $best 3]"
+    return [list [lindex $best 0] [lindex $best 1] [lindex $best 3]]
 }
-
-# Return skid_valid's buffer tree as {net polarity}, its QN net negative
-proc tree_nets {net polarity} {
-    set nets [list [list $net $polarity]]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set master [[[$iterm getInst] getMaster] getName]
-        if {![regexp {^(INV|BUF|HB)} $master]} continue
-        set output [[$iterm getInst] findITerm Y]
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-        set next [expr {[string match INV* $master] ? ($polarity eq "positive" ? "negative" : "positive") : $polarity}]
-        lappend nets {*}[tree_nets [$output getNet] $next]
-    }
-    return $nets
+set output_place [centre [dict get $flops output_bit]]
+lassign [tree_tap [tree_nets $skid_valid negative] $output_place] skid_valid_net skid_valid_type skid_valid_place
+lassign [tree_tap $output_enable $output_place] output_enable_net output_enable_type output_enable_place
+if {!$trial} {
+    set skid_place [centre [dict get $flops skid_bit]]
+    lassign [tree_tap $skid_enable $skid_place] skid_enable_net skid_enable_type skid_enable_place
 }
-
-# Tap the tree where a pin of it lies nearest the output bit: an inverter
-# on a negative net, a buffer on a positive one
-set best {}
-foreach item [tree_nets $skid_valid negative] {
-    lassign $item net polarity
-    foreach iterm [$net getITerms] {
-        set gap [distance [centre [$iterm getInst]] [centre [dict get $flops output_bit]]]
-        if {![llength $best] || $gap < [lindex $best 2]} { set best [list $net $polarity $gap [centre [$iterm getInst]]] }
-    }
-}
-lassign $best skid_valid_net skid_valid_polarity - skid_valid_place
-puts "skid_valid tapped on [$skid_valid_net getName] ($skid_valid_polarity) at $skid_valid_place"
 
 # The new logic: name, spare type, inputs as {pin signal}, output signal,
 # and the place that it goes near. A signal is a net found above, a flop's
 # QN (role_n) or a new net. The output bit loads the skid bit while the skid
 # register holds a dispatch, as the RTL's output register does.
 set overflow_place [centre [dict get $flops overflow]]
-set output_place [centre [dict get $flops output_bit]]
 set signals [dict create \
     count_full [lindex [dict get $found count_full] 0] \
     lookup_double_n [lindex [dict get $found lookup_double] 0] \
     count_keep [lindex [dict get $found count_keep] 0] \
-    output_enable $output_enable \
-    skid_enable $skid_enable \
+    output_enable $output_enable_net \
     skid_valid_tree $skid_valid_net \
     port_input $port_input]
 dict for {role inst} $flops { dict set signals ${role}_n [output_net $inst] }
@@ -270,16 +281,16 @@ set logic [list \
     overflow_set_n nand2 {A lookup_double B count_full} overflow_set_n $overflow_place \
     count_clear inv {A count_keep} count_clear $overflow_place \
     overflow_next aoi22 {A1 overflow_n A2 overflow_set_n B1 count_clear B2 count_clear} overflow:D $overflow_place \
-    output_enable_tap buf {A output_enable} output_enable_tap [nearest_pin $output_enable $output_place] \
+    output_enable_tap $output_enable_type {A output_enable} output_enable_tap $output_enable_place \
     output_enable_n inv {A output_enable_tap} output_enable_n $output_place \
-    skid_valid_tap [expr {$skid_valid_polarity eq "negative" ? "inv" : "buf"}] {A skid_valid_tree} skid_valid_tap $skid_valid_place]
+    skid_valid_tap $skid_valid_type {A skid_valid_tree} skid_valid_tap $skid_valid_place]
 if {$trial} {
     lappend logic output_select nor2 {A skid_valid_tap B overflow_n} output_select $output_place
 } else {
-    set skid_place [centre [dict get $flops skid_bit]]
+    dict set signals skid_enable $skid_enable_net
     lappend logic \
         skid_valid_local_n inv {A skid_valid_tap} skid_valid_local_n $output_place \
-        skid_enable_tap buf {A skid_enable} skid_enable_tap [nearest_pin $skid_enable $skid_place] \
+        skid_enable_tap $skid_enable_type {A skid_enable} skid_enable_tap $skid_enable_place \
         skid_enable_n inv {A skid_enable_tap} skid_enable_n $skid_place \
         skid_next aoi22 {A1 skid_enable_tap A2 overflow_n B1 skid_enable_n B2 skid_bit_n} skid_bit:D $skid_place \
         output_select aoi22 {A1 skid_valid_tap A2 skid_bit_n B1 skid_valid_local_n B2 overflow_n} output_select $output_place
