@@ -175,24 +175,6 @@ proc offsets {inst} {
     return [lmap corner {slow typical fast} { expr {[dict get $::arrivals $pin $corner] - [dict get $::means $corner]} }]
 }
 
-# Layers of a net's wire, vias by their metal and cut layers
-set decoder [odb::dbWireDecoder]
-proc wire_layers {net} {
-    set layers {}
-    set wire [$net getWire]
-    if {$wire eq "NULL"} { return {} }
-    $::decoder begin $wire
-    while {[set opcode [$::decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$opcode in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
-            set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$::decoder getVia] : [$::decoder getTechVia]}]
-            foreach box [$via getBoxes] { dict set layers [[$box getTechLayer] getName] 1 }
-        } else {
-            dict set layers [[$::decoder getLayer] getName] 1
-        }
-    }
-    return [dict keys $layers]
-}
-
 # Return the highest routing layer of a net's wire, by level
 proc top_level {net} {
     set level 0

@@ -1,5 +1,6 @@
 # Layers that the error overflow change altered, from its changed nets
 source [file join [file dirname [info script]] .. flow common.tcl]
+source $root/eco/fix_logic.tcl
 
 # Read the final database and the change's list of nets, each with the
 # layers of its wire in the start database
@@ -13,24 +14,6 @@ foreach line [split [string trim [read $handle]] \n] {
 }
 close $handle
 if {![dict size $changed]} { error "no changed nets listed in $build/change/nets_changed.txt" }
-
-# Layers of a net's wire, vias by their metal and cut layers
-set decoder [odb::dbWireDecoder]
-proc wire_layers {net} {
-    set layers {}
-    set wire [$net getWire]
-    if {$wire eq "NULL"} { return {} }
-    $::decoder begin $wire
-    while {[set opcode [$::decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$opcode in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
-            set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$::decoder getVia] : [$::decoder getTechVia]}]
-            foreach box [$via getBoxes] { dict set layers [[$box getTechLayer] getName] 1 }
-        } else {
-            dict set layers [[$::decoder getLayer] getName] 1
-        }
-    }
-    return [dict keys $layers]
-}
 
 # Each changed net's layers before and after. Every other net keeps its
 # wire, which the reroute stage holds and gives back unchanged.

@@ -1,4 +1,5 @@
-# Boolean functions of nets, for finding nets by what they compute
+# Net queries of the error overflow change: what a net computes, and the
+# layers of its wire
 
 # Return {pins expression} of a plain gate's output, as a Tcl expression of
 # its input pins, or nothing for any other master
@@ -144,4 +145,22 @@ proc nets_computing {candidates leaves variables expression point} {
         }
     }
     return [lmap item [lsort -integer -index 2 $found] { lrange $item 0 1 }]
+}
+
+# Layers of a net's wire, vias by their metal and cut layers
+set decoder [odb::dbWireDecoder]
+proc wire_layers {net} {
+    set layers {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    $::decoder begin $wire
+    while {[set opcode [$::decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+            set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$::decoder getVia] : [$::decoder getTechVia]}]
+            foreach box [$via getBoxes] { dict set layers [[$box getTechLayer] getName] 1 }
+        } else {
+            dict set layers [[$::decoder getLayer] getName] 1
+        }
+    }
+    return [dict keys $layers]
 }

@@ -83,6 +83,15 @@ port buffer of `cpl_credit` to its new pin, so that its views agree with
 flat timing, and the grade's clock tree brings port registers that it
 clocks more than 25 ps late back to the mean.
 
+Release 1.3 is under way and not yet signed off. It adds the error
+overflow flag in `dsp_data[26]` as a change in the metal layers alone on
+the spare cells of each level of release 1.2 (levels `hsc_fix`,
+`hsc_eco_fix` and `hsc_1g_fix`, `eco/fix.mk`; integration notes, "The
+error overflow flag (release 1.3)"). The trial on the base
+(`runs/t1-trial.rst`) passed equiv and rtl through the port, and run f1
+(`runs/f1-fix.rst`) is the first build of the three levels; its record
+gives how far each level got.
+
 What is still open:
 
 - Setup at SS in the base revision, and on the same path in the ECO
@@ -93,7 +102,10 @@ What is still open:
   (`runs/r3-release.rst`, "Thinnest margins and their causes").
 - Hold at FF in the grade shrank against release 1.1 (+3.7 to +2.5 ps), on
   a scan hop that the routed repair's 2 ps margin left alone.
-- The spare flops have not been used by a metal-only change.
+- Release 1.3: sign-off of each level made by the change, then `--release`
+  at each (`runs/f1-fix.rst`). The change alters every signal mask (M1 to
+  M7), since the reroute stage lets the router use M6 and M7, which it
+  took for three long nets.
 - The grade's ECO revision is not built.
 - CI takes longer than its 20-minute aim.
 
@@ -137,6 +149,9 @@ The project needs these tools on `PATH`:
 | `make early` | sign-off's early checks on the placed database |
 | `make model` | the Murphi models of the protocol and the pipeline (outside CI) |
 | `make 1g-STAGE` | a stage or target of the base flow for the 1.0 GHz grade, in `build/hsc_1g/` from the copy of the flow in `build/hsc_1g/tree/`: `1g-synth` to `1g-final`, `1g-gds`, `1g-views`, `1g-checks`, `1g-clock-report`, `1g-path-classes CLASS_STAGE=<stage>` (worst paths at SS by class) |
+| `make fix-src`, `make test-fix-src` | lays `eco/overflow.patch` without fuzz onto copies of `rtl/` and `tb/` in `build/fix/src`, and fails that on a copy whose context changed |
+| `make LEVEL`, `make LEVEL-views`, `make LEVEL-signoff` | for `hsc_fix`, `hsc_eco_fix` and `hsc_1g_fix`: the error overflow change on the released level's final database (`eco/fix.tcl`: spares connected, timed before routing, changed nets routed by the reroute stage), its hand-off views and layer report, and sign-off with the project's checks (`LEVEL-checks`), the used spares among them; `hsc_fix_trial` is the smallest case |
+| `make test-fix-spare-report` | the spare report on `hsc_fix` with a list that leaves out a used spare, where it must fail |
 | `make 1g-signoff` | the grade's GDS and views, `signoff run signoff/hsc_1g.toml --record`, the project's own checks on the grade, and the ECO revision's budgets on the grade as information |
 | `signoff run signoff/hsc_1g.toml --release` | the grade's release bars, after `make 1g-signoff` |
 | `make 1g-layout-image` | the grade's routed layout picture, `runs/layout-1g.png` |
