@@ -128,7 +128,7 @@ $(1)-checks: $$($(1)_VIEWS) $$($(1)_HANDOFF) $(5)
 	echo "== $(1): clock report"; \
 	($$($(1)_RUN) STAGE=final $$($(1)_ENV) $(OPENROAD) -no_init -exit scripts/clock_report.tcl) || status=1; \
 	echo "== $(1): floorplan"; \
-	($$($(1)_RUN) CHECKED_ODB=$(abspath build/$(1))/final/$(DESIGN).odb $(7) $$($(1)_ENV) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl) || status=1; \
+	($$($(1)_RUN) CHECKED_ODB=$(abspath build/$(1))/final/$(DESIGN).odb CHECKED_STAGE=final $(7) $$($(1)_ENV) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl) || status=1; \
 	echo "== $(1): X checks"; \
 	($$($(1)_RUN) $$($(1)_ENV) scripts/xcheck.sh synth $(abspath $(5)) && $$($(1)_RUN) $$($(1)_ENV) scripts/xcheck.sh final $(abspath build/$(1))/final/$(DESIGN).v) || status=1; \
 	echo "== $(1): SLVT share"; \

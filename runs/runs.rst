@@ -386,3 +386,54 @@ Bench and unit runs that decided something:
      - signoff mutants
      - 23 of 30 and 13 of 20 caught, under the bars of 26 and 14; 27 and
        16 after four added cases
+
+Runs of release 1.3, the error overflow change on release 1.2's final databases (records ``t1-trial.rst`` and ``f1-fix.rst``; hold at SS / FF, sign-off's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold (SS / FF)
+     - Overflow
+     - DRC
+     - SLVT share
+   * - ``t1`` trial
+     - b7c18b5 to e932675, on r3's base database
+     - flag and output bit alone, routed at the fourth attempt; equiv and rtl PASS, frozen FAIL on its layers (M1 to M5 listed, then M6 and V5 changed)
+     - +207.8 (the change's paths, before routing)
+     -
+     - +82.5 / +37.9 (the change's paths, before routing)
+     - not run (24 nets rerouted)
+     - not run
+     -
+   * - ``f1`` hsc_fix
+     - 98f6419, on r3's base database
+     - the whole change, routed (31 nets, M1 to M7), sign-off (PASS, 29 checks), every project check
+     - +8.6
+     - 0
+     - +11.6 / +6.5
+     - not run (31 nets rerouted)
+     - 0 beyond stock blocks
+     - 5.8%
+   * - ``f1`` hsc_eco_fix
+     - 98f6419, on r3's ECO database
+     - routed (31 nets), not signed off
+     - +8.6 (before routing, r3's extraction)
+     - 0
+     - +12.8 / +6.5 (before routing)
+     - not run
+     - not run
+     -
+   * - ``f1`` hsc_1g_fix
+     - e954164, on r3's grade database
+     - routing, not signed off
+     - +13.0 (before routing, r3's extraction)
+     - 0
+     - +17.3 / +2.5 (before routing)
+     - not run
+     - not run
+     -

@@ -83,3 +83,31 @@ hsc_eco,setup_slack_ns,0.008553
 hsc_eco,synth_cells,55565
 hsc_eco,timed_endpoints,58912
 hsc_eco,wire_length_um,489575
+hsc_fix,bench_burst_max_latency,10
+hsc_fix,bench_busy_way_msgs_per_kcycle,1000
+hsc_fix,bench_cycles,13958
+hsc_fix,bench_exception_bank_reserve_latency,8
+hsc_fix,bench_exception_config_issue_latency,10
+hsc_fix,bench_exception_replay_issue_latency,8
+hsc_fix,bench_exception_update_queue_wake_latency,16
+hsc_fix,bench_exception_victim_issue_latency,8
+hsc_fix,bench_max_msg_latency,7
+hsc_fix,bench_max_wake_latency,6
+hsc_fix,bench_msgs_per_kcycle,999.6
+hsc_fix,bench_replay_read_msg_latency,7
+hsc_fix,bench_replay_read_wake_latency,6
+hsc_fix,bench_table_requests,120
+hsc_fix,bench_victim_wake_latency,6
+hsc_fix,cell_area_um2,10201.4
+hsc_fix,core_area_um2,32006
+hsc_fix,die_area_um2,33861.1
+hsc_fix,excepted_endpoints,4
+hsc_fix,exceptions,5
+hsc_fix,hold_slack_ns,0.006546
+hsc_fix,max_delays_ns,1.111
+hsc_fix,period_ns,1.111
+hsc_fix,power_mw,78.9408
+hsc_fix,setup_slack_ns,0.008604
+hsc_fix,synth_cells,54977
+hsc_fix,timed_endpoints,58920
+hsc_fix,wire_length_um,487999

@@ -63,9 +63,11 @@ foreach inst [$block getInsts] {
 set utilization [expr {$area / ($core_width * $core_height)}]
 result [expr {$unplaced == 0}] "every instance is placed ($unplaced unplaced)"
 
-# The target holds for the placed design. The routed ECO database also
-# carries the tree, hold buffers and repair, so its figure is only shown.
-if {$revision eq "base"} {
+# The target holds for the placed design. A routed database (the ECO
+# revision's, or a level made by a metal-only change, CHECKED_STAGE=final)
+# also carries the tree, hold buffers and repair, so its figure is only shown.
+set routed [expr {$revision eq "eco" || ([info exists ::env(CHECKED_STAGE)] && $::env(CHECKED_STAGE) eq "final")}]
+if {!$routed} {
     result [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
         [format "utilization %.1f%%, target %.0f%% within %.0f points" [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
 } else {

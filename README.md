@@ -89,8 +89,12 @@ the spare cells of each level of release 1.2 (levels `hsc_fix`,
 `hsc_eco_fix` and `hsc_1g_fix`, `eco/fix.mk`; integration notes, "The
 error overflow flag (release 1.3)"). The trial on the base
 (`runs/t1-trial.rst`) passed equiv and rtl through the port, and run f1
-(`runs/f1-fix.rst`) is the first build of the three levels; its record
-gives how far each level got.
+(`runs/f1-fix.rst`) is the first build of the three levels. In run f1,
+`hsc_fix` gave SIGNOFF PASS (29 checks) with every project check passing:
+setup +8.6 / +284.6 / +393.1 ps and hold +11.6 / +12.8 / +6.5 ps at SS /
+TT / FF, 18 spares used and 954 left, the output and skid flops within 2.7 ps
+of the mean clock arrival. `hsc_eco_fix` and `hsc_1g_fix` were routed but
+are not yet signed off, and no level has passed `--release`.
 
 What is still open:
 
