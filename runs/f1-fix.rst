@@ -201,9 +201,15 @@ its first spare left out: ``FAIL: spare-report bad_list: spare pins
 connected beyond their tie nets: 1, first spare_12_0_flop/D on
 error_overflow_output_bit_d``.
 
-``hsc_eco_fix`` and ``hsc_1g_fix`` were routed (the ECO level in three
-passes with no error left; the grade's route ran when this record was
-written) but not yet given their views or signed off.
+``hsc_eco_fix`` was routed in three passes with no error left, but not
+yet given its views or signed off. The grade's route was killed for
+memory in its third pass's check and resumed there. That check found two
+corner-spacing errors on M2 between changed nets and held wires:
+``net9763`` (the keep term) against ``error_count[7]`` at (209.22, 105.16)
+um, which pass 1 had also found, and ``spare_12_4_tie_net`` against
+``_43024_`` at (205.52, 69.82) um. The fourth and last pass was running
+when this record was written. A recurring pair is the case for
+``eco/fix_release.txt``.
 
 What is open
 ------------

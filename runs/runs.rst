@@ -430,7 +430,7 @@ Runs of release 1.3, the error overflow change on release 1.2's final databases 
      -
    * - ``f1`` hsc_1g_fix
      - e954164, on r3's grade database
-     - routing, not signed off
+     - routing (killed for memory in pass 3, resumed; pass 4 running with two corner-spacing errors found in pass 3), not signed off
      - +13.0 (before routing, r3's extraction)
      - 0
      - +17.3 / +2.5 (before routing)
