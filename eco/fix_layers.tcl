@@ -10,7 +10,10 @@ set handle [open $build/change/nets_changed.txt]
 set changed {}
 foreach line [split [string trim [read $handle]] \n] {
     if {[string index $line 0] eq "#"} continue
-    dict set changed [lindex $line 0] [lrange $line 1 end]
+
+    # Split on spaces, since a net's name can hold escaped brackets
+    set fields [regexp -all -inline {\S+} $line]
+    dict set changed [lindex $fields 0] [lrange $fields 1 end]
 }
 close $handle
 if {![dict size $changed]} { error "no changed nets listed in $build/change/nets_changed.txt" }

@@ -202,14 +202,20 @@ connected beyond their tie nets: 1, first spare_12_0_flop/D on
 error_overflow_output_bit_d``.
 
 ``hsc_eco_fix`` was routed in three passes with no error left, but not
-yet given its views or signed off. The grade's route was killed for
-memory in its third pass's check and resumed there. That check found two
-corner-spacing errors on M2 between changed nets and held wires:
-``net9763`` (the keep term) against ``error_count[7]`` at (209.22, 105.16)
-um, which pass 1 had also found, and ``spare_12_4_tie_net`` against
-``_43024_`` at (205.52, 69.82) um. The fourth and last pass was running
-when this record was written. A recurring pair is the case for
-``eco/fix_release.txt``.
+yet given its views or signed off.
+
+The grade's first route (commit e954164's change) ended at its fourth and
+last pass on two blockage shorts on M2: ``net9763`` (the keep term)
+against ``error_count[7]`` at (209.22, 105.16) um, found in passes 1 and
+3, and ``spare_12_4_tie_net`` against ``_43024_`` at (205.52, 69.82) um,
+found in pass 3. Both held nets are now released for the grade
+(``eco/fix_release.txt``, commit 5f3213c), and the change was built again:
+33 nets, routed in two passes with no error left, and the final stage
+written. Its changed nets differ from r3's grade on M1 to M6 and V1 to V5.
+The grade's first route was killed for memory twice in its checks, the
+second time with nothing beside it: at 12 threads the stage itself held
+about 12 GB while its check took 35 GB. Resumed at 4 threads, it passed.
+The grade has no views or sign-off yet.
 
 What is open
 ------------
@@ -225,4 +231,4 @@ What is open
   cleared a cycle late, a set that wins over a clear, the trial's patch,
   no reset, a set at 254) each failed the patched ecc run.
 - The stage's check needs 30 to 35 GB for the change's window, so the
-  levels' routes run one at a time.
+  levels' routes run one at a time, at 4 threads, with nothing beside them.

@@ -429,8 +429,8 @@ Runs of release 1.3, the error overflow change on release 1.2's final databases 
      - not run
      -
    * - ``f1`` hsc_1g_fix
-     - e954164, on r3's grade database
-     - routing (killed for memory in pass 3, resumed; pass 4 running with two corner-spacing errors found in pass 3), not signed off
+     - e954164, then 5f3213c, on r3's grade database
+     - first route ended on two blockage shorts in pass 4; with both held nets released, routed (33 nets, M1 to M6) and final stage written, not signed off
      - +13.0 (before routing, r3's extraction)
      - 0
      - +17.3 / +2.5 (before routing)
