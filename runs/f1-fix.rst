@@ -201,8 +201,20 @@ its first spare left out: ``FAIL: spare-report bad_list: spare pins
 connected beyond their tie nets: 1, first spare_12_0_flop/D on
 error_overflow_output_bit_d``.
 
-``hsc_eco_fix`` was routed in three passes with no error left, but not
-yet given its views or signed off.
+``hsc_eco_fix`` was routed in three passes with no error left, and its
+final stage and slow view were written; it is not signed off. The ECO
+revision's budget check (580 ps ingress inputs, 610 ps dispatch outputs)
+passed on it, the change's paths now the worst of their groups:
+
+::
+
+    eco-budgets: dispatch ready     worst setup slack    204.1 ps at spare_12_0_flop/D, 0 failing endpoints
+    eco-budgets: dispatch outputs   worst setup slack    297.0 ps at dsp_data[26], 0 failing endpoints
+    PASS: eco-budgets on .../hsc_eco_fix/final/hsc.odb: no port path fails at SS
+
+r3's ECO revision had +307.3 ps on its dispatch outputs, so the new bit's
+longer output path (its flop 15 um from the inverter and 23 um from the
+port buffer) takes 10.3 ps.
 
 The grade's first route (commit e954164's change) ended at its fourth and
 last pass on two blockage shorts on M2: ``net9763`` (the keep term)

@@ -421,7 +421,7 @@ Runs of release 1.3, the error overflow change on release 1.2's final databases 
      - 5.8%
    * - ``f1`` hsc_eco_fix
      - 98f6419, on r3's ECO database
-     - routed (31 nets), not signed off
+     - routed (31 nets), final stage, slow view and ECO budgets (PASS, dispatch outputs +297.0 at ``dsp_data[26]``), not signed off
      - +8.6 (before routing, r3's extraction)
      - 0
      - +12.8 / +6.5 (before routing)
