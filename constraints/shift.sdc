@@ -20,8 +20,9 @@ set macro_cells [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64 */faker
 set_timing_derate -early -cell_delay 0.90 $macro_cells
 set_timing_derate -late -cell_delay 1.10 $macro_cells
 
-# Scan enable is high for the whole shift.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable stays free: it falls before each capture edge and rises after
+# it, so its paths to the scan flops, clock gates and macro wrappers are timed
+# here, at the test clock, from its input budget below.
 
 # The tester holds reset released while the chains shift.
 set_case_analysis 1 [get_ports rst_n]

@@ -74,7 +74,7 @@ set ::clock_tree_built 1
 read_constraints $root/eco/func.sdc
 check_constraints
 
-# Leave the setup of scan enable to the shift mode, as the base flow does
+# Time scan enable for setup in the shift mode alone, as the base flow does
 set_false_path -setup -from [get_ports scan_en]
 report_ports "base pins"
 

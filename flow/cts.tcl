@@ -12,7 +12,7 @@ read_db $build/place/$design.odb
 set scan_enable_free 1
 read_constraints $root/constraints/func.sdc
 
-# Leave the setup of scan enable to the shift mode, as placement does
+# Time scan enable for setup in the shift mode alone, as placement does
 set_false_path -setup -from [get_ports scan_en]
 set_wire_models
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer

@@ -36,7 +36,7 @@ set scan_enable_free 1
 set ::clock_tree_built 1
 read_constraints $root/constraints/func.sdc
 
-# Leave the setup of scan enable to the shift mode, as placement does
+# Time scan enable for setup in the shift mode alone, as placement does
 set_false_path -setup -from [get_ports scan_en]
 
 # Repair clock slew on the routed wires, routing again after each pass. The

@@ -20,8 +20,8 @@ set_dont_use $resize_dont_use
 source $root/flow/spares.tcl
 hold_spares 0
 
-# Leave the setup of scan enable to the shift mode, whose 10 ns period it
-# switches in; timed at the functional period it would only draw buffers
+# Time scan enable for setup in the shift mode alone, whose 10 ns period it
+# switches in; at the functional period it would only draw buffers
 set_false_path -setup -from [get_ports scan_en]
 
 # Split a list of {iterm x y} in halves across its longer side until each

@@ -24,9 +24,15 @@ estimate_parasitics -placement
 foreach corner $repair_corners { read_spef -corner $corner $stage_dir/routed.spef }
 
 # Read the constraints on the extracted tree, since the port budgets count
-# from its mean arrival
+# from its mean arrival. Scan enable stays free, so that its hold, the same
+# here as in the shift mode, is repaired on the routed wires too.
+set scan_enable_free 1
 set ::clock_tree_built 1
 read_constraints $root/constraints/func.sdc
+
+# Time scan enable for setup in the shift mode alone, whose 10 ns period it
+# switches in; at the functional period it would only draw buffers
+set_false_path -setup -from [get_ports scan_en]
 
 proc slack_summary {label} {
     set setup [sta::worst_slack -max -scene slow]

@@ -28,7 +28,7 @@ set_timing_derate -early -cell_delay 0.90 $macro_cells
 set_timing_derate -late -cell_delay 1.10 $macro_cells
 
 # Scan enable is low in functional mode. The flow sets scan_enable_free so that
-# shift paths are repaired for hold as well.
+# scan enable and the shift paths are repaired for hold as well.
 if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
     set_case_analysis 0 [get_ports scan_en]
 }
