@@ -275,5 +275,10 @@ A reset of the block loses every message, completion and dispatch in flight.
 When it resets the block, the mesh stop must set its credit counts to zero,
 and the handler engines must drop every transaction that they hold and set
 their completion credit count to zero. The block drives every valid and
-credit output low from the first edge after ``rst_n`` falls until it has
-cleared its state, and takes no input in that time.
+credit output low from the second edge after ``rst_n`` falls until it has
+cleared its state, and takes no input in that time. The first edge after
+the fall can still show a credit pulse or a dispatch in the next cycle, and
+can take a message or completion sent in the cycle in which ``rst_n`` fell,
+which is then lost. From the fall of ``rst_n`` until the reset's credits,
+the mesh stop and the handler engines must therefore ignore credit pulses
+and dispatches.

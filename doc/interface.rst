@@ -58,7 +58,10 @@ Completion                4               4
 ========================  ==============  =================================
 
 A credit is returned, one pulse for each entry, once the message has left
-its queue. Credit pulses of one channel come at most one a cycle.
+its queue. A request or response leaves its queue when it issues, and its
+credit pulse comes two or more cycles later. Credit pulses of one channel
+come at most one a cycle. A pulse may be used in the cycle in which it is
+high.
 
 Message formats
 ---------------
@@ -113,7 +116,7 @@ Bits        Field               Use
 [1:0]       spare               zero
 ==========  ==================  =============================================
 
-With hit low, the state, presence and owner fields are zero.
+With hit low, the way, state, presence and owner fields are zero.
 
 Completion, 80 bits, on ``cpl_data``:
 
@@ -166,9 +169,10 @@ follows.
 * A response never waits for a line. It is dispatched as ``response``.
   When its line is busy, active valid is 1 and active index names the
   active entry. When the line is idle, active valid and active index are
-  0. The response's table entry is free again once its payload has been
-  read for the output register, so its index may appear in a later
-  dispatch before the response itself is taken.
+  0. Its directory result shows every completion of its line that takes
+  effect in or before its busy stage. The response's table entry is free
+  again once its payload has been read for the output register, so its
+  index may appear in a later dispatch before the response itself is taken.
 * A completion of entry t frees t. When t's line has a waiter, the oldest
   is woken. Otherwise the line becomes idle. A completion leaves its queue
   two cycles before its credit pulse and takes effect in the cycle after
@@ -379,14 +383,19 @@ Reset
 -----
 
 ``rst_n`` resets the whole block, which has one clock, and ``clk`` must run
-while it is low. From the first edge after ``rst_n`` falls, and after it
-rises, the block drives every valid and credit output low, and it takes no message or completion. It then writes zero to every
-state-cache set and every directory word, which takes 260 cycles or less,
-and then returns its full credit on each channel, one pulse a cycle. Every
-message, completion and dispatch in flight when ``rst_n`` fell is lost, and
-the directory is empty. The sender must set its credit counts to zero when
-it resets the block, and the handler engines must drop every transaction
-that they hold.
+while it is low. From the second edge after ``rst_n`` falls, and after it
+rises, the block drives every valid and credit output low, and it takes no
+message or completion. The first edge can still load normal values when
+``rst_n`` falls shortly before it, so a credit pulse or a dispatch can show
+in the next cycle, and a message or completion sent in the cycle in which
+``rst_n`` fell can be taken and then lost. The block then writes zero to
+every state-cache set and every directory word, which takes 260 cycles or
+less, and then returns its full credit on each channel, one pulse a cycle.
+Every message, completion and dispatch in flight when ``rst_n`` fell is
+lost, and the directory is empty. From the fall of ``rst_n`` until the
+reset's credits, the sender and the handler engines must ignore credit
+pulses and dispatches. The sender counts the reset's credits from zero,
+and the handler engines drop every transaction that they hold.
 
 The sweep always takes the same time. Counting the cycle in which ``rst_n``
 rises as cycle 0, the first credit pulse of each channel is high in cycle

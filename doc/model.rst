@@ -305,8 +305,9 @@ were written. Each is part of the specification.
    * - Subject
      - Rule
    * - Victim and the waiting list
-     - A victim to an idle line parks like a request when the set is full
-       or its waiting list is not empty.
+     - A victim takes a free way of its set at once, ahead of parked
+       requests. When the set is full it is parked at the head of the
+       set's list.
    * - Replay
      - One request of a set replays at a time, once a way of the set is
        free. The replayed request ignores the waiting list. If it finds the
@@ -366,11 +367,13 @@ named with it removes it.
    * - Two requests and a victim hold all four entries. The victim parks
        on a full set while the active transaction waits for a response,
        which finds no entry.
-     - A victim takes a table entry only while more than one entry is free,
-       so the last entry always serves responses.
+     - A victim takes a table entry only while more than 4 are free (more
+       than one at the model's size), so that responses always find an
+       entry.
      - Hold 120 requests in the table, some parked, and evict idle lines
-       until victims wait. A response to an active line must still be
-       dispatched, and at most 7 victims hold entries at once.
+       until victims wait. With the requests at their limit and a victim
+       waiting, exactly 4 entries are free, and a response to an active
+       line is still dispatched at once.
    * - Two requests to A are parked. A way is freed, the first replays and
        takes a way for A, and a new request to A hits that way and appends
        ahead of the second parked request.
@@ -431,3 +434,6 @@ entry while the entries were held by the first victim and the request
 chained behind it. The deletion removes this case, but the chain
 from completions through the write buffer and the victim queue back to
 table entries is not proved free of deadlock at the full sizes.
+
+The message model parks a victim behind the parked requests of its set, so
+it does not check the victim's priority over them.

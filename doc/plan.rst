@@ -495,8 +495,13 @@ Reset
 ``rst_n`` passes a two-flop synchronizer, which asserts the internal reset at
 once and releases it two edges after the pin rises. The block has one clock,
 so a reset is always of the whole block. ``clk`` must run while ``rst_n`` is
-low, and the valid and credit outputs are low from the first edge after
-``rst_n`` falls. The internal reset clears control state only (valid bits,
+low, and the valid and credit outputs are low from the second edge after
+``rst_n`` falls. The output, credit and queue registers are reset
+synchronously from the synchronizer, on a path bounded by one period from
+the pin, so an edge less than that path's delay after the fall still loads
+normal values. The sender and the handler engines ignore credit pulses and
+dispatches from the fall of ``rst_n`` until the reset's credits, which the
+sender counts from zero. The internal reset clears control state only (valid bits,
 pointers, counters, entry states, configuration). Message data and pipeline
 data registers are not reset. The reset is part of every clock-gate enable, so
 a gated register sees its reset edge.
