@@ -26,4 +26,3 @@ include eco/eco.mk
 include flow/hsc_1g/grade.mk
 include scripts/spares.mk
 include scripts/views.mk
-include eco/fix.mk

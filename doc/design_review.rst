@@ -780,7 +780,8 @@ check or run that covers it.
 Review of release 1.3
 ---------------------
 
-The plan's section on the metal-only functional change (the error overflow
+This change is deferred (integration notes, "The error overflow flag"), and
+its findings apply to it alone. The plan's section on the metal-only functional change (the error overflow
 flag) was reviewed once before the work began, against the released RTL of
 the directory, dispatch and issue units, the interface specification, the
 spare scripts, the routing ECO's scripts, the sign-off configurations and

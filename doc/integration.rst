@@ -167,43 +167,17 @@ figure of a path through a macro, at any corner, is an estimate. So are the
 power and IR figures, which rest on assumed macro power. The GDS holds the
 SRAMs as empty cells, which the top must fill with their layouts.
 
-The error overflow flag (release 1.3)
--------------------------------------
+The error overflow flag
+-----------------------
 
-Release 1.3 adds the error overflow flag in ``dsp_data[26]`` (see the
-interface specification, "Error overflow flag") as a change in the metal
-layers alone, built on the routed final databases of the three levels of
-release 1.2. Each result is a level of its own: ``hsc_fix`` from ``hsc``,
-``hsc_eco_fix`` from ``hsc_eco`` and ``hsc_1g_fix`` from ``hsc_1g``, built by
-``eco/fix.mk`` in ``build/LEVEL`` and signed off with the same limits as
-the level that it starts from. Every cell, the fill, the clock tree, the
-ports, the pins, the pin order and the outline are those of the released
-level, so the pin table above and the abstract's pins hold unchanged.
-
-``eco/fix.tcl`` connects 18 spare cells at each level: three scan flops
-(the flag, and bit 26 of the output and skid registers), eight ``INVx1``,
-one ``NAND2x1``, four ``AOI22x1`` and two ``BUFx2``. They leave 78 flops,
-154 ``INVx1``, 161 ``NAND2x1``, 162 ``NOR2x1``, 77 ``AOI22x1``, 81
-``OAI22x1``, 81 ``XOR2x1`` and 79 ``BUFx2`` for a later change. The list
-of each level is ``build/LEVEL/change/spares_used.txt``. The port is driven
-as the released output registers are: the output flop's QN drives a spare
-inverter, which drives the port buffer that held the bit low before. That
-buffer's tie cell is left in place with its output open.
-
-The change routes only the nets that it touches (31 at ``hsc_fix``), but
-the reroute stage lets the router use every signal layer, and three long
-nets took M6 and M7 in run f1. Every signal mask, M1 to M7 and V1 to V6,
-must therefore be made again; M8, M9, V7 and V8 are unchanged, which
-sign-off's frozen check holds. ``build/LEVEL/reports/final/layers.rpt``
-lists each changed net's layers before and after.
-
-``dsp_data[26]`` now has a clock-to-output arc in the timing views: 399.9
-ps at SS with the smallest load at ``hsc_fix`` (run f1), against 351.9 ps
-for ``dsp_data[27]``, since the flop stands 15 um from its inverter and
-23 um from the port buffer. It was a constant before. ``make
-LEVEL-views`` writes each level's GDS, views, netlist, SPEF, constraints
-and pin order, with the same names as the released level's, in
-``build/LEVEL/final``.
+A change in the metal layers alone that adds an error overflow flag in
+``dsp_data[26]`` was built on the spare cells of the three levels of
+release 1.2 (``runs/f1-fix.rst``) and is deferred, so the delivered levels
+keep bit 26 zero. Its patches, scripts and sign-off configurations
+(``eco/fix.mk``, ``eco/fix*.tcl``, ``eco/overflow*.patch`` and
+``signoff/hsc*_fix*.toml``) stay in the tree outside the build and CI. They
+run at commit c1fdc80, on release 1.2's databases, and that commit's
+interface specification gives the flag's rules.
 
 The 1.0 GHz speed grade
 -----------------------

@@ -291,36 +291,6 @@ banks are merged in any order, so a test that must corrupt one chosen
 entry sends the configuration write while no update is waiting and then
 sends that entry's completion.
 
-Error overflow flag
--------------------
-
-The levels built by the metal-only change of release 1.3 (``hsc_fix``,
-``hsc_eco_fix`` and ``hsc_1g_fix``) carry an error overflow flag in dispatch
-bit 26. The released levels keep the format above, with bit 26 zero.
-
-==========  ==================  =============================================
-Bits        Field               Use
-==========  ==================  =============================================
-[34:27]     error count         as above
-[26]        error overflow      a double-bit error was found while the error
-                                count stood at 255
-[25:0]      spare               zero
-==========  ==================  =============================================
-
-The flag is one bit beside the error count, with these rules:
-
-* It is set on an edge where a lookup's result has ECC status 2 while the
-  error count is 255, which is the error that the count cannot take.
-* A write to ERROR_CLEAR clears it with the count. A clear and a set on
-  one edge leave it at zero.
-* Reset clears it.
-
-Bit 26 is sampled with the error count field, in every kind of dispatch
-(new, woken, response and victim), on the edge on which the dispatch enters
-the output register or the skid register behind it. A dispatch held there
-with ``dsp_ready`` low keeps the count and the flag that were sampled, even
-when the count is cleared or the flag is set while it waits.
-
 Dispatch handshake
 ------------------
 
