@@ -313,10 +313,11 @@ was at fault, the plan was corrected and the case was kept as a test.
      - medium
      - The hold beside a victim is removed (see the review of that change
        below), so the woken dispatch comes in cycle 6 at most. The other
-       cases stay as ones that the latency bounds do not cover, each listed
-       in the interface with the worst latency that its burst measures.
-     - ``+test=latency`` (victim sweep at steps -6 to +6, counted in
-       ``max_wake_latency``; exception bursts)
+       cases miss the latency bounds. The gated latency figures count them,
+       the interface lists each with the worst latency that its burst
+       measures, and the miss stands in ``signoff/pending``.
+     - ``+test=latency`` (victim sweep at steps -6 to +6, exception
+       bursts, all counted in ``wake_latency`` and ``msg_latency``)
    * - R7
      - A request to a busy line of a set with parked requests is parked, so
        the completion of its line does not wake it, and it waits for a later

@@ -322,11 +322,11 @@ of the woken message
 ==============================================  ========  =====
 
 The figures hold for a message that meets at most one older dispatch at
-the dispatch stage. A burst that asks for more than one dispatch a cycle
-delays the younger messages, and issue stops until the backlog has cleared.
-Parked requests, victims and configuration writes have no bound. The
-bounds also do not hold in these cases, which the design accepts:
+the dispatch stage. The bounds are missed in these cases:
 
+* a burst that asks for more than one dispatch a cycle, which delays the
+  younger messages and stops issue until the backlog has cleared, and
+  traffic that goes on at one message a cycle behind such a backlog;
 * a message that issues behind a victim, a replay, a configuration write or
   a directory bank reservation, each of which takes the issue cycle first;
 * a completion that waits for room in its bank's update queue;
@@ -334,8 +334,11 @@ bounds also do not hold in these cases, which the design accepts:
   that has waited 8 cycles reads its line from the payload macros, which
   the dispatch queue cannot read in that cycle.
 
-The latency run measures each case in a burst against a stream of one
-message a cycle:
+Parked requests wait for a completion of their set, and victims and
+configuration writes have no bound. The testbench measures each case in a
+burst against a stream of one message a cycle, and the workload run sends
+a message whenever it holds a credit, with ``dsp_ready`` high, up to cycle
+12,000:
 
 ==========================================================  ======================
 Case                                                        Worst latency (cycles)
@@ -346,7 +349,8 @@ two configuration writes beside responses                   10
 one bank reservation among lookups of the bank              8
 completion with a waiter behind two updates of its bank     16 (woken message)
 replay payload read alone, message and woken message        7 and 6
-four wakes against a request stream                         10
+four wakes in a request stream, message and woken message   10 and 9
+workload, message (a parked request) and woken message      47 and 24
 ==========================================================  ======================
 
 Reset

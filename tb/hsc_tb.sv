@@ -178,6 +178,8 @@ module hsc_tb;
   int           max_wake_latency = 0;
   bit           burst_window = 1'b0;
   int           burst_max = 0;
+  int           burst_message_max = 0;
+  int           burst_wake_max = 0;
   int           max_active_requests = 0;
   bit           finished = 1'b0;
 
@@ -452,6 +454,8 @@ module hsc_tb;
     if (burst_window) begin
       if (model.last_latency > burst_max) burst_max = model.last_latency;
       if (model.last_wake_latency > burst_max) burst_max = model.last_wake_latency;
+      if (model.last_latency > burst_message_max && kind != KIND_VICTIM) burst_message_max = model.last_latency;
+      if (model.last_wake_latency > burst_wake_max) burst_wake_max = model.last_wake_latency;
     end
     if (kind != KIND_VICTIM) begin
       dispatched_at[int'(data[123:92])] = cycle;
@@ -877,6 +881,12 @@ module hsc_tb;
     drain();
     $display("FIGURE msgs_per_kcycle %0.1f", 1000.0 * window_messages / (window_to - window_from));
     busy_way_rate();
+
+    // Gated latency figures, as in the latency run
+    // dsp_ready stays high, and the sender uses every credit, so messages queue behind older dispatches. The few
+    // parked requests count with the rest, since the ports do not tell them apart.
+    $display("FIGURE msg_latency %0d", max_msg_latency);
+    $display("FIGURE wake_latency %0d", max_wake_latency);
   endtask
 
   // One request a cycle appends to a busy line in way 0 while one release a cycle wakes a waiter in way 0, so
@@ -1081,10 +1091,19 @@ module hsc_tb;
     settle();
     drain();
     victim_wake_sweep();
-    $display("FIGURE max_msg_latency %0d", max_msg_latency);
-    $display("FIGURE max_wake_latency %0d", max_wake_latency);
+    $display("progress cycle %0d: cases within the bounds, worst message latency %0d, woken message %0d", cycle,
+             max_msg_latency, max_wake_latency);
     replay_read_sweep();
     exception_bursts();
+
+    // Gated latency figures
+    // Sign-off gates the worst of these over this run, the workload and the burst run. They take every case of this
+    // run, the sweeps and exception bursts included, and leave out parked requests, victims and configuration
+    // writes. The other runs print no such figure, since backpressure, reset, random, table_full and directory hold
+    // dsp_ready low for a time, table_full also fills the table, and parking, ecc, hazards and directory park many
+    // requests.
+    $display("FIGURE msg_latency %0d", max_msg_latency);
+    $display("FIGURE wake_latency %0d", max_wake_latency);
   endtask
 
   // Requests one a cycle from cycle at to idle lines of the given bank, or of any bank below zero, outside sets 60
@@ -1095,6 +1114,15 @@ module hsc_tb;
       hold(line);
       seqs.push_back(send_at(at + i, line, 1'b0, KIND_NEW));
     end
+  endfunction
+
+  // Run maxima of the gated latency figures
+  function automatic void fold_message_latency(int latency);
+    if (latency > max_msg_latency) max_msg_latency = latency;
+  endfunction
+
+  function automatic void fold_wake_latency(int latency);
+    if (latency > max_wake_latency) max_wake_latency = latency;
   endfunction
 
   function automatic int worst_latency(string name, int seqs[$]);
@@ -1110,12 +1138,14 @@ module hsc_tb;
   // A parked request replays on a free of its full set while a stream of dispatches keeps the payload read port
   // busy, so that the replay takes the port after its wait. The probe is the last message of the stream (variant 0)
   // or a woken message right behind it (variant 1), and point k moves both the end of the stream and the probe, so
-  // that one point puts the probe on the read. Only points at which the replay is dispatched after the probe count,
-  // so that the replay's issue cycle cannot be the cause of a delay.
+  // that one point puts the probe on the read. Only points at which the replay is dispatched after the probe count
+  // toward the replay read figures, so that the replay's issue cycle cannot be the cause of a delay. The run's
+  // maxima take every point's probe and stream.
   task automatic replay_read_sweep();
     int kept_message = max_msg_latency;
     int kept_wake = max_wake_latency;
     int worst[2] = '{0, 0};
+    int measured[2] = '{0, 0};
     model.latency_bounds = 1'b0;
     release_percent = 100;
     for (int variant = 0; variant < 2; variant++)
@@ -1129,6 +1159,7 @@ module hsc_tb;
         int          start;
         int          stream[$];
         int          latency = -1;
+        int          stream_worst;
         string       what = "message";
         for (int i = 0; i < 4; i++) begin
           full[i] = fresh_line(set);
@@ -1161,10 +1192,13 @@ module hsc_tb;
         end else begin
           latency = dispatched_at[probe] - ((variant == 0) ? accepted_at[probe] : completed_at[longint'(a)]);
           if (dispatched_at[parked] > dispatched_at[probe] && latency > worst[variant]) worst[variant] = latency;
+          if (latency > measured[variant]) measured[variant] = latency;
           $display("progress cycle %0d: replay read, %s at point %0d: latency %0d, replay dispatched %0d cycles %s",
                    cycle, what, k, latency, dispatched_at[parked] - dispatched_at[probe], "after it");
         end
         drain();
+        stream_worst = worst_latency("replay read stream", stream);
+        if (stream_worst > measured[0]) measured[0] = stream_worst;
       end
 
     // The stolen read cycle must have delayed each kind of probe at some point
@@ -1172,17 +1206,23 @@ module hsc_tb;
     if (worst[1] <= 5) fail("bench: replay read, no woken message delayed by the payload read of a replay");
     $display("FIGURE replay_read_wake_latency %0d", worst[1]);
     $display("FIGURE replay_read_msg_latency %0d", worst[0]);
+    $display("progress cycle %0d: replay read, worst over every point: message latency %0d, woken message %0d",
+             cycle, measured[0], measured[1]);
     model.latency_bounds = 1'b1;
     max_msg_latency = kept_message;
     max_wake_latency = kept_wake;
+    fold_message_latency(measured[0]);
+    fold_wake_latency(measured[1]);
     release_percent = 50;
   endtask
 
   // Bursts that the latency bounds do not cover, each against a stream of one message a cycle. The bound is off
-  // only while a burst's own messages are in flight.
+  // only while a burst's own messages are in flight. The run's maxima take each burst's stream and woken message,
+  // but not its parked request, victims or configuration writes, which have no bound.
   task automatic exception_bursts();
     int kept_message = max_msg_latency;
     int kept_wake = max_wake_latency;
+    int measured[2] = '{0, 0};
     int worst;
     release_percent = 100;
 
@@ -1214,6 +1254,7 @@ module hsc_tb;
       await_dispatch("victim burst", stream, 100);
       model.latency_bounds = 1'b1;
       worst = worst_latency("victim burst", stream);
+      if (worst > measured[0]) measured[0] = worst;
       if (model.dispatched_victims - victims_before != 2)
         fail($sformatf("bench: victim burst, %0d of 2 victims dispatched", model.dispatched_victims - victims_before));
       if (worst <= 6) fail("bench: victim burst, no message delayed");
@@ -1249,6 +1290,7 @@ module hsc_tb;
       await_dispatch("replay burst, parked request", '{parked}, 100);
       model.latency_bounds = 1'b1;
       worst = worst_latency("replay burst", stream);
+      if (worst > measured[0]) measured[0] = worst;
       if (worst <= 6) fail("bench: replay burst, no message delayed");
       $display("progress cycle %0d: replay in a stream of 16 requests, worst latency %0d, replay dispatched in %0d",
                cycle, worst, dispatched_at[parked] - start);
@@ -1272,6 +1314,7 @@ module hsc_tb;
       await_dispatch("configuration burst", stream, 100);
       model.latency_bounds = 1'b1;
       worst = worst_latency("configuration burst", stream);
+      if (worst > measured[0]) measured[0] = worst;
       if (worst <= 6) fail("bench: configuration burst, no message delayed");
       $display("progress cycle %0d: two configuration writes in a stream of 16 messages, worst latency %0d", cycle,
                worst);
@@ -1295,6 +1338,7 @@ module hsc_tb;
       await_dispatch("bank burst", stream, 100);
       model.latency_bounds = 1'b1;
       worst = worst_latency("bank burst", stream);
+      if (worst > measured[0]) measured[0] = worst;
       if (worst <= 6) fail("bench: bank burst, no lookup held by a reserved bank");
       $display("progress cycle %0d: an update of bank 0 among 30 lookups of bank 0, worst latency %0d", cycle, worst);
       $display("FIGURE exception_bank_reserve_latency %0d", worst);
@@ -1308,6 +1352,7 @@ module hsc_tb;
       logic [39:0] a = fresh_line(36);
       int          woken;
       int          stream[$];
+      int          stream_worst;
       int          start;
       transaction  done;
       for (int i = 0; i < 2; i++) begin
@@ -1333,16 +1378,23 @@ module hsc_tb;
       await_dispatch("update queue burst, woken message", '{woken}, 150);
       model.latency_bounds = 1'b1;
       worst = dispatched_at[woken] - completed_at[longint'(a)];
+      stream_worst = worst_latency("update queue burst", stream);
+      if (worst > measured[1]) measured[1] = worst;
+      if (stream_worst > measured[0]) measured[0] = stream_worst;
       if (done.left - done.completed <= 2) fail("bench: update queue burst, the completion did not wait");
       $display("progress cycle %0d: %s, credit %0d cycles after it, woken message %0d, stream worst %0d", cycle,
                "a completion behind two updates of bank 0 among lookups of bank 0", done.left - done.completed,
-               worst, worst_latency("update queue burst", stream));
+               worst, stream_worst);
       $display("FIGURE exception_update_queue_wake_latency %0d", worst);
       drain();
     end
 
+    $display("progress cycle %0d: exception bursts, worst message latency %0d, woken message %0d", cycle,
+             measured[0], measured[1]);
     max_msg_latency = kept_message;
     max_wake_latency = kept_wake;
+    fold_message_latency(measured[0]);
+    fold_wake_latency(measured[1]);
     release_percent = 50;
   endtask
 
@@ -1436,9 +1488,18 @@ module hsc_tb;
       end
       settle();
       burst_window = 1'b0;
+      $display("progress cycle %0d: four wakes, round %0d, worst message latency %0d, woken message %0d so far", cycle,
+               round, burst_message_max, burst_wake_max);
       drain();
     end
     $display("FIGURE burst_max_latency %0d", burst_max);
+    fold_message_latency(burst_message_max);
+    fold_wake_latency(burst_wake_max);
+
+    // Gated latency figures, as in the latency run
+    // No request parks here and dsp_ready stays high, so every message and woken message counts.
+    $display("FIGURE msg_latency %0d", max_msg_latency);
+    $display("FIGURE wake_latency %0d", max_wake_latency);
   endtask
 
   // Reset in mid-traffic, then traffic to the same lines
