@@ -64,6 +64,13 @@ Ports                                      Base (ps)    ECO (ps)
 ``scan_*``, ``rst_n``                      450 / 500    450 / 500
 =========================================  ===========  ==========
 
+In the shift mode (10 ns) every port has 3.0 ns of maximum delay and 0 ps
+of minimum. ``scan_en`` switches in that mode, around each capture edge, and
+is timed from that budget to the scan flops, clock gates and macro wrappers.
+The timing views are of the functional mode, in which ``scan_en`` is low,
+so they carry no arc from it. Time the test mode at the top with the
+netlist, the SPEF and ``hsc_shift.sdc``.
+
 The outside driver is a ``BUFx4_ASAP7_75t_L`` on every input, and the load
 5 fF on every output. The timing views leave both out, so that the top adds
 its own, and they carry no derates, so the top applies its own 5% (10% on

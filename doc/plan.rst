@@ -640,6 +640,14 @@ the chains, give 13,302 scan flops, 1,662 or 1,663 a chain, so a load takes
 about 17 us. While ``scan_en`` is high the macro wrappers hold their macros idle and
 all clock gates are open. In the RTL the scan outputs are driven low.
 
+Capture runs at the same 10 ns test clock, so ``scan_en`` switches in the
+shift mode, which leaves it free. Its paths to the scan flops' SE pins, the
+clock gates' test enables and the macro wrappers are timed there from its
+input budget (3.0 ns for setup, 0 for hold). The functional mode holds it
+low. The flow repairs the net's hold together with the functional paths,
+whose hold checks are the same, and times its setup in the shift mode
+alone.
+
 Power grid
 ----------
 

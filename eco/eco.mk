@@ -14,7 +14,7 @@ ECO_SDC := $(call stamped,eco/func.sdc) $(FUNC_SDC)
 $(ECO_BUILD)/%: private LOGS := $(ECO_BUILD)/logs
 
 .PHONY: eco eco-gds eco-views eco-flow eco-checks eco-signoff pin-doc eco-layout-image \
-	eco-count test-eco-count eco-floorplan test-eco-floorplan eco-port-budgets eco-slvt-share eco-scan-shift eco-xcheck eco-clock-report
+	eco-count test-eco-count eco-floorplan test-eco-floorplan eco-port-budgets eco-slvt-share eco-scan-shift eco-xcheck eco-clock-report eco-scan-enable-report
 
 eco: $(ECO_FINAL).odb
 eco-gds: $(ECO_FINAL).gds
@@ -115,7 +115,11 @@ eco-xcheck: $(ECO_FINAL).v
 eco-clock-report: $(ECO_FINAL).odb $(ECO_VIEWS)
 	$(ECO_ENV) STAGE=final $(OPENROAD) -no_init -exit scripts/clock_report.tcl
 
-ECO_PROJECT_CHECKS += eco-count eco-floorplan eco-port-budgets eco-slvt-share eco-scan-shift eco-xcheck eco-clock-report
+eco-scan-enable-report: $(ECO_FINAL).odb $(ECO_VIEWS)
+	$(ECO_ENV) $(OPENROAD) -no_init -exit scripts/scan_enable_report.tcl
+
+ECO_PROJECT_CHECKS += eco-count eco-floorplan eco-port-budgets eco-slvt-share eco-scan-shift eco-xcheck eco-clock-report \
+	eco-scan-enable-report
 eco-checks: $(ECO_PROJECT_CHECKS)
 test-checks: test-eco-count test-eco-floorplan
 

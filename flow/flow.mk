@@ -45,7 +45,7 @@ endef
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan global scan place cts grt route repair reroute final gds views base-views flow \
-	early check_floorplan test_check_floorplan clock-report test-clock-report layout-image grid-image signoff clean_flow
+	early check_floorplan test_check_floorplan clock-report test-clock-report scan-enable-report test-scan-enable-report layout-image grid-image signoff clean_flow
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
@@ -208,6 +208,18 @@ clock-report: $(BUILD)/final/$(DESIGN).odb $(VIEWS) $(CLOCK_REPORT_INPUTS)
 test-clock-report: $(BUILD)/final/$(DESIGN).odb $(VIEWS)
 	$(call expect_failure,clock-report,STAGE=final PORT_SKEW_PS=1 $(OPENROAD) -no_init -exit scripts/clock_report.tcl,port register pins over 1 ps)
 
+# Paths from scan enable in the shift mode at every corner, by kind of load,
+# on the extracted parasitics. Fails where the mode leaves them untimed.
+scan-enable-report: $(BUILD)/final/$(DESIGN).odb $(VIEWS)
+	$(call run_stage,scan_enable,$(OPENROAD) -no_init -exit scripts/scan_enable_report.tcl)
+
+# The report must fail on a shift mode that holds scan enable high
+test-scan-enable-report: $(BUILD)/final/$(DESIGN).odb $(VIEWS)
+	$(call expect_failure,scan-enable-report,REPORTS_DIR=$(abspath $(CHECK_LOGS))/scan_enable_held \
+	    SHIFT_CONSTRAINTS=$(abspath tests/cases/shift_scan_enable_held.sdc) $(OPENROAD) -no_init -exit scripts/scan_enable_report.tcl,no path from scan_en)
+
+test-checks: test-scan-enable-report
+
 # Picture of the routed layout, reduced to a small file for runs/
 LAYOUT_IMAGE := $(BUILD)/reports/final/$(DESIGN).png
 layout-image: $(BUILD)/final/$(DESIGN).odb
@@ -227,7 +239,7 @@ grid-image: $(BUILD)/final/$(DESIGN).odb
 # target to PROJECT_CHECKS.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_FLAGS ?= --record
-PROJECT_CHECKS += clock-report check_floorplan
+PROJECT_CHECKS += clock-report check_floorplan scan-enable-report
 
 # Keep sign-off off the line that calls make, since make -n runs such lines.
 SIGNOFF_FAILED := $(BUILD)/signoff.failed

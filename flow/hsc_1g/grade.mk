@@ -17,7 +17,7 @@ GRADE_BUILD := build/$(GRADE)
 GRADE_TREE := $(GRADE_BUILD)/tree
 GRADE_SIGNOFF_OUT ?= build/signoff/$(GRADE)
 GRADE_FAILED := $(GRADE_BUILD)/signoff.failed
-GRADE_CHECKS := clock-report check_floorplan xcheck slvt-share scan-shift spare-report view-check
+GRADE_CHECKS := clock-report check_floorplan scan-enable-report xcheck slvt-share scan-shift spare-report view-check
 # The ECO revision's budgets (580 ps ingress inputs, 610 ps dispatch
 # outputs) are reported on the grade as information, by the ECO budget
 # check: the grade's ECO revision is not built, so they are no bar here
