@@ -340,6 +340,26 @@ foreach name [dict keys $rerouted] {
 }
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
+# Guide every other routed net along its own wire. The route stage releases
+# a held net that a new wire meets and routes it again from its guides, and
+# the incremental global router guides only the nets whose pins changed
+# (run n1: a held net beside cpl_data[22] had none, which stopped the
+# stage). Clock nets get none, so that a clock net in such a violation
+# stops the stage.
+source $root/eco/wire_guides.tcl
+set tech [ord::get_db_tech]
+set guided 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $clock_nets [$net getName]]} continue
+    if {[llength [$net getGuides]]} continue
+    foreach guide [wire_guides $net] {
+        lassign $guide layer x1 y1 x2 y2
+        odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $layer] [odb::new_Rect $x1 $y1 $x2 $y2] 0
+    }
+    incr guided
+}
+puts "Routed nets guided along their wires: $guided"
+
 # Connect the new cells to the grid
 global_connect
 check_supplies
