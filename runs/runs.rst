@@ -437,3 +437,45 @@ Runs of release 1.3, the error overflow change on release 1.2's final databases 
      - not run
      - not run
      -
+
+Run n1, ``scan_en`` timed in the shift mode and the latency goals over every case (record ``n1-scan-enable.rst``; hold at SS / FF, sign-off's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold (SS / FF)
+     - Overflow
+     - DRC
+     - SLVT share
+   * - ``n1`` base
+     - f5b2f97, signed off at 44e16d5
+     - whole flow from a clean clone and an empty folder, sign-off (OPEN: 27 checks passed, goals open on the two latencies), project checks but the clock report (+30.6 ps against 30)
+     - +13.7
+     - 0
+     - +14.4 / +6.2
+     - none
+     - 0 beyond stock blocks, 0 router violations
+     - 6.0%
+   * - ``n1`` ECO
+     - 1c71b5e, on n1's base database
+     - repair (1 cell moved, no hold miss); route stage stopped in its fourth and last pass on a 2 nm short, not signed off
+     - +13.7 (before routing, the base's extraction)
+     - 0
+     - +12.9 / +6.2 (before routing)
+     - not run (74 nets rerouted)
+     - 1 short left by the route stage
+     - not measured
+   * - ``n1`` grade
+     - f5b2f97, signed off at 44e16d5
+     - whole flow from a clean clone and an empty folder, sign-off (OPEN: 27 checks passed, goals open on the two latencies), every project check
+     - +10.5
+     - 0
+     - +22.3 / +2.2
+     - none
+     - 0 beyond stock blocks, 0 router violations
+     - 25.0%

@@ -7,26 +7,26 @@ hsc,bench_exception_config_issue_latency,10
 hsc,bench_exception_replay_issue_latency,8
 hsc,bench_exception_update_queue_wake_latency,16
 hsc,bench_exception_victim_issue_latency,8
-hsc,bench_max_msg_latency,7
-hsc,bench_max_wake_latency,6
+hsc,bench_msg_latency,47
 hsc,bench_msgs_per_kcycle,999.6
 hsc,bench_replay_read_msg_latency,7
 hsc,bench_replay_read_wake_latency,6
 hsc,bench_table_requests,120
 hsc,bench_victim_wake_latency,6
-hsc,cell_area_um2,10201.4
+hsc,bench_wake_latency,24
+hsc,cell_area_um2,10203.3
 hsc,core_area_um2,32006
 hsc,die_area_um2,33861.1
 hsc,excepted_endpoints,4
-hsc,exceptions,5
-hsc,hold_slack_ns,0.006546
+hsc,exceptions,4
+hsc,hold_slack_ns,0.00622
 hsc,max_delays_ns,1.111
 hsc,period_ns,1.111
-hsc,power_mw,78.9409
-hsc,setup_slack_ns,0.008558
+hsc,power_mw,78.952
+hsc,setup_slack_ns,0.013719
 hsc,synth_cells,55565
-hsc,timed_endpoints,58912
-hsc,wire_length_um,487605
+hsc,timed_endpoints,73763
+hsc,wire_length_um,487773
 hsc_1g,bench_burst_max_latency,10
 hsc_1g,bench_busy_way_msgs_per_kcycle,1000
 hsc_1g,bench_cycles,13958
@@ -35,26 +35,26 @@ hsc_1g,bench_exception_config_issue_latency,10
 hsc_1g,bench_exception_replay_issue_latency,8
 hsc_1g,bench_exception_update_queue_wake_latency,16
 hsc_1g,bench_exception_victim_issue_latency,8
-hsc_1g,bench_max_msg_latency,7
-hsc_1g,bench_max_wake_latency,6
+hsc_1g,bench_msg_latency,47
 hsc_1g,bench_msgs_per_kcycle,999.6
 hsc_1g,bench_replay_read_msg_latency,7
 hsc_1g,bench_replay_read_wake_latency,6
 hsc_1g,bench_table_requests,120
 hsc_1g,bench_victim_wake_latency,6
+hsc_1g,bench_wake_latency,24
 hsc_1g,cell_area_um2,10296.3
 hsc_1g,core_area_um2,32006
 hsc_1g,die_area_um2,33861.1
 hsc_1g,excepted_endpoints,4
-hsc_1g,exceptions,5
-hsc_1g,hold_slack_ns,0.002455
+hsc_1g,exceptions,4
+hsc_1g,hold_slack_ns,0.002241
 hsc_1g,max_delays_ns,1
 hsc_1g,period_ns,1
-hsc_1g,power_mw,88.8772
-hsc_1g,setup_slack_ns,0.012978
+hsc_1g,power_mw,88.8746
+hsc_1g,setup_slack_ns,0.010525
 hsc_1g,synth_cells,55565
-hsc_1g,timed_endpoints,58912
-hsc_1g,wire_length_um,491603
+hsc_1g,timed_endpoints,73763
+hsc_1g,wire_length_um,491551
 hsc_eco,bench_burst_max_latency,10
 hsc_eco,bench_busy_way_msgs_per_kcycle,1000
 hsc_eco,bench_cycles,13958
