@@ -104,9 +104,10 @@ if {$pass == 1} {
 puts "Pass $pass: [llength $routed_here] nets are routed by this stage"
 
 # Passes of this stage, the first included
-set last_pass 4
+set last_pass 8
 
 # The blockages that earlier passes put over errors, as {layer x1 y1 x2 y2}
+# and the held nets of each error
 proc read_blockages {} {
     set path $::stage_dir/blockages.txt
     if {![file exists $path]} { return {} }
@@ -116,18 +117,84 @@ proc read_blockages {} {
     return [lmap line $listed { expr {$line eq "" ? [continue] : $line} }]
 }
 
+# Return the listed blockages on a layer that touch a box given in microns
+proc blockages_at {listed layer_name x1 y1 x2 y2} {
+    global dbu
+    set hit {}
+    foreach blockage $listed {
+        lassign $blockage name bx1 by1 bx2 by2
+        if {$name eq $layer_name && $bx1 <= round($x2 * $dbu) && round($x1 * $dbu) <= $bx2 && $by1 <= round($y2 * $dbu) && round($y1 * $dbu) <= $by2} {
+            lappend hit $blockage
+        }
+    }
+    return $hit
+}
+
 # Take listed blockages off the block, and stop unless each was found
 proc remove_blockages {listed} {
     set removed 0
     foreach obstruction [[ord::get_db_block] getObstructions] {
         set box [$obstruction getBBox]
         set key [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        if {$key in $listed} {
+        if {$key in [lmap blockage $listed { lrange $blockage 0 4 }]} {
             odb::dbObstruction_destroy $obstruction
             incr removed
         }
     }
     if {$removed != [llength $listed]} { error "removed $removed of [llength $listed] blockages" }
+}
+
+# The nets that have guides from the first pass, which a later pass can
+# route again. The ECO repair guides every routed net but the clock nets
+# along its wire; the base's repair guides only the nets that it changes.
+proc guided_nets {} {
+    set handle [open $::stage_dir/guides.txt]
+    set names {}
+    while {[gets $handle line] >= 0} {
+        if {$line ni {( )} && [string index $line 0] ne " " && [llength $line] == 1} { dict set names $line 1 }
+    }
+    close $handle
+    return $names
+}
+
+# Take the wires off the nets to route again, and the held nets released
+# with them; copy their guides from the first pass's for the next pass,
+# note the released nets as routed by this stage, save the database and
+# run the next pass in a session of its own
+proc next_pass {reroute released} {
+    global block pass stage_dir routed_file
+    set rerouted [lsort -unique [concat $reroute $released]]
+    foreach name $rerouted {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "no net $name to route again" }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    set handle [open $stage_dir/guides.txt]
+    set out [open $stage_dir/guides_$pass.txt w]
+    set copied {}
+    set copying 0
+    while {[gets $handle line] >= 0} {
+        if {!$copying && $line ni {( )} && [string index $line 0] ne " " && [llength $line] == 1 && $line in $rerouted} {
+            set copying 1
+            lappend copied $line
+        }
+        if {$copying} {
+            puts $out $line
+            if {$line eq ")"} { set copying 0 }
+        }
+    }
+    close $handle
+    close $out
+    if {[llength $copied] != [llength $rerouted]} { error "found the guides of [llength $copied] of [llength $rerouted] nets in $stage_dir/guides.txt" }
+    if {[llength $released]} {
+        puts "Pass $pass: [llength $released] held nets released and routed again in the next pass"
+        set handle [open $routed_file a]
+        puts $handle [join $released \n]
+        close $handle
+    }
+    write_db $stage_dir/pass_$pass.odb
+    exec env REROUTE_PASS=[expr {$pass + 1}] [info nameofexecutable] -no_init -threads [thread_count] -exit [info script] >@ stdout 2>@ stderr
+    exit
 }
 
 # Save at once when the repair changed no net, since the router stops on
@@ -185,8 +252,10 @@ foreach entry $held {
 # touch a blockage that an earlier pass put over an error, since blockages
 # are off the wires' grid (release run of 1.2: a 2 nm short on M2 between a
 # completion net and its own blockage): such a blockage is taken off, and
-# the net is routed and checked again without it. Stop on any other
-# violation.
+# the held net of its error, when it has guides, is released too, since the
+# net near its pin cannot keep away from the held wire otherwise (run n1's
+# ECO: cpl_data[49] met the held wire and its blockage by turns, pass after
+# pass). Stop on any other violation.
 set pattern {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
 if {$violations} {
     set found [regexp -all -inline $pattern $drc_text]
@@ -194,22 +263,25 @@ if {$violations} {
     set listed [read_blockages]
     set released {}
     set dropped {}
+    set guided {}
     set unreleased 0
     foreach {all type sources ex1 ey1 ex2 ey2 layer_name} $found {
         set names [lmap {match name} [regexp -all -inline {net:(\S+)} $sources] { set name }]
         set mine [lmap name $names { expr {$name in $routed_here ? $name : [continue]} }]
         set others [lmap name $names { expr {$name in $routed_here ? [continue] : $name} }]
         if {[llength $mine] && ![llength $others] && [string match *obstruction* $sources]} {
-            set hit {}
-            foreach blockage $listed {
-                lassign $blockage name bx1 by1 bx2 by2
-                if {$name eq $layer_name && $bx1 <= round($ex2 * $dbu) && round($ex1 * $dbu) <= $bx2 && $by1 <= round($ey2 * $dbu) && round($ey1 * $dbu) <= $by2} {
-                    lappend hit $blockage
-                }
-            }
+            set hit [blockages_at $listed $layer_name $ex1 $ey1 $ex2 $ey2]
             if {[llength $hit]} {
                 lappend dropped {*}$hit
                 puts "Pass $pass: $type on $layer_name at $ex1 $ey1 between [join $mine {, }] and [llength $hit] blockages of an earlier pass, taken off"
+                if {![llength $guided]} { set guided [guided_nets] }
+                foreach blockage $hit {
+                    foreach name [lrange $blockage 5 end] {
+                        if {$name in $routed_here || ![dict exists $guided $name]} continue
+                        lappend released $name
+                        puts "Pass $pass: the held $name of that blockage's error released"
+                    }
+                }
                 continue
             }
         }
@@ -229,38 +301,7 @@ if {$violations} {
         }
         close $handle
     }
-    set released [lsort -unique $released]
-    set rerouted [lsort -unique [concat $released $routed_here]]
-    foreach name $rerouted {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { error "no net $name, from $reports/drc_$pass.rpt" }
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    # Their guides, from the first pass's, for the next pass
-    set handle [open $stage_dir/guides.txt]
-    set out [open $stage_dir/guides_$pass.txt w]
-    set copied {}
-    set copying 0
-    while {[gets $handle line] >= 0} {
-        if {!$copying && $line ni {( )} && [string index $line 0] ne " " && [llength $line] == 1 && $line in $rerouted} {
-            set copying 1
-            lappend copied $line
-        }
-        if {$copying} {
-            puts $out $line
-            if {$line eq ")"} { set copying 0 }
-        }
-    }
-    close $handle
-    close $out
-    if {[llength $copied] != [llength $rerouted]} { error "found the guides of [llength $copied] of [llength $rerouted] nets in $stage_dir/guides.txt" }
-    puts "Pass $pass: [llength $released] held nets released and routed again in the next pass"
-    set handle [open $routed_file a]
-    puts $handle [join $released \n]
-    close $handle
-    write_db $stage_dir/pass_$pass.odb
-    exec env REROUTE_PASS=[expr {$pass + 1}] [info nameofexecutable] -no_init -threads [thread_count] -exit [info script] >@ stdout 2>@ stderr
-    exit
+    next_pass $routed_here [lsort -unique $released]
 }
 puts "Pass $pass: detailed routing left no violation"
 
@@ -316,28 +357,37 @@ set count [regexp -all -line {^violation type:} $text]
 if {[llength $errors] != 8 * $count} { error "read [expr {[llength $errors] / 8}] of $count errors in $check" }
 set reroute {}
 set blockages {}
+set listed [read_blockages]
 foreach {all type sources ex1 ey1 ex2 ey2 layer_name} $errors {
-    set mine {}
-    foreach {source name} [regexp -all -inline {net:(\S+)} $sources] {
-        if {$name in $routed_here} { lappend mine $name }
-    }
+    set names [lmap {match name} [regexp -all -inline {net:(\S+)} $sources] { set name }]
+    set mine [lmap name $names { expr {$name in $routed_here ? $name : [continue]} }]
+    set others [lmap name $names { expr {$name in $routed_here ? [continue] : $name} }]
     if {![llength $mine]} continue
+
+    # Skip an error against a blockage of an earlier pass, which comes off
+    # before the database is saved (run n1's ECO database routed again: an
+    # end-of-line keep-out on M2 between net9080 and one)
+    if {![llength $others] && [string match *obstruction* $sources] && [llength [blockages_at $listed $layer_name $ex1 $ey1 $ex2 $ey2]]} {
+        puts "Pass $pass: $type on $layer_name at $ex1 $ey1 between [join $mine {, }] and a blockage of an earlier pass, which comes off"
+        continue
+    }
     puts "Pass $pass: $type on $layer_name at $ex1 $ey1 between $sources"
     lappend reroute {*}$mine
     set pitch [[[ord::get_db_tech] findLayer $layer_name] getPitch]
     lappend blockages [list $layer_name \
         [expr {round($ex1 * $dbu) - $pitch}] [expr {round($ey1 * $dbu) - $pitch}] \
-        [expr {round($ex2 * $dbu) + $pitch}] [expr {round($ey2 * $dbu) + $pitch}]]
+        [expr {round($ex2 * $dbu) + $pitch}] [expr {round($ey2 * $dbu) + $pitch}] {*}$others]
 }
 
 # Route each net in such an error again, around a blockage over the error
-# one track wider on every side, in a new session. The other net keeps its
-# wire, since it may belong to the frozen clock tree.
+# one track wider on every side, in a new session. The router keeps no
+# corner spacing to special wiring, and routing the held net again as well
+# only moved the errors onto its new neighbours (run n1's ECO, releasing
+# every held net in an error: 10, 19, 10 and 6 errors in four passes). The
+# other net keeps its wire, unless the net cannot keep away from the
+# blockage.
 if {[llength $reroute]} {
     if {$pass == $last_pass} { error "[llength $reroute] errors on nets routed here are left after $pass passes, listed in $check" }
-    foreach name [lsort -unique $reroute] {
-        odb::dbWire_destroy [[$block findNet $name] getWire]
-    }
     set handle [open $stage_dir/blockages.txt a]
     foreach blockage $blockages {
         lassign $blockage layer_name bx1 by1 bx2 by2
@@ -345,9 +395,7 @@ if {[llength $reroute]} {
         puts $handle $blockage
     }
     close $handle
-    write_db $stage_dir/pass_$pass.odb
-    exec env REROUTE_PASS=[expr {$pass + 1}] [info nameofexecutable] -no_init -threads [thread_count] -exit [info script] >@ stdout 2>@ stderr
-    exit
+    next_pass [lsort -unique $reroute] {}
 }
 puts "Pass $pass: no error on the nets routed here"
 
