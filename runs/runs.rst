@@ -479,3 +479,45 @@ Run n1, ``scan_en`` timed in the shift mode and the latency goals over every cas
      - none
      - 0 beyond stock blocks, 0 router violations
      - 25.0%
+
+Run n2, the ECO revision's route stage again (record ``n2-eco-route.rst``; hold at SS / FF, sign-off's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold (SS / FF)
+     - Overflow
+     - DRC
+     - SLVT share
+   * - ``n2`` base
+     - b0faef9, on n1's build folder
+     - reroute to sign-off; SIGNOFF FAIL because a routing tile was killed for memory (exit -9), 26 checks passed, goals open; project checks as in n1
+     - +13.7
+     - 0
+     - worst +6.2 (at FF)
+     - none
+     - routing check not finished
+     - 6.0%
+   * - ``n2`` ECO
+     - b0faef9, on n2's base database
+     - repair as in n1; route stage reached pass 6 of 8, whose check session was killed for memory
+     - +13.7 (before routing, the base's extraction)
+     - 0
+     - +12.9 / +6.2 (before routing)
+     - not run
+     - 1 error after pass 5, pass 6 not checked
+     - not measured
+   * - ``n2`` grade
+     - b0faef9, on n1's build folder
+     - reroute to sign-off (OPEN: 27 checks passed, goals open on the two latencies), every project check
+     - +10.5
+     - 0
+     - worst +2.2 (at FF)
+     - none
+     - 0 beyond stock blocks, 0 router violations
+     - 25.0%

@@ -24,8 +24,12 @@ case of the bench. Sign-off gives SIGNOFF OPEN at both levels: the two
 latency goals miss their bounds (47 cycles against 7, 24 against 6) and
 stand in `signoff/pending` with their cause, and every other check of
 sign-off passes. The project's clock report misses on the base by 0.6 ps
-(below). The ECO revision `hsc_eco` of n1's base is not built: its route
-stage stopped in its last pass, and that stands in `signoff/pending` too.
+(below). The ECO revision `hsc_eco` of n1's base is not built. Its route
+stage stopped in its last pass in n1, and in run n2
+(`runs/n2-eco-route.rst`) it got past that stop but was killed for memory
+in its sixth pass. That stands in `signoff/pending` too. n2 signed off the
+base and the grade again on the changed route stage, with n1's figures
+(the base's routing check was killed for memory as well).
 Release 1.2 (commit 74849ac, run r3) is the last release that was signed
 off, at all three levels; its figures stand in its record. Every level
 holds 81 clusters of spare cells, and its late and early Liberty views
@@ -36,7 +40,7 @@ TT / FF; hold is the same in both modes.
 
 | Target | Specification | Base (`hsc`) | ECO revision (`hsc_eco`) | 1.0 GHz grade (`hsc_1g`) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | not signed off: SIGNOFF OPEN, 27 checks passed, goals open (the two latencies) | not built in run n1: its route stage stopped in its last pass (`signoff/pending`, `eco-route`); release 1.2's ECO revision (r3) is the last one signed off | not signed off: SIGNOFF OPEN, 27 checks passed, goals open (the two latencies); every project check passed |
+| Sign-off | SIGNOFF PASS at every level | not signed off: SIGNOFF OPEN, 27 checks passed, goals open (the two latencies) | not built in runs n1 and n2: n1's route stage stopped in its last pass, and n2's was killed for memory in pass 6 of 8 with 1 error left after pass 5 (`signoff/pending`, `eco-route`); release 1.2's ECO revision (r3) is the last one signed off | not signed off: SIGNOFF OPEN, 27 checks passed, goals open (the two latencies); every project check passed |
 | Clock, func mode | 1.111 ns at SS (grade 1.000 ns), setup uncertainty 33 ps | setup +13.7 / +277.2 / +398.0 | not built in n1 | setup +10.5 / +220.9 / +270.7 at 1.000 ns |
 | Hold, func and shift | 8 ps uncertainty, every corner | +14.4 / +13.1 / +6.2 | not built in n1 | +22.3 / +10.3 / +2.2 |
 | Scan shift mode, `scan_en` switching | 10 ns, `scan_en` from 3.0 ns (setup) and 0 (hold) | setup +6,018 / +6,215 / +6,323 (a `scan_en` path at each); `scan_en` hold +20.0 ps at FF on 14,851 endpoints | not built in n1 | setup +6,276 / +6,426 / +6,498; `scan_en` hold +20.7 ps at FF on 14,851 endpoints |
@@ -91,19 +95,19 @@ What is still open:
 - The base's clock report: two port register pins +30.6 ps from the mean
   clock arrival at SS against 30 (`signoff/pending`). Mending it needs a
   new clock tree, and so a new layout.
-- The ECO revision of n1's base. Its route stage stopped in its fourth and
-  last pass on a 2 nm short between a completion net and a blockage of an
-  earlier pass, in the east corner where the completion nets leave their
-  old input buffers (`runs/n1-scan-enable.rst`, "ECO revision").
+- The ECO revision of n1's base. Its route stage stopped in n1 on a 2 nm
+  short between a completion net and a blockage of an earlier pass, in the
+  east corner where the completion nets leave their old input buffers
+  (`runs/n1-scan-enable.rst`, "ECO revision"). Run n2 released the held
+  net of that error and reached pass 6 of 8, where its check session was
+  killed for memory (`runs/n2-eco-route.rst`). It must be run again with
+  nothing else on the machine.
 - The error overflow flag in `dsp_data[26]`, a change in the metal layers
   alone, is deferred. It was built on release 1.2's databases
   (`runs/t1-trial.rst`, `runs/f1-fix.rst`). Its patches, scripts and
   sign-off configurations (`eco/fix.mk`, `eco/fix*.tcl`,
   `eco/overflow*.patch`, `signoff/hsc*_fix*.toml`) stay in the tree outside
   the build and CI, and run at commit c1fdc80.
-- The base's and the grade's reroute stages give a held net in a violation
-  no guide from its wire, as the ECO revision's repair now does, so such a
-  release would stop them; in run n1 neither needed one.
 - The timing views are of the functional mode and carry no arc from
   `scan_en`; the top times the test mode with the netlist, SPEF and the
   shift constraints.
