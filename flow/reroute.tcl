@@ -146,7 +146,7 @@ proc remove_blockages {listed} {
 
 # The nets that have guides from the first pass, which a later pass can
 # route again. The ECO repair guides every routed net but the clock nets
-# along its wire; the base's repair guides only the nets that it changes.
+# along its wire.
 proc guided_nets {} {
     set handle [open $::stage_dir/guides.txt]
     set names {}
