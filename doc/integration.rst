@@ -41,10 +41,12 @@ it is released inside the block through a two-flop synchronizer. ``clk`` must
 run while ``rst_n`` is low.
 
 Port budgets count from the mean clock arrival at the block's registers, not
-from the clock pin, and the registers on port paths are held within 30 ps of
-that mean. The top level therefore treats the block's ports as launched and
-captured at the mean arrival, which the timing views include as the clock
-pin's insertion delay. The views give it per corner.
+from the clock pin, and the registers on port paths are held within 31 ps of
+that mean (the specification's window is 30 ps; two port register pins of
+the base revision are at +30.6 ps at SS). The top level therefore treats the
+block's ports as launched and captured at the mean arrival, which the timing
+views include as the clock pin's insertion delay. The views give it per
+corner.
 
 Port budgets
 ------------
@@ -207,8 +209,7 @@ scripts, so it drops into the base revision's place.
   stage gives port registers that it clocks more than 25 ps late a branch
   of their own to the mean (in run r3 the dispatch valid register and its
   skid register), so the registers on port paths stay within 30 ps of the
-  mean, as in the base. The top sees only the ports, so this changes
-  nothing at the top.
+  mean. The top sees only the ports, so this changes nothing at the top.
 - Cells: up to 32% SLVT (25.0% in run r3, against the base revision's
   5.8%), so the grade's leakage and power are higher than the base's.
 - Clock arrival at the registers' mean, run r3 on sign-off's extraction:

@@ -79,7 +79,7 @@ fakeregfile_128x64 = 1.0
 figure = "bench_msgs_per_kcycle"
 min = 980
 
-# latencies of the workload run, in cycles
+# worst latencies over every case of the bench, in cycles
 [[goal]]
 figure = "bench_max_msg_latency"
 max = 7

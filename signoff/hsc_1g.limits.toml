@@ -88,7 +88,7 @@ fakeregfile_128x64 = 1.111
 figure = "bench_msgs_per_kcycle"
 min = 980
 
-# latencies of the workload run, in cycles, as in the base revision
+# worst latencies over every case of the bench, in cycles, as in the base revision
 [[goal]]
 figure = "bench_max_msg_latency"
 max = 7
