@@ -43,10 +43,10 @@ run while ``rst_n`` is low.
 Port budgets count from the mean clock arrival at the block's registers, not
 from the clock pin, and the registers on port paths are held within 31 ps of
 that mean (the specification's window is 30 ps; two port register pins of
-the base revision are at +30.6 ps at SS). The top level therefore treats the
-block's ports as launched and captured at the mean arrival, which the timing
-views include as the clock pin's insertion delay. The views give it per
-corner.
+the base revision and its ECO revision are at +30.6 ps at SS). The top
+level therefore treats the block's ports as launched and captured at the
+mean arrival, which the timing views include as the clock pin's insertion
+delay. The views give it per corner.
 
 Port budgets
 ------------

@@ -521,3 +521,45 @@ Run n2, the ECO revision's route stage again (record ``n2-eco-route.rst``; hold 
      - none
      - 0 beyond stock blocks, 0 router violations
      - 25.0%
+
+Run n3, the ECO revision of the new base (record ``n3-eco-revision.rst``; hold at SS / FF, sign-off's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold (SS / FF)
+     - Overflow
+     - DRC
+     - SLVT share
+   * - ``n3`` base
+     - 3f3437f, signed off at 3c15a7e, on n2's build folder
+     - reroute to sign-off (OPEN: 27 checks passed, goals open on the two latencies), project checks but the clock report (+30.6 ps against 30)
+     - +13.7
+     - 0
+     - +14.4 / +6.2
+     - none
+     - 0 beyond stock blocks, 0 router violations
+     - 6.0%
+   * - ``n3`` ECO
+     - 3f3437f, signed off at 3c15a7e, on n3's base database
+     - repair (1 cell moved), route stage clean in pass 6 of 8, sign-off (OPEN: 28 checks passed, goals open on the two latencies), project checks but the clock report (+30.6 ps against 30)
+     - +13.7
+     - 0
+     - +14.4 / +6.2
+     - none
+     - 0 beyond stock blocks, 0 router violations
+     - 6.0%
+   * - ``n3`` grade
+     - 3f3437f, signed off at 3c15a7e, on n2's build folder
+     - reroute to sign-off (OPEN: 27 checks passed, goals open on the two latencies), every project check
+     - +10.5
+     - 0
+     - +22.3 / +2.2
+     - none
+     - 0 beyond stock blocks, 0 router violations
+     - 25.0%

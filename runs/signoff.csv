@@ -63,26 +63,26 @@ hsc_eco,bench_exception_config_issue_latency,10
 hsc_eco,bench_exception_replay_issue_latency,8
 hsc_eco,bench_exception_update_queue_wake_latency,16
 hsc_eco,bench_exception_victim_issue_latency,8
-hsc_eco,bench_max_msg_latency,7
-hsc_eco,bench_max_wake_latency,6
+hsc_eco,bench_msg_latency,47
 hsc_eco,bench_msgs_per_kcycle,999.6
 hsc_eco,bench_replay_read_msg_latency,7
 hsc_eco,bench_replay_read_wake_latency,6
 hsc_eco,bench_table_requests,120
 hsc_eco,bench_victim_wake_latency,6
-hsc_eco,cell_area_um2,10201.4
+hsc_eco,bench_wake_latency,24
+hsc_eco,cell_area_um2,10203.3
 hsc_eco,core_area_um2,32006
 hsc_eco,die_area_um2,33861.1
 hsc_eco,excepted_endpoints,4
-hsc_eco,exceptions,5
-hsc_eco,hold_slack_ns,0.006546
+hsc_eco,exceptions,4
+hsc_eco,hold_slack_ns,0.00622
 hsc_eco,max_delays_ns,1.111
 hsc_eco,period_ns,1.111
-hsc_eco,power_mw,78.9404
-hsc_eco,setup_slack_ns,0.008553
+hsc_eco,power_mw,78.951
+hsc_eco,setup_slack_ns,0.013719
 hsc_eco,synth_cells,55565
-hsc_eco,timed_endpoints,58912
-hsc_eco,wire_length_um,489575
+hsc_eco,timed_endpoints,73763
+hsc_eco,wire_length_um,489747
 hsc_fix,bench_burst_max_latency,10
 hsc_fix,bench_busy_way_msgs_per_kcycle,1000
 hsc_fix,bench_cycles,13958

@@ -16,53 +16,49 @@ block, level `hsc_1g`, runs at 1.0 GHz.
 
 No level is signed off. Run n1 (`runs/n1-scan-enable.rst`) rebuilt the
 base revision `hsc` and the 1.0 GHz grade `hsc_1g` from commit f5b2f97 in
-a clean clone with an empty build folder, and signed both off at 44e16d5.
-Later commits change the ECO revision's repair, the records and the
-documents alone. It is the first layout whose shift
-mode times `scan_en`, and whose sign-off gates the latencies over every
-case of the bench. Sign-off gives SIGNOFF OPEN at both levels: the two
-latency goals miss their bounds (47 cycles against 7, 24 against 6) and
-stand in `signoff/pending` with their cause, and every other check of
-sign-off passes. The project's clock report misses on the base by 0.6 ps
-(below). The ECO revision `hsc_eco` of n1's base is not built. Its route
-stage stopped in its last pass in n1, and in run n2
-(`runs/n2-eco-route.rst`) it got past that stop but was killed for memory
-in its sixth pass. That stands in `signoff/pending` too. n2 signed off the
-base and the grade again on the changed route stage, with n1's figures
-(the base's routing check was killed for memory as well).
+a clean clone with an empty build folder. It is the first layout whose
+shift mode times `scan_en`, and whose sign-off gates the latencies over
+every case of the bench. Run n3 (`runs/n3-eco-revision.rst`) redid every
+level from the reroute stage on at 3f3437f, built the ECO revision
+`hsc_eco` of that base, and signed off all three levels at 3c15a7e; the
+base and the grade gave n1's figures again. Sign-off gives SIGNOFF OPEN at
+every level: the two latency goals miss their bounds (47 cycles against
+7, 24 against 6) and stand in `signoff/pending` with their cause, and
+every other check of sign-off passes. The project's clock report misses
+on the base and its ECO revision by 0.6 ps (below).
 Release 1.2 (commit 74849ac, run r3) is the last release that was signed
 off, at all three levels; its figures stand in its record. Every level
 holds 81 clusters of spare cells, and its late and early Liberty views
-leave the outside driver and load to the top. Release 1.2's ECO revision
+leave the outside driver and load to the top. The ECO revision
 (`runs/layout-eco.png`) moves the completion pins to the north edge; the
 grade's layout is `runs/layout-1g.png`. Setup and hold are in ps at SS /
 TT / FF; hold is the same in both modes.
 
 | Target | Specification | Base (`hsc`) | ECO revision (`hsc_eco`) | 1.0 GHz grade (`hsc_1g`) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | not signed off: SIGNOFF OPEN, 27 checks passed, goals open (the two latencies) | not built in runs n1 and n2: n1's route stage stopped in its last pass, and n2's was killed for memory in pass 6 of 8 with 1 error left after pass 5 (`signoff/pending`, `eco-route`); release 1.2's ECO revision (r3) is the last one signed off | not signed off: SIGNOFF OPEN, 27 checks passed, goals open (the two latencies); every project check passed |
-| Clock, func mode | 1.111 ns at SS (grade 1.000 ns), setup uncertainty 33 ps | setup +13.7 / +277.2 / +398.0 | not built in n1 | setup +10.5 / +220.9 / +270.7 at 1.000 ns |
-| Hold, func and shift | 8 ps uncertainty, every corner | +14.4 / +13.1 / +6.2 | not built in n1 | +22.3 / +10.3 / +2.2 |
-| Scan shift mode, `scan_en` switching | 10 ns, `scan_en` from 3.0 ns (setup) and 0 (hold) | setup +6,018 / +6,215 / +6,323 (a `scan_en` path at each); `scan_en` hold +20.0 ps at FF on 14,851 endpoints | not built in n1 | setup +6,276 / +6,426 / +6,498; `scan_en` hold +20.7 ps at FF on 14,851 endpoints |
-| Clock slew | at most 60 ps at TT | 34.0 ps | not built in n1 | 30.4 ps |
-| Port registers against the mean clock arrival | within 30 ps (sign-off's bar 55.6 ps, grade 50) | missed: +30.6 ps at SS on 2 pins (project's clock report); sign-off's bar met | not built in n1 | +22.8 ps at SS |
-| Ingress input budget | 450 ps base, 580 ps ECO | met; +134.8 at 580 ps | not built in n1 | 450 ps met; +9.4 at 580 ps (information) |
-| Dispatch output budget | 500 ps base, 610 ps ECO | met; +307.1 at 610 ps | not built in n1 | 500 ps met; +162.2 at 610 ps (information) |
-| ECO changes | at most 3% of instances, no clock cell, no flop | | n1's repair: 1 cell moved (`cpl_credit`'s port buffer), none added, clock tree kept; its route did not finish | (no ECO revision of the grade) |
-| Spare cells | about 80 clusters, about 1.5% of the placed instances | 81 clusters, 972 cells; none changed after placement | not built in n1 | 81 clusters, 972 cells; none changed after placement |
-| Views against flat timing | within 2 ps (project check) | within 0.98 ps on 2,476 port checks | not built in n1 | within 0.81 ps on 2,476 port checks |
+| Sign-off | SIGNOFF PASS at every level | not signed off: SIGNOFF OPEN, 27 checks passed, goals open (the two latencies) | not signed off: SIGNOFF OPEN, 28 checks passed (frozen included), goals open (the two latencies) | not signed off: SIGNOFF OPEN, 27 checks passed, goals open (the two latencies); every project check passed |
+| Clock, func mode | 1.111 ns at SS (grade 1.000 ns), setup uncertainty 33 ps | setup +13.7 / +277.2 / +398.0 | setup +13.7 / +244.7 / +302.7 | setup +10.5 / +220.9 / +270.7 at 1.000 ns |
+| Hold, func and shift | 8 ps uncertainty, every corner | +14.4 / +13.1 / +6.2 | +14.4 / +13.1 / +6.2 | +22.3 / +10.3 / +2.2 |
+| Scan shift mode, `scan_en` switching | 10 ns, `scan_en` from 3.0 ns (setup) and 0 (hold) | setup +6,018 / +6,215 / +6,323 (a `scan_en` path at each); `scan_en` hold +20.0 ps at FF on 14,851 endpoints | setup +6,018 / +6,215 / +6,323; `scan_en` hold +20.0 ps at FF on 14,851 endpoints | setup +6,276 / +6,426 / +6,498; `scan_en` hold +20.7 ps at FF on 14,851 endpoints |
+| Clock slew | at most 60 ps at TT | 34.0 ps | 34.0 ps | 30.4 ps |
+| Port registers against the mean clock arrival | within 30 ps (sign-off's bar 55.6 ps, grade 50) | missed: +30.6 ps at SS on 2 pins (project's clock report); sign-off's bar met | missed: +30.6 ps at SS on 2 pins, the base's tree (project's clock report); sign-off's bar met | +22.8 ps at SS |
+| Ingress input budget | 450 ps base, 580 ps ECO | met; +134.8 at 580 ps | +134.8 at 580 ps | 450 ps met; +9.4 at 580 ps (information) |
+| Dispatch output budget | 500 ps base, 610 ps ECO | met; +307.1 at 610 ps | +307.1 at 610 ps | 500 ps met; +162.2 at 610 ps (information) |
+| ECO changes | at most 3% of instances, no clock cell, no flop | | 1 of 65,321 cells moved (`cpl_credit`'s port buffer), none added; ports, logic, clock tree, outline and pin order frozen but the 82 completion pins (sign-off, 7 of 7) | (no ECO revision of the grade) |
+| Spare cells | about 80 clusters, about 1.5% of the placed instances | 81 clusters, 972 cells; none changed after placement | 81 clusters, 972 cells; none changed by the ECO | 81 clusters, 972 cells; none changed after placement |
+| Views against flat timing | within 2 ps (project check) | within 0.98 ps on 2,476 port checks | within 0.96 ps on 2,476 port checks | within 0.81 ps on 2,476 port checks |
 | Message to dispatch latency | at most 7 cycles | missed: 47, a request parked on a full set in the workload run; 25 for the workload's other messages, which queue behind older dispatches (diagnostic build, run n1); 10 in the exception bursts and the four-wake burst; 7 where a message meets at most one older dispatch | same RTL and bench | same, bench at 1.0 ns |
 | Completion to woken dispatch | at most 6 cycles | missed: 24, woken messages queued in the workload run; 16, a completion behind two updates of its bank; 9 in the four-wake burst; 6 otherwise, a victim in flight included | same RTL and bench | same, bench at 1.0 ns |
 | Sustained throughput | at least 980 messages per 1,000 cycles | 999.6; 1,000 on one busy way | same RTL | 999.6; 1,000 on one busy way |
-| Cells | about 48,000 (96,000 at most) | 55,565 after synthesis, 65,311 placed | not built in n1 | 55,565 after synthesis, 66,213 placed |
+| Cells | about 48,000 (96,000 at most) | 55,565 after synthesis, 65,311 placed | the base's cells | 55,565 after synthesis, 66,213 placed |
 | Outline, frozen with the RTL | east-west 1.4 times north-south, die at most 33,862 um2 | die 217.728 x 155.520 um (33,861 um2), core 211.680 x 151.200 um | same | same |
-| Utilization | 52% at RTL freeze, placed | 54.6% after routing | not built in n1 | 54.9% after routing |
-| Routing layers | signals M1 to M7, supply M8 and M9 | met, 487,773 um of signal wire | not built in n1 | met, 491,551 um of signal wire |
-| DRC and LVS | no class of error beyond a stock block's | met (LVS 7 of 7, 0 router violations) | not built in n1 | met (LVS 7 of 7, 0 router violations) |
-| Static IR drop | at most 2% per rail | 1.11% VDD, 1.10% VSS | not built in n1 | 0.93% VDD, 1.22% VSS |
-| SLVT share | at most 32% of cells | 6.0% final, 10.6% synthesized | not built in n1 | 25.0% final, 10.6% synthesized |
-| Power | (no bar) | 79.0 mW on the workload at TT | not built in n1 | 88.9 mW at 1.0 GHz |
-| Mutants caught, all / control | 85% / 70% | 30 of 30 / 18 of 20 | not built in n1 | 30 of 30 / 18 of 20 |
+| Utilization | 52% at RTL freeze, placed | 54.6% after routing | 54.6% after routing | 54.9% after routing |
+| Routing layers | signals M1 to M7, supply M8 and M9 | met, 487,773 um of signal wire | met, 489,747 um of signal wire | met, 491,551 um of signal wire |
+| DRC and LVS | no class of error beyond a stock block's | met (LVS 7 of 7, 0 router violations) | met (LVS 7 of 7, 0 router violations) | met (LVS 7 of 7, 0 router violations) |
+| Static IR drop | at most 2% per rail | 1.11% VDD, 1.10% VSS | 1.11% VDD, 1.10% VSS | 0.93% VDD, 1.22% VSS |
+| SLVT share | at most 32% of cells | 6.0% final, 10.6% synthesized | 6.0% final | 25.0% final, 10.6% synthesized |
+| Power | (no bar) | 79.0 mW on the workload at TT | 79.0 mW on the workload at TT | 88.9 mW at 1.0 GHz |
+| Mutants caught, all / control | 85% / 70% | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 |
 
 Figures that involve the memory macros rest on their typical-only timing
 views and are estimates, and so are power and IR drop, which take the
@@ -81,8 +77,8 @@ that sign-off recorded.
 Release 1.2 replaces releases 1.0 and 1.1 at every level; their figures
 stay in their records. Its sign-off held `scan_en` constant in both modes,
 so no path from it was timed, and its latency goals saw only the cases
-that meet the bounds. Run n1 mends the first and lists the second, and is
-not a release.
+that meet the bounds. Run n1 mends the first and lists the second, run n3
+builds the ECO revision on n1's base, and neither is a release.
 
 What is still open:
 
@@ -92,16 +88,10 @@ What is still open:
   (interface specification, "Latencies"); meeting them in the workload,
   the bursts and the exception cases needs changes to issue, dispatch and
   the completion path in the frozen RTL.
-- The base's clock report: two port register pins +30.6 ps from the mean
-  clock arrival at SS against 30 (`signoff/pending`). Mending it needs a
-  new clock tree, and so a new layout.
-- The ECO revision of n1's base. Its route stage stopped in n1 on a 2 nm
-  short between a completion net and a blockage of an earlier pass, in the
-  east corner where the completion nets leave their old input buffers
-  (`runs/n1-scan-enable.rst`, "ECO revision"). Run n2 released the held
-  net of that error and reached pass 6 of 8, where its check session was
-  killed for memory (`runs/n2-eco-route.rst`). It must be run again with
-  nothing else on the machine.
+- The clock report of the base and its ECO revision: two port register
+  pins +30.6 ps from the mean clock arrival at SS against 30
+  (`signoff/pending`). Mending it needs a new clock tree, and so a new
+  layout.
 - The error overflow flag in `dsp_data[26]`, a change in the metal layers
   alone, is deferred. It was built on release 1.2's databases
   (`runs/t1-trial.rst`, `runs/f1-fix.rst`). Its patches, scripts and
